@@ -628,9 +628,9 @@ unmarked walk joins its waiter list and gets that walk's result. Otherwise
 it starts a new walk, or waits for a free walk entry and is then compared
 again. Each request gives exactly one completion, with its own tag.
 
-Completions of different requests may leave in any order. Completions of
-the requests that joined one walk leave in the order in which the requests
-arrived.
+Completions may leave in any order, those of one walk included, because
+the fence can hold one waiter of a walk and pass a later one. The device
+matches each completion to its request by tag.
 
 Invalidations and the fence
 ---------------------------
