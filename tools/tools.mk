@@ -1,0 +1,13 @@
+# Synthesis and layout tools
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+PNR = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# Synthesize at the SS corner with the units kept apart
+$(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+	@echo "synth: $(words $(RTL)) files, units $(UNITS)"
+	mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	  DESIGN_NAME=$(DESIGN_NAME) SYNTH_SDC=constraints/func.sdc RTL_FILES="$(RTL)" \
+	  SYNTH_UNITS="$(UNITS)" $(SYNTH_EXE) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
