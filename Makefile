@@ -1,0 +1,101 @@
+# Mizzen-PRQ
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/flow
+
+# Design
+DESIGN_NAME := mizzen_prq
+RTL := $(sort $(wildcard rtl/*.v))
+WRAPPERS := prq_sram_256x64 prq_sram_256x32 prq_sram_256x34 prq_rf_64x64 prq_clock_gate prq_sync \
+  prq_reset_sync
+UNITS := $(filter-out $(DESIGN_NAME) $(WRAPPERS),$(basename $(notdir $(RTL))))
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+include tools/tools.mk
+
+# Layout settings, shared with the flow and its checks
+include flow/config.mk
+LEF_DIR := $(PLATFORM_DIR)/lef
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
+  SC_LEF="$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef" \
+  ADDITIONAL_LEFS="$(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)"
+
+# The platform sets its own list of barred cells, so it is given here. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  DONT_USE_CELLS="$(DONT_USE)"
+RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/base
+REPORTS := $(BUILD)/reports/asap7/$(DESIGN_NAME)/base
+FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt $(wildcard flow/*.tcl) \
+  constraints/func.sdc
+
+.PHONY: synth outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
+  picture flow-ci
+
+# Synthesis and the cells of each unit
+synth: $(SYNTH_DIR)/units.txt
+
+$(SYNTH_DIR)/units.txt: $(NETLIST) flow/unit_report.tcl
+	$(LAYOUT_ENV) NETLIST=$(NETLIST) UNIT_REPORT=$@ $(PNR) flow/unit_report.tcl
+
+# Derive the die outline from the synthesized area; commit flow/outline.mk to freeze it
+outline: $(NETLIST)
+	$(LAYOUT_ENV) NETLIST=$(NETLIST) OUTLINE_FILE=$(OUTLINE) \
+	  OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) $(PNR) flow/outline.tcl
+
+# Write the south edge pin order from the top's ports
+pin-order:
+	python3 flow/pin_order.py rtl/$(DESIGN_NAME).v flow/pin_order.txt
+
+# Floorplan: outline, pins, scan flops, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Placement: a first placement for the scan chains, then timing-driven global placement
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-flow check-floorplan
+
+# Unmatched constraints, open endpoints, unconnected supplies and macro legality, in each mode
+check-flow:
+	for mode in func shift; do \
+	  MODE_SDC=$(CURDIR)/constraints/$$mode.sdc $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
+	    RUN_LOG_NAME_STEM=check_flow_$$mode; \
+	done
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_3_place_gp.def $(PNR) flow/check_floorplan.tcl
+
+# The floorplan check must reject a small layout that breaks its rules
+check-floorplan-fails:
+	if $(LAYOUT_ENV) LAYOUT_DEF=tests/cases/floorplan_bad.def $(PNR) flow/check_floorplan.tcl; then \
+	  echo "check-floorplan-fails: the bad floorplan passed"; exit 1; \
+	fi
+	@echo "check-floorplan-fails: the bad floorplan was rejected, as it must be"
+
+# Picture of the placed design
+picture:
+	mkdir -p doc
+	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_3_place_gp.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl
+
+# Synthesis through global placement with its checks, as CI runs it
+flow-ci: place check-floorplan-fails
+	@grep -h "placed: setup" $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
