@@ -560,7 +560,7 @@ to them are ignored. Fields not listed read 0.
    * - 0x014
      - ``ITAG_UNKNOWN``
      - RO
-     - 15:0 count of ITAG bits that matched no pending invalidation
+     - 15:0 count of invalidation completions with an ITAG bit that matched no pending invalidation, saturating
    * - 0x400 + 0x40 *q*
      - ``Q_BASE_LO``
      - RW
@@ -615,9 +615,13 @@ runs from 0 to 2^``Q_SIZE`` - 1 and wraps. The ring holds at most
 ``Q_HEAD`` modulo its size. While a queue is enabled and its ring has
 space, the block writes its descriptors in arrival order, one or two per
 32-byte beat (strobes mark the written halves), then advances ``Q_TAIL``.
-When a queue has written every descriptor that it holds, and MSI is enabled,
-it writes ``Q_MSI_DATA`` as a 4-byte write to ``Q_MSI_ADDR``. The MSI write
-follows every descriptor write of that burst on the write port.
+Queues take turns of at most 8 beats. A turn ends when the queue is empty,
+its ring is full, it is disabled, or another queue waits after 8 beats. After
+every turn that wrote a descriptor, and when MSI is enabled, the queue writes
+``Q_MSI_DATA`` as a 4-byte write to ``Q_MSI_ADDR``. The MSI write follows
+every descriptor write of that turn on the write port. Bytes outside the
+strobes carry no meaning. Ring space is read when a turn starts, so a new
+``Q_HEAD`` takes effect at the next turn.
 
 Translation requests and completions
 ------------------------------------
@@ -676,7 +680,8 @@ command port, which the block sends on TX with the PASID of the group's
 first request.
 
 A request is dropped, and its queue's overflow bit set, when its queue
-holds 64 descriptors. A group that has lost a request is a lost group. Every
+holds 64 descriptors. Later drops of the same lost group do not set the bit
+again. A group that has lost a request is a lost group. Every
 later request of a lost group is dropped, and when its last request arrives
 the block itself answers the group with Success, so the device asks again.
 A group that finds its row in the open-group table taken by another group
@@ -734,6 +739,8 @@ Where requests meet
    * - a page group response and a page request of one group
      - in the order in which they reach the block
    * - software writes ``Q_HEAD`` while the block writes descriptors
-     - the block uses the new head from the next beat
+     - the block uses the new head from its next turn
+   * - a page group response frees a row in the slot in which a page request of another group reaches that row
+     - the page request takes the row
    * - register write and read of one address
      - in the order of the handshakes

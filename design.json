@@ -1,0 +1,105 @@
+{
+  "top": "mizzen_prq",
+  "files": [
+    "rtl/prq_clock_gate.v",
+    "rtl/prq_cmd.v",
+    "rtl/prq_complete.v",
+    "rtl/prq_cpl_queue.v",
+    "rtl/prq_drain.v",
+    "rtl/prq_egress.v",
+    "rtl/prq_fence.v",
+    "rtl/prq_group_tracker.v",
+    "rtl/prq_ingress.v",
+    "rtl/prq_queue_store.v",
+    "rtl/prq_record_alloc.v",
+    "rtl/prq_reg_bridge.v",
+    "rtl/prq_regs.v",
+    "rtl/prq_reset_sync.v",
+    "rtl/prq_rf_64x64.v",
+    "rtl/prq_sram_256x32.v",
+    "rtl/prq_sram_256x34.v",
+    "rtl/prq_sram_256x64.v",
+    "rtl/prq_sync.v",
+    "rtl/prq_walk_match.v",
+    "rtl/prq_walker_if.v",
+    "rtl/mizzen_prq.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "mizzen_prq_tb",
+    "files": [
+      "tb/sram/fakeram_256x64.v",
+      "tb/sram/fakeram7_256x32.v",
+      "tb/sram/fakeram7_256x34.v",
+      "tb/sram/fakeregfile_64x64.v",
+      "tb/cells/ICGx2_ASAP7_75t_L.v",
+      "model/prq_model.sv",
+      "tb/mizzen_prq_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=translate",
+      "+test=fence",
+      "+test=pages",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=regs",
+      "+test=stalls",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/prq_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_completion_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
