@@ -32,14 +32,14 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-  DONT_USE_CELLS="$(DONT_USE)"
+  DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)"
 RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/base
 REPORTS := $(BUILD)/reports/asap7/$(DESIGN_NAME)/base
-FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt $(wildcard flow/*.tcl) \
-  constraints/func.sdc
+FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc \
+  $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
 .PHONY: synth outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
-  picture flow-ci
+  picture flow-ci cts global-route route final gds handoff
 
 # Synthesis and the cells of each unit
 synth: $(SYNTH_DIR)/units.txt
@@ -66,11 +66,69 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
 	$(ORFS) do-1_synth do-floorplan
 
 # Placement: a first placement for the scan chains, then timing-driven global placement
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-flow check-floorplan
+
+# Repair and legalize the placement
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_done.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, SRAM clock pins and timing repair at SS and FF
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_done.tcl flow/macro_clock.tcl \
+  flow/clock_report.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route with timing repair on its parasitics
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_done.tcl flow/macro_clock.tcl
+	$(ORFS) do-5_1_grt
+
+# Filler cells and detailed route
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_prepare.tcl flow/route_done.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Extraction, final timing at both corners and the final database, DEF and netlist
+final: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_done.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS merged with the cells' layouts
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF (a session each), netlist, SPEF, SDC by
+# mode, pin order and the clock report
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(abspath $(HANDOFF)) \
+  PROJECT_SDC_DIR=$(CURDIR)/constraints
+
+handoff: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=handoff_abstract
+	for corner in slow fast; do \
+	  $(HANDOFF_RUN) HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner RUN_LOG_NAME_STEM=handoff_$$corner; \
+	done
+	for mode in func shift; do \
+	  $(HANDOFF_RUN) HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_$$mode; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
+	cp $(REPORTS)/6_clock.rpt $(HANDOFF)/$(DESIGN_NAME)_clock.rpt
+	cp flow/pin_order.txt $(HANDOFF)/$(DESIGN_NAME)_pin_order.txt
+	ls -l $(HANDOFF)
 
 # Unmatched constraints, open endpoints, unconnected supplies and macro legality, in each mode
 check-flow:
@@ -99,3 +157,27 @@ picture:
 # Synthesis through global placement with its checks, as CI runs it
 flow-ci: place check-floorplan-fails
 	@grep -h "placed: setup" $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
+
+# Continuous integration, one target a step
+.PHONY: ci ci-function ci-flow ci-equiv ci-early
+ci: ci-function ci-flow ci-equiv ci-early
+
+ci-function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out build/signoff/ci-function
+
+ci-flow: flow-ci
+
+ci-equiv: equiv
+
+ci-early: $(RESULTS)/3_3_place_gp.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_3_place_gp.def -j $(THREADS) \
+	  --out build/signoff/ci-early
+
+# Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
+include tests/checks.mk tools/equiv.mk tools/fourstate.mk
+
+# Murphi models of the protocol and the slot pipeline, outside CI
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model model

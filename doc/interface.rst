@@ -169,6 +169,52 @@ Ports
      - --
      - scan chains 0 to 14 on ``clk``, chain 15 on ``reg_clk``
 
+Pin order
+---------
+
+Every port is on the south edge, which abuts the IOMMU core. Pins run from
+west to east in the order below, grouped by interface. Within a port the
+bits run from bit 0 to the top bit. Pins alternate between M3 and M5,
+starting with M3 at the west end. The full list, one pin a line with its
+index and layer, is ``flow/pin_order.txt``, which the flow reads and
+``flow/pin_order.py`` generates from the top's port list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports, west to east
+     - pins
+   * - memory write
+     - ``mem_wr_valid``, ``mem_wr_ready``, ``mem_wr_addr``, ``mem_wr_data``, ``mem_wr_strb``
+     - 349
+   * - register
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 77
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+   * - command
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``, ``cmd_done_valid``, ``cmd_done_tag``
+     - 139
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - 4
+   * - RX
+     - ``rx_valid``, ``rx_ready``, ``rx_data``, ``rx_guest``
+     - 262
+   * - walker request
+     - ``walk_req_valid``, ``walk_req_data``, ``walk_req_credit``
+     - 130
+   * - walker response
+     - ``walk_rsp_valid``, ``walk_rsp_data``, ``walk_rsp_credit``
+     - 130
+   * - TX
+     - ``tx_valid``, ``tx_ready``, ``tx_data``
+     - 258
+
+The 1,382 pins share the south edge at about 0.2 um a pin.
+
 Handshakes
 ----------
 
@@ -660,9 +706,10 @@ as its ITAG. When it is accepted:
    after a message was held never hold it.
 
 When the invalidation completion arrives, the entry is freed and
-``cmd_done_valid`` pulses with the invalidation's command tag. Completions
-of several ITAGs in one beat give one pulse each, in ITAG order, in
-consecutive cycles. An ITAG bit that matches no pending entry is counted in
+``cmd_done_valid`` pulses once with the invalidation's command tag.
+Completions of several ITAGs give one pulse each, one a cycle, lowest
+ITAG first among those not yet reported, so the order of pulses across
+beats is free. An ITAG bit that matches no pending entry is counted in
 ``ITAG_UNKNOWN``.
 
 When the fenced-response store (64 messages) is full, the completion
@@ -685,7 +732,12 @@ again. A group that has lost a request is a lost group. Every
 later request of a lost group is dropped, and when its last request arrives
 the block itself answers the group with Success, so the device asks again.
 A group that finds its row in the open-group table taken by another group
-is a lost group too.
+is a lost group too. The block tracks up to 8 lost groups that hold no row.
+While all 8 are in use, a further lost group is not tracked: its later
+requests are filed if they find a free row of their own, and when its last
+request arrives without a row the block answers it with Success. The
+answer of such a group waits in a free row of the table, which always
+exists while software keeps at most 256 page requests outstanding.
 
 A page group response for a group that is not closed, or that does not
 exist, is dropped and counted in ``RSP_DROPPED``. A response for a lost
@@ -703,8 +755,10 @@ Resets
      - Discards every request, walk, completion, held message, fence
        entry, open group, queued descriptor and register value. ``rx_ready``,
        ``cmd_ready``, ``tx_valid``, ``walk_req_valid`` and ``mem_wr_valid``
-       are low from the cycle after ``rst_n`` falls until the reset has been
-       released through the synchronizer. Walk credits restart at their
+       are low from the third cycle after ``rst_n`` falls, once the reset has
+       passed its two-flop synchronizer, until the first cycle after the
+       synchronized reset is released. A transfer in the two cycles before
+       is discarded by the reset. Walk credits restart at their
        reset values. A register access in flight waits and completes after
        the reset with the reset values.
    * - ``reg_rst_n`` alone

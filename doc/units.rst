@@ -155,8 +155,8 @@ Ports are listed without ``clk``, ``rst`` and ``phase``.
   16 entries (valid, PASID valid, PASID, base page, size, command tag), the
   fenced-response store (2 x ``fakeregfile_64x64``, 64 x 128) used as a FIFO,
   and a 16-bit hold vector per held message in flops. Each cycle it takes one
-  of, by priority: the release of the oldest held message whose hold vector
-  is empty; a completion; a page group response; an invalidation. The check
+  of, by priority: the release of the oldest held message, once its hold
+  vector is empty; a completion; a page group response; an invalidation. The check
   against the 16 entries, the hold decision, the store write and the vector
   update close in that cycle.
   In: ``cpl_*``; ``pgr_valid``, ``pgr_ready``, ``pgr_item[127:0]``;
@@ -166,7 +166,9 @@ Ports are listed without ``clk``, ``rst`` and ``phase``.
   Out: ``pass_valid``, ``pass_ready``, ``pass_item[127:0]`` (messages in TX
   order, invalidation requests among them); ``mark_*``;
   ``cmd_done_valid``, ``cmd_done_tag[7:0]``; ``itag_unknown`` (pulse).
-  ``cpl_ready`` and ``pgr_ready`` are low while the store is full.
+  ``cpl_ready`` and ``pgr_ready`` are low while the store is full. An
+  invalidation completion is taken in any cycle beside that action, and it
+  also clears its bit in a hold vector written in the same cycle.
 
 ``prq_cpl_queue``
   Completion store (2 x ``fakeram_256x64``, 256 x 128) as a FIFO with flop

@@ -1,0 +1,185 @@
+Mizzen-PRQ design review
+========================
+
+The plan was reviewed against the requirements before design work started.
+Each row gives a case that failed in the plan, its severity, the fix that the
+design now has (or the reason why there is none) and the test or run that
+covers it. The first twelve rows are the findings of the review. The last
+six are cases that were worked through the fixed plan and changed the
+contract again. Bench runs are named as in the testbench, and ``make model``
+runs the two Murphi models described in Mizzen-PRQ specification, section
+Model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 36 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - 1
+     - The open-group table is read and then written for every page request
+       and every response. Single-page groups at one request per two cycles
+       need two accesses per cycle, so responses starve or RX falls to one
+       request per four cycles. Row state lives only in the SRAM and reads
+       as open at random after reset.
+     - high
+     - Row state (free, open, closed, owed) is held in 256 x 2 flops cleared
+       by reset. The SRAM sees one access per page request in phase A and
+       one read per response in phase B.
+     - pages, workload, and the four-state run with a page request in the
+       first cycle after reset
+   * - 2
+     - One single-port pair per queue takes half a write and half a read per
+       cycle at full rate, so a backlog after a ``mem_wr_ready`` stall never
+       clears and 128 stall cycles overflow a 64-entry queue.
+     - medium
+     - Even slots sit in one pair and odd slots in another, and a 32-byte
+       beat reads both pairs in one cycle, so a queue drains at four times
+       its arrival rate.
+     - stalls
+   * - 3
+     - A dropped page request was answered with Response Failure, which
+       turns off the device's page requests. A group that lost its first
+       pages could later open a fresh row and be answered Success with
+       pages never filed.
+     - high
+     - The block answers a lost group with Success, so the device asks
+       again. Every later request of a lost group is dropped.
+     - pages
+   * - 4
+     - With the fenced-response store full during a long invalidation, the
+       completion engine stalls, walk entries never free, misses fill a
+       finite park, ``rx_ready`` falls and the invalidation completion waits
+       behind a request on RX.
+     - high
+     - Misses wait on a park list of 256 record numbers in flops, one per
+       request record, and retry from their record. Nothing on RX waits for
+       a walk entry, a record, a fenced slot or an owed answer.
+     - ``make model`` (message model, deadlock), fence
+   * - 5
+     - An owed page group answer that matched a pending invalidation needed a
+       fenced slot from the RX path. With the store full, RX stops and the
+       invalidation completion never arrives.
+     - high
+     - Owed answers wait in the group tracker's row state, never on RX.
+     - pages, fence
+   * - 6
+     - A page group response carries no address, so the fence cannot match
+       it by range and it reaches the device while an overlapping
+       invalidation is pending.
+     - medium
+     - A page group response matches a pending invalidation by PASID alone.
+     - fence
+   * - 7
+     - Nothing tells the IOMMU core that an invalidation has completed, so
+       with 16 pending it never issues the seventeenth and software waits
+       for ever.
+     - high
+     - ``cmd_done_valid`` and ``cmd_done_tag`` return the command tag when
+       the device's invalidation completion arrives.
+     - fence
+   * - 8
+     - A core reset with 200 translations outstanding leaves the host bridge
+       counting them against its 256, so a second reset stops translation
+       traffic, and held answers are lost.
+     - medium
+     - The specification states what a core reset discards. The host
+       bridge's count and the walker credits restart with ``rst_n``, and
+       software re-enables ATS and PRI afterwards.
+     - core_reset
+   * - 9
+     - A register reset in mid-handshake leaves a high ``reg_req`` either
+       ignored, so the master hangs, or served twice, so a write repeats.
+     - medium
+     - The register master shares ``reg_rst_n``. After the reset the front
+       end takes no request until the core side of the crossing is idle.
+     - reg_reset
+   * - 10
+     - The completion store takes half a write and half a read per cycle and
+       is bypassed only when empty, so after a TX stall of S cycles every
+       later completion waits S cycles more.
+     - medium
+     - No fix. The plan's fix (new completions pass stored ones) starved
+       stored completions and the invalidation requests behind them (row
+       17), so the store stays strictly in order. The 7-cycle bound holds
+       with the store empty, and a backlog shrinks by one completion in
+       every slot that brings no new completion.
+     - stalls, workload
+   * - 11
+     - Invalidation completions took request slots, so a workload with them
+       measured a request interval above 2.0 cycles.
+     - medium
+     - Invalidation completions take no request slot and touch no memory.
+     - workload
+   * - 12
+     - The two register files have separate read and write clocks, so there
+       are 19 SRAM clock pins, not 17. A pin balanced like a flop loses
+       40 ps of the 80 ps skew, and the write inputs of each register file
+       miss hold at FF by about 33 ps.
+     - medium
+     - All 19 clock pins are clocked 40 ps ahead of the flops beside them,
+       and the hold budget at FF covers the SRAM inputs.
+     - the skew report per macro, sign-off hold at FF
+   * - 13
+     - A completion C is held by invalidation A. Invalidation B, accepted
+       later, holds C too and its request queues behind C, so C waits for
+       B's completion and B's request waits for C.
+     - high
+     - B's request follows only the messages that passed the fence before
+       it, never held ones, and an invalidation never holds a message held
+       before it was accepted.
+     - ``make model`` (variant ``message_later_holds`` gives the deadlock),
+       fence
+   * - 14
+     - A walk for page 1 reads a two-page translation. Software changes page
+       0 and invalidates it. The walk's page lies outside the range, so it
+       is not marked, and a request that the device issues after the
+       invalidation joins it. The device caches the old translation of page
+       0 after the invalidation has completed.
+     - high
+     - Every walk of the PASID is marked, whatever its page, and a
+       completion matches by the aligned range of its translation size.
+     - ``make model`` (variant ``message_marks_by_page`` gives the stale
+       translation), fence
+   * - 15
+     - A retried parked miss and a new request are looked up in the same
+       phase, so both can take one free walk entry, or both append to one
+       list tail and one link is lost.
+     - high
+     - The retry takes the phase A lookup slot and RX waits one slot. A
+       join's link is written in the next phase A, and a pop read of that
+       tail is given the pending link word.
+     - ``make model`` (pipeline model, and the variant
+       ``pipeline_no_forwarding`` loses the link), translate, random
+   * - 16
+     - The eighth lost-group entry is in use when a ninth group without a
+       row loses a request. Its owed answer has nowhere to wait, and RX may
+       not wait for it.
+     - high
+     - The answer is written, with its full key, into a free row of the
+       open-group table in state owed, in the next phase B (a response read
+       waits that slot). Software keeps at most 256 page requests
+       outstanding, so a free row exists. Mizzen-PRQ interface, section
+       Page requests and groups, states the rule.
+     - pages
+   * - 17
+     - New completions pass the completion store whenever TX has a free
+       beat, so under sustained traffic the stored completions, and the
+       invalidation requests behind them, wait for ever.
+     - high
+     - The completion store is strictly in order. A completion bypasses it
+       only when it is empty.
+     - stalls, fence
+   * - 18
+     - Parked misses threaded through the waiter links need a link write to
+       park and a record and link read to retry, which the two-cycle slot
+       does not provide beside ordinary appends and pops.
+     - high
+     - The park list is a FIFO of record numbers in flops. The waiter's tag
+       and attributes travel in the link word, so completions never read the
+       request record, and the record port's phase B read serves the
+       retry.
+     - ``make model`` (pipeline model), translate, random

@@ -1,0 +1,733 @@
+Mizzen-PRQ specification
+========================
+
+Mizzen-PRQ is the ATS translation and page request handler of one CXL root
+port in the host-bridge IOMMU. It merges the translation requests of the
+devices behind the port into page table walks, returns one completion per
+request, files PRI page requests into per-guest queues in memory, and holds
+back any answer that an ATS invalidation in progress could make stale. The
+block is hardened once as the flat ASAP7 block ``mizzen_prq`` and the die
+carries eight instances. It runs at 900 MHz and holds about 50,000 cells and
+17 SRAM macros.
+
+The ports, formats, registers and the outcome wherever two requests meet
+are given in Mizzen-PRQ interface. The units and the signals between them
+are given in Units and internal interfaces. This document tells you how the
+block works, how it is built and what its budgets are. The rules for the
+host bridge, the IOMMU core and software are in Mizzen-PRQ integration
+notes.
+
+Normal operation
+----------------
+
+Translation requests
+~~~~~~~~~~~~~~~~~~~~
+
+The host bridge sends one TLP per RX beat. The ingress decodes the beat,
+takes a free request record and hands the translation request to the walk
+match array in phase A of the next slot. The array compares its key (guest,
+requester ID, PASID valid, PASID and page) with every walk in flight. On a
+hit the request joins the waiter list of that walk. On a miss it takes a
+free walk entry and a walk request goes to the IOMMU walker. When no entry
+is free, the request is parked, and it is looked up again once an entry
+frees, in arrival order with the other parked requests.
+
+The walker's response is stored with its walk entry, so responses never
+wait and their credits return at once. The completion engine then takes the
+waiters of a finished walk one per slot. It builds each completion from the
+walk entry and the waiter's own tag and attributes, passes it through the
+fence and the completion store, and the egress sends it on TX. A request
+that arrives while the waiters of its finished walk are still being
+completed joins that walk and gets the stored result. The walk entry is
+freed when its last waiter has been completed.
+
+You can send one request every two cycles, sustained, and you get one
+completion every two cycles when TX takes a beat every two cycles. Without
+contention a completion leaves on TX at most 7 cycles after its walk
+response arrives (section Timing budget).
+
+Invalidations
+~~~~~~~~~~~~~
+
+An ATS invalidation arrives on the command port and takes one of 16 fence
+entries. From then on no request joins a walk of that PASID that was in
+flight when the invalidation was accepted. The invalidation request goes on
+TX behind every message that had passed the fence before it. Until the
+device's invalidation completion comes back on RX, the fence holds every
+completion of a later walk that overlaps the invalidated range, and every
+page group response of that PASID. Held messages are kept in the
+fenced-response store and leave in the order in which they were held. The
+completion of the invalidation frees the fence entry and returns the
+command tag on ``cmd_done_tag``. The exact rules are in Mizzen-PRQ
+interface, section Invalidations and the fence.
+
+Completions of walks that were in flight when the invalidation was accepted
+are not held. The device issued those requests before it received the
+invalidation request, so it discards their results.
+
+Page requests
+~~~~~~~~~~~~~
+
+A page request becomes a 16-byte descriptor in the queue of its guest at
+once. The group tracker follows each page request group
+from its first request to its last, and checks each page group response
+from software against a closed group before the fence and TX take it. Each
+of the 16 queues drains into its ring in memory while the ring has space
+and, when MSI is enabled, sends its MSI after every turn that wrote a
+descriptor. When a queue is full, or a group finds its
+row of the open-group table taken by another group, the request is dropped
+and the whole group is answered with Success by the block, so the device
+asks again.
+
+Units
+-----
+
+Each unit is one module in one file. Their ports and the signals between
+them are listed in Units and internal interfaces, section Units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - does
+     - holds
+   * - ``prq_ingress``
+     - RX skid buffer of two beats, decode, record allocation, one request
+       per slot into phase A
+     - flops
+   * - ``prq_record_alloc``
+     - free map of the 256 request records
+     - flops
+   * - ``prq_walk_match``
+     - walk table, lookup, allocation, marks, park list and retry, pop of
+       finished walks
+     - ``WALK_ENTRIES`` entries and a 256-entry park list in flops
+   * - ``prq_walker_if``
+     - walk request queue and credits, response register and credit return
+     - flops
+   * - ``prq_complete``
+     - builds one completion per pop, request records and waiter links
+     - request records, waiter links
+   * - ``prq_fence``
+     - 16 invalidations, hold decision, held messages and their release,
+       invalidation requests
+     - fenced-response store, hold vectors in flops
+   * - ``prq_cpl_queue``
+     - messages waiting for TX, strictly in order
+     - completion store
+   * - ``prq_egress``
+     - TX beat register
+     - flops
+   * - ``prq_cmd``
+     - command skid buffer and decode
+     - flops
+   * - ``prq_group_tracker``
+     - page request groups, lost groups, owed answers
+     - open-group table, row state in flops
+   * - ``prq_queue_store``
+     - 16 descriptor queues of 64 entries
+     - queue store
+   * - ``prq_drain``
+     - descriptor and MSI writes to memory
+     - flops
+   * - ``prq_regs``
+     - register file in the core domain
+     - flops
+   * - ``prq_reg_bridge``
+     - ``reg_clk`` front end and the handshake crossing
+     - flops
+
+``WALK_ENTRIES`` sets the number of walk entries. It is 32 in the block as
+built and can range from 16 to 48. It moves the size of the walk match array
+more than any other parameter.
+
+Slot schedule
+-------------
+
+The request records and the waiter links are single-port memories, and each
+translation request needs one write and one read of each at full rate. The
+core therefore runs a fixed two-cycle slot. Phase A and phase B alternate
+every cycle from reset, and the table of accesses is in Units and internal
+interfaces, section Slot schedule. The schedule follows three rules:
+
+* Every lookup happens in phase A and closes in that cycle. A lookup is
+  either a new request from RX or a parked request that is being retried.
+  The next lookup, two cycles later, sees every entry that this one
+  allocated or joined.
+* Every pop happens in phase B. Lookups and pops therefore never update one
+  walk entry in the same cycle.
+* Memory writes are made in phase A and memory reads in phase B, so no
+  single-port memory sees two accesses in one cycle.
+
+Appending and popping one list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request that joins a walk becomes its new tail at the end of its lookup
+cycle. The link word, which holds the new waiter's record number, tag and
+attributes, is written at the old tail in the next phase A. A pop in phase B
+reads the link word at the head, and the word becomes the new head in the
+next phase A. When the head being popped is the old tail of a join made one
+cycle earlier, the link word is not yet in memory, and the pending word is
+forwarded to the pop instead. This forwarding is the only bypass in the
+schedule. The pipeline model shows that without it the pop reads a link
+word that was never written.
+
+Parked requests
+~~~~~~~~~~~~~~~
+
+While the park list is not empty, a new request that misses is parked too,
+so a freed entry always goes to the oldest parked request. In phase B, when
+an entry is free and no retry is under way, the record of the oldest parked
+request is read. In the next phase A the retry takes the lookup slot and RX
+waits one slot. A retry never parks again, because only lookups allocate and
+the retry is the only lookup before it.
+
+Note that a new request that hits a walk joins it even while older requests
+of the same key are parked. A parked request can therefore join a walk
+behind a later request of its key. Mizzen-PRQ interface places no order on
+completions, so this is allowed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - organisation
+     - accesses per slot
+   * - request records
+     - 2 x ``fakeram_256x64``
+     - 256 x 128, key and attributes of one outstanding translation request
+     - one write of the arriving request in phase A, one read of the
+       oldest parked request in phase B
+   * - waiter links
+     - 1 x ``fakeram7_256x32``
+     - 256 x 32, next record, its tag and attributes
+     - one link write in phase A, one pop read in phase B
+   * - queue store
+     - 8 x ``fakeram_256x64``
+     - 4 pairs of 256 x 128, queues 0 to 7 in pairs 0 and 1, queues 8 to 15
+       in pairs 2 and 3, even slots in the first pair of two, row
+       {queue[2:0], slot[5:1]}
+     - one descriptor write per page request, one read of both pairs per
+       drained 32-byte beat
+   * - open groups
+     - 2 x ``fakeram7_256x34``
+     - 256 x 68, group key and PASID, indexed by a hash of guest, requester
+       and group index
+     - one access per page request in phase A, one read per page group
+       response or one owed-answer write in phase B
+   * - completion store
+     - 2 x ``fakeram_256x64``
+     - 256 x 128 FIFO
+     - one write in phase A, one read in phase B
+   * - fenced responses
+     - 2 x ``fakeregfile_64x64``
+     - 64 x 128 FIFO, one read port and one write port
+     - one write per held message, one read per release, in any cycle
+
+Completions never read the request record, because the waiter's tag and
+attributes travel in its link word. The record's phase B read is therefore
+free for parked retries.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - core, every memory
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - register front end, asynchronous to ``clk``
+   * - ``clk`` and ``reg_clk`` in scan shift
+     - 10.0 ns (100 MHz)
+     - both driven by the tester
+
+Two modes are timed, functional and scan shift (``scan_en`` high). Setup
+uncertainty is 35 ps and hold uncertainty 10 ps in both. The register
+handshake crosses between the domains through two-flop synchronizers on the
+request and acknowledge levels, and the address and data cross as held
+words.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register front end.
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The slot phase is
+cleared by reset, so the first cycle after reset is phase A. What each
+reset discards, and which ports are held off during it, is given in
+Mizzen-PRQ interface, section Resets.
+
+The ``clk`` tree drives about 12,000 flops and 19 SRAM clock pins (the two
+register files have separate read and write clocks). Each SRAM clock pin
+has 40 ps of internal latency, so the tree reaches it 40 ps ahead of the
+flops beside it. The targets are 80 ps of skew across flops and SRAM clock
+pins, internal latency included, 350 ps of insertion delay, and hold buffers
+under 10% of the cell area. ``reg_clk`` has its own small tree beside the
+register pins.
+
+Scan
+----
+
+Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on
+``reg_clk``, and no chain crosses a clock domain. The chains are stitched by
+location after the first global placement, so each ``clk`` chain holds about
+800 flops. Clock gates take ``scan_en`` on their test enable. The SRAM
+wrappers hold chip enable low while ``scan_en`` is high, so shifting never
+writes a memory.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, and every port sits on its south long
+edge, which abuts the IOMMU core. The exact outline is set from the first
+synthesis. Until then the sizes below are derived from the estimated cell
+area.
+
+Macro area comes from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 702.24
+     - 12
+     - 8,426.88
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 351.12
+     - 1
+     - 351.12
+   * - ``fakeram7_256x34``
+     - 8.93 x 42
+     - 375.06
+     - 2
+     - 750.12
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 234.08
+     - 2
+     - 468.16
+   * - all
+     -
+     -
+     - 17
+     - 9,996.28
+
+With about 7,400 um2 of standard cells (the estimate for 42,000 cells
+before synthesis buffering) and a starting utilization of 52%, the core
+needs (7,400 + 9,996) / 0.52 = 33,450 um2. A 2:1 core of that area is
+258.7 x 129.3 um. The core is set to 260 x 128 um (52.3%), and the die is
+264 x 132 um with the core 2 um inside it.
+
+All macros except the register files are 42 um tall, so two tiers of macros
+take the north 84 um of the core. That leaves a 44 um band of standard-cell
+rows along the south edge, between the pins and the macros, through which
+every RX, walker and queue path runs. The macros are grouped by the unit
+that uses them and mirrored in pairs, so that their pins (M4, on one side
+edge) face a shared channel of at least 8 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column, west to east
+     - macros
+     - width (um)
+   * - queue store
+     - 8 x ``fakeram_256x64``, two tiers of four, two channels
+     - 4 x 16.72 + 2 x 8 = 82.88
+   * - open groups and fenced responses
+     - 2 x ``fakeram7_256x34`` over 2 x ``fakeregfile_64x64``, one channel
+     - 2 x 8.93 + 8 = 25.86
+   * - centre
+     - walk match array and fence logic
+     - 93.46
+   * - waiter links
+     - 1 x ``fakeram7_256x32``, one channel
+     - 8.36 + 8 = 16.36
+   * - request records and completion store
+     - 4 x ``fakeram_256x64``, two tiers of two, one channel
+     - 2 x 16.72 + 8 = 41.44
+
+The macro columns take 166.54 um of the 260 um core width, and the centre
+between them, about 93 x 84 um, takes the walk match array and the fence.
+The waiter links and request records sit next to the walker and egress end
+of the south edge, where the completion path runs.
+
+The south edge carries 1,382 pins, about 5.3 per um of the 260 um core
+edge. Pins alternate between M3 and M5, so each layer has one pin every
+0.38 um. They are grouped by interface, with the clock near the centre of
+the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge length (um)
+   * - memory write
+     - 349
+     - 66
+   * - register
+     - 77
+     - 15
+   * - clocks, resets and scan
+     - 37
+     - 7
+   * - command
+     - 139
+     - 26
+   * - RX
+     - 262
+     - 49
+   * - walker request and response
+     - 260
+     - 49
+   * - TX
+     - 258
+     - 49
+
+The pin order within each group follows the IOMMU core's bit order, given
+in Mizzen-PRQ interface, section Pin order.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps over the logic and the macros, and M8 and M9 straps that bring
+power from the die's bumps. Static IR drop is at most 3% per rail, with
+1.5 mW for each single-port macro and 1.0 mW for each register file.
+Figures that rest on these abstract SRAM models are estimates.
+
+Timing budget
+-------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is registered in its first stage and every output comes from a
+flop, so the part of a port path inside the block is a single wire and one
+flop. The external delays are counted from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - period (ps)
+     - external delay (ps)
+     - left inside (ps)
+     - after 35 ps uncertainty (ps)
+   * - RX, TX
+     - 1,111
+     - 445
+     - 666
+     - 631
+   * - walker, command
+     - 1,111
+     - 555
+     - 556
+     - 521
+   * - memory write
+     - 1,111
+     - 500
+     - 611
+     - 576
+   * - register
+     - 4,000
+     - 2,000
+     - 2,000
+     - 1,965
+
+In scan shift every port has 3.0 ns in and out of the 10 ns period.
+
+Fence loop
+~~~~~~~~~~
+
+The fence takes one message per cycle and closes its check in that cycle,
+so two completions in consecutive cycles see each other's effect. The loop
+runs from the completion register through the compare against 16 entries
+(PASID valid, PASID, and range overlap on the 52-bit page at the larger of
+the two sizes), the hold decision, the write of the fenced-response store
+and the update of the 64 hold vectors, back into the entry and vector flops.
+It must fit in 1,111 ps less the 35 ps setup uncertainty, the clock to
+output delay of the flop and the setup of the register file's write inputs.
+The loop cannot be pipelined, because the next message's check depends on
+its result. Its figure comes from the first synthesis run, which has not
+been made yet.
+
+Walk response to TX
+~~~~~~~~~~~~~~~~~~~
+
+A walk response that is at the port in cycle *n* reaches TX as its first
+completion by cycle *n* + 7 when nothing contends. Each step below is
+registered at the end of its cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - step
+   * - *n*
+     - ``prq_walker_if``
+     - response captured in the response register
+   * - *n* + 1
+     - ``prq_walk_match``
+     - walk entry takes the result and is marked done
+   * - *n* + 2
+     - ``prq_walk_match``, ``prq_complete``
+     - pop of the head waiter in phase B, completion built
+   * - *n* + 3
+     - ``prq_fence``
+     - check against the 16 entries, completion passes
+   * - *n* + 4
+     - ``prq_cpl_queue``
+     - completion store empty, completion goes to the output stage
+   * - *n* + 5
+     - ``prq_egress``
+     - TX beat registered
+   * - *n* + 6
+     - port
+     - ``tx_valid`` high
+
+When cycle *n* + 2 is a phase A, the pop waits one cycle and ``tx_valid``
+rises in cycle *n* + 7, so the bound has no margin in that case. No unit on
+this path may add a register stage. The bound assumes that the fence has no
+message to release, that the completion store is empty, that no other walk
+is popped in that slot and that ``tx_ready`` is high. After a TX stall the
+completion store keeps its backlog in order, and the backlog shrinks by one
+completion in every slot that brings no new completion.
+
+Model checking
+--------------
+
+The fence rules and the slot schedule are checked with two Murphi models
+before the RTL is written. ``make model`` generates each verifier with rumur,
+compiles it and runs it on four threads. ``make -C model variants`` runs the
+rejected rules, and each must give its counterexample. Each model covers the
+smallest size at which requests collide.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model follows every message between the device, the block, the
+walker and software. It has 3 request records (one per device tag), 2 walk
+entries, 2 fence entries, 2 slots of fenced-response store, 2 PASIDs of 2
+pages each, 3 translation requests and 2 page-table changes in all. A PASID
+maps its two pages either as one large page or as two small pages. Software
+changes one page and then invalidates that page or both. The device asks
+for a translation when its cache misses, caches each result that it does
+not discard, discards the result of a request issued before an overlapping
+invalidation arrived, and answers each invalidation at once. A message that
+a state does not expect is an error. The model checks that:
+
+* no stale translation stays in the device after its invalidation has
+  completed,
+* every request gets exactly one completion and every invalidation
+  completes (no deadlock),
+* a request record is on at most one list, and
+* a completion leaves ahead of an earlier waiter of its walk only while the
+  fence holds that waiter.
+
+To keep the states in bounds, the model makes each step of a unit atomic.
+The walker reads the page table when it responds. Requests and invalidation
+completions travel on RX in two queues, so either can pass the other. The
+completion store and the egress are one in-order queue. Fields of idle
+entries are undefined. Every step except the final idle one moves the model
+forward, so a state in which nothing can fire before all work is done is a
+deadlock.
+
+The message model leaves out page requests, page group responses and the
+group tracker, the queues and drain, registers, resets, walker credits, the
+cycle timing of every unit, and the sizes of ranges above two pages.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model runs the slot cycle by cycle with the walk table, the
+waiter link memory with its pending write and pending read, the record
+memory, the park list and retry, the completion register, and the fence
+entries, hold vectors and store. It has 3 request records, 2 walk entries,
+3 keys over 2 PASIDs, 2 fence entries, 2 slots of store, 4 requests and 2
+invalidations in all. In each cycle a request may arrive, any pending walk
+may respond, an invalidation may be offered and any pending entry may
+complete. From every slot boundary the model can also drain, with the walker
+and the device answering at once and nothing new arriving, and a drain slot
+that changes nothing is a deadlock. The model checks that:
+
+* every outstanding request is in exactly one place (ingress, park list,
+  retry, one waiter list or the completion register),
+* the tail of each list is its last waiter, reached through the link words
+  as they stand with the pending write,
+* each pop is of an outstanding request of that walk and key, built with
+  that walk's result, and in the order in which the waiters joined, and
+* every request completes and every held message leaves (no deadlock).
+
+The pipeline model leaves out the walk request queue and credits (the
+walker may answer any pending walk in any cycle), the ingress skid buffer
+(one register), the completion store and egress (the fence output is always
+taken), page requests, ranges (the fence matches by PASID), resets, and the
+7-cycle latency, which is counted in section Timing budget.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - states
+     - time (s)
+     - result
+   * - ``prq_message``
+     - the design
+     - 21,201,072
+     - 142
+     - no error
+   * - ``prq_pipeline``
+     - the design
+     - 2,568,485
+     - 32
+     - no error
+   * - ``message_marks_by_page``
+     - an invalidation marks only walks whose page lies in its range
+     - 7,317,820
+     - 47
+     - stale translation after the invalidation completed
+   * - ``message_later_holds``
+     - a later invalidation holds messages already held, and its request
+       waits behind them
+     - 2,813,230
+     - 15
+     - deadlock
+   * - ``message_strict_walk_order``
+     - completions of one walk must leave in join order
+     - 518,732
+     - 3
+     - a completion leaves ahead of an earlier waiter of its walk
+   * - ``message_hold_behind_walk``
+     - as above, and the fence holds a completion behind a held waiter of
+       its walk
+     - 23,841,408
+     - 158
+     - no error
+   * - ``message_device_waits``
+     - the device answers an invalidation only after its earlier requests
+       have completed
+     - 1,372,543
+     - 8
+     - deadlock
+   * - ``pipeline_icpl_same_cycle``
+     - an invalidation completion does not clear the hold vector written in
+       its cycle
+     - 23,220
+     - 0
+     - deadlock
+   * - ``pipeline_no_forwarding``
+     - the pop read is not given the pending link word
+     - 264
+     - 0
+     - read of a link word that was never written
+   * - ``pipeline_arrival_order``
+     - 4 records and 5 requests, waiters must join in arrival order
+     - 1,687,194
+     - 21
+     - a parked request joins behind a later arrival
+
+The states are those explored to the end, or to the first error, in one
+run of ``make model`` and ``make -C model variants`` on four threads. A
+run that stops at an error explores a slightly different number of states
+each time, because the threads share the work in a different order.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models found the following, and the design was changed or the rule
+stated as a result. Each counterexample is also a testbench case.
+
+1. A later invalidation must never hold a message that was held before it
+   was accepted, and its invalidation request must not wait for held
+   messages. Otherwise a completion held by invalidation A and then by B
+   keeps B's request from leaving, and B never completes
+   (``message_later_holds``, design review row 13).
+2. An invalidation must mark every walk of its PASID, whatever the page. A
+   walk for page 1 that read a two-page translation before software changed
+   page 0 otherwise takes a request that the device issued after the
+   invalidation, and the device caches the old translation of page 0
+   (``message_marks_by_page``, design review row 14).
+3. The fence can hold one waiter of a walk and pass a later one. This
+   happens when an invalidation of the same PASID marks the walk between
+   the two pops, or when the held waiter is free to leave but sits behind
+   another held message. Mizzen-PRQ interface therefore places no order on
+   completions, those of one walk included. Holding a completion behind a
+   held waiter of its walk keeps the order (``message_hold_behind_walk``)
+   but needs a walk number per held message and gives the device nothing,
+   so it is not built.
+4. An invalidation completion that arrives in the cycle in which the fence
+   stores a message held by that invalidation must also clear its bit in
+   the vector written in that cycle. Otherwise the message waits for an
+   invalidation that is already gone (``pipeline_icpl_same_cycle``).
+5. The pending link word must be forwarded to a pop read of the old tail,
+   as section Slot schedule states (``pipeline_no_forwarding``).
+6. A parked request can join a walk behind a request of its key that
+   arrived later, because a new hit joins while the park list is not
+   empty. The interface allows this (``pipeline_arrival_order``).
+7. The device must answer an invalidation without waiting for its earlier
+   translation requests. A device that waits deadlocks with rule 3 of the
+   fence (``message_device_waits``). Mizzen-PRQ integration notes state this
+   rule.
+
+Changes from the reviewed plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - A lookup is compared and updated in one cycle, in phase A only.
+     - A retry and a new request share one lookup slot, and phase B belongs
+       to pops, so a lookup and a pop never update one entry in the same
+       cycle.
+   * - A parked retry takes the phase A lookup slot, and RX waits one slot.
+     - A retry and a new request looked up in the same phase could take one
+       free entry or append to one tail (design review row 15).
+   * - The waiter's tag and attributes are carried in the link word, and a
+       completion never reads the request record.
+     - The record port's phase B read is then free for parked retries, and
+       the record read leaves the walk-response-to-TX path.
+   * - The park list is a FIFO of 256 record numbers in flops.
+     - A park list threaded through the waiter links needs more SRAM
+       accesses than the slot provides (design review row 18).
+   * - An invalidation marks every walk of its PASID, whatever the page.
+     - A large-page translation in flight stays stale otherwise (design
+       review row 14).
+   * - A completion matches an invalidation by the overlap of the
+       invalidated range with the aligned range of its translation size.
+     - A translation covers every page of its size, not only the requested
+       one.
+   * - An invalidation request follows only the messages that passed the
+       fence before it, and a later invalidation never holds a message
+       already held.
+     - An invalidation and a held completion would otherwise wait for each
+       other (design review row 13).
+   * - The completion store is strictly in order.
+     - New completions passing the store starve the stored ones and the
+       invalidation requests behind them (design review row 17).
+   * - An invalidation completion clears its bit in the hold vector written
+       in the same cycle.
+     - The pipeline model found a message held for good otherwise.
+   * - Completions carry no order, those of one walk included.
+     - The fence can hold one waiter of a walk and pass a later one.
