@@ -64,7 +64,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=translate",
@@ -76,7 +76,8 @@
       "+test=stalls",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/prq_model.sv",

@@ -33,7 +33,7 @@ Common fields
      - 128
      - the low 128 bits of a TX beat (interface, TX beat format)
    * - walk result
-     - 62
+     - 64
      - status[1:0], page[51:0], size[5:0], read, write, exe, priv
 
 ``WALK_ENTRIES`` (parameter of the top and of ``prq_walk_match``) sets the
@@ -127,12 +127,12 @@ Ports are listed without ``clk``, ``rst`` and ``phase``.
   ``link_wr_data[31:0]``.
   Walk requests to ``prq_walker_if``: ``wreq_valid`` (pulse), ``wreq_id[5:0]``,
   ``wreq_key[92:0]``. Walk results from it: ``wrsp_valid`` (pulse),
-  ``wrsp_id[5:0]``, ``wrsp_result[61:0]``.
+  ``wrsp_id[5:0]``, ``wrsp_result[63:0]``.
   Marks from ``prq_fence``: ``mark_valid`` (pulse), ``mark_pasid_valid``,
   ``mark_pasid[19:0]``.
   Pop interface to ``prq_complete``: ``pop_valid`` (pulse, phase B),
   ``pop_key[92:0]``, ``pop_attr[12:0]``, ``pop_record[7:0]``,
-  ``pop_result[61:0]``, ``pop_marked``, ``pop_more`` (count was above 1);
+  ``pop_result[63:0]``, ``pop_marked``, ``pop_more`` (count was above 1);
   ``pop_ready`` (the fence can take a completion in the next cycle);
   ``next_valid`` (pulse, phase A), ``next_record[7:0]``, ``next_attr[12:0]``
   (the new head). ``prq_walk_match`` may equally own the pop selection and

@@ -1,10 +1,44 @@
-include = "signoff/mizzen_prq.limits.toml"
+include = ["signoff/mizzen_prq.limits.toml", "signoff/mizzen_prq.logic.toml"]
 design = "design.json"
 
+[vars]
+synthesis = "build/flow/synth"
+layout = "build/flow/results/asap7/mizzen_prq/base"
+
 [files]
-synth = "build/flow/synth/mizzen_prq.v"
-def = "build/flow/results/asap7/mizzen_prq/base/6_final.def"
-gds = "build/flow/results/asap7/mizzen_prq/base/6_final.gds"
+synth = "$synthesis/mizzen_prq.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Bumps on a 25 um staggered array, so that each supply has a bump every 50 um. A bump's 16 um pad
+# lands on one M9 strap of its net, fed at three points along it.
+[power]
+sources.VDD = [
+  ["M9", 10.36, 19.0], ["M9", 10.36, 25.0], ["M9", 10.36, 31.0], ["M9", 10.36, 69.0],
+  ["M9", 10.36, 75.0], ["M9", 10.36, 81.0], ["M9", 10.36, 119.0], ["M9", 10.36, 125.0],
+  ["M9", 10.36, 131.0], ["M9", 60.36, 19.0], ["M9", 60.36, 25.0], ["M9", 60.36, 31.0],
+  ["M9", 60.36, 69.0], ["M9", 60.36, 75.0], ["M9", 60.36, 81.0], ["M9", 60.36, 119.0],
+  ["M9", 60.36, 125.0], ["M9", 60.36, 131.0], ["M9", 110.36, 19.0], ["M9", 110.36, 25.0],
+  ["M9", 110.36, 31.0], ["M9", 110.36, 69.0], ["M9", 110.36, 75.0], ["M9", 110.36, 81.0],
+  ["M9", 110.36, 119.0], ["M9", 110.36, 125.0], ["M9", 110.36, 131.0], ["M9", 160.36, 19.0],
+  ["M9", 160.36, 25.0], ["M9", 160.36, 31.0], ["M9", 160.36, 69.0], ["M9", 160.36, 75.0],
+  ["M9", 160.36, 81.0], ["M9", 160.36, 119.0], ["M9", 160.36, 125.0], ["M9", 160.36, 131.0],
+  ["M9", 210.36, 19.0], ["M9", 210.36, 25.0], ["M9", 210.36, 31.0], ["M9", 210.36, 69.0],
+  ["M9", 210.36, 75.0], ["M9", 210.36, 81.0], ["M9", 210.36, 119.0], ["M9", 210.36, 125.0],
+  ["M9", 210.36, 131.0], ["M9", 260.36, 19.0], ["M9", 260.36, 25.0], ["M9", 260.36, 31.0],
+  ["M9", 260.36, 69.0], ["M9", 260.36, 75.0], ["M9", 260.36, 81.0], ["M9", 260.36, 119.0],
+  ["M9", 260.36, 125.0], ["M9", 260.36, 131.0],
+]
+sources.VSS = [
+  ["M9", 32.16, 44.0], ["M9", 32.16, 50.0], ["M9", 32.16, 56.0], ["M9", 32.16, 94.0],
+  ["M9", 32.16, 100.0], ["M9", 32.16, 106.0], ["M9", 82.16, 44.0], ["M9", 82.16, 50.0],
+  ["M9", 82.16, 56.0], ["M9", 82.16, 94.0], ["M9", 82.16, 100.0], ["M9", 82.16, 106.0],
+  ["M9", 132.16, 44.0], ["M9", 132.16, 50.0], ["M9", 132.16, 56.0], ["M9", 132.16, 94.0],
+  ["M9", 132.16, 100.0], ["M9", 132.16, 106.0], ["M9", 182.16, 44.0], ["M9", 182.16, 50.0],
+  ["M9", 182.16, 56.0], ["M9", 182.16, 94.0], ["M9", 182.16, 100.0], ["M9", 182.16, 106.0],
+  ["M9", 232.16, 44.0], ["M9", 232.16, 50.0], ["M9", 232.16, 56.0], ["M9", 232.16, 94.0],
+  ["M9", 232.16, 100.0], ["M9", 232.16, 106.0],
+]
 
 [[mode]]
 name = "func"
