@@ -2,11 +2,12 @@ Units and internal interfaces
 =============================
 
 This is the contract between the units of ``mizzen_prq``. Each unit is one
-module in one file under ``rtl/``. Every unit runs on ``clk`` unless stated,
-takes ``rst`` (synchronous, active high, from ``prq_reset_sync``) and the
-slot phase ``phase`` (0 in phase A, 1 in phase B, 0 in the first cycle after
-reset, then toggling every cycle). Streams between units are valid/ready
-unless named a pulse. A pulse is high for one cycle.
+module in one file under ``rtl/``. Every unit runs on ``clk`` unless stated
+and takes ``rst`` (synchronous, active high, from ``prq_reset_sync``). A
+unit on the slot schedule also takes the slot phase ``phase`` (0 in phase A,
+1 in phase B, 0 in the first cycle after reset, then toggling every cycle).
+Streams between units are valid/ready unless named a pulse. A pulse is high
+for one cycle.
 
 Common fields
 -------------
@@ -44,7 +45,9 @@ Slot schedule
 
 The core runs a fixed two-cycle slot. The request record and waiter link
 memories are single-port. They are written only in phase A and read only in
-phase B.
+phase B. The fence, the completion queue and egress are not on the slot.
+They move one message per cycle, and the completion store does one access
+in any cycle.
 
 .. list-table::
    :header-rows: 1
@@ -163,21 +166,51 @@ Ports are listed without ``clk``, ``rst`` and ``phase``.
   ``inv_valid``, ``inv_ready``, ``inv_tag[7:0]``, ``inv_guest[3:0]``,
   ``inv_requester[15:0]``, ``inv_pasid_valid``, ``inv_pasid[19:0]``,
   ``inv_page[51:0]``, ``inv_size[5:0]``; ``icpl_valid``, ``icpl_itags[31:0]``.
-  Out: ``pass_valid``, ``pass_ready``, ``pass_item[127:0]`` (messages in TX
-  order, invalidation requests among them); ``mark_*``;
-  ``cmd_done_valid``, ``cmd_done_tag[7:0]``; ``itag_unknown`` (pulse).
-  ``cpl_ready`` and ``pgr_ready`` are low while the store is full. An
-  invalidation completion is taken in any cycle beside that action, and it
-  also clears its bit in a hold vector written in the same cycle.
+  Out: ``pass_valid``, ``pass_ready``, ``pass_item[127:0]`` (translation
+  completions); ``side_valid``, ``side_ready``, ``side_item[127:0]``,
+  ``side_after[9:0]`` (page group responses and invalidation requests);
+  ``mark_*``; ``cmd_done_valid``, ``cmd_done_tag[7:0]``; ``itag_unknown``
+  (pulse).
+  Each output has its own register. A passed or released message goes out
+  on the one of its kind, in the order in which the fence takes it, and a
+  release waits while that register is full. ``side_after`` is a 10-bit
+  count of the completions that entered the ``pass_*`` register before the
+  message was taken. For an invalidation request it is the number of
+  completions that egress must send first. For a page group response it
+  carries the same count and is not used.
+  ``cpl_ready`` is low while ``pass_*`` is full, ``pgr_ready`` and
+  ``inv_ready`` while ``side_*`` is full, and all three while the store is
+  full or a release waits. An invalidation completion is taken in any cycle
+  beside that action, and it also clears its bit in a hold vector written in
+  the same cycle.
 
 ``prq_cpl_queue``
-  Completion store (2 x ``fakeram_256x64``, 256 x 128) as a FIFO with flop
-  stages. Strict order: an item bypasses the store only when the store is
-  empty; writes in phase A, reads in phase B. In: ``pass_*``. Out:
+  Completion store (2 x ``fakeram_256x64``, 256 x 128) as a FIFO between an
+  input stage and an output stage of two entries each in flops. In:
+  ``pass_*``; ``pass_ready`` is low while the input stage is full. Out:
   ``txq_valid``, ``txq_ready``, ``txq_item[127:0]``.
+  Strict order: a completion bypasses the store only when the store, a read
+  in flight and the input stage ahead of it are empty and the output stage
+  has room, and then reaches ``txq_*`` one cycle after ``pass_*``. The store
+  does at most one access in any cycle. It reads when it holds items and the
+  output stage has room for that read and for the one in flight. It writes
+  the oldest input item that cannot go to the output stage in a cycle with no
+  read. While the last item of the store is being read, the input item waits
+  one cycle and then goes straight to the output stage. Reads come first, so
+  the input stage fills and holds the fence back until a backlog clears, even
+  while completions keep arriving.
 
 ``prq_egress``
-  Registers the TX beat. Top ports ``tx_*``. In: ``txq_*``.
+  Registers the TX beat. Top ports ``tx_*``. In: ``txq_*``; ``side_*``, into
+  a 4-entry FIFO in flops (``side_ready`` is low when it is full).
+  A 10-bit count of the completions taken from ``txq_*`` runs beside the
+  FIFO. The head side item is eligible when it is a page group response, or
+  an invalidation request whose ``side_after`` the count has reached (the
+  count minus ``side_after``, modulo 1024, is below 512). The beat register
+  takes one item per cycle and alternates between the eligible side head and
+  ``txq_*`` when both wait. An invalidation request therefore follows every
+  completion that passed the fence before it, by the count, and every page
+  group response that did, by the FIFO. Later completions may overtake it.
 
 ``prq_cmd``
   Command skid buffer and decode. Top ports ``cmd_valid``, ``cmd_ready``,
