@@ -11,3 +11,7 @@ $(NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	  DESIGN_NAME=$(DESIGN_NAME) SYNTH_SDC=constraints/func.sdc RTL_FILES="$(RTL)" \
 	  SYNTH_UNITS="$(UNITS)" $(SYNTH_EXE) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Clock tree options of the router's own. A -max_skew of 0 builds a balanced tree with no skew on
+# purpose, and keeps timing repair from reshaping it later.
+PNR_CTS_ARGS := -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 0
