@@ -80,7 +80,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_done.tcl
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_done.tcl flow/macro_clock.tcl \
-  flow/clock_report.tcl
+  flow/clock_report.tcl flow/scan_reorder.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global route with timing repair on its parasitics

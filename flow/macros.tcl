@@ -60,7 +60,9 @@ lassign [master_size fakeregfile_64x64] file_width file_height
 # Queue store: two tiers of two pairs, flush with the west and north core edges
 set queue [find_store u_queue_store fakeram_256x64 8]
 set upper [place [lindex $queue 0] $left [expr {$top - $tall}] MY]
-set lower [expr {$upper - $tall}]
+# The lower tier stands off the upper one: its top pins lie 0.3 um under its edge, too close to the
+# upper macro's supply pins for the router to reach them cleanly.
+set lower [expr {$upper - $tall - $::env(MACRO_TIER_GAP)}]
 set pair_width [expr {2 * $wide_width + $channel}]
 foreach {first second} $queue tier {upper upper lower lower} column {0 1 0 1} {
   set x [expr {$left + $column * $pair_width}]

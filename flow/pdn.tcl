@@ -13,7 +13,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Straps on M8 and M9 carry the supplies in from the bumps, a pair every 25 um
+# Straps on M7, M8 and M9 carry the supplies in from the bumps, a pair every 25 um on M8 and M9 and
+# every 12.5 um on M7. M6 and M8 both run east to west, so they meet through the M7 straps: a direct
+# connection lays via arrays across the core whose M7 landing breaks the M7 width rule. The M7 pitch
+# keeps the current's way along the thin M6 straps short, above all from the macros.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 
@@ -21,11 +25,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the cuts of the upper stacks: the default arrays break the via spacing rules of V6 and V8
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+# Space the cuts of the upper stacks: the default arrays break the via spacing rules of V6 to V8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: their M4 supply pins join the M5 straps that cross them
+# Macros: straps of their own on M5 and M6 pick up the M4 supply pins across the whole macro and
+# climb to the M7 straps. The core straps stop at each macro's halo, which left a macro fed from its
+# edge alone.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} \
   -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078

@@ -10,8 +10,9 @@ synth = "$synthesis/mizzen_prq.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Bumps on a 25 um staggered array, so that each supply has a bump every 50 um. A bump's 16 um pad
-# lands on one M9 strap of its net, fed at three points along it.
+# Bumps stand in rows 50 um apart, with the supplies alternating every 25 um along a row, so that each
+# supply has a bump every 50 um both ways. A bump's 16 um pad lands on one M9 strap of its net, fed at
+# three points along it.
 [power]
 sources.VDD = [
   ["M9", 10.36, 19.0], ["M9", 10.36, 25.0], ["M9", 10.36, 31.0], ["M9", 10.36, 69.0],
@@ -30,14 +31,20 @@ sources.VDD = [
   ["M9", 260.36, 125.0], ["M9", 260.36, 131.0],
 ]
 sources.VSS = [
-  ["M9", 32.16, 44.0], ["M9", 32.16, 50.0], ["M9", 32.16, 56.0], ["M9", 32.16, 94.0],
-  ["M9", 32.16, 100.0], ["M9", 32.16, 106.0], ["M9", 82.16, 44.0], ["M9", 82.16, 50.0],
-  ["M9", 82.16, 56.0], ["M9", 82.16, 94.0], ["M9", 82.16, 100.0], ["M9", 82.16, 106.0],
-  ["M9", 132.16, 44.0], ["M9", 132.16, 50.0], ["M9", 132.16, 56.0], ["M9", 132.16, 94.0],
-  ["M9", 132.16, 100.0], ["M9", 132.16, 106.0], ["M9", 182.16, 44.0], ["M9", 182.16, 50.0],
-  ["M9", 182.16, 56.0], ["M9", 182.16, 94.0], ["M9", 182.16, 100.0], ["M9", 182.16, 106.0],
-  ["M9", 232.16, 44.0], ["M9", 232.16, 50.0], ["M9", 232.16, 56.0], ["M9", 232.16, 94.0],
-  ["M9", 232.16, 100.0], ["M9", 232.16, 106.0],
+  ["M9", 32.16, 19.0], ["M9", 32.16, 25.0], ["M9", 32.16, 31.0], ["M9", 32.16, 69.0],
+  ["M9", 32.16, 75.0], ["M9", 32.16, 81.0], ["M9", 32.16, 119.0], ["M9", 32.16, 125.0],
+  ["M9", 32.16, 131.0], ["M9", 82.16, 19.0], ["M9", 82.16, 25.0], ["M9", 82.16, 31.0],
+  ["M9", 82.16, 69.0], ["M9", 82.16, 75.0], ["M9", 82.16, 81.0], ["M9", 82.16, 119.0],
+  ["M9", 82.16, 125.0], ["M9", 82.16, 131.0], ["M9", 132.16, 19.0], ["M9", 132.16, 25.0],
+  ["M9", 132.16, 31.0], ["M9", 132.16, 69.0], ["M9", 132.16, 75.0], ["M9", 132.16, 81.0],
+  ["M9", 132.16, 119.0], ["M9", 132.16, 125.0], ["M9", 132.16, 131.0], ["M9", 182.16, 19.0],
+  ["M9", 182.16, 25.0], ["M9", 182.16, 31.0], ["M9", 182.16, 69.0], ["M9", 182.16, 75.0],
+  ["M9", 182.16, 81.0], ["M9", 182.16, 119.0], ["M9", 182.16, 125.0], ["M9", 182.16, 131.0],
+  ["M9", 232.16, 19.0], ["M9", 232.16, 25.0], ["M9", 232.16, 31.0], ["M9", 232.16, 69.0],
+  ["M9", 232.16, 75.0], ["M9", 232.16, 81.0], ["M9", 232.16, 119.0], ["M9", 232.16, 125.0],
+  ["M9", 232.16, 131.0], ["M9", 282.16, 19.0], ["M9", 282.16, 25.0], ["M9", 282.16, 31.0],
+  ["M9", 282.16, 69.0], ["M9", 282.16, 75.0], ["M9", 282.16, 81.0], ["M9", 282.16, 119.0],
+  ["M9", 282.16, 125.0], ["M9", 282.16, 131.0],
 ]
 
 [[mode]]

@@ -1,0 +1,3 @@
+# Detailed placement done
+
+write_def $::env(RESULTS_DIR)/3_place.def

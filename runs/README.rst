@@ -1,0 +1,241 @@
+Layout runs
+===========
+
+Each row is one run of the flow from the synthesized netlist. Setup is the
+worst slack at SS, hold the worst at SS and FF, both from the flow's own
+timing at the last stage reached (placement estimate, global routes or
+extracted parasitics). Skew counts the flops and the 19 SRAM clock pins, each
+pin with its 40 ps of internal latency. Overflow is that of the global router
+against the full track capacity. Area is the standard cell area without fill,
+decap and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - skew SS / FF
+     - overflow
+     - router violations
+     - cells
+     - area um2
+     - hold buffers
+     - record title
+   * - 1
+     - clock tree
+     - +83.6 ps
+     - 0
+     - +10.0 ps
+     - 151.5 / 161.9 ps
+     - --
+     - --
+     - 77,687
+     - 12,706
+     - 5.2 %
+     - SRAM clock pins hung straight on the leaves
+   * - 2
+     - clock tree
+     - +124.0 ps
+     - 0
+     - +10.0 ps
+     - 105.8 / 103.2 ps
+     - --
+     - --
+     - 76,373
+     - 12,596
+     - 4.9 %
+     - A buffer per SRAM clock pin
+   * - 3
+     - detailed route, stopped in extraction
+     - +191.3 ps
+     - 0
+     - +10.0 ps
+     - 96.1 / 67.7 ps
+     - 0
+     - 8
+     - 77,401
+     - 12,722
+     - 6.2 %
+     - Abutted macro tiers stop the router
+   * - 4
+     - GDS, full sign-off
+     - +124.5 ps
+     - 0
+     - +3.2 ps
+     - 94.6 / 45.1 ps
+     - 0
+     - 0
+     - 78,380
+     - 12,763
+     - 6.6 %
+     - First routed GDS, SRAM clocks early at global route
+   * - 5
+     - GDS, hand-off views
+     - +132.8 ps
+     - 0
+     - +8.0 ps
+     - 57.5 / 50.3 ps
+     - 0
+     - 0
+     - 79,146
+     - 12,841
+     - 7.0 %
+     - SRAM clocks tuned again at global route
+   * - 6
+     - GDS
+     - +121.9 ps
+     - 0
+     - +4.9 ps
+     - 50.3 / 53.0 ps
+     - 0
+     - 0
+     - 80,261
+     - 12,978
+     - 7.7 %
+     - M7 straps between M6 and M8
+   * - 7
+     - GDS
+     - +128.8 ps
+     - 0
+     - +7.2 ps
+     - 51.7 / 52.6 ps
+     - 0
+     - 0
+     - 76,640
+     - 12,692
+     - 5.4 %
+     - Scan chains ordered by clock leaf
+   * - 8
+     - clock tree, stopped in global route
+     - +98.2 ps
+     - 0
+     - +15.0 ps
+     - 50.5 / 63.3 ps
+     - --
+     - --
+     - 80,971
+     - 12,972
+     - 7.6 %
+     - Hold margin of 15 ps, stopped after the clock tree
+   * - 9
+     - GDS, full sign-off, hand-off views
+     - +128.8 ps
+     - 0
+     - +7.2 ps
+     - 51.7 / 52.6 ps
+     - 0
+     - 0
+     - 76,640
+     - 12,692
+     - 5.4 %
+     - repeat of run 7's settings after run 8
+   * - 10
+     - GDS
+     - +124.8 ps
+     - 0
+     - -1.3 ps
+     - 51.0 / 52.4 ps
+     - 0
+     - 0
+     - 76,608
+     - 12,689
+     - 5.4 %
+     - Hold on the scan inputs
+   * - 11
+     - GDS, hand-off views
+     - +128.0 ps
+     - 0
+     - +8.2 ps
+     - 51.0 / 52.1 ps
+     - 0
+     - 0
+     - 76,625
+     - 12,691
+     - 5.4 %
+     - Hold on the scan inputs
+   * - 12
+     - GDS, full sign-off, hand-off views
+     - +169.4 ps
+     - 0
+     - +6.3 ps
+     - 53.0 / 49.2 ps
+     - 0
+     - 0
+     - 78,506
+     - 13,098
+     - 5.4 %
+     - run 11's settings on the RTL after later bench fixes
+   * - 13
+     - GDS, full sign-off
+     - +109.3 ps
+     - 0
+     - +6.9 ps
+     - 69.5 / 56.6 ps
+     - 0
+     - 0
+     - 87,073
+     - 14,648
+     - 6.5 %
+     - SRAM clock taps load the tree
+   * - 14
+     - clock tree, stopped
+     - +73.5 ps
+     - 0
+     - +9.8 ps
+     - 97.1 / 140.0 ps
+     - --
+     - --
+     - 85,043
+     - 14,451
+     - 4.8 %
+     - SRAM clock taps load the tree
+   * - 15
+     - GDS, full sign-off, hand-off views
+     - +147.3 ps
+     - 0
+     - +7.5 ps
+     - 63.6 / 45.7 ps
+     - 0
+     - 0
+     - 85,654
+     - 14,555
+     - 5.8 %
+     - SRAM clock taps load the tree
+
+Sign-off runs
+-------------
+
+Each full sign-off run read a copy of one run's DEF, GDS and synthesized
+netlist. Figures are the sign-off command's own, from extracted parasitics;
+a dash marks a figure that was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout of run
+     - verdict
+     - setup slack
+     - hold slack
+     - clock skew
+     - failing checks that concern the layout
+   * - 4
+     - FAIL
+     - +131.7 ps
+     - +0.4 ps (TT)
+     - 54.5 ps
+     - drc (rule M7.W.2, 3 markers)
+   * - 9
+     - FAIL
+     - +134.9 ps
+     - +5.2 ps
+     - --
+     - none; the failures were pending rows with nothing left under them
+   * - 12
+     - OPEN
+     - +187.5 ps
+     - +6.0 ps (FF)
+     - 41.0 ps
+     - none; every open item waits for the bench
