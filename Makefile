@@ -181,3 +181,18 @@ include tests/checks.mk tools/equiv.mk tools/fourstate.mk
 .PHONY: model
 model:
 	$(MAKE) --no-print-directory -C model model
+
+# Sign-off from this checkout: layout to GDS and hand-off views, the sign-off command, and the
+# project's own checks on the final layout
+.PHONY: signoff own-checks
+signoff: handoff
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \
+	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory cells-check CELLS_LAYOUT=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-check CLOCK_LAYOUT=$(RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(RESULTS)/6_final.spef

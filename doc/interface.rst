@@ -700,7 +700,10 @@ as its ITAG. When it is accepted:
    the aligned range of the translation size that holds the requested page.
    A page group response whose PASID matches is held whatever its range.
    Completions of marked walks are not held: the device discards results of
-   requests that it issued before the invalidation arrived.
+   requests that it issued before the invalidation arrived. A completion
+   that had left its walk before the walk was marked, and had not yet been
+   checked, can still be held. The device must therefore answer an
+   invalidation without waiting for translation completions.
 4. Held messages leave in the order in which they were held, each once
    every invalidation that held it has completed. Invalidations accepted
    after a message was held never hold it.

@@ -30,13 +30,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: straps of their own on M5 and M6 pick up the M4 supply pins across the whole macro and
-# climb to the M7 straps. The core straps stop at each macro's halo, which left a macro fed from its
-# edge alone.
+# Macros: M5 straps of their own every 1.35 um pick up the M4 supply pins, which are thin, along
+# their whole length, and join the core's M6 straps that cross the macro. A macro grid with M6
+# straps of its own was cut off from the core's M7 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} \
   -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078

@@ -204,6 +204,18 @@ decap and taps.
      - 14,555
      - 5.8 %
      - SRAM clock taps load the tree
+   * - 16
+     - GDS, full sign-off, hand-off views
+     - +132.0 ps
+     - 0
+     - +3.4 ps
+     - 42.1 / 43.6 ps
+     - 0
+     - 0
+     - 85,640
+     - 14,557
+     - 5.7 %
+     - Grid over the macros for static drop
 
 Sign-off runs
 -------------
@@ -239,3 +251,9 @@ a dash marks a figure that was not kept.
      - +6.0 ps (FF)
      - 41.0 ps
      - none; every open item waits for the bench
+   * - 13
+     - FAIL
+     - +117.5 ps
+     - +6.2 ps
+     - 61.6 ps
+     - ir (drop 5.8 % on VDD, 6.2 % on VSS); the other failures were pending rows with nothing left under them
