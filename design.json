@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=translate",
       "+test=fence",
+      "+test=marked_walk",
       "+test=pages",
       "+test=core_reset",
       "+test=reg_reset",

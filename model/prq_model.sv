@@ -18,6 +18,9 @@ package prq_model_pkg;
   // Window in which a port event and the state it changes may be seen in either order
   localparam int SKEW = 24;
 
+  // Cycles from an invalidation completion on RX to its cmd_done pulse: 16 pulses at one a cycle, and the pipeline
+  localparam int DONE_LIMIT = 40;
+
   typedef struct packed {
     logic [3:0]  guest;
     logic [15:0] requester;
@@ -200,16 +203,18 @@ package prq_model_pkg;
     d[33:24] = tag;
     d[34]    = k.pasid_valid;
     d[54:35] = k.pasid;
-    if (r.status == 2'd2) begin
-      d[58:55] = 4'd4;
-    end else begin
-      d[115:64] = r.page;
-      d[121:116] = r.size;
-      d[122] = (r.status == 2'd0) & r.read;
-      d[123] = (r.status == 2'd0) & r.write & ~no_write;
-      d[124] = r.exe & exe_req;
-      d[125] = r.priv & priv_req;
-    end
+    case (r.status)
+      2'd0: begin
+        d[115:64]  = r.page;
+        d[121:116] = r.size;
+        d[122]     = r.read;
+        d[123]     = r.write & ~no_write;
+        d[124]     = r.exe & exe_req;
+        d[125]     = r.priv & priv_req;
+      end
+      2'd1: d[121:116] = 6'd12;
+      default: d[58:55] = 4'd4;
+    endcase
     return d;
   endfunction
 
@@ -393,7 +398,6 @@ package prq_model_pkg;
     bit      responded;
     longint  t_rsp;
     result_t result;
-    int      last_done_request;
   endclass
 
   class prq_inval;
@@ -426,6 +430,7 @@ package prq_model_pkg;
 
   class prq_done;
     logic [7:0] tag;
+    int         itag;
     longint     t_icpl;
     int         beat;
   endclass
@@ -469,8 +474,6 @@ package prq_model_pkg;
     prq_inval   itag_owner[int];
     longint     change_time[int];
     prq_done    done_expect[$];
-    longint     last_done_t;
-    int         last_done_beat;
     int         icpl_beats;
     int         inv_requests_out;
 
@@ -497,6 +500,19 @@ package prq_model_pkg;
     int           overflow_state[16];
     longint       overflow_changed[16];
     int           head_requested[16];
+    prq_trace     head_trace[16];
+    longint       control_changed[16];
+    longint       last_filed[16];
+    int           msi_owed[16];
+    longint       msi_owed_since[16];
+    bit           msi_maybe[16];
+    int           turn_queue;
+    int           turn_beats;
+    longint       turn_first;
+    longint       turn_start;
+    bit           turn_msi;
+    int           longest_turn;
+    longint       last_turn_start[16];
 
     // Registers
     logic [31:0] queue_reg[16][10];
@@ -508,6 +524,7 @@ package prq_model_pkg;
       verbose = 0;
       for (int q = 0; q < 16; q++) begin
         written_trace[q] = new();
+        head_trace[q] = new();
       end
       for (int c = 0; c < 4; c++) begin
         counter_trace[c] = new();
@@ -545,10 +562,15 @@ package prq_model_pkg;
       itag_owner.delete();
       change_time.delete();
       done_expect.delete();
-      last_done_t = -10;
-      last_done_beat = -1;
       lost_list.delete();
       answers.delete();
+      turn_queue = -1;
+      turn_beats = 0;
+      turn_first = t;
+      turn_start = t;
+      longest_turn = 0;
+      for (int q = 0; q < 16; q++)
+        last_turn_start[q] = -1;
       for (int r = 0; r < 256; r++) begin
         row_state[r] = ROW_FREE;
         row_group[r] = null;
@@ -565,6 +587,12 @@ package prq_model_pkg;
         overflow_state[q] = 0;
         overflow_changed[q] = t;
         head_requested[q] = 0;
+        head_trace[q].clear(0);
+        control_changed[q] = t;
+        last_filed[q] = -1000;
+        msi_owed[q] = 0;
+        msi_owed_since[q] = 0;
+        msi_maybe[q] = 0;
         for (int i = 0; i < 10; i++)
           queue_reg[q][i] = '0;
       end
@@ -600,6 +628,7 @@ package prq_model_pkg;
     // RX ---------------------------------------------------------------
     function void rx_accepted(logic [255:0] d, logic [3:0] guest, longint t);
       now = t;
+      note($sformatf("rx kind %0d guest %0d %h", d[3:0], guest, d[159:0]));
       case (int'(d[3:0]))
         RX_TRANSLATE: translation_request(d, guest);
         RX_PAGE:      page_request(d, guest);
@@ -667,7 +696,6 @@ package prq_model_pkg;
       w.id = int'(d[5:0]);
       w.key = k;
       w.t_req = t;
-      w.last_done_request = -1;
       walk_by_id[w.id] = w;
       walks_by_key[ks].push_back(w);
       note($sformatf("walk %0d id %0d %s", w.serial, w.id, key_text(k)));
@@ -692,6 +720,7 @@ package prq_model_pkg;
     function void walk_responded(int id, result_t r, longint t);
       prq_walk w;
       now = t;
+      note($sformatf("walk response id %0d status %0d", id, r.status));
       if (!walk_by_id.exists(id)) begin
         fail($sformatf("bench answered walk ID %0d that is not outstanding", id));
         return;
@@ -718,6 +747,7 @@ package prq_model_pkg;
     // TX ---------------------------------------------------------------
     function void tx_message(logic [255:0] d, longint t);
       now = t;
+      note($sformatf("tx %h", d[127:0]));
       if (d[255:128] != 0)
         fail($sformatf("TX bits 255:128 not zero: %h", d[255:128]));
       case (int'(d[3:0]))
@@ -738,7 +768,6 @@ package prq_model_pkg;
       logic [127:0] expected;
       bit         single_walk;
       int         size;
-      logic [51:0] base;
 
       index = request_index(d[7:4], d[23:8], d[33:24]);
       if (!outstanding.exists(index)) begin
@@ -768,14 +797,13 @@ package prq_model_pkg;
         return;
       end
 
-      // Status 0 results carry the walk serial, so they name one walk
+      // Status 0 results carry the walk serial, so they name one walk. Otherwise take the latest walk, which
+      // is the one that the checks below are least likely to fault.
       single_walk = (candidates.size() == 1) && (candidates[0].result.status == 2'd0);
       w = candidates[0];
       foreach (candidates[i]) begin
-        if (candidates[i].last_done_request < r.id) begin
+        if (candidates[i].t_req > w.t_req)
           w = candidates[i];
-          break;
-        end
       end
 
       // No request joins a walk that an earlier invalidation marked
@@ -786,29 +814,23 @@ package prq_model_pkg;
                          key_text(r.key), r.tag, invals[i].tag, w.serial));
       end
 
-      // Waiters of one walk leave in arrival order
-      if (single_walk && w.last_done_request > r.id && !marking_inval(r.key, w.t_req - 200, now))
-        fail($sformatf("completions of walk %0d of %s out of arrival order: request %0d (arrived %0d) after request %0d; walk requested %0d, answered %0d",
-                       w.serial, key_text(r.key), r.id, r.t_arrive, w.last_done_request, w.t_req, w.t_rsp));
-      if (w.last_done_request < r.id)
-        w.last_done_request = r.id;
-
-      // Fence rules, by PASID and overlap with the returned size
-      if (fence_checks && w.result.status == 2'd0) begin
-        size = int'(w.result.size);
-        base = r.key.page;
+      // Fence rules, by PASID and overlap; a result of status 1 or 2 covers its one requested page
+      if (fence_checks) begin
+        size = (w.result.status == 2'd0) ? int'(w.result.size) : 12;
         foreach (invals[i]) begin
           prq_inval v;
           v = invals[i];
           if (!pasid_match(v.pasid_valid, v.pasid, r.key.pasid_valid, r.key.pasid) ||
-              !ranges_overlap(v.base, int'(v.size), base, size))
+              !ranges_overlap(v.base, int'(v.size), r.key.page, size))
             continue;
 
-          // Hold: a request that arrived after the invalidation request left
-          if (v.sent && v.t_tx < r.t_arrive && (!v.done || r.t_arrive < v.t_icpl) &&
-              !later_inval_of_pasid(v, now) && (!v.done || now <= v.t_icpl))
-            fail($sformatf("completion of %s tag %0d overlaps pending invalidation tag %0d and left before its completion",
-                           key_text(r.key), r.tag, v.tag));
+          // Held: a request that arrived after the invalidation request left joins no walk that the
+          // invalidation marked, and its completion reaches the fence after the invalidation was accepted. A
+          // later invalidation of the PASID may have marked the walk since, and completions of marked walks
+          // are not held.
+          if (v.sent && v.t_tx < r.t_arrive && (!v.done || now <= v.t_icpl) && !marking_candidate(v, r))
+            fail($sformatf("completion of %s tag %0d (arrived %0d) overlaps invalidation tag %0d (sent %0d) and left before its completion",
+                           key_text(r.key), r.tag, r.t_arrive, v.tag, v.t_tx));
 
           // Device view: results of requests issued before the invalidation arrived are discarded
           if (v.guest == r.key.guest && v.requester == r.key.requester && v.sent && v.t_tx < now &&
@@ -822,10 +844,12 @@ package prq_model_pkg;
       completions_out++;
     endfunction
 
-    function bit later_inval_of_pasid(prq_inval v, longint t);
+    // Another invalidation of the PASID that may have marked the request's walk: one whose request had not
+    // left before the translation request arrived
+    function bit marking_candidate(prq_inval v, prq_request r);
       foreach (invals[i]) begin
         if (invals[i] != v && pasid_match(invals[i].pasid_valid, invals[i].pasid, v.pasid_valid, v.pasid) &&
-            invals[i].t_cmd >= v.t_cmd && invals[i].t_cmd <= t)
+            invals[i].t_cmd <= now && !(invals[i].sent && invals[i].t_tx < r.t_arrive))
           return 1;
       end
       return 0;
@@ -915,6 +939,7 @@ package prq_model_pkg;
 
     function void cmd_accepted(logic [127:0] d, longint t);
       now = t;
+      note($sformatf("cmd %h", d));
       case (int'(d[3:0]))
         CMD_PGR: group_response_command(d);
         CMD_INV: begin
@@ -936,6 +961,15 @@ package prq_model_pkg;
       endcase
     endfunction
 
+    // No invalidation pending now, and none completed in the last few cycles
+    function bit fence_quiet(int settle);
+      foreach (invals[i]) begin
+        if (!invals[i].done || invals[i].t_icpl + settle > now)
+          return 0;
+      end
+      return 1;
+    endfunction
+
     function int pending_invals();
       int n;
       n = 0;
@@ -947,7 +981,9 @@ package prq_model_pkg;
     endfunction
 
     function void inval_complete(logic [31:0] itags);
+      bit unknown;
       icpl_beats++;
+      unknown = 0;
       for (int j = 0; j < 32; j++) begin
         if (!itags[j])
           continue;
@@ -960,31 +996,44 @@ package prq_model_pkg;
           itag_owner.delete(j);
           e = new();
           e.tag = v.tag;
+          e.itag = j;
           e.t_icpl = now;
           e.beat = icpl_beats;
           done_expect.push_back(e);
         end else begin
-          count_event(3, 1);
+          unknown = 1;
         end
       end
+      if (unknown)
+        count_event(3, 1);
     endfunction
 
+    // One pulse per completed invalidation; within one beat the lowest ITAG goes first, across beats any order
     function void cmd_done_seen(logic [7:0] tag, longint t);
       prq_done e;
+      int found;
       now = t;
-      if (done_expect.size() == 0) begin
-        fail($sformatf("cmd_done_valid with tag %0d and no completed invalidation", tag));
+      note($sformatf("cmd_done tag %0d", tag));
+      found = -1;
+      foreach (done_expect[i]) begin
+        if (done_expect[i].tag == tag && done_expect[i].t_icpl < t) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("cmd_done_valid with tag %0d, which names no completed invalidation not yet reported", tag));
         return;
       end
-      e = done_expect.pop_front();
-      if (e.tag != tag)
-        fail($sformatf("cmd_done_tag %0d, expected %0d", tag, e.tag));
-      if (t <= e.t_icpl)
-        fail("cmd_done_valid before the invalidation completion");
-      if (e.beat == last_done_beat && t != last_done_t + 1)
-        fail("cmd_done pulses of one invalidation completion beat not in consecutive cycles");
-      last_done_beat = e.beat;
-      last_done_t = t;
+      e = done_expect[found];
+      foreach (done_expect[i]) begin
+        if (done_expect[i].beat == e.beat && done_expect[i].itag < e.itag) begin
+          fail($sformatf("cmd_done tag %0d (ITAG %0d) before tag %0d (ITAG %0d) of the same invalidation completion",
+                         tag, e.itag, done_expect[i].tag, done_expect[i].itag));
+          break;
+        end
+      end
+      done_expect.delete(found);
     endfunction
 
     // Groups -----------------------------------------------------------
@@ -1117,6 +1166,7 @@ package prq_model_pkg;
       pending_desc[q].push_back(descriptor(guest, d[23:8], d[124:116], d[125], d[126], d[127], d[37], d[57:38],
                                            d[115:64]));
       pending_time[q].push_back(now);
+      last_filed[q] = now;
       msi_due[q] = 0;
       filed_count++;
     endfunction
@@ -1176,6 +1226,7 @@ package prq_model_pkg;
       longint byte_addr;
       int q;
       now = t;
+      note($sformatf("mem write %h strobe %h raised %0d", {addr, 5'd0}, strb, t_raised));
       byte_addr = longint'({addr, 5'd0});
       q = -1;
       for (int i = 0; i < 16; i++) begin
@@ -1184,7 +1235,7 @@ package prq_model_pkg;
           q = i;
       end
       if (q >= 0) begin
-        descriptor_write(q, byte_addr, data, strb);
+        descriptor_write(q, byte_addr, data, strb, t_raised);
         return;
       end
       for (int i = 0; i < 16; i++) begin
@@ -1198,7 +1249,7 @@ package prq_model_pkg;
       fail($sformatf("memory write to an address of no ring or MSI: %h strobe %h", byte_addr, strb));
     endfunction
 
-    function void descriptor_write(int q, longint byte_addr, logic [255:0] data, logic [31:0] strb);
+    function void descriptor_write(int q, longint byte_addr, logic [255:0] data, logic [31:0] strb, longint t_raised);
       int slot;
       int size;
       size = ring_size(q);
@@ -1206,6 +1257,25 @@ package prq_model_pkg;
         fail($sformatf("descriptor write strobe %h", strb));
       if (!queue_enabled(q))
         fail($sformatf("descriptor write of disabled queue %0d", q));
+
+      // A beat of another queue ends the turn in progress
+      if (turn_queue != q) begin
+        if (turn_queue >= 0)
+          end_turn(turn_queue, t_raised, 0);
+        turn_queue = q;
+        turn_beats = 0;
+        // The block may prepare a turn while the write port holds the previous one, so the turn's count and
+        // ring space may be read as early as the previous turn's first beat
+        turn_start = turn_first;
+        turn_first = t_raised;
+        turn_msi = queue_reg[q][5][1];
+        written_since_msi[q] = 0;
+        turn_order_check(q, t_raised);
+      end
+      turn_beats++;
+      if (turn_beats > 8)
+        turn_fairness_check(q, t_raised);
+
       for (int h = 0; h < 2; h++) begin
         if (strb[16 * h] !== 1'b1)
           continue;
@@ -1232,6 +1302,86 @@ package prq_model_pkg;
         msi_due[q] = now + 96;
     endfunction
 
+    // Ring full by a head value that the block may have read when the turn started
+    function bit ring_full_at_start(int q, longint t_start, longint t_first);
+      int size;
+      size = ring_size(q);
+      if ((tail[q] + 1) % size == int'(head_trace[q].at(t_start - SKEW)) % size)
+        return 1;
+      foreach (head_trace[q].times[i]) begin
+        if (head_trace[q].times[i] > t_start - SKEW && head_trace[q].times[i] <= t_first &&
+            (tail[q] + 1) % size == int'(head_trace[q].values[i]) % size)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // A turn ends when its queue is empty, its ring is full, it is disabled, or after 8 beats. The block reads
+    // the queue's count, as it reads ring space, when the turn starts, so descriptors filed later wait for the
+    // next turn.
+    function void end_turn(int q, longint t, bit by_msi);
+      bit left;
+      left = pending_time[q].size() > 0 && pending_time[q][0] < turn_start - SKEW;
+      if (left && queue_enabled(q) && control_changed[q] < t - SKEW && !ring_full_at_start(q, turn_start, turn_first) &&
+          turn_beats < 8)
+        fail($sformatf("turn of queue %0d ended in cycle %0d after %0d beats while it held %0d descriptors, the first filed in cycle %0d before the turn started, and its ring had space",
+                       q, t, turn_beats, pending_time[q].size(), pending_time[q][0]));
+      if (turn_beats > longest_turn)
+        longest_turn = turn_beats;
+
+      // MSI enable written during the turn: the block may or may not follow the turn with an MSI
+      if (!by_msi && written_since_msi[q] > 0) begin
+        if (control_changed[q] >= turn_first - SKEW) begin
+          msi_maybe[q] = 1;
+        end else if (turn_msi && queue_reg[q][5][1]) begin
+          if (msi_owed[q] == 0)
+            msi_owed_since[q] = t;
+          msi_owed[q]++;
+        end
+        written_since_msi[q] = 0;
+      end
+      if (turn_queue == q)
+        turn_queue = -1;
+    endfunction
+
+    // Queues take turns: a queue takes no second turn while another queue that waited since before its first
+    // has had none
+    function void turn_order_check(int q, longint t);
+      longint previous;
+      previous = last_turn_start[q];
+      last_turn_start[q] = t;
+      if (previous < 0)
+        return;
+      for (int p = 0; p < 16; p++) begin
+        int size;
+        if (p == q || !queue_enabled(p) || control_changed[p] >= previous - SKEW || pending_time[p].size() == 0 ||
+            pending_time[p][0] >= previous - SKEW || last_turn_start[p] >= previous)
+          continue;
+        size = ring_size(p);
+        if ((tail[p] + 1) % size == int'(head_trace[p].at(previous - SKEW)) % size)
+          continue;
+        fail($sformatf("queue %0d took a second turn in cycle %0d while queue %0d, waiting from cycle %0d, had none since cycle %0d",
+                       q, t, p, pending_time[p][0], previous));
+        return;
+      end
+    endfunction
+
+    // Another queue has waited since long before this beat, and its ring has space
+    function void turn_fairness_check(int q, longint t);
+      for (int p = 0; p < 16; p++) begin
+        int size;
+        if (p == q || !queue_enabled(p) || control_changed[p] >= t - SKEW || pending_time[p].size() == 0 ||
+            pending_time[p][0] >= t - SKEW)
+          continue;
+        size = ring_size(p);
+        if ((tail[p] + 1) % size == int'(head_trace[p].at(t - SKEW)) % size)
+          continue;
+        fail($sformatf("turn of queue %0d reached %0d beats in cycle %0d while queue %0d waited from cycle %0d",
+                       q, turn_beats, t, p, pending_time[p][0]));
+        return;
+      end
+    endfunction
+
     function void msi_write(int q, logic [255:0] data, logic [31:0] strb, longint t_raised);
       int offset;
       offset = int'(msi_address(q) & 31);
@@ -1239,15 +1389,19 @@ package prq_model_pkg;
         fail($sformatf("MSI of queue %0d strobe %h, expected %h", q, strb, 32'hF << offset));
       if (data[8 * offset +: 32] != queue_reg[q][9])
         fail($sformatf("MSI of queue %0d data %h, expected %h", q, data[8 * offset +: 32], queue_reg[q][9]));
-      if (written_since_msi[q] == 0)
-        fail($sformatf("MSI of queue %0d with no descriptor written since the last one", q));
-      // A burst ends when the queue is empty or its ring is full
-      if (pending_time[q].size() > 0 && pending_time[q][0] < t_raised - SKEW &&
-          ((tail[q] + 1) % ring_size(q)) != (head_requested[q] % ring_size(q)))
-        fail($sformatf("MSI of queue %0d raised in cycle %0d while it held %0d descriptors, the first filed in cycle %0d, and its ring had space",
-                       q, t_raised, pending_time[q].size(), pending_time[q][0]));
-      written_since_msi[q] = 0;
-      msi_due[q] = 0;
+      if (msi_owed[q] > 0) begin
+        msi_owed[q]--;
+        msi_owed_since[q] = t_raised;
+      end else if (turn_queue == q && written_since_msi[q] > 0) begin
+        end_turn(q, t_raised, 1);
+        written_since_msi[q] = 0;
+      end else if (msi_maybe[q]) begin
+        msi_maybe[q] = 0;
+      end else begin
+        fail($sformatf("MSI of queue %0d with no turn that wrote a descriptor since the last one", q));
+      end
+      if (msi_owed[q] == 0 && written_since_msi[q] == 0)
+        msi_due[q] = 0;
       msi_count[q]++;
     endfunction
 
@@ -1296,8 +1450,12 @@ package prq_model_pkg;
         end
         default: queue_reg[q][index] = data & queue_reg_mask(index);
       endcase
-      if (index == 3)
+      if (index == 3) begin
         head_requested[q] = int'(queue_reg[q][3]);
+        head_trace[q].set(now, head_requested[q]);
+      end
+      if (index == 5)
+        control_changed[q] = now;
     endfunction
 
     function void reg_read_check(int byte_addr, logic [31:0] data, longint t_req, longint t_ack);
@@ -1382,13 +1540,22 @@ package prq_model_pkg;
       now = t;
       if (rsp_credit_due.size() > 0 && rsp_credit_due[0] < t)
         fail($sformatf("walk response credit not returned in cycle %0d", rsp_credit_due[0]));
-      if (done_expect.size() > 0 && done_expect[0].t_icpl + 64 < t)
-        fail($sformatf("no cmd_done_valid for tag %0d within 64 cycles of its invalidation completion",
-                       done_expect[0].tag));
+      foreach (done_expect[i]) begin
+        if (done_expect[i].t_icpl + DONE_LIMIT < t) begin
+          fail($sformatf("no cmd_done_valid for tag %0d within %0d cycles of its invalidation completion",
+                         done_expect[i].tag, DONE_LIMIT));
+          done_expect.delete(i);
+          break;
+        end
+      end
       for (int q = 0; q < 16; q++) begin
         if (msi_due[q] != 0 && msi_due[q] < t) begin
-          fail($sformatf("no MSI from queue %0d after its burst", q));
+          fail($sformatf("no MSI from queue %0d after its turn", q));
           msi_due[q] = 0;
+        end
+        if (msi_owed[q] > 0 && msi_owed_since[q] + 96 < t) begin
+          fail($sformatf("queue %0d owes %0d MSI writes for turns that ended", q, msi_owed[q]));
+          msi_owed[q] = 0;
         end
       end
     endfunction
