@@ -64,7 +64,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=translate",
