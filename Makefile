@@ -163,7 +163,7 @@ flow-ci: place check-floorplan-fails
 ci: ci-function ci-flow ci-equiv ci-early
 
 ci-function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/ci-function
 
 ci-flow: flow-ci

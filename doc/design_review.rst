@@ -102,11 +102,13 @@ Model checking.
        is bypassed only when empty, so after a TX stall of S cycles every
        later completion waits S cycles more.
      - medium
-     - No fix. The plan's fix (new completions pass stored ones) starved
-       stored completions and the invalidation requests behind them (row
-       17), so the store stays strictly in order. The 7-cycle bound holds
-       with the store empty, and a backlog shrinks by one completion in
-       every slot that brings no new completion.
+     - The plan's fix (new completions pass stored ones) starved stored
+       completions and the invalidation requests behind them (row 17), so
+       the store stays strictly in order. It carries translation
+       completions alone and reads in every cycle with room, and page group
+       responses and invalidation requests leave beside it, so a backlog
+       clears while completions arrive at the full rate and the 7-cycle
+       bound returns.
      - stalls, workload
    * - 11
      - Invalidation completions took request slots, so a workload with them
@@ -171,7 +173,9 @@ Model checking.
        invalidation requests behind them, wait for ever.
      - high
      - The completion store is strictly in order. A completion bypasses it
-       only when it is empty.
+       only when it is empty. Page group responses and invalidation
+       requests leave beside it, an invalidation request once every
+       completion that passed the fence before it has been sent.
      - stalls, fence
    * - 18
      - Parked misses threaded through the waiter links need a link write to

@@ -661,8 +661,9 @@ runs from 0 to 2^``Q_SIZE`` - 1 and wraps. The ring holds at most
 ``Q_HEAD`` modulo its size. While a queue is enabled and its ring has
 space, the block writes its descriptors in arrival order, one or two per
 32-byte beat (strobes mark the written halves), then advances ``Q_TAIL``.
-Queues take turns of at most 8 beats. A turn ends when the queue is empty,
-its ring is full, it is disabled, or another queue waits after 8 beats. After
+Queues take turns. A turn ends when the queue is empty, its ring is full,
+it is disabled, or another queue waits after 8 beats. A queue reads its
+count of held descriptors, like its ring space, when a turn starts. After
 every turn that wrote a descriptor, and when MSI is enabled, the queue writes
 ``Q_MSI_DATA`` as a 4-byte write to ``Q_MSI_ADDR``. The MSI write follows
 every descriptor write of that turn on the write port. Bytes outside the

@@ -221,8 +221,9 @@ Memories
        response or one owed-answer write in phase B
    * - completion store
      - 2 x ``fakeram_256x64``
-     - 256 x 128 FIFO
-     - one write in phase A, one read in phase B
+     - 256 x 128 FIFO of translation completions
+     - one access in any cycle, a read whenever one is useful and a write
+       otherwise
    * - fenced responses
      - 2 x ``fakeregfile_64x64``
      - 64 x 128 FIFO, one read port and one write port
@@ -330,11 +331,16 @@ Macro area comes from the LEF sizes:
 With about 7,400 um2 of standard cells (the estimate for 42,000 cells
 before synthesis buffering) and a starting utilization of 52%, the core
 needs (7,400 + 9,996) / 0.52 = 33,450 um2. A 2:1 core of that area is
-258.7 x 129.3 um. The core is set to 260 x 128 um (52.3%), and the die is
-264 x 132 um with the core 2 um inside it.
+258.7 x 129.3 um. The first synthesis gave far more cells than that estimate, so the
+outline is derived from the synthesized area instead. With
+``WALK_ENTRIES`` at 24, synthesis gives 68,359 cells and 11,228 um2, the
+core needs (11,228 + 9,996) / 0.52 = 40,815 um2, and the flow sets the die
+to 292.68 x 146.34 um with the core 2.16 um inside it (51.8% starting
+utilization).
 
-All macros except the register files are 42 um tall, so two tiers of macros
-take the north 84 um of the core. That leaves a 44 um band of standard-cell
+All macros except the register files are 42 um tall, so two tiers of macros,
+1 um apart so that the router can reach the pins between them, take the
+north 85 um of the core. That leaves a band of about 57 um of standard-cell
 rows along the south edge, between the pins and the macros, through which
 every RX, walker and queue path runs. The macros are grouped by the unit
 that uses them and mirrored in pairs, so that their pins (M4, on one side
@@ -404,8 +410,9 @@ The pin order within each group follows the IOMMU core's bit order, given
 in Mizzen-PRQ interface, section Pin order.
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
-straps over the logic and the macros, and M8 and M9 straps that bring
-power from the die's bumps. Static IR drop is at most 3% per rail, with
+straps over the logic, M5 straps every 1.35 um over the macros that pick up
+their M4 supply rails, M7 straps every 12.5 um, and M8 and M9 straps that
+bring power from the die's bumps. Each supply has a bump every 50 um. Static IR drop is at most 3% per rail, with
 1.5 mW for each single-port macro and 1.0 mW for each register file.
 Figures that rest on these abstract SRAM models are estimates.
 
@@ -506,8 +513,11 @@ rises in cycle *n* + 7, so the bound has no margin in that case. No unit on
 this path may add a register stage. The bound assumes that the fence has no
 message to release, that the completion store is empty, that no other walk
 is popped in that slot and that ``tx_ready`` is high. After a TX stall the
-completion store keeps its backlog in order, and the backlog shrinks by one
-completion in every slot that brings no new completion.
+completion store keeps its backlog in order. It reads in every cycle in
+which its output stage has room and writes only in the other cycles, and
+page group responses and invalidation requests leave beside it, so a
+backlog clears while completions keep arriving at the full rate (a 40-item
+backlog cleared in 121 cycles in the unit simulation).
 
 Model checking
 --------------
@@ -543,7 +553,12 @@ a state does not expect is an error. The model checks that:
 To keep the states in bounds, the model makes each step of a unit atomic.
 The walker reads the page table when it responds. Requests and invalidation
 completions travel on RX in two queues, so either can pass the other. The
-completion store and the egress are one in-order queue. Fields of idle
+completion store and the egress are one in-order queue. The block now sends
+page group responses and invalidation requests beside the completion store,
+so a completion that passed the fence after an invalidation was accepted
+can reach TX before its request. That order is not modelled. It is safe,
+because the invalidation request that follows removes such a translation
+from the device. Fields of idle
 entries are undefined. Every step except the final idle one moves the model
 forward, so a state in which nothing can fire before all work is done is a
 deadlock.
@@ -723,9 +738,15 @@ Changes from the reviewed plan
        already held.
      - An invalidation and a held completion would otherwise wait for each
        other (design review row 13).
-   * - The completion store is strictly in order.
+   * - The completion store is strictly in order and carries translation
+       completions alone. Page group responses and invalidation requests
+       wait in a four-entry queue in egress. An invalidation request leaves
+       once as many completions have been sent as had passed the fence when
+       it was accepted.
      - New completions passing the store starve the stored ones and the
-       invalidation requests behind them (design review row 17).
+       invalidation requests behind them (design review row 17). With every
+       message in the store, a short TX stall left a backlog that never
+       cleared at the full rate.
    * - An invalidation completion clears its bit in the hold vector written
        in the same cycle.
      - The pipeline model found a message held for good otherwise.

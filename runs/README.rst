@@ -216,6 +216,30 @@ decap and taps.
      - 14,557
      - 5.7 %
      - Grid over the macros for static drop
+   * - 17
+     - GDS, full sign-off
+     - +125.4 ps
+     - 0
+     - +7.9 ps
+     - 46.3 / 46.5 ps
+     - 0
+     - 0
+     - 86,209
+     - 14,597
+     - 6.1 %
+     - Grid over the macros for static drop
+   * - 18
+     - GDS, sign-off of power and drop, hand-off views
+     - +136.4 ps
+     - 0
+     - +5.6 ps
+     - 44.1 / 47.4 ps
+     - 0
+     - 0
+     - 85,210
+     - 14,484
+     - 5.7 %
+     - Dense M5 straps over the macros
 
 Sign-off runs
 -------------
@@ -257,3 +281,9 @@ a dash marks a figure that was not kept.
      - +6.2 ps
      - 61.6 ps
      - ir (drop 5.8 % on VDD, 6.2 % on VSS); the other failures were pending rows with nothing left under them
+   * - 16
+     - FAIL
+     - +144.4 ps
+     - +3.6 ps
+     - 31.4 ps
+     - ir (drop 22.3 % on VDD, 16.0 % on VSS)
