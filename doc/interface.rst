@@ -245,7 +245,10 @@ one translation completion every two cycles, sustained, when TX takes a beat
 every two cycles. Invalidation completions take no request slot and may
 arrive in any cycle. A walk response reaches TX as its first completion in
 at most 7 cycles when nothing else contends: a response visible at the port
-in cycle *n* gives ``tx_valid`` with that completion by cycle *n* + 7.
+in cycle *n* gives ``tx_valid`` with that completion by cycle *n* + 7, and
+by cycle *n* + 6 when the walk has one waiter. Walks with one waiter can
+complete in consecutive cycles, so completions can leave faster than
+requests arrive while a backlog clears.
 
 RX beat format
 --------------

@@ -154,8 +154,12 @@ interfaces, section Slot schedule. The schedule follows three rules:
   either a new request from RX or a parked request that is being retried.
   The next lookup, two cycles later, sees every entry that this one
   allocated or joined.
-* Every pop happens in phase B. Lookups and pops therefore never update one
-  walk entry in the same cycle.
+* A pop that reads a link word, that is a pop of a list of more than one
+  waiter, happens in phase B. A list of one waiter needs no link read and
+  pops in either phase, so the completion engine can pop up to one waiter a
+  cycle and clear a backlog while requests keep arriving at one a slot. A
+  lookup and a pop can therefore update one walk entry in the same phase A
+  (see below).
 * Memory writes are made in phase A and memory reads in phase B, so no
   single-port memory sees two accesses in one cycle.
 
@@ -171,6 +175,13 @@ cycle earlier, the link word is not yet in memory, and the pending word is
 forwarded to the pop instead. This forwarding is the only bypass in the
 schedule. The pipeline model shows that without it the pop reads a link
 word that was never written.
+
+A request that joins a list of one waiter in the phase A that pops it
+becomes the whole list: the entry stays valid, with the joining request as
+head and tail. The pipeline model shows that freeing the entry instead
+loses the request. The link word owed to that join is written at the
+popped record, which no list holds, and lands two cycles later, before the
+record can be released and allocated again.
 
 Parked requests
 ~~~~~~~~~~~~~~~
@@ -205,7 +216,8 @@ Memories
    * - waiter links
      - 1 x ``fakeram7_256x32``
      - 256 x 32, next record, its tag and attributes
-     - one link write in phase A, one pop read in phase B
+     - one link write in phase A, one pop read in phase B (a pop of a
+       list of one waiter reads nothing)
    * - queue store
      - 8 x ``fakeram_256x64``
      - 4 pairs of 256 x 128, queues 0 to 7 in pairs 0 and 1, queues 8 to 15
@@ -477,7 +489,8 @@ Walk response to TX
 ~~~~~~~~~~~~~~~~~~~
 
 A walk response that is at the port in cycle *n* reaches TX as its first
-completion by cycle *n* + 7 when nothing contends. Each step below is
+completion by cycle *n* + 7 when nothing contends, and by cycle *n* + 6
+when the walk has one waiter. Each step below is
 registered at the end of its cycle.
 
 .. list-table::
@@ -494,7 +507,8 @@ registered at the end of its cycle.
      - walk entry takes the result and is marked done
    * - *n* + 2
      - ``prq_walk_match``, ``prq_complete``
-     - pop of the head waiter in phase B, completion built
+     - pop of the head waiter, completion built (a walk of one waiter pops
+       in either phase, a walk of more waiters in phase B)
    * - *n* + 3
      - ``prq_fence``
      - check against the 16 entries, completion passes
@@ -508,8 +522,9 @@ registered at the end of its cycle.
      - port
      - ``tx_valid`` high
 
-When cycle *n* + 2 is a phase A, the pop waits one cycle and ``tx_valid``
-rises in cycle *n* + 7, so the bound has no margin in that case. No unit on
+When cycle *n* + 2 is a phase A and the walk has more than one waiter, the
+pop waits one cycle and ``tx_valid`` rises in cycle *n* + 7, so the bound
+has no margin in that case. No unit on
 this path may add a register stage. The bound assumes that the fence has no
 message to release, that the completion store is empty, that no other walk
 is popped in that slot and that ``tx_ready`` is high. After a TX stall the
@@ -613,8 +628,8 @@ Results
      - no error
    * - ``prq_pipeline``
      - the design
-     - 2,568,485
-     - 32
+     - 2,936,922
+     - 39
      - no error
    * - ``message_marks_by_page``
      - an invalidation marks only walks whose page lies in its range
@@ -647,22 +662,31 @@ Results
    * - ``pipeline_icpl_same_cycle``
      - an invalidation completion does not clear the hold vector written in
        its cycle
-     - 23,220
+     - 6,116
      - 0
      - deadlock
    * - ``pipeline_no_forwarding``
      - the pop read is not given the pending link word
-     - 264
+     - 3,490
      - 0
      - read of a link word that was never written
+   * - ``pipeline_no_rejoin``
+     - a list of one waiter popped in phase A is freed although a request
+       joined it in that cycle
+     - 227
+     - 0
+     - an outstanding request is on no list
    * - ``pipeline_arrival_order``
      - 4 records and 5 requests, waiters must join in arrival order
-     - 1,687,194
-     - 21
+     - 3,397,930
+     - 43
      - a parked request joins behind a later arrival
 
 The states are those explored to the end, or to the first error, in one
-run of ``make model`` and ``make -C model variants`` on four threads. A
+run of ``make model`` and ``make -C model variants`` on four threads; the
+pipeline rows come from the run after phase A pops were added to the
+model, the message rows from the run before, since that model did not
+change. A
 run that stops at an error explores a slightly different number of states
 each time, because the threads share the work in a different order.
 
@@ -703,6 +727,10 @@ stated as a result. Each counterexample is also a testbench case.
    translation requests. A device that waits deadlocks with rule 3 of the
    fence (``message_device_waits``). Mizzen-PRQ integration notes state this
    rule.
+8. A request that joins a list of one waiter in the phase A that pops it
+   must become that list. Freeing the entry loses the request
+   (``pipeline_no_rejoin``). The workload run reaches this case many times
+   and fails with the rejoin taken out of the walk table.
 
 Changes from the reviewed plan
 ------------------------------
@@ -714,8 +742,8 @@ Changes from the reviewed plan
      - reason
    * - A lookup is compared and updated in one cycle, in phase A only.
      - A retry and a new request share one lookup slot, and phase B belongs
-       to pops, so a lookup and a pop never update one entry in the same
-       cycle.
+       to pops that read a link word. A lookup meets only a pop of a list of
+       one waiter in one cycle (next row).
    * - A parked retry takes the phase A lookup slot, and RX waits one slot.
      - A retry and a new request looked up in the same phase could take one
        free entry or append to one tail (design review row 15).
@@ -726,6 +754,12 @@ Changes from the reviewed plan
    * - The park list is a FIFO of 256 record numbers in flops.
      - A park list threaded through the waiter links needs more SRAM
        accesses than the slot provides (design review row 18).
+   * - A list of one waiter also pops in phase A, and a request that joins
+       it in that cycle becomes the list.
+     - The workload measured 2.001 cycles per translation completion with
+       pops in phase B alone: the pop rate equalled the arrival rate, so a
+       slot lost to an invalidation or a stall was never made up. With phase
+       A pops it measures 2.000.
    * - An invalidation marks every walk of its PASID, whatever the page.
      - A large-page translation in flight stays stale otherwise (design
        review row 14).

@@ -68,6 +68,9 @@ in any cycle.
      - pop: one completion, count decremented, entry freed at zero
      - one read per page group response, or a write of an owed answer
 
+A list of one waiter needs no link read, so the walk table also pops such a
+list in phase A, beside the lookup (see Pop below).
+
 Walk table lookup (phase A, one cycle)
   The key is compared with every valid, unmarked entry. On a hit the request
   joins: tail and count update at the end of the cycle, and the link word
@@ -85,15 +88,23 @@ Parked retry
   up like a new request. It cannot park again, because the free entry that
   started it can be taken only by lookups, and it is the only one.
 
-Pop (phase B)
-  The completion engine picks a done entry with count above 0, round robin,
-  when the fence can take a completion. It builds the completion of the head
-  waiter from the entry (result, key and head attributes), decrements count,
-  and frees the entry when count reaches 0. When count was above 1 it reads
-  the link word at the head. The word returns in the next phase A and becomes
-  the new head. When that read hits the link write still pending from the
-  phase A just before (the head was the old tail), the pending word is
-  forwarded instead of the memory's.
+Pop (every cycle)
+  The completion engine picks a done entry, round robin, in every cycle, for
+  the next cycle, leaving out the entry picked now. A pick for phase B may be
+  any done entry; a pick for phase A only an entry with one waiter (head
+  equal to tail; head and tail do not change in phase B). When the fence can
+  take a completion, the engine builds the completion of the head waiter
+  from the entry (result, key and head attributes) and frees the entry when
+  it was the last waiter. A phase B pop of a list of more waiters reads the
+  link word at the head. The word returns in the next phase A and becomes
+  the new head; the entry left out of that cycle's pick is the one whose
+  head is arriving. When that read hits the link write still pending from
+  the phase A just before (the head was the old tail), the pending word is
+  forwarded instead of the memory's. A lookup that joins a list of one
+  waiter in the phase A that pops it becomes the whole list: the entry stays
+  valid, and the joining request is its head and tail. The link write owed
+  to that join goes to the popped record, which no list holds any more, and
+  lands before the record can be allocated again.
 
 Units
 -----
@@ -133,7 +144,8 @@ Ports are listed without ``clk``, ``rst`` and ``phase``.
   ``wrsp_id[5:0]``, ``wrsp_result[63:0]``.
   Marks from ``prq_fence``: ``mark_valid`` (pulse), ``mark_pasid_valid``,
   ``mark_pasid[19:0]``.
-  Pop interface to ``prq_complete``: ``pop_valid`` (pulse, phase B),
+  Pop interface to ``prq_complete``: ``pop_valid`` (pulse, phase B, or
+  phase A for a list of one waiter),
   ``pop_key[92:0]``, ``pop_attr[12:0]``, ``pop_record[7:0]``,
   ``pop_result[63:0]``, ``pop_marked``, ``pop_more`` (count was above 1);
   ``pop_ready`` (the fence can take a completion in the next cycle);

@@ -31,6 +31,8 @@ variants:
 	    ICPL_CLEARS_NEW_VECTOR=false
 	$(VERIFY) pipeline_no_forwarding $(PIPELINE) stuttering "read of undefined value in link_memory" \
 	    FORWARD_LINK=false
+	$(VERIFY) pipeline_no_rejoin $(PIPELINE) stuttering "exactly one place" \
+	    REJOIN=false
 	$(VERIFY) pipeline_arrival_order $(PIPELINE) stuttering "behind a later arrival" \
 	    RECORDS=4 REQUESTS=5 ARRIVAL_ORDER_CHECK=true
 

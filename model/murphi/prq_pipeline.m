@@ -15,6 +15,10 @@ const
   ICPL_CLEARS_NEW_VECTOR : true;
   FORWARD_LINK : true;
 
+  -- A list of one waiter also pops in phase A. A request that joins it in
+  -- that cycle becomes the whole list, or it is lost with the freed entry.
+  REJOIN : true;
+
   -- A parked request can join behind a later request of its key, so only
   -- join order is checked by default.
   ARRIVAL_ORDER_CHECK : false;
@@ -340,6 +344,7 @@ var
   x : held_item_t;
   current : completion_t;
   popped : completion_t;
+  single_pop : 0..WALKS;
 begin
   current := completion;
   undefine popped;
@@ -349,6 +354,7 @@ begin
   head_walk := WALKS;
   undefine head_data;
   freed := WALKS;
+  single_pop := WALKS;
   responded := WALKS;
   mark := PASIDS;
   take_rx := false;
@@ -370,6 +376,35 @@ begin
       undefine link_write;
       link_write.valid := false;
     endif;
+    -- pop of a list of one waiter, other than the list whose head arrives now
+    if !current.valid then
+      found := false;
+      for i : 0..WALKS-1 do
+        w := (round_robin + i) % WALKS;
+        if !found & walk[w].valid & w != head_walk then
+          if walk[w].done & walk[w].count = 1 then
+            found := true;
+            r := walk[w].head;
+            assert record_busy[r] "pop of a record that is not outstanding";
+            assert record_walk[r] = w & record_generation[r] = walk[w].generation
+              "completion built with another walk's result";
+            assert record_memory[r] = walk[w].key "completion for a request of another key";
+            assert isundefined(record_previous[r]) "waiters of one walk complete out of order";
+            popped.valid := true;
+            popped.request := r;
+            popped.key := walk[w].key;
+            popped.marked := walk[w].marked;
+            waiter_popped(r);
+            walk[w].count := 0;
+            single_pop := w;
+            round_robin := (w + 1) % WALKS;
+          endif;
+        endif;
+      endfor;
+    endif;
+
+    -- lookup against the table at the start of the cycle, the popped list
+    -- included
     if retry_busy then
       lookup(retry_record, record_memory[retry_record], true, new_link);
       retry_busy := false;
@@ -378,6 +413,15 @@ begin
       record_memory[rx.request] := rx.key;
       lookup(rx.request, rx.key, false, new_link);
       take_rx := true;
+    endif;
+
+    -- the popped list is freed, or the request that joined it is its head
+    if single_pop < WALKS then
+      if walk[single_pop].count = 0 | !REJOIN then
+        freed := single_pop;
+      else
+        walk[single_pop].head := walk[single_pop].tail;
+      endif;
     endif;
   else
     -- pop when the completion register is free
