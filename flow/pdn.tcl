@@ -13,13 +13,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Straps on M7, M8 and M9 carry the supplies in from the bumps, a pair every 25 um on M8 and M9 and
-# every 12.5 um on M7. M6 and M8 both run east to west, so they meet through the M7 straps: a direct
-# connection lays via arrays across the core whose M7 landing breaks the M7 width rule. The M7 pitch
-# keeps the current's way along the thin M6 straps short, above all from the macros.
+# Straps on M7, M8 and M9 carry the supplies in from the bumps. No signal routes on M8 or M9, so
+# they are filled with straps of the widest size the layers allow (2.0 um), a VDD and a VSS strap
+# every 6.25 um, spaced by the 1.0 um that wide metal needs. A pair every 25 um had left 20 mV of
+# static drop in the logic between the bumps, with the current spread over 1.6 um straps alone.
+# 6.25 um divides the 50 um bump pitch, so each bump site lands on a strap of its rail. M6 and M8
+# both run east to west, so they meet through the M7 straps: a direct connection lays via arrays
+# across the core whose M7 landing breaks the M7 width rule. M7 carries signals too, and its
+# straps every 12.5 um now only bridge the 6.25 um between M8 straps.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.075
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.075
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

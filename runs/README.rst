@@ -240,6 +240,18 @@ decap and taps.
      - 14,484
      - 5.7 %
      - Dense M5 straps over the macros
+   * - 19
+     - GDS, sign-off of power, drop and the deck
+     - +106.4 ps
+     - 0
+     - +8.7 ps
+     - 29.2 / 45.0 ps
+     - 0
+     - 0
+     - 84,760
+     - 14,543
+     - 5.5 %
+     - Dense M8 and M9 straps, and one-waiter pops in phase A
 
 Sign-off runs
 -------------
