@@ -185,9 +185,11 @@ model:
 # Sign-off from this checkout: layout to GDS and hand-off views, the sign-off command, and the
 # project's own checks on the final layout
 .PHONY: signoff own-checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 signoff: handoff
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \
-	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS)
+	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
