@@ -35,7 +35,10 @@ foreach port [[ord::get_db_block] getBTerms] {
     continue
   }
   insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer
-  puts "placed: buffered input port [$port getName], which drove [llength $loads] cells"
+  # Timing repair after the clock tree would take the buffer out again to gain setup on the late input
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set_dont_touch [get_cells [$buffer getName]]
+  puts "placed: buffered input port [$port getName] with [$buffer getName], which drove [llength $loads] cells"
   incr added
 }
 puts "placed: $added input ports buffered after the port buffering"

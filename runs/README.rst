@@ -252,6 +252,18 @@ decap and taps.
      - 14,543
      - 5.5 %
      - Dense M8 and M9 straps, and one-waiter pops in phase A
+   * - 20
+     - GDS, full sign-off, hand-off views (release run of commit d604a7e)
+     - +122.0 ps
+     - 0
+     - +8.8 ps
+     - 46.9 / 51.9 ps
+     - 0
+     - 0
+     - 84,925
+     - 14,560
+     - 5.5 %
+     - Buffers on the input ports that port buffering left out
 
 Sign-off runs
 -------------
