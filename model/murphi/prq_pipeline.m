@@ -299,6 +299,24 @@ begin
   endfor;
 end;
 
+-- Build the completion of the head waiter of w, with the checks of the pop
+procedure pop_head(w : walk_t; var popped : completion_t);
+var
+  r : record_t;
+begin
+  r := walk[w].head;
+  assert record_busy[r] "pop of a record that is not outstanding";
+  assert record_walk[r] = w & record_generation[r] = walk[w].generation
+    "completion built with another walk's result";
+  assert record_memory[r] = walk[w].key "completion for a request of another key";
+  assert isundefined(record_previous[r]) "waiters of one walk complete out of order";
+  popped.valid := true;
+  popped.request := r;
+  popped.key := walk[w].key;
+  popped.marked := walk[w].marked;
+  waiter_popped(r);
+end;
+
 procedure release_record(r : record_t);
 begin
   record_busy[r] := false;
@@ -385,16 +403,7 @@ begin
           if walk[w].done & walk[w].count = 1 then
             found := true;
             r := walk[w].head;
-            assert record_busy[r] "pop of a record that is not outstanding";
-            assert record_walk[r] = w & record_generation[r] = walk[w].generation
-              "completion built with another walk's result";
-            assert record_memory[r] = walk[w].key "completion for a request of another key";
-            assert isundefined(record_previous[r]) "waiters of one walk complete out of order";
-            popped.valid := true;
-            popped.request := r;
-            popped.key := walk[w].key;
-            popped.marked := walk[w].marked;
-            waiter_popped(r);
+            pop_head(w, popped);
             walk[w].count := 0;
             single_pop := w;
             round_robin := (w + 1) % WALKS;
@@ -433,16 +442,7 @@ begin
           if walk[w].done & walk[w].count > 0 then
             found := true;
             r := walk[w].head;
-            assert record_busy[r] "pop of a record that is not outstanding";
-            assert record_walk[r] = w & record_generation[r] = walk[w].generation
-              "completion built with another walk's result";
-            assert record_memory[r] = walk[w].key "completion for a request of another key";
-            assert isundefined(record_previous[r]) "waiters of one walk complete out of order";
-            popped.valid := true;
-            popped.request := r;
-            popped.key := walk[w].key;
-            popped.marked := walk[w].marked;
-            waiter_popped(r);
+            pop_head(w, popped);
             if walk[w].count > 1 then
               link_read.valid := true;
               link_read.walk := w;
