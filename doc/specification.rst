@@ -190,7 +190,10 @@ While the park list is not empty, a new request that misses is parked too,
 so a freed entry always goes to the oldest parked request. In phase B, when
 an entry is free and no retry is under way, the record of the oldest parked
 request is read. In the next phase A the retry takes the lookup slot and RX
-waits one slot. A retry never parks again, because only lookups allocate and
+waits one slot. After RX has waited three slots in a row, the next slot goes
+to RX, so that a long park list holds neither RX nor the beats behind a
+waiting request, invalidation completions among them, for more than three
+slots. A retry never parks again, because only lookups allocate and
 the retry is the only lookup before it.
 
 Note that a new request that hits a walk joins it even while older requests
@@ -628,8 +631,8 @@ Results
      - no error
    * - ``prq_pipeline``
      - the design
-     - 2,936,922
-     - 39
+     - 2,981,004
+     - 26
      - no error
    * - ``message_marks_by_page``
      - an invalidation marks only walks whose page lies in its range
@@ -662,31 +665,31 @@ Results
    * - ``pipeline_icpl_same_cycle``
      - an invalidation completion does not clear the hold vector written in
        its cycle
-     - 6,116
+     - 7,347
      - 0
      - deadlock
    * - ``pipeline_no_forwarding``
      - the pop read is not given the pending link word
-     - 3,490
+     - 3,341
      - 0
      - read of a link word that was never written
    * - ``pipeline_no_rejoin``
      - a list of one waiter popped in phase A is freed although a request
        joined it in that cycle
-     - 227
+     - 250
      - 0
      - an outstanding request is on no list
    * - ``pipeline_arrival_order``
      - 4 records and 5 requests, waiters must join in arrival order
-     - 3,397,930
-     - 43
+     - 2,874,268
+     - 35
      - a parked request joins behind a later arrival
 
 The states are those explored to the end, or to the first error, in one
 run of ``make model`` and ``make -C model variants`` on four threads; the
-pipeline rows come from the run after phase A pops were added to the
-model, the message rows from the run before, since that model did not
-change. A
+pipeline rows come from the run after phase A pops and the RX turn after
+three waiting slots were added to the model, the message rows from the run
+before, since that model did not change. A
 run that stops at an error explores a slightly different number of states
 each time, because the threads share the work in a different order.
 
@@ -754,6 +757,13 @@ Changes from the reviewed plan
    * - The park list is a FIFO of 256 record numbers in flops.
      - A park list threaded through the waiter links needs more SRAM
        accesses than the slot provides (design review row 18).
+   * - After RX has waited three slots in a row for retries, the next slot
+       goes to RX.
+     - Gate-level simulation of the random run with random power-up values
+       failed: an invalidation completion waited behind a request that
+       retries held back while a long park list drained, and
+       ``cmd_done_valid`` came more than 40 cycles after it. The parked-rate
+       run still measures 1.771 cycles per completion.
    * - A list of one waiter also pops in phase A, and a request that joins
        it in that cycle becomes the list.
      - The workload measured 2.001 cycles per translation completion with

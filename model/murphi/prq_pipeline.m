@@ -98,6 +98,7 @@ var
   park : array[0..RECORDS-1] of record_t;
   park_count : 0..RECORDS;
   retry_busy : boolean;
+  rx_waits : 0..3;
   retry_record : record_t;
   round_robin : walk_t;
 
@@ -414,6 +415,12 @@ begin
 
     -- lookup against the table at the start of the cycle, the popped list
     -- included
+    -- count the slots in a row in which a retry made a new request wait
+    if retry_busy & rx.valid then
+      rx_waits := (rx_waits + 1) % 4;
+    else
+      rx_waits := 0;
+    endif;
     if retry_busy then
       lookup(retry_record, record_memory[retry_record], true, new_link);
       retry_busy := false;
@@ -459,7 +466,7 @@ begin
     endif;
 
     -- retry read of the oldest parked request
-    if park_count > 0 & free_entry_exists() & !retry_busy then
+    if park_count > 0 & free_entry_exists() & !retry_busy & rx_waits != 3 then
       retry_busy := true;
       retry_record := park[0];
       for i : 0..RECORDS-2 do
@@ -627,6 +634,7 @@ begin
   undefine park;
   park_count := 0;
   retry_busy := false;
+  rx_waits := 0;
   undefine retry_record;
   round_robin := 0;
   undefine completion;
