@@ -253,7 +253,7 @@ decap and taps.
      - 5.5 %
      - Dense M8 and M9 straps, and one-waiter pops in phase A
    * - 20
-     - GDS, full sign-off, hand-off views (release run of commit d604a7e)
+     - GDS, sign-off stopped after electrical failed (release run of commit d604a7e)
      - +122.0 ps
      - 0
      - +8.8 ps
@@ -264,6 +264,18 @@ decap and taps.
      - 14,560
      - 5.5 %
      - Buffers on the input ports that port buffering left out
+   * - 21
+     - GDS, full sign-off, hand-off views (release run of commit 91bff1c)
+     - +89.2 ps
+     - 0
+     - +8.5 ps
+     - 64.8 / 75.9 ps
+     - 0
+     - 0
+     - 86,510
+     - 14,685
+     - 6.4 %
+     - Port buffers kept through repair, RX turn after three retry slots
 
 Sign-off runs
 -------------
@@ -311,3 +323,27 @@ a dash marks a figure that was not kept.
      - +3.6 ps
      - 31.4 ps
      - ir (drop 22.3 % on VDD, 16.0 % on VSS)
+   * - 18 (release run of commit c237506)
+     - OPEN
+     - +147.1 ps
+     - +5.1 ps (FF)
+     - 36.3 ps
+     - none; open: ir (drop 4.35 % on VDD) and goals (2.001 cycles per completion)
+   * - 20 (release run of commit d604a7e, stopped)
+     - --
+     - --
+     - --
+     - --
+     - electrical (port_buffers: mem_wr_ready)
+   * - release run of commit 672bab1 (layout figures not kept)
+     - FAIL
+     - --
+     - --
+     - --
+     - gatesim (random run, seed 1, with random power-up values: an invalidation completion waited behind a request held by retries)
+   * - 21 (release run of commit 91bff1c)
+     - PASS
+     - +98.8 ps
+     - +8.3 ps (FF)
+     - 49.8 ps
+     - none
