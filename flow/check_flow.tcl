@@ -62,6 +62,8 @@ foreach inst [$block getInsts] {
       incr faults
     }
   } elseif {![string match "TAPCELL*" [$master getName]]} {
+    # The port buffers are dont_touch, which bars their removal even from this session
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
