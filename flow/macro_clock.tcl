@@ -11,7 +11,7 @@ proc pin_centre {iterm} {
 }
 
 # Return the nets of the register tree of clk that carry the clock upright and ungated, each with its
-# driver's place and latency at SS
+# driver's place and latency at SS and FF
 proc tree_drivers {} {
   set block [ord::get_db_block]
   set root [[$block findBTerm clk] getNet]
@@ -24,8 +24,9 @@ proc tree_drivers {} {
       set inst [$iterm getInst]
       if {[string match "macro_clock_buffer_*" [$inst getName]]} continue
       if {[$iterm isOutputSignal] && !$inverted && $net ne $root} {
-        set latency [pin_latency [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] clk slow]
-        if {$latency ne ""} {
+        set driver_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set latency [dict create slow [pin_latency $driver_pin clk slow] fast [pin_latency $driver_pin clk fast]]
+        if {"" ni [dict values $latency]} {
           lappend drivers [list $net {*}[pin_centre $iterm] $latency]
         }
       }
@@ -59,22 +60,62 @@ proc move_buffer_input {input net estimate} {
   estimate_parasitics -$estimate
 }
 
-# Feed each SRAM clock pin's buffer from the tree net that brings the clock to the pin earliest by
-# the macro's internal latency against the flops within 30 um of the pin. The nets are ranked by their
-# drivers' latency and distance, and the best six are tried and timed in turn.
+# Return the clock pins of the flops that exchange data with an SRAM clock pin's ports: those that
+# drive its address, data and enables, and those that its read data reaches
+proc partner_flops {pin} {
+  set block [ord::get_db_block]
+  set cell [get_cells -of_objects $pin]
+  set clock_name [get_property $pin lib_pin_name]
+  set inputs {}
+  set outputs {}
+  foreach data [get_pins -of_objects $cell] {
+    set name [get_property $data lib_pin_name]
+    if {$name in {clk rclk wclk}} continue
+    if {$clock_name eq "rclk" && ![regexp {^r} $name]} continue
+    if {$clock_name eq "wclk" && ![regexp {^w} $name]} continue
+    if {[get_property $data direction] eq "output"} {
+      lappend outputs $data
+    } else {
+      lappend inputs $data
+    }
+  }
+  set flops {}
+  if {[llength $inputs]} {
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      lappend flops [get_full_name [get_cells -quiet -of_objects $start]]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+      lappend flops [get_full_name [get_cells -quiet -of_objects $end]]
+    }
+  }
+  set pins {}
+  foreach name [lsort -unique $flops] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    lappend pins [get_pins "$name/CLK"]
+  }
+  return $pins
+}
+
+# Return the mean of a list
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Feed each SRAM clock pin's buffer from the tree net that brings the clock to the pin ahead of the
+# flops that exchange data with the SRAM by the macro's internal latency, at SS and at FF alike. Tree
+# delays scale unevenly between the corners, so a tap is judged by its worse error of the two. The
+# nets are ranked by their drivers' latency and distance, and the best eight are tried and timed.
 proc tune_macro_clocks {file estimate} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set lead $::env(MACRO_CLOCK_LEAD)
+  set corners {slow fast}
   estimate_parasitics -$estimate
   set drivers [tree_drivers]
-
-  set flops {}
-  foreach pin [register_clock_pins clk] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    lassign [$inst getLocation] x y
-    lappend flops [list $pin [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  }
 
   # Count the buffers on each tree net: every one hangs a long wire on it, which delays the flops
   # behind that net too
@@ -86,7 +127,8 @@ proc tune_macro_clocks {file estimate} {
   }
 
   set out [open $file w]
-  puts $out [format "%-56s %6s %8s %8s %8s  %s" "SRAM clock pin" flops target before after "tree net"]
+  puts $out [format "%-52s %6s %15s %15s %15s %7s  %s" "SRAM clock pin" flops "target SS/FF" "before SS/FF" \
+    "after SS/FF" "wire um" "tree net"]
   foreach buffer [$block getInsts] {
     if {![string match "macro_clock_buffer_*" [$buffer getName]]} continue
     set input [$buffer findITerm A]
@@ -96,24 +138,25 @@ proc tune_macro_clocks {file estimate} {
       }
     }
     set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-    lassign [pin_centre $sink] x y
 
-    set near {}
-    foreach flop $flops {
-      lassign $flop flop_pin flop_x flop_y
-      if {hypot($flop_x - $x, $flop_y - $y) < 30.0} {
-        lappend near [pin_latency $flop_pin clk slow]
+    # Aim at the mean latency of the partner flops at each corner
+    set partners [partner_flops $pin]
+    set target {}
+    foreach corner $corners {
+      set values {}
+      foreach flop $partners {
+        set latency [pin_latency $flop clk $corner]
+        if {$latency ne ""} {
+          lappend values $latency
+        }
       }
+      if {![llength $values]} {
+        error "clock: [get_full_name $pin] exchanges data with no clocked flop"
+      }
+      dict set target $corner [expr {[mean $values] - $lead}]
     }
-    if {[llength $near] < 10} {
-      set by_distance [lsort -real -index 0 [lmap flop $flops {
-        list [expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)}] [lindex $flop 0]
-      }]]
-      set near [lmap flop [lrange $by_distance 0 49] { pin_latency [lindex $flop 1] clk slow }]
-    }
-    set target [expr {[tcl::mathop::+ {*}$near] / [llength $near] - $lead}]
 
-    # Measure the buffer and its wire to the pin on the present net, or else on the nearest one
+    # Rank the tree nets by their drivers' distance from the buffer
     lassign [$buffer getLocation] buffer_x buffer_y
     set buffer_x [expr {double($buffer_x) / $units}]
     set buffer_y [expr {double($buffer_y) / $units}]
@@ -126,47 +169,80 @@ proc tune_macro_clocks {file estimate} {
       move_buffer_input $input [lindex $ranked 0 1] $estimate
       set present [$input getNet]
     }
-    set before [pin_latency $pin clk slow]
-    set offset ""
+
+    # Measure the present tap, and the wire and buffer beyond its driver, at both corners
+    set before [dict create]
+    foreach corner $corners {
+      dict set before $corner [pin_latency $pin clk $corner]
+    }
+    set wire [dict create slow 0.25 fast 0.15]
+    set offset [dict create slow 20.0 fast 12.0]
     foreach candidate $ranked {
       lassign $candidate distance net latency
-      if {$net eq $present} {
-        set offset [expr {$before - $latency - 0.25 * $distance}]
+      if {$net ne $present} continue
+      foreach corner $corners {
+        dict set offset $corner [expr {[dict get $before $corner] - [dict get $latency $corner] - \
+          [dict get $wire $corner] * $distance}]
       }
     }
-    if {$offset eq ""} {
-      set offset 20.0
-    }
 
-    # Try the nets that promise the target best, leaving out those that already feed two buffers, and
-    # keep the best of them and the present one. A shorter wire on the tree is worth 1 ps in 10 um.
+    # Try the nets that promise the targets best, leaving out those that already feed two buffers,
+    # and keep the best of them and the present one. A shorter wire is worth 1 ps in 10 um.
     dict incr taps [$present getName] -1
-    set best [list $present $before [expr {abs($before - $target)}]]
-    if {abs($before - $target) > 5.0} {
+    set present_distance 0.0
+    foreach candidate $ranked {
+      if {[lindex $candidate 1] eq $present} {
+        set present_distance [lindex $candidate 0]
+      }
+    }
+    set best [list $present $before [expr {[tap_error $before $target] + 0.1 * $present_distance}] \
+      $present_distance]
+    if {[tap_error $before $target] > 5.0} {
       set ranked [lmap candidate $ranked {
         lassign $candidate distance net latency
-        list [expr {abs($latency + $offset + 0.25 * $distance - $target)}] $net $distance
+        set guess [dict create]
+        foreach corner $corners {
+          dict set guess $corner [expr {[dict get $latency $corner] + [dict get $offset $corner] + \
+            [dict get $wire $corner] * $distance}]
+        }
+        list [expr {[tap_error $guess $target] + 0.1 * $distance}] $net $distance
       }]
       set tried 0
       foreach candidate [lsort -real -index 0 $ranked] {
         lassign $candidate - net distance
         if {$net eq $present || ([dict exists $taps [$net getName]] && [dict get $taps [$net getName]] >= 2)} continue
         move_buffer_input $input $net $estimate
-        set latency [pin_latency $pin clk slow]
-        if {$latency ne "" && abs($latency - $target) + 0.1 * $distance < [lindex $best 2]} {
-          set best [list $net $latency [expr {abs($latency - $target) + 0.1 * $distance}]]
+        set measured [dict create]
+        foreach corner $corners {
+          dict set measured $corner [pin_latency $pin clk $corner]
         }
-        if {[incr tried] == 6} break
+        if {"" ni [dict values $measured]} {
+          set cost [expr {[tap_error $measured $target] + 0.1 * $distance}]
+          if {$cost < [lindex $best 2]} {
+            set best [list $net $measured $cost $distance]
+          }
+        }
+        if {[incr tried] == 8} break
       }
     }
-    lassign $best net latency
+    lassign $best net latency - distance
     if {[$input getNet] ne $net} {
       move_buffer_input $input $net $estimate
     }
     dict incr taps [$net getName]
-    puts $out [format "%-56s %6d %8.1f %8.1f %8.1f  %s" [get_full_name $pin] [llength $near] $target \
-      $before $latency [$net getName]]
+    puts $out [format "%-52s %6d %7.1f/%-7.1f %7.1f/%-7.1f %7.1f/%-7.1f %7.1f  %s" [get_full_name $pin] \
+      [llength $partners] [dict get $target slow] [dict get $target fast] [dict get $before slow] \
+      [dict get $before fast] [dict get $latency slow] [dict get $latency fast] $distance [$net getName]]
   }
   close $out
-  puts "clock: SRAM clock pins tuned on [expr {$estimate eq "placement" ? "placed" : "global routing"}] parasitics"
+  puts "clock: SRAM clock pins tuned at SS and FF on [expr {$estimate eq "placement" ? "placed" : "global routing"}] parasitics"
+}
+
+# Return the worse of a tap's errors at the two corners, in ps
+proc tap_error {latency target} {
+  set error 0.0
+  dict for {corner value} $target {
+    set error [expr {max($error, abs([dict get $latency $corner] - $value))}]
+  }
+  return $error
 }
