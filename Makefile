@@ -126,7 +126,7 @@ handoff: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
-	cp $(REPORTS)/6_clock.rpt $(HANDOFF)/$(DESIGN_NAME)_clock.rpt
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_FILE=$(HANDOFF)/$(DESIGN_NAME)_clock.rpt
 	cp flow/pin_order.txt $(HANDOFF)/$(DESIGN_NAME)_pin_order.txt
 	ls -l $(HANDOFF)
 

@@ -75,6 +75,8 @@ if {$hold_share >= $::env(HOLD_AREA_MAX)} {
   puts [format "cells: ok   %d hold buffers, %.1f um2, %.2f%% of the cell area, under %s%%" \
     $hold_cells $hold_area $hold_share $::env(HOLD_AREA_MAX)]
 }
+puts [format "cells: hold buffers are %.1f%% of the %d cells (no limit on the count)" \
+  [expr {100.0 * $hold_cells / $cells}] $cells]
 
 set figures [format "utilization %.1f%%, starting %.1f%%, SLVT %.1f%%, hold buffers %.2f%%" \
   $utilization $start $fast_share $hold_share]

@@ -25,8 +25,21 @@ set insertion_max $::env(CLOCK_INSERTION_MAX)
 set faults 0
 
 proc fault {message} {
-  puts "clock: FAIL $message"
+  say "FAIL $message"
   incr ::faults
+}
+
+# Print a line, and write it to the hand-off clock report when one is asked for
+set report ""
+if {[info exists ::env(CLOCK_REPORT)] && $::env(CLOCK_REPORT) ne ""} {
+  set report [open $::env(CLOCK_REPORT) a]
+}
+
+proc say {text} {
+  puts "clock: $text"
+  if {$::report ne ""} {
+    puts $::report $text
+  }
 }
 
 # Return the late rising arrival of the clock at a pin, in ps
@@ -114,12 +127,12 @@ set clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]
 foreach clock $clocks {
   if {[dict exists $sinks $clock] && [dict exists $unbuffered $clock] &&
       [dict get $unbuffered $clock] == [llength [dict get $sinks $clock]]} {
-    puts "clock: FAIL no clock tree on $clock: no buffer drives any of its [dict get $unbuffered $clock] clock pins"
+    say "FAIL no clock tree on $clock: no buffer drives any of its [dict get $unbuffered $clock] clock pins"
     puts "clock check: FAIL at $corner, the layout has no clock tree"
     exit 1
   }
   if {[dict exists $unbuffered $clock]} {
-    puts "clock: $clock reaches [dict get $unbuffered $clock] flop or SRAM clock pins through no buffer"
+    say "$clock reaches [dict get $unbuffered $clock] flop or SRAM clock pins through no buffer"
   }
 }
 
@@ -161,26 +174,29 @@ foreach clock $clocks {
   }
 
   # Report each flop group
-  puts [format "clock: %s at %s, flop groups (ps)" $clock $corner]
-  puts [format "clock:   %-24s %6s %8s %8s %8s" group flops min max skew]
+  set flop_values [concat {*}[dict values $groups]]
+  set flop_mean [expr {[llength $flop_values] ? [tcl::mathop::+ {*}$flop_values] / [llength $flop_values] : 0.0}]
+  say [format "%s at %s, flop groups (ps)" $clock $corner]
+  say [format "  %-24s %6s %8s %8s %8s %8s" group flops min mean max skew]
   foreach group [lsort [dict keys $groups]] {
     set values [dict get $groups $group]
     set group_low [tcl::mathfunc::min {*}$values]
     set group_high [tcl::mathfunc::max {*}$values]
-    puts [format "clock:   %-24s %6d %8.1f %8.1f %8.1f" $group [llength $values] $group_low $group_high \
-      [expr {$group_high - $group_low}]]
+    say [format "  %-24s %6d %8.1f %8.1f %8.1f %8.1f" $group [llength $values] $group_low \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $group_high [expr {$group_high - $group_low}]]
     if {$group_high > $insertion_max} {
       fault [format "%s group %s reaches %.1f ps, above %s ps" $clock $group $group_high $insertion_max]
     }
   }
 
-  # Report each SRAM clock pin
+  # Report each SRAM clock pin, against the mean of the flops
   if {[llength $srams] > 0} {
-    puts [format "clock: %s at %s, %d SRAM clock pins with %s ps internal latency (ps)" $clock $corner \
+    say [format "%s at %s, %d SRAM clock pins with %s ps internal latency (ps)" $clock $corner \
       [llength $srams] $lead]
+    say [format "  %-56s %8s %8s" "SRAM clock pin" arrival "vs mean"]
     foreach sram [lsort -index 0 $srams] {
       lassign $sram name value
-      puts [format "clock:   %-56s %8.1f" [string map {\\ {}} $name] $value]
+      say [format "  %-56s %8.1f %+8.1f" [string map {\\ {}} $name] $value [expr {$value - $flop_mean}]]
       if {$value > $insertion_max} {
         fault [format "%s reaches %.1f ps, above %s ps" $name $value $insertion_max]
       }
@@ -192,13 +208,16 @@ foreach clock $clocks {
   if {$skew > $skew_max} {
     fault [format "%s skew %.1f ps across flops and SRAM pins, above %s ps" $clock $skew $skew_max]
   }
-  puts [format "clock: %s at %s, skew %.1f ps (limit %s), insertion %.1f to %.1f ps (limit %s)" \
+  say [format "%s at %s, skew %.1f ps (limit %s), insertion %.1f to %.1f ps (limit %s)" \
     $clock $corner $skew $skew_max $low $high $insertion_max]
   lappend summary [format "%s skew %.1f insertion %.1f ps" $clock $skew $high]
 }
 
-if {$faults > 0} {
-  puts "clock check: FAIL at $corner, [join $summary {, }]"
-  exit 1
+set verdict [expr {$faults > 0 ? "FAIL" : "PASS"}]
+puts "clock check: $verdict at $corner, [join $summary {, }]"
+if {$report ne ""} {
+  puts $report "Verdict at $corner: $verdict, [join $summary {, }]"
+  puts $report ""
+  close $report
 }
-puts "clock check: PASS at $corner, [join $summary {, }]"
+exit [expr {$faults > 0}]
