@@ -137,9 +137,69 @@ them are listed in Units and internal interfaces, section Units.
      - ``reg_clk`` front end and the handshake crossing
      - flops
 
-``WALK_ENTRIES`` sets the number of walk entries. It is 32 in the block as
-built and can range from 16 to 48. It moves the size of the walk match array
-more than any other parameter.
+Walk table size
+~~~~~~~~~~~~~~~
+
+``WALK_ENTRIES`` sets the number of walk entries and the depth of the walk
+request queue. It is 24 in the block as built and can range from 16 to 48.
+It moves the size of the walk match array more than any other parameter.
+
+The table gives the figures of commit b9e617f with only ``WALK_ENTRIES``
+changed. The request and completion intervals are the FIGURE lines of the
+bench run ``test=workload``, and the parked-rate interval is
+``parked_completion_interval_cycles`` of the run ``test=translate``, all in
+cycles. The bench column counts the bench's 11 runs. Cells, flops and area
+are the standard cells in the units report of the synthesis, without the 17
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WALK_ENTRIES``
+     - request interval
+     - completion interval
+     - parked-rate interval
+     - bench runs passed
+     - cells
+     - flops
+     - area (um2)
+   * - 16
+     - 2.000
+     - 2.000
+     - 1.875
+     - 10 of 11 (``test=stalls`` fails)
+     - 63,621
+     - 18,934
+     - 10,200.5
+   * - 20
+     - 2.000
+     - 2.000
+     - 1.829
+     - 11 of 11
+     - 66,353
+     - 20,098
+     - 10,738.8
+   * - 24
+     - 2.000
+     - 2.000
+     - 1.771
+     - 11 of 11
+     - 68,424
+     - 21,262
+     - 11,273.2
+
+The workload run never has more than 13 walks in flight, so its figures do
+not depend on the size. The parked-rate part of the translate run keeps every
+entry busy and stays under 2.0 cycles down to 16 entries. At 16 entries the
+stalls run fails because a translation request is never answered, so 16 is
+too small.
+
+At 20 entries every listed run passes, but the same defect shows more
+often with other seeds. Of the stalls run with ``+seed=1`` to ``+seed=16``,
+16 fail at 16 entries, 10 at 20 and 1 at 24 (``+seed=13``). Of the random
+run with the same seeds, 5 fail at 16 entries and 1 each at 20 and 24
+(``+seed=14``). The size therefore stays at 24 until that defect is fixed.
+Smaller sizes save 2,071 cells (20 entries) or 4,803 cells (16 entries).
 
 Slot schedule
 -------------
