@@ -175,7 +175,7 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 	  --out build/signoff/ci-early
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
-include tests/checks.mk tools/equiv.mk tools/fourstate.mk
+include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
 
 # Murphi models of the protocol and the slot pipeline, outside CI
 .PHONY: model
