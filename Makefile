@@ -39,7 +39,7 @@ FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc
   $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
 .PHONY: synth outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
-  picture flow-ci cts global-route route final gds handoff
+  picture flow-ci cts global-route route final gds handoff handoff-views
 
 # Synthesis and the cells of each unit
 synth: $(SYNTH_DIR)/units.txt
@@ -130,6 +130,20 @@ handoff: $(RESULTS)/6_final.gds
 	cp flow/pin_order.txt $(HANDOFF)/$(DESIGN_NAME)_pin_order.txt
 	ls -l $(HANDOFF)
 
+# Committed views: copy the text views that make handoff built into handoff/, and list the GDS, SPEF
+# and netlist, which are not committed, with their hashes in handoff/MANIFEST. LAYOUT_COMMIT names the
+# commit whose layout they come from, when that is not the one checked out.
+VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc \
+  $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_pin_order.txt $(DESIGN_NAME)_clock.rpt
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+handoff-views:
+	cp $(addprefix $(HANDOFF)/,$(VIEWS)) handoff/
+	python3 flow/handoff_manifest.py --out handoff/MANIFEST --commit $(LAYOUT_COMMIT) \
+	  $(HANDOFF)/$(DESIGN_NAME).gds=handoff $(HANDOFF)/$(DESIGN_NAME).spef=handoff \
+	  $(HANDOFF)/$(DESIGN_NAME).v=handoff
+	git status --short handoff
+
 # Unmatched constraints, open endpoints, unconnected supplies and macro legality, in each mode
 check-flow:
 	for mode in func shift; do \
@@ -189,7 +203,7 @@ model:
 SIGNOFF_ARGS ?=
 signoff: handoff
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \
-	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) $(SIGNOFF_ARGS)
+	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) -D handoff=$(HANDOFF) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:

@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 synthesis = "build/flow/synth"
 layout = "build/flow/results/asap7/mizzen_prq/base"
+handoff = "build/flow/handoff"
 
 [files]
 synth = "$synthesis/mizzen_prq.v"
@@ -76,3 +77,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Hand-off views kept in the repository, each equal to the one that make handoff built
+
+[[rebuilt]]
+committed = "handoff/mizzen_prq.lef"
+built = "$handoff/mizzen_prq.lef"
+
+[[rebuilt]]
+committed = "handoff/mizzen_prq_ss.lib"
+built = "$handoff/mizzen_prq_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/mizzen_prq_ff.lib"
+built = "$handoff/mizzen_prq_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/mizzen_prq_func.sdc"
+built = "$handoff/mizzen_prq_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/mizzen_prq_shift.sdc"
+built = "$handoff/mizzen_prq_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/mizzen_prq_pin_order.txt"
+built = "$handoff/mizzen_prq_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/mizzen_prq_clock.rpt"
+built = "$handoff/mizzen_prq_clock.rpt"
