@@ -39,7 +39,8 @@ FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc
   $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
 .PHONY: synth outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
-  picture flow-ci cts global-route route final gds handoff handoff-views
+  picture flow-ci cts global-route route final gds handoff handoff-views handoff-checks lef-check \
+  lef-check-fails
 
 # Synthesis and the cells of each unit
 synth: $(SYNTH_DIR)/units.txt
@@ -129,6 +130,7 @@ handoff: $(RESULTS)/6_final.gds
 	cp $(REPORTS)/6_clock.rpt $(HANDOFF)/$(DESIGN_NAME)_clock.rpt
 	cp flow/pin_order.txt $(HANDOFF)/$(DESIGN_NAME)_pin_order.txt
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-checks
 
 # Committed views: copy the text views that make handoff built into handoff/, and list the GDS, SPEF
 # and netlist, which are not committed, with their hashes in handoff/MANIFEST. LAYOUT_COMMIT names the
@@ -143,6 +145,36 @@ handoff-views:
 	  $(HANDOFF)/$(DESIGN_NAME).gds=handoff $(HANDOFF)/$(DESIGN_NAME).spef=handoff \
 	  $(HANDOFF)/$(DESIGN_NAME).v=handoff
 	git status --short handoff
+
+# Checks of the built views: the abstract against the design
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+LEF_CHECK = python3 flow/check_lef.py --rtl rtl/$(DESIGN_NAME).v --order flow/pin_order.txt --outline $(OUTLINE)
+
+handoff-checks: lef-check
+
+lef-check:
+	$(LEF_CHECK) $(HANDOFF)/$(DESIGN_NAME).lef
+
+# Bad abstracts made from the committed one: two pins swapped, a pin on M4, a statement the check does
+# not read. Each must fail on its own fault.
+LEF_CASES := lef_swapped_pins:"pin order differs" lef_pin_on_m4:"on M4" lef_unparsed_line:"unparsed line"
+
+lef-check-fails:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(LEF_CHECK) handoff/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/lef_good.log || { \
+	  cat $(HANDOFF_CHECKS)/lef_good.log; echo "lef-check-fails: the committed view fails, so the cases prove nothing"; \
+	  exit 1; }
+	@for entry in $(LEF_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  sed -f tests/cases/$$case.sed handoff/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/$$case.lef; \
+	  if $(LEF_CHECK) $(HANDOFF_CHECKS)/$$case.lef > $(HANDOFF_CHECKS)/$$case.log; then \
+	    cat $(HANDOFF_CHECKS)/$$case.log; echo "lef-check-fails: $$case passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(HANDOFF_CHECKS)/$$case.log; \
+	  grep -q "FAIL.*$$expected" $(HANDOFF_CHECKS)/$$case.log || { \
+	    echo "lef-check-fails: $$case failed, but not on '$$expected'"; exit 1; }; \
+	done
+	@echo "lef-check-fails: every bad abstract was rejected on its fault, as it must be"
 
 # Unmatched constraints, open endpoints, unconnected supplies and macro legality, in each mode
 check-flow:
