@@ -40,7 +40,7 @@ FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc
 
 .PHONY: synth outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
   picture flow-ci cts global-route route final gds handoff handoff-views handoff-checks lef-check \
-  lef-check-fails
+  lef-check-fails liberty-budget liberty-budget-fails
 
 # Synthesis and the cells of each unit
 synth: $(SYNTH_DIR)/units.txt
@@ -146,14 +146,27 @@ handoff-views:
 	  $(HANDOFF)/$(DESIGN_NAME).v=handoff
 	git status --short handoff
 
-# Checks of the built views: the abstract against the design
+# Checks of the built views: the abstract against the design, and the port budgets in the timing models
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
 LEF_CHECK = python3 flow/check_lef.py --rtl rtl/$(DESIGN_NAME).v --order flow/pin_order.txt --outline $(OUTLINE)
+BUDGET_NETLIST ?= $(HANDOFF)/$(DESIGN_NAME).v
+BUDGET_DRIVER_ss := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*)
+BUDGET_DRIVER_ff := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_*.lib*)
+BUDGET_RUN = DESIGN_NAME=$(DESIGN_NAME) BUDGET_SDC=constraints/func.sdc BUDGET_NETLIST=$(BUDGET_NETLIST) \
+  $(PNR) flow/liberty_budget.tcl
 
-handoff-checks: lef-check
+handoff-checks: lef-check liberty-budget
 
 lef-check:
 	$(LEF_CHECK) $(HANDOFF)/$(DESIGN_NAME).lef
+
+# Each corner's model is read back in a session of its own
+liberty-budget:
+	mkdir -p $(HANDOFF_CHECKS)
+	BUDGET_LIBERTY=$(HANDOFF)/$(DESIGN_NAME)_ss.lib BUDGET_DRIVER_LIBS="$(BUDGET_DRIVER_ss)" \
+	  BUDGET_REPORT=$(HANDOFF_CHECKS)/liberty_budget_ss.rpt $(BUDGET_RUN)
+	BUDGET_LIBERTY=$(HANDOFF)/$(DESIGN_NAME)_ff.lib BUDGET_DRIVER_LIBS="$(BUDGET_DRIVER_ff)" \
+	  BUDGET_REPORT=$(HANDOFF_CHECKS)/liberty_budget_ff.rpt $(BUDGET_RUN)
 
 # Bad abstracts made from the committed one: two pins swapped, a pin on M4, a statement the check does
 # not read. Each must fail on its own fault.
@@ -175,6 +188,24 @@ lef-check-fails:
 	    echo "lef-check-fails: $$case failed, but not on '$$expected'"; exit 1; }; \
 	done
 	@echo "lef-check-fails: every bad abstract was rejected on its fault, as it must be"
+
+# Bad SS models made from the built one: the RX valid pin without its arcs, and with a 900 ps setup time
+LIBERTY_CASES := liberty_lost_arc:"rx_valid has no arc" liberty_late_input:"rx_valid needs"
+
+liberty-budget-fails:
+	mkdir -p $(HANDOFF_CHECKS)
+	@for entry in $(LIBERTY_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  sed -f tests/cases/$$case.sed $(HANDOFF)/$(DESIGN_NAME)_ss.lib > $(HANDOFF_CHECKS)/$$case.lib; \
+	  if BUDGET_LIBERTY=$(HANDOFF_CHECKS)/$$case.lib BUDGET_DRIVER_LIBS="$(BUDGET_DRIVER_ss)" \
+	    BUDGET_REPORT=$(HANDOFF_CHECKS)/$$case.rpt $(BUDGET_RUN) > $(HANDOFF_CHECKS)/$$case.log 2>&1; then \
+	    cat $(HANDOFF_CHECKS)/$$case.log; echo "liberty-budget-fails: $$case passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(HANDOFF_CHECKS)/$$case.log; \
+	  grep -q "FAIL.*$$expected" $(HANDOFF_CHECKS)/$$case.log || { \
+	    echo "liberty-budget-fails: $$case failed, but not on '$$expected'"; exit 1; }; \
+	done
+	@echo "liberty-budget-fails: every bad model was rejected on its fault, as it must be"
 
 # Unmatched constraints, open endpoints, unconnected supplies and macro legality, in each mode
 check-flow:
