@@ -39,7 +39,8 @@ FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc
   $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
 .PHONY: synth outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
-  picture flow-ci cts global-route route final gds handoff
+  picture flow-ci cts global-route route final gds handoff handoff-views handoff-checks lef-check \
+  lef-check-fails liberty-budget liberty-budget-fails
 
 # Synthesis and the cells of each unit
 synth: $(SYNTH_DIR)/units.txt
@@ -129,6 +130,82 @@ handoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_FILE=$(HANDOFF)/$(DESIGN_NAME)_clock.rpt
 	cp flow/pin_order.txt $(HANDOFF)/$(DESIGN_NAME)_pin_order.txt
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-checks
+
+# Committed views: copy the text views that make handoff built into handoff/, and list the GDS, SPEF
+# and netlist, which are not committed, with their hashes in handoff/MANIFEST. LAYOUT_COMMIT names the
+# commit whose layout they come from, when that is not the one checked out.
+VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc \
+  $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_pin_order.txt $(DESIGN_NAME)_clock.rpt
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+handoff-views:
+	cp $(addprefix $(HANDOFF)/,$(VIEWS)) handoff/
+	python3 flow/handoff_manifest.py --out handoff/MANIFEST --commit $(LAYOUT_COMMIT) \
+	  $(HANDOFF)/$(DESIGN_NAME).gds=handoff $(HANDOFF)/$(DESIGN_NAME).spef=handoff \
+	  $(HANDOFF)/$(DESIGN_NAME).v=handoff
+	git status --short handoff
+
+# Checks of the built views: the abstract against the design, and the port budgets in the timing models
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+LEF_CHECK = python3 flow/check_lef.py --rtl rtl/$(DESIGN_NAME).v --order flow/pin_order.txt --outline $(OUTLINE)
+BUDGET_NETLIST ?= $(HANDOFF)/$(DESIGN_NAME).v
+BUDGET_DRIVER_ss := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*)
+BUDGET_DRIVER_ff := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_*.lib*)
+BUDGET_RUN = DESIGN_NAME=$(DESIGN_NAME) BUDGET_SDC=constraints/func.sdc BUDGET_NETLIST=$(BUDGET_NETLIST) \
+  $(PNR) flow/liberty_budget.tcl
+
+handoff-checks: lef-check liberty-budget
+
+lef-check:
+	$(LEF_CHECK) $(HANDOFF)/$(DESIGN_NAME).lef
+
+# Each corner's model is read back in a session of its own
+liberty-budget:
+	mkdir -p $(HANDOFF_CHECKS)
+	BUDGET_LIBERTY=$(HANDOFF)/$(DESIGN_NAME)_ss.lib BUDGET_DRIVER_LIBS="$(BUDGET_DRIVER_ss)" \
+	  BUDGET_REPORT=$(HANDOFF_CHECKS)/liberty_budget_ss.rpt $(BUDGET_RUN)
+	BUDGET_LIBERTY=$(HANDOFF)/$(DESIGN_NAME)_ff.lib BUDGET_DRIVER_LIBS="$(BUDGET_DRIVER_ff)" \
+	  BUDGET_REPORT=$(HANDOFF_CHECKS)/liberty_budget_ff.rpt $(BUDGET_RUN)
+
+# Bad abstracts made from the committed one: two pins swapped, a pin on M4, a statement the check does
+# not read. Each must fail on its own fault.
+LEF_CASES := lef_swapped_pins:"pin order differs" lef_pin_on_m4:"on M4" lef_unparsed_line:"unparsed line"
+
+lef-check-fails:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(LEF_CHECK) handoff/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/lef_good.log || { \
+	  cat $(HANDOFF_CHECKS)/lef_good.log; echo "lef-check-fails: the committed view fails, so the cases prove nothing"; \
+	  exit 1; }
+	@for entry in $(LEF_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  sed -f tests/cases/$$case.sed handoff/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/$$case.lef; \
+	  if $(LEF_CHECK) $(HANDOFF_CHECKS)/$$case.lef > $(HANDOFF_CHECKS)/$$case.log; then \
+	    cat $(HANDOFF_CHECKS)/$$case.log; echo "lef-check-fails: $$case passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(HANDOFF_CHECKS)/$$case.log; \
+	  grep -q "FAIL.*$$expected" $(HANDOFF_CHECKS)/$$case.log || { \
+	    echo "lef-check-fails: $$case failed, but not on '$$expected'"; exit 1; }; \
+	done
+	@echo "lef-check-fails: every bad abstract was rejected on its fault, as it must be"
+
+# Bad SS models made from the built one: the RX valid pin without its arcs, and with a 900 ps setup time
+LIBERTY_CASES := liberty_lost_arc:"rx_valid has no arc" liberty_late_input:"rx_valid needs"
+
+liberty-budget-fails:
+	mkdir -p $(HANDOFF_CHECKS)
+	@for entry in $(LIBERTY_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  sed -f tests/cases/$$case.sed $(HANDOFF)/$(DESIGN_NAME)_ss.lib > $(HANDOFF_CHECKS)/$$case.lib; \
+	  if BUDGET_LIBERTY=$(HANDOFF_CHECKS)/$$case.lib BUDGET_DRIVER_LIBS="$(BUDGET_DRIVER_ss)" \
+	    BUDGET_REPORT=$(HANDOFF_CHECKS)/$$case.rpt $(BUDGET_RUN) > $(HANDOFF_CHECKS)/$$case.log 2>&1; then \
+	    cat $(HANDOFF_CHECKS)/$$case.log; echo "liberty-budget-fails: $$case passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(HANDOFF_CHECKS)/$$case.log; \
+	  grep -q "FAIL.*$$expected" $(HANDOFF_CHECKS)/$$case.log || { \
+	    echo "liberty-budget-fails: $$case failed, but not on '$$expected'"; exit 1; }; \
+	done
+	@echo "liberty-budget-fails: every bad model was rejected on its fault, as it must be"
 
 # Unmatched constraints, open endpoints, unconnected supplies and macro legality, in each mode
 check-flow:
@@ -189,7 +266,7 @@ model:
 SIGNOFF_ARGS ?=
 signoff: handoff
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \
-	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) $(SIGNOFF_ARGS)
+	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) -D handoff=$(HANDOFF) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
