@@ -129,21 +129,21 @@ handoff: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_FILE=$(HANDOFF)/$(DESIGN_NAME)_clock.rpt
 	cp flow/pin_order.txt $(HANDOFF)/$(DESIGN_NAME)_pin_order.txt
+	python3 flow/handoff_manifest.py --out $(HANDOFF)/MANIFEST --commit $(LAYOUT_COMMIT) \
+	  $(HANDOFF)/$(DESIGN_NAME).gds=handoff $(HANDOFF)/$(DESIGN_NAME).spef=handoff \
+	  $(HANDOFF)/$(DESIGN_NAME).v=handoff
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-checks
 
-# Committed views: copy the text views that make handoff built into handoff/, and list the GDS, SPEF
-# and netlist, which are not committed, with their hashes in handoff/MANIFEST. LAYOUT_COMMIT names the
+# Committed views: copy the text views that make handoff built into handoff/, with the manifest that
+# lists the GDS, SPEF and netlist, which are not committed, by their hashes. LAYOUT_COMMIT names the
 # commit whose layout they come from, when that is not the one checked out.
 VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc \
   $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_pin_order.txt $(DESIGN_NAME)_clock.rpt
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 handoff-views:
-	cp $(addprefix $(HANDOFF)/,$(VIEWS)) handoff/
-	python3 flow/handoff_manifest.py --out handoff/MANIFEST --commit $(LAYOUT_COMMIT) \
-	  $(HANDOFF)/$(DESIGN_NAME).gds=handoff $(HANDOFF)/$(DESIGN_NAME).spef=handoff \
-	  $(HANDOFF)/$(DESIGN_NAME).v=handoff
+	cp $(addprefix $(HANDOFF)/,$(VIEWS) MANIFEST) handoff/
 	git status --short handoff
 
 # Checks of the built views: the abstract against the design, and the port budgets in the timing models
