@@ -107,3 +107,32 @@ built = "$handoff/mizzen_prq_pin_order.txt"
 [[rebuilt]]
 committed = "handoff/mizzen_prq_clock.rpt"
 built = "$handoff/mizzen_prq_clock.rpt"
+
+# Faults of the project's own checks, each planted in the final layout or its views
+[[fault]]
+name = "sram_clock_on_root"
+build = "make fault-sram_clock_on_root"
+command = "make clock-check CLOCK_LAYOUT=build/flow/results/asap7/mizzen_prq/base/6_final.odb CLOCK_SPEF=build/flow/results/asap7/mizzen_prq/base/6_final.spef"
+says = "clock check: FAIL"
+needs = ["build/flow/results/asap7/mizzen_prq/base/6_final.odb", "build/flow/results/asap7/mizzen_prq/base/6_final.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "make fault-slvt_swap"
+command = "make cells-check CELLS_LAYOUT=build/flow/results/asap7/mizzen_prq/base/6_final.odb"
+says = "cells check: FAIL"
+needs = ["build/flow/results/asap7/mizzen_prq/base/6_final.odb"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "make fault-scan_enable_tied"
+command = "make scan-shift SCAN_LAYOUT=build/flow/results/asap7/mizzen_prq/base/6_final.odb"
+says = "scan shift: FAIL"
+needs = ["build/flow/results/asap7/mizzen_prq/base/6_final.odb"]
+
+[[fault]]
+name = "lef_swapped_pins"
+build = "make fault-lef_swapped_pins"
+command = "make lef-check"
+says = "lef check: FAIL"
+needs = ["build/flow/handoff/mizzen_prq.lef"]

@@ -7,3 +7,8 @@ LAYOUT_FAULTS := sram_clock_on_root slvt_swap scan_enable_tied
 
 $(addprefix fault-,$(LAYOUT_FAULTS)):
 	$(LAYOUT_ENV) LAYOUT=$(FAULT_LAYOUT) $(PNR) tests/faults/$(patsubst fault-%,%,$@).tcl
+
+# Two neighbouring pins of the built abstract swapped
+.PHONY: fault-lef_swapped_pins
+fault-lef_swapped_pins:
+	sed -i -f tests/cases/lef_swapped_pins.sed $(HANDOFF)/$(DESIGN_NAME).lef
