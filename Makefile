@@ -225,11 +225,15 @@ check-floorplan-fails:
 	fi
 	@echo "check-floorplan-fails: the bad floorplan was rejected, as it must be"
 
-# Picture of the placed design
+# Pictures: the routed layout with its units and macros named, and the placement by unit
+PICTURE_ENV = $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3
+
 picture:
 	mkdir -p doc
-	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_3_place_gp.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/picture.tcl
+	$(PICTURE_ENV) LAYOUT_DEF=$(RESULTS)/6_final.def PICTURE=doc/layout.png openroad -exit -no_init \
+	  flow/picture_final.tcl
+	$(PICTURE_ENV) LAYOUT_DEF=$(RESULTS)/3_3_place_gp.def PICTURE=doc/placement.png openroad -exit -no_init \
+	  flow/picture.tcl
 
 # Synthesis through global placement with its checks, as CI runs it
 flow-ci: place check-floorplan-fails

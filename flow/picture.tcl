@@ -26,7 +26,7 @@ proc draw {} {
     select -type Inst -name "$unit/*" -highlight $group
     incr group
   }
-  save_image -resolution 0.3 $::env(PICTURE)
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
 }
 
 # The picture needs the viewer, which runs without a window here
