@@ -2,11 +2,705 @@ Mizzen-PRQ integration notes
 ============================
 
 Mizzen-PRQ sits between the host bridge of one CXL root port and the IOMMU
-core, and the die carries eight instances, one per root port. Its south
-edge abuts the IOMMU core. This document gives the rules that the host
-bridge, the IOMMU core, the register master and software must keep. The
-ports, formats and registers are specified in Mizzen-PRQ interface, and the
-block itself in Mizzen-PRQ specification.
+core. The die carries eight copies of the block ``mizzen_prq``, one per root
+port, and the south edge of every copy abuts the IOMMU core. This document
+tells you how to place, clock, reset, power and test each copy, and which
+rules the host bridge, the IOMMU core, the register master and software must
+keep. The ports, formats and registers are specified in Mizzen-PRQ
+interface, and the block itself in Mizzen-PRQ specification.
+
+Runs behind the figures
+-----------------------
+
+Figures measured on a layout stand only in the tables whose titles end in
+"figures", and each row names the run that gave it. Two runs are quoted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+     - state
+   * - release 91bff1c
+     - The release run of commit 91bff1c, run 21 in Layout runs. It built
+       the design from a clean checkout to GDS and the hand-off views, and
+       the sign-off command passed it.
+     - signed off
+   * - development
+     - A layout of the RTL of commit 91bff1c with the SRAM clock taps of
+       commit 7de9f88, which tunes each tap at SS and at FF. Figures come from
+       its final extraction.
+     - provisional, not signed off
+
+The clock figures come from the development layout, because its SRAM clock
+taps are those of the layout being closed now. The hand-off views are still
+those of release 91bff1c, so their clock report and Liberty models differ
+from the clock figures below. The next release run replaces the figures of
+every table.
+
+Placement
+---------
+
+The outline is 292.68 x 146.34 um. Place every copy unrotated (R0), with
+its south edge against the IOMMU core. All 1,382 signal pins sit on that
+edge, and their order from west to east follows the IOMMU core's bit order
+(section Pins). A mirrored copy would reverse that order along the edge.
+
+The abstract view obstructs every layer from M1 to M9 over the whole
+outline. Route nothing across the block, and reach each pin from outside
+its south edge. Inside the block, signals use M2 to M7, and M8 and M9 carry
+power only. Your supply connects to the block's M9 straps at the bump sites
+of section Power grid, and that pattern also fixes where each copy can go.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional mode
+     - scan shift
+     - drives
+   * - ``clk``
+     - 900 MHz (1.111 ns)
+     - 100 MHz (10 ns), from the tester
+     - every core flop and the 19 SRAM clock pins
+   * - ``reg_clk``
+     - 250 MHz (4.0 ns)
+     - 100 MHz (10 ns), from the tester
+     - the register front end and scan chain 15
+
+``clk`` and ``reg_clk`` are asynchronous to each other, and you need no
+phase relation between them in either mode. The only paths between them
+are the register handshake crossing inside the block, which passes the
+request and acknowledge levels through two-flop synchronizers and the
+address and data as held words.
+
+Every port budget counts from the mean clock arrival at the block's own
+registers on the clock of that port (section Port budgets). Your clock tree
+must therefore deliver ``clk`` to the block's ``clk`` pin early enough that
+your delay to the pin plus the block's insertion delay to the mean of its
+flops equals your delay to the IOMMU core and host bridge registers that
+exchange data with the block. Balance ``reg_clk`` against the register
+master in the same way. Do this at SS and at FF. The block's insertion delay
+at FF is far smaller than at SS (Clock figures), so a tree that balances at
+one corner alone loses the difference at the other. Any mismatch comes out
+of the external delays of section Port budgets, and at FF out of the hold
+slack in Port figures too.
+
+The Liberty models carry the block's insertion delay in every arc from
+``clk`` and ``reg_clk``, and as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on both clock pins. Your timer therefore sees it
+without further settings, and a clock tree builder that reads these
+attributes can balance the block as one sink.
+
+Each SRAM macro has 40 ps of internal clock latency. The block taps each of
+its 19 SRAM clock pins earlier in its own tree, so that with that latency
+the pin lines up with the flops that exchange data with the macro. Each tap
+is chosen so that the larger of its errors at SS and at FF is smallest. All of this stays inside the block, which has one ``clk``
+pin, so there is nothing for you to do about the SRAMs. The clock figures
+count every SRAM pin with its 40 ps. The block's own targets are 80 ps of
+skew and 350 ps of insertion delay (Mizzen-PRQ specification, section
+Clocking and resets).
+
+.. list-table:: Clock figures, in ps without derates, from the clock report of each run
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - corner
+     - earliest
+     - mean
+     - latest
+     - skew
+     - run
+   * - ``clk``
+     - 21,181 flops
+     - SS
+     - 241.2
+     - 262.8
+     - 282.5
+     - 41.3
+     - development
+   * - ``clk``
+     - 19 SRAM clock pins, at the pin
+     - SS
+     - 187.8
+     - --
+     - 234.5
+     - --
+     - development
+   * - ``clk``
+     - 19 SRAM clock pins, with 40 ps
+     - SS
+     - 227.8
+     - --
+     - 274.5
+     - --
+     - development
+   * - ``clk``
+     - flops and SRAM pins with 40 ps
+     - SS
+     - 227.8
+     - --
+     - 282.5
+     - 54.7
+     - development
+   * - ``clk``
+     - 21,181 flops
+     - FF
+     - 137.4
+     - 153.8
+     - 171.7
+     - 34.3
+     - development
+   * - ``clk``
+     - 19 SRAM clock pins, at the pin
+     - FF
+     - 116.4
+     - --
+     - 144.2
+     - --
+     - development
+   * - ``clk``
+     - 19 SRAM clock pins, with 40 ps
+     - FF
+     - 156.4
+     - --
+     - 184.2
+     - --
+     - development
+   * - ``clk``
+     - flops and SRAM pins with 40 ps
+     - FF
+     - 137.4
+     - --
+     - 184.2
+     - 46.8
+     - development
+   * - ``reg_clk``
+     - 81 flops
+     - SS
+     - 102.1
+     - 103.6
+     - 104.7
+     - 2.6
+     - development
+   * - ``reg_clk``
+     - 81 flops
+     - FF
+     - 57.7
+     - 58.7
+     - 59.8
+     - 2.1
+     - development
+
+The mean of the flops is the arrival from which the port budgets count
+(sign-off takes it midway between the early and late derated arrivals). The
+clock report gives the same figures per unit and per SRAM clock pin.
+
+.. list-table:: Clock pin figures, from the Liberty models of each run
+   :header-rows: 1
+
+   * - pin
+     - capacitance at SS (fF)
+     - capacitance at FF (fF)
+     - run
+   * - ``clk``
+     - 11.56
+     - 12.01
+     - release 91bff1c
+   * - ``reg_clk``
+     - 11.93
+     - 12.84
+     - release 91bff1c
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized on
+     - resets
+     - held off while it acts
+   * - ``rst_n``
+     - ``clk``
+     - the core: every translation request, walk, completion, held message,
+       fence entry, open page request group, queued descriptor and register
+       value; the walker credits restart at their reset values
+     - ``rx_ready``, ``cmd_ready``, ``tx_valid``, ``walk_req_valid`` and
+       ``mem_wr_valid`` are low
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - the register front end and its side of the crossing
+     - ``reg_ack`` is low
+
+Both resets are active low and may fall and rise at any time with respect
+to their clocks. Each passes a two-flop synchronizer on its own clock, at
+assertion as well as at release, because no ASAP7 scan flop has an
+asynchronous reset. A reset therefore acts only while its clock runs. It
+takes effect from the third cycle after it falls and ends in the first
+cycle after the synchronized release (Mizzen-PRQ interface, section
+Resets). Hold each reset low for at least two cycles of its clock, so that
+the first synchronizer stage samples it low at least once away from its
+edges.
+
+At power-up, hold both resets low while both clocks run, then release them
+in either order. The specification sets no order between them. A register
+access that reaches the core side while ``rst_n`` is low waits and
+completes after the reset with the reset values, and after ``reg_rst_n``
+the front end takes no request until the core side of the crossing is idle.
+Until a reset has passed its synchronizer, the block's outputs on that
+clock are unknown. The IOMMU core shares ``rst_n`` and the register master
+shares ``reg_rst_n``, and each must ignore the block while its own reset is
+asserted. The host bridge must do the same while ``rst_n`` is low.
+
+Each reset can be asserted alone. What a core reset discards, and what
+software must do afterwards, is given in section Register master and
+software.
+
+Port budgets
+------------
+
+Every input is registered in its first stage inside the block and every
+output comes from a flop. The external delays below are your part of each
+path, counted from the mean clock arrival at the block's registers on the
+port's clock. The block keeps the rest of the period less 35 ps of setup
+uncertainty. The minimum external delay is 0 ps on every port: an input may
+change from the mean clock arrival on, and an output need only hold its
+value up to that arrival.
+
+Functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - RX
+     - ``rx_valid``, ``rx_data``, ``rx_guest``
+     - ``rx_ready``
+     - ``clk``
+     - 445
+     - 445
+   * - TX
+     - ``tx_ready``
+     - ``tx_valid``, ``tx_data``
+     - ``clk``
+     - 445
+     - 445
+   * - walker request
+     - ``walk_req_credit``
+     - ``walk_req_valid``, ``walk_req_data``
+     - ``clk``
+     - 555
+     - 555
+   * - walker response
+     - ``walk_rsp_valid``, ``walk_rsp_data``
+     - ``walk_rsp_credit``
+     - ``clk``
+     - 555
+     - 555
+   * - command
+     - ``cmd_valid``, ``cmd_data``
+     - ``cmd_ready``, ``cmd_done_valid``, ``cmd_done_tag``
+     - ``clk``
+     - 555
+     - 555
+   * - memory write
+     - ``mem_wr_ready``
+     - ``mem_wr_valid``, ``mem_wr_addr``, ``mem_wr_data``, ``mem_wr_strb``
+     - ``clk``
+     - 500
+     - 500
+   * - register
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 2,000
+     - 2,000
+
+In scan shift every port has 3.0 ns in and 3.0 ns out of the 10 ns period,
+for the tester and the die's scan routing. ``scan_in[15]``,
+``scan_out[15]`` and the register ports count from ``reg_clk``, all other
+ports from ``clk``.
+
+Some ports have no budget. ``rst_n`` and ``reg_rst_n`` enter their
+synchronizers with a maximum delay of one period of their clock in
+functional mode and of 10 ns in shift, and no hold check. In functional
+mode the scan ports are bounded to one ``clk`` period in the same way.
+``scan_en`` is a constant in each timed mode (0 in functional mode, 1 in
+shift), so no path from it is timed.
+
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and every
+input and output pin carries 4 fF. Drive each input at least that strongly
+and load each output with no more, or the block's part of the path grows
+beyond what was signed off.
+
+The table below gives the worst slack of the block's part of each
+interface, from sign-off's timing with extracted parasitics and 5% derates.
+The hold slack is the margin that your clock balance at FF may use. An input
+may change that much before the block's mean clock arrival, and an output
+holds its value that long after it.
+
+.. list-table:: Port figures, worst slack in ps, setup at SS and hold at FF, functional mode unless stated
+   :header-rows: 1
+
+   * - interface
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - run
+   * - RX
+     - 230.6
+     - 16.2
+     - 217.6
+     - 58.4
+     - release 91bff1c
+   * - TX
+     - 223.2
+     - 16.5
+     - 461.7
+     - 42.4
+     - release 91bff1c
+   * - walker request
+     - 335.6
+     - 21.6
+     - 344.8
+     - 38.8
+     - release 91bff1c
+   * - walker response
+     - 326.4
+     - 12.3
+     - 375.7
+     - 50.9
+     - release 91bff1c
+   * - command
+     - 213.3
+     - 11.7
+     - 372.3
+     - 41.7
+     - release 91bff1c
+   * - memory write
+     - 201.0
+     - 18.1
+     - 364.4
+     - 46.9
+     - release 91bff1c
+   * - register
+     - 1,748.1
+     - 10.0
+     - 1,785.1
+     - 38.4
+     - release 91bff1c
+   * - every port, scan shift
+     - 6,551.6 or more
+     - as in functional mode
+     - 6,551.6 or more
+     - as in functional mode
+     - release 91bff1c
+
+Pins
+----
+
+Every signal pin is on the south edge, grouped by interface, with the bits
+of each port running from bit 0 upwards. The pins alternate between M3 and
+M5, starting with M3 at the west end. They are spread evenly along the edge
+from 2 um inside each corner, and each is moved to the nearest routing
+track of its layer. A pin is the minimum width of its layer (0.018 um on M3,
+0.024 um on M5) and 0.192 um deep from the edge.
+
+The full order, one pin a line with its index, interface and layer, is
+``mizzen_prq_pin_order.txt`` in the hand-off folder. It is a copy of the
+list that the layout reads, and Mizzen-PRQ interface, section Pin order,
+gives the same order by port.
+
+.. list-table:: Pin figures, in um from the block's west edge to the pin centres, from the abstract view of each run
+   :header-rows: 1
+
+   * - interface, west to east
+     - pins
+     - first pin
+     - last pin
+     - run
+   * - memory write
+     - 349
+     - 2.10
+     - 74.78
+     - release 91bff1c
+   * - register
+     - 77
+     - 74.99
+     - 90.88
+     - release 91bff1c
+   * - scan
+     - 33
+     - 91.09
+     - 97.78
+     - release 91bff1c
+   * - command
+     - 139
+     - 97.98
+     - 126.83
+     - release 91bff1c
+   * - clocks and resets (``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``)
+     - 4
+     - 127.02
+     - 127.64
+     - release 91bff1c
+   * - RX
+     - 262
+     - 127.84
+     - 182.36
+     - release 91bff1c
+   * - walker request
+     - 130
+     - 182.56
+     - 209.53
+     - release 91bff1c
+   * - walker response
+     - 130
+     - 209.75
+     - 236.70
+     - release 91bff1c
+   * - TX
+     - 258
+     - 236.89
+     - 290.56
+     - release 91bff1c
+
+.. list-table:: Pin pitch figures, from the layout log and the abstract view of each run
+   :header-rows: 1
+
+   * - pitch
+     - um
+     - run
+   * - mean, along the edge
+     - 0.209
+     - release 91bff1c
+   * - between neighbouring pins, after the move to the tracks
+     - 0.171 to 0.249
+     - release 91bff1c
+   * - between neighbouring pins on one layer
+     - 0.384 to 0.432
+     - release 91bff1c
+
+Power grid
+----------
+
+The grid carries ``VDD`` and ``VSS`` from M9 down to the M1 and M2 rails of
+the cell rows. The abstract view gives the M9 straps as the block's supply
+pins. Each strap runs north to south over the full core height, from
+y = 2.151 um to 144.189 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - first ``VSS`` strap (um)
+     - first ``VDD`` strap (um)
+     - where
+   * - M1, M2
+     - east to west
+     - 0.018
+     - 0.54
+     - on the cell rows
+     - on the cell rows
+     - cell rails
+   * - M5
+     - north to south
+     - 0.12
+     - 5.4
+     - 0.3
+     - 0.492
+     - whole core
+   * - M5
+     - north to south
+     - 0.12
+     - 1.35
+     - --
+     - --
+     - over each macro, 2 um halo, picking up the macro's M4 supply pins
+   * - M6
+     - east to west
+     - 0.288
+     - 5.4
+     - 0.513
+     - 0.897
+     - whole core
+   * - M7
+     - north to south
+     - 0.544
+     - 12.5
+     - 5.0
+     - 8.2
+     - whole core
+   * - M8
+     - east to west
+     - 2.0
+     - 6.25
+     - 5.075
+     - 8.2
+     - whole core
+   * - M9
+     - north to south
+     - 2.0
+     - 6.25
+     - 5.075
+     - 8.2
+     - whole core, the supply pins
+
+Strap positions are strap centres, measured from the core's south-west
+corner, which is 2.16 um inside the outline in both directions. On M9 the
+``VDD`` straps are therefore centred at x = 10.36 + 6.25 *k* um and the
+``VSS`` straps at x = 7.235 + 6.25 *k* um from the block's west edge.
+
+Sign-off feeds each supply at bumps that stand in three rows, 50 um apart,
+at y = 25, 75 and 125 um from the block's south edge. Along each row a
+``VDD`` bump comes every 50 um and a ``VSS`` bump every 50 um, the two
+alternating, so each supply has a bump every 50 um both ways. Each bump's
+16 um pad lands on one M9 strap of its own net, which sign-off feeds at the
+bump's centre and 6 um north and south of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - bump centres, x from the block's west edge (um)
+     - rows, y from the block's south edge (um)
+   * - ``VDD``
+     - 10.36, 60.36, 110.36, 160.36, 210.36, 260.36
+     - 25, 75, 125
+   * - ``VSS``
+     - 32.16, 82.16, 132.16, 182.16, 232.16, 282.16
+     - 25, 75, 125
+
+The die's bump pattern must meet these points on every copy. A ``VSS`` bump
+sits 21.8 um east of each ``VDD`` bump rather than 25 um, because 25 um is
+four strap pitches and would land it on a ``VDD`` strap. Place the eight
+copies at the same offset from the die's bump grid, so that their origins
+lie a multiple of 50 um apart in both directions (300 um for two copies
+side by side, since the outline is 292.68 um wide).
+
+The static drop limit of 3% per rail is this level's alone. Sign-off
+measures it with ideal supplies at the bumps above, so the drop in your bumps,
+package and top-level grid comes on top of it, and the chip's total drop
+budget must allow for both.
+
+The SRAMs have abstract power models, with 1.5 mW for each single-port
+macro and 1.0 mW for each register file, so the power and drop figures are
+estimates.
+
+.. list-table:: Power figures, from sign-off's power and static drop checks of each run
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static drop on ``VDD``, limit 3%
+     - 1.82% (12.7 mV), worst at the fenced-response register file
+       ``u_fence/u_store_hi``
+     - release 91bff1c
+   * - static drop on ``VSS``, limit 3%
+     - 1.57% (11.0 mV), at the same macro
+     - release 91bff1c
+   * - power of one copy, workload run at TT
+     - 88.9 mW
+     - release 91bff1c
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains. Chains 0 to 14 run on
+``clk`` and chain 15 on ``reg_clk``, and no chain crosses a clock domain.
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Shift with
+``scan_en`` high and both clocks at 100 MHz from the tester. ``scan_en``
+also opens every clock gate and holds the chip enable of every SRAM low, so
+shifting never writes a memory. The SRAM contents are not reached by the
+chains, and the block has no memory self-test. ``scan_en`` must be low in
+functional mode. Because ``scan_en`` is a constant in both timed modes,
+allow it to settle after each change before the next clock edge. The block
+gives no figure for that settling time.
+
+Each flop feeds the next from its inverted output. The chains are cut from
+the placed flops by location after the first global placement, so their
+order changes with every layout, and the final netlist of the hand-off is
+the one to trace them from.
+
+.. list-table:: Scan figures, from the scan stitch and the scan shift check of each run
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - scan_out against scan_in
+     - run
+   * - 0 to 13
+     - ``clk``
+     - 1,412
+     - not inverted
+     - release 91bff1c
+   * - 14
+     - ``clk``
+     - 1,413
+     - inverted
+     - release 91bff1c
+   * - 15
+     - ``reg_clk``
+     - 81
+     - inverted
+     - release 91bff1c
+   * - all 16, scan shift check
+     - --
+     - 21,262 in all
+     - 256 random bits through each chain, none wrong
+     - release 91bff1c
+
+Outstanding limits
+------------------
+
+Each limit below is the size of a store in the block, which does not count
+its senders' traffic against it. The senders must keep the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - kept by
+     - outstanding from
+     - until
+     - when broken
+   * - 256 translation requests
+     - host bridge
+     - the RX beat
+     - the translation completion on TX
+     - RX stops for want of a request record, and an invalidation
+       completion behind it can deadlock the fence (section Host bridge)
+   * - 16 invalidations
+     - IOMMU core
+     - the command transfer
+     - the ``cmd_done_valid`` pulse that returns its tag on ``cmd_done_tag``
+     - the next invalidation waits for a free fence entry at the command
+       port, with every command behind it
+   * - 256 page requests
+     - software, through the outstanding page request allocation that it
+       gives each device behind the root port
+     - the RX beat
+     - the page group response of its group on TX
+     - the block's own answer to a lost group may find no free row of the
+       open-group table (Mizzen-PRQ interface, section Page requests and
+       groups)
 
 Host bridge
 -----------
@@ -26,12 +720,10 @@ The host bridge must keep these rules:
   it holds back. The block accepts invalidation completions whatever the
   state of its walks, records and fenced-response store. An invalidation
   completion held in the host bridge behind a translation request that
-  cannot be forwarded, because 256 are outstanding, deadlocks the block
-  when the fence holds completions of those 256.
-* It keeps at most 256 translation requests outstanding in the block. A
-  translation request is outstanding from its RX beat to its completion on
-  TX. The block has 256 request records and does not check this count.
-* It keeps at most 256 page requests outstanding in the block.
+  cannot be forwarded, because the translation limit is reached, deadlocks
+  the block when the fence holds completions of those requests.
+* It keeps the translation limit of section Outstanding limits. The block
+  has one request record per outstanding translation request.
 * It holds ``rx_valid`` and the beat until ``rx_ready`` is high, and takes
   a TX beat in any cycle in which it raises ``tx_ready``. The sustained rate
   of one request and one completion per two cycles needs ``tx_ready`` high
@@ -46,9 +738,8 @@ writes. It must keep these rules:
 * It invalidates its own walk caches before it issues an ATS invalidation
   on the command port, so that every walk requested after the block accepts
   the invalidation reads the new page table.
-* It keeps at most 16 invalidations pending. An invalidation is pending from
-  its command transfer to the ``cmd_done_valid`` pulse that returns its tag
-  on ``cmd_done_tag``.
+* It keeps the invalidation limit of section Outstanding limits, counting
+  the ``cmd_done_valid`` pulses.
 * It answers every walk request exactly once, with the walk ID of the
   request, and returns one ``walk_req_credit`` pulse per request that it
   takes. The block starts with 8 walk request credits and the walker with 4
@@ -81,6 +772,30 @@ core side of the crossing is idle, so an access cut by the reset completes
 once on the core side and is not repeated. The master must not start an
 access while ``reg_rst_n`` is low.
 
+The registers are 32 bits wide. ``reg_addr`` carries byte address bits
+11:2 of a 4 KB space, and the registers lie from 0x000 to 0x7E4. Mizzen-PRQ
+interface, section Registers, gives every field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte address
+     - registers
+     - use
+   * - 0x000
+     - ``ID``
+     - reads 0x4D505251
+   * - 0x008 to 0x014
+     - ``RX_UNKNOWN``, ``RSP_DROPPED``, ``CMD_UNKNOWN``, ``ITAG_UNKNOWN``
+     - saturating counts of unknown RX beats, dropped page group responses,
+       unknown commands and unmatched ITAG bits
+   * - 0x400 + 0x40 *q*
+     - ``Q_BASE_LO``, ``Q_BASE_HI``, ``Q_SIZE``, ``Q_HEAD``, ``Q_TAIL``,
+       ``Q_CONTROL``, ``Q_STATUS``, ``Q_MSI_ADDR_LO``, ``Q_MSI_ADDR_HI``,
+       ``Q_MSI_DATA``
+     - ring, enable, overflow and MSI of page request queue *q* (0 to 15,
+       equal to the guest)
+
 A core reset (``rst_n``) discards every outstanding translation request,
 walk, completion, held message, fence entry, open page request group,
 queued descriptor and register value. After a core reset, software must:
@@ -95,40 +810,65 @@ The host bridge's count of outstanding translation requests restarts with
 ``rst_n``. Translation requests that the host bridge forwarded before the
 reset get no completion.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
+
+The ``handoff/`` folder of the repository holds the views of one routed
+layout, which ``MANIFEST`` names. They are those of release 91bff1c.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - frequency
-     - relation
-   * - ``clk``
-     - 900 MHz in functional mode, 100 MHz in scan shift
-     - core clock
-   * - ``reg_clk``
-     - 250 MHz in functional mode, 100 MHz in scan shift
-     - asynchronous to ``clk``
-   * - ``rst_n``
-     - --
-     - asserted asynchronously, released through a two-flop synchronizer on
-       ``clk``
-   * - ``reg_rst_n``
-     - --
-     - asserted asynchronously, released through a two-flop synchronizer on
-       ``reg_clk``
+   * - file
+     - contents
+   * - ``mizzen_prq.lef``
+     - abstract view: the outline, every signal pin on the south edge, the
+       supply pins on M9 and obstructions on every layer
+   * - ``mizzen_prq_ss.lib``
+     - timing model at SS (0.63 V, 100 C), for setup and hold at the top
+   * - ``mizzen_prq_ff.lib``
+     - timing model at FF (0.77 V, 0 C), for hold at the top
+   * - ``mizzen_prq_func.sdc``, ``mizzen_prq_shift.sdc``
+     - the constraints of each mode as timed on the routed layout
+   * - ``mizzen_prq_pin_order.txt``
+     - the south edge pin order from west to east, with each pin's layer
+   * - ``mizzen_prq_clock.rpt``
+     - insertion delay and skew of each clock per flop group and per SRAM
+       clock pin, at SS and FF
+   * - ``MANIFEST``
+     - name, size and SHA-256 of ``mizzen_prq.gds``, ``mizzen_prq.spef``
+       and the final netlist ``mizzen_prq.v``, which are too large to commit
 
-Each reset can be asserted alone. While ``rst_n`` is low, ``rx_ready``,
-``cmd_ready``, ``tx_valid``, ``walk_req_valid`` and ``mem_wr_valid`` are
-low. While ``reg_rst_n`` is low, ``reg_ack`` is low. Scan shift runs with
-``scan_en`` high and both clocks driven by the tester. ``scan_en`` must be
-low in functional mode.
+``make handoff`` rebuilds every view, the GDS, SPEF and netlist included,
+from a checkout of the commit that ``MANIFEST`` names. Compare their hashes
+with ``MANIFEST`` to tell that a copy belongs to these views. The timing
+models rest on SRAM models that have a typical view only, so every path
+that touches a macro is an estimate.
 
-Placement
----------
+Open items
+----------
 
-Every port is on the south edge of the block, on M3 and M5, and the block's
-south edge abuts the IOMMU core. The pin order along the edge follows the
-IOMMU core's frozen bit order and is given in Mizzen-PRQ interface, section
-Pin order. M8 and M9 carry power into the block from the die's bumps.
+The block is signed off, and these items stay open (Mizzen-PRQ README,
+section Open):
+
+* A translation request can stay unanswered. Two bench runs with seeds
+  other than the bench's own end with one translation outstanding and no
+  walk held. The cause is not yet found. A device then waits for that
+  completion, and the host bridge counts it as outstanding until a core
+  reset.
+* One bench run with another seed fails the drain's turn-order check: a
+  queue takes a second turn while another waits. The cause is not yet
+  found.
+* One mutant of the fence survives, in the cycle in which an invalidation
+  is accepted beside a completion check. No port-level check tells it from
+  the design.
+* The bench does not exercise the compare of walk entry 0's head and tail
+  with ones in its bits, and has no directed case for the RX turn after
+  three waiting retry slots.
+* The cell count is well above the first estimate. The outline was set from
+  synthesis and does not change.
+* The clock figures of the development layout are not yet signed off, and
+  the hand-off views will change with the next release run.
+* Power and static drop rest on abstract SRAM models and are estimates.
+  Sign-off's design rule deck ran on the 90 of the die's 450 windows that
+  it samples, and the others were not checked.
