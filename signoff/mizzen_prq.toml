@@ -11,8 +11,9 @@ synth = "$synthesis/mizzen_prq.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Bumps stand in rows 50 um apart, with the supplies alternating every 25 um along a row, so that each
-# supply has a bump every 50 um both ways. A bump's 16 um pad lands on one M9 strap of its net, fed at
+# Bumps stand in rows 50 um apart, and each supply has a bump every 50 um along a row, so every 50 um
+# both ways. A VSS bump sits 21.8 um east of its VDD bump, on the nearest VSS strap, since the M9 straps
+# of the two nets alternate every 6.25 um. A bump's 16 um pad lands on one M9 strap of its net, fed at
 # three points along it.
 [power]
 sources.VDD = [
