@@ -128,7 +128,7 @@ needs = ["build/flow/results/asap7/mizzen_prq/base/6_final.odb"]
 name = "scan_enable_tied"
 build = "make fault-scan_enable_tied"
 command = "make scan-shift SCAN_LAYOUT=build/flow/results/asap7/mizzen_prq/base/6_final.odb"
-says = "scan shift: FAIL"
+says = "chains wrong"
 needs = ["build/flow/results/asap7/mizzen_prq/base/6_final.odb"]
 
 [[fault]]
