@@ -87,3 +87,45 @@ clock-check-fails:
 	  echo "clock-check-fails: the bad tree passed"; exit 1; \
 	fi
 	@echo "clock-check-fails: the bad tree was rejected, as it must be"
+
+# Hold buffers sorted by path class, with their hold slack in each mode at SS and FF, one session each
+HOLD_LAYOUT ?= $(RESULTS)/6_final.odb
+HOLD_SPEF ?= $(RESULTS)/6_final.spef
+HOLD_DIR ?= $(BUILD)/hold_classes
+HOLD_ENV = $(LAYOUT_ENV) LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_BUFFER_NAMES='hold*'
+
+.PHONY: hold-classes hold-classes-fails
+
+hold-classes:
+	@if [ ! -f $(HOLD_LAYOUT) ]; then \
+	  echo "hold classes: FAIL no layout at $(HOLD_LAYOUT); give HOLD_LAYOUT and HOLD_SPEF"; exit 1; \
+	fi
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    libs="$(CELL_LIBS_slow) $(ADDITIONAL_LIBS)"; \
+	    if [ $$corner = fast ]; then libs="$(CELL_LIBS_fast) $(ADDITIONAL_LIBS)"; fi; \
+	    $(HOLD_ENV) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC=constraints/$$mode.sdc HOLD_LIBS="$$libs" \
+	      HOLD_OUT=$(HOLD_DIR)/$${mode}_$$corner.tsv $(PNR) flow/hold_classes.tcl > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    grep "^hold classes" $(HOLD_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	done
+	python3 flow/hold_classes.py $(HOLD_DIR) $(HOLD_DIR)/table.txt
+
+# A layout that is missing, and one without hold buffers
+hold-classes-fails:
+	@if $(MAKE) --no-print-directory hold-classes HOLD_LAYOUT=$(BUILD)/missing.odb \
+	  HOLD_DIR=$(BUILD)/hold_bad > $(BUILD)/hold_bad_missing.log 2>&1; then \
+	  echo "hold-classes-fails: the missing layout passed"; exit 1; \
+	fi
+	@grep -q "hold classes: FAIL no layout" $(BUILD)/hold_bad_missing.log || { \
+	  echo "hold-classes-fails: the missing layout failed for another reason"; exit 1; }
+	@if $(MAKE) --no-print-directory hold-classes HOLD_LAYOUT=tests/cases/scan_bad.def HOLD_SPEF=placement \
+	  HOLD_DIR=$(BUILD)/hold_bad > $(BUILD)/hold_bad_empty.log 2>&1; then \
+	  echo "hold-classes-fails: a layout without hold buffers passed"; exit 1; \
+	fi
+	@grep -q "hold classes: FAIL no instance matches" $(BUILD)/hold_bad_empty.log || { \
+	  echo "hold-classes-fails: the layout without hold buffers failed for another reason"; exit 1; }
+	@echo "hold-classes-fails: both bad layouts were rejected, as they must be"
