@@ -3,7 +3,9 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Return the scan input pin that a net reaches, through buffers only
+# Return the scan input pin that a net reaches through buffers and inverters. Placement repair puts
+# inverter pairs on some scan nets, and a walk through buffers alone stopped there, leaving the rest
+# of the chain in its placed order.
 proc next_scan_input {net} {
   set queue [list $net]
   set found {}
@@ -15,7 +17,7 @@ proc next_scan_input {net} {
       set master [[$inst getMaster] getName]
       if {[string match "SDF*" $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
-      } elseif {[string match "BUF*" $master] && ![string match "scan_out_*" [$inst getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![string match "scan_out_*" [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
@@ -101,6 +103,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
   }
   lappend order $last
+  puts "scan: chain $chain, [llength $order] flops on [dict size $groups] clock nets"
 
   # Feed each scan input from the output of the flop before it
   for {set index 1} {$index < [llength $order]} {incr index} {
@@ -114,13 +117,13 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
 }
 
-# Remove the buffers that fed scan inputs alone and now drive nothing
+# Remove the buffers and inverters that fed scan inputs alone and now drive nothing
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match "BUF*" [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
@@ -131,4 +134,4 @@ while {$found} {
     }
   }
 }
-puts "scan: $moved scan inputs moved to keep clock leaves together, $removed idle buffers removed"
+puts "scan: $moved scan inputs moved to keep clock leaves together, $removed idle buffers and inverters removed"

@@ -276,6 +276,66 @@ decap and taps.
      - 14,685
      - 6.4 %
      - Port buffers kept through repair, RX turn after three retry slots
+   * - 22
+     - global route, stopped
+     - +69.3 ps
+     - 0
+     - +10.0 ps
+     - 81.2 / 85.2 ps
+     - 0
+     - --
+     - 78,854
+     - 14,049
+     - 2.5 %
+     - Scan chains walked through inverters
+   * - 23
+     - global route, stopped
+     - +53.6 ps
+     - 0
+     - +10.0 ps
+     - --
+     - 0
+     - --
+     - 78,983
+     - 14,051
+     - 2.5 %
+     - Scan chains walked through inverters (clock groups by latency, weight 10, not kept)
+   * - 24
+     - global route, stopped
+     - +82.0 ps
+     - 0
+     - +10.0 ps
+     - --
+     - 0
+     - --
+     - 79,039
+     - 14,059
+     - 2.6 %
+     - Scan chains walked through inverters (clock groups by latency, weight 3, not kept)
+   * - 25
+     - global route, stopped
+     - +60.2 ps
+     - 0
+     - +8.1 ps
+     - --
+     - 0
+     - --
+     - 79,072
+     - 14,071
+     - 2.6 %
+     - Scan chains walked through inverters (hold margin 8 ps, not kept)
+   * - 26
+     - global route, stopped
+     - +67.9 ps
+     - 0
+     - +7.0 ps
+     - --
+     - 0
+     - --
+     - 78,602
+     - 14,026
+     - 2.4 %
+     - Scan chains walked through inverters (hold margin 5 ps, not kept)
 
 Sign-off runs
 -------------
