@@ -20,6 +20,9 @@ flop, a macro or a port, so none needed the timing path to place it. Four
 sessions time it: the func and shift modes, each at SS and at FF, with one
 corner's libraries, the extracted SPEF and the mode's constraints read on the
 built tree. A slack is the worst hold path through any buffer of the class.
+A buffer that cannot be traced would be listed as untraced without stopping
+the report, while a missing layout or a name pattern that matches nothing
+stops it (``make hold-classes-fails`` shows both).
 
 ::
 
