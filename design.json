@@ -71,6 +71,7 @@
       "+test=fence",
       "+test=marked_walk",
       "+test=pages",
+      "+test=pages +seed=4",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=regs",

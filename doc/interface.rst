@@ -664,14 +664,17 @@ runs from 0 to 2^``Q_SIZE`` - 1 and wraps. The ring holds at most
 ``Q_HEAD`` modulo its size. While a queue is enabled and its ring has
 space, the block writes its descriptors in arrival order, one or two per
 32-byte beat (strobes mark the written halves), then advances ``Q_TAIL``.
-Queues take turns. A turn ends when the queue is empty, its ring is full,
-it is disabled, or another queue waits after 8 beats. A queue reads its
-count of held descriptors, like its ring space, when a turn starts. After
-every turn that wrote a descriptor, and when MSI is enabled, the queue writes
-``Q_MSI_DATA`` as a 4-byte write to ``Q_MSI_ADDR``. The MSI write follows
-every descriptor write of that turn on the write port. Bytes outside the
-strobes carry no meaning. Ring space is read when a turn starts, so a new
-``Q_HEAD`` takes effect at the next turn.
+Queues take turns in round-robin order. A queue waits while it is enabled,
+holds a descriptor and its ring has space. If queue *p* waits when a turn
+of queue *q* starts, *p* has a turn before *q* starts its next one. A turn
+ends when the queue is empty, its ring is full, it is disabled, or another
+queue waits after 8 beats. A queue reads its count of held descriptors,
+like its ring space, when a turn starts. After every turn that wrote a
+descriptor, and when MSI is enabled, the queue writes ``Q_MSI_DATA`` as a
+4-byte write to ``Q_MSI_ADDR``. The MSI write follows every descriptor
+write of that turn on the write port. Bytes outside the strobes carry no
+meaning. Ring space is read when a turn starts, so a new ``Q_HEAD`` takes
+effect at the next turn.
 
 Translation requests and completions
 ------------------------------------

@@ -255,9 +255,13 @@ Ports are listed without ``clk``, ``rst`` and ``phase``.
 ``prq_drain``
   Picks queues round robin; writes one or two descriptors per beat at the
   ring tail while the ring has space; advances the tail; writes the MSI at
-  the end of each burst. Top ports ``mem_wr_*``. Reads the queue registers
-  from ``prq_regs`` as wide buses and returns ``tail_wr_valid``,
-  ``tail_wr_queue[3:0]``, ``tail_wr_value[14:0]``.
+  the end of each burst. A queue whose descriptor writes are still on their
+  way to the write port keeps its place in the round robin, and its turn
+  waits until ``Q_TAIL`` holds their last tail, except for the queue of the
+  last turn, which starts from the tail that the drain issued. Top ports
+  ``mem_wr_*``. Reads the queue registers from ``prq_regs`` as wide buses
+  and returns ``tail_wr_valid``, ``tail_wr_queue[3:0]``,
+  ``tail_wr_value[14:0]``.
 
 ``prq_regs``
   Register file in the core domain. Core-side request from the bridge:
