@@ -10,8 +10,10 @@ proc pin_centre {iterm} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
-# Return the nets of the register tree of clk that carry the clock upright and ungated, each with its
-# driver's place and latency at SS and FF
+# Return the nets of the register tree of clk that carry the clock upright and ungated to other
+# buffers, each with its driver's place and latency at SS and FF. Leaf nets are left out: a long wire
+# there would slow their flops, and its delay after detailed routing strays furthest from the
+# global-routing estimate.
 proc tree_drivers {} {
   set block [ord::get_db_block]
   set root [[$block findBTerm clk] getNet]
@@ -20,10 +22,17 @@ proc tree_drivers {} {
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net inverted
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] &&
+          ![string match "macro_clock_buffer_*" [[$iterm getInst] getName]]} {
+        set leaf 1
+      }
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[string match "macro_clock_buffer_*" [$inst getName]]} continue
-      if {[$iterm isOutputSignal] && !$inverted && $net ne $root} {
+      if {[$iterm isOutputSignal] && !$inverted && !$leaf && $net ne $root} {
         set driver_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         set latency [dict create slow [pin_latency $driver_pin clk slow] fast [pin_latency $driver_pin clk fast]]
         if {"" ni [dict values $latency]} {
@@ -187,7 +196,8 @@ proc tune_macro_clocks {file estimate} {
     }
 
     # Try the nets that promise the targets best, leaving out those that already feed two buffers,
-    # and keep the best of them and the present one. A shorter wire is worth 1 ps in 10 um.
+    # and keep the best of them and the present one. A shorter wire is worth 2 ps in 10 um, since
+    # the delay of a long one after detailed routing strays most from the estimate.
     dict incr taps [$present getName] -1
     set present_distance 0.0
     foreach candidate $ranked {
@@ -195,7 +205,7 @@ proc tune_macro_clocks {file estimate} {
         set present_distance [lindex $candidate 0]
       }
     }
-    set best [list $present $before [expr {[tap_error $before $target] + 0.1 * $present_distance}] \
+    set best [list $present $before [expr {[tap_error $before $target] + 0.2 * $present_distance}] \
       $present_distance]
     if {[tap_error $before $target] > 5.0} {
       set ranked [lmap candidate $ranked {
@@ -205,7 +215,7 @@ proc tune_macro_clocks {file estimate} {
           dict set guess $corner [expr {[dict get $latency $corner] + [dict get $offset $corner] + \
             [dict get $wire $corner] * $distance}]
         }
-        list [expr {[tap_error $guess $target] + 0.1 * $distance}] $net $distance
+        list [expr {[tap_error $guess $target] + 0.2 * $distance}] $net $distance
       }]
       set tried 0
       foreach candidate [lsort -real -index 0 $ranked] {
@@ -217,7 +227,7 @@ proc tune_macro_clocks {file estimate} {
           dict set measured $corner [pin_latency $pin clk $corner]
         }
         if {"" ni [dict values $measured]} {
-          set cost [expr {[tap_error $measured $target] + 0.1 * $distance}]
+          set cost [expr {[tap_error $measured $target] + 0.2 * $distance}]
           if {$cost < [lindex $best 2]} {
             set best [list $net $measured $cost $distance]
           }
