@@ -336,6 +336,42 @@ decap and taps.
      - 14,026
      - 2.4 %
      - Scan chains walked through inverters (hold margin 5 ps, not kept)
+   * - 27
+     - GDS (extraction, no sign-off)
+     - +87.7 ps
+     - 0
+     - +8.3 ps
+     - 51.6 / 48.0 ps
+     - 0
+     - 0
+     - 85,535
+     - 14,582
+     - 6.1 %
+     - SRAM clock taps judged at SS and FF against the flops that exchange data with each macro
+   * - 28
+     - GDS (extraction, no sign-off)
+     - +122.6 ps
+     - 0
+     - +8.9 ps
+     - 64.7 / 56.3 ps
+     - 0
+     - 0
+     - 79,123
+     - 14,052
+     - 2.7 %
+     - SRAM clock taps of run 27 with the scan order of run 22
+   * - 29
+     - GDS (extraction, no sign-off)
+     - +107.2 ps
+     - 0
+     - +8.5 ps
+     - 42.3 / 54.1 ps
+     - 0
+     - 0
+     - 78,275
+     - 13,997
+     - 2.2 %
+     - SRAM clock taps of run 27 on upper tree nets only
 
 Sign-off runs
 -------------
