@@ -681,7 +681,9 @@ package prq_model_pkg;
       if (!pending_by_key.exists(ks) || pending_by_key[ks] == 0)
         fail($sformatf("walk request for a key with no outstanding request: %s", key_text(k)));
 
-      // A second walk of one key needs an invalidation that marked the first
+      // A second walk of one key needs an invalidation that marked the first. The fence may accept an
+      // invalidation long after the command port took it, so one whose request had not left on TX before the
+      // first walk can have marked it.
       if (walks_by_key.exists(ks)) begin
         prq_walk list[$];
         list = walks_by_key[ks];
@@ -705,7 +707,7 @@ package prq_model_pkg;
     function bit marking_inval(key_t k, longint from, longint to);
       foreach (invals[i]) begin
         if (pasid_match(invals[i].pasid_valid, invals[i].pasid, k.pasid_valid, k.pasid) &&
-            invals[i].t_cmd >= from && invals[i].t_cmd <= to)
+            invals[i].t_cmd <= to && !(invals[i].sent && invals[i].t_tx < from))
           return 1;
       end
       return 0;
