@@ -74,9 +74,10 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=regs",
-      "+test=stalls",
+      "+test=stalls +seed=13",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

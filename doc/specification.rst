@@ -172,9 +172,10 @@ attributes, is written at the old tail in the next phase A. A pop in phase B
 reads the link word at the head, and the word becomes the new head in the
 next phase A. When the head being popped is the old tail of a join made one
 cycle earlier, the link word is not yet in memory, and the pending word is
-forwarded to the pop instead. This forwarding is the only bypass in the
-schedule. The pipeline model shows that without it the pop reads a link
-word that was never written.
+forwarded to the pop instead. This forwarding and that of the oldest
+parked record (section Parked requests) are the only bypasses in the
+schedule. The pipeline model shows that without the link forwarding the pop
+reads a link word that was never written.
 
 A request that joins a list of one waiter in the phase A that pops it
 becomes the whole list: the entry stays valid, with the joining request as
@@ -195,6 +196,14 @@ to RX, so that a long park list holds neither RX nor the beats behind a
 waiting request, invalidation completions among them, for more than three
 slots. A retry never parks again, because only lookups allocate and
 the retry is the only lookup before it.
+
+The number of the oldest parked record is registered in every cycle for
+the phase B read. While the park list is empty, the register takes the
+record of the lookup instead. A request that parks into an empty list can
+be retried in the very next phase B, because a phase A pop can free an
+entry in the cycle of the park, and the forwarded number makes that retry
+read the parked request's own record. The pipeline model shows that
+without this forwarding the retry reads a record number that no park wrote.
 
 Note that a new request that hits a walk joins it even while older requests
 of the same key are parked. A parked request can therefore join a walk
@@ -590,7 +599,8 @@ Pipeline model
 
 The pipeline model runs the slot cycle by cycle with the walk table, the
 waiter link memory with its pending write and pending read, the record
-memory, the park list and retry, the completion register, and the fence
+memory, the park list with the register of its oldest record, the retry,
+the completion register, and the fence
 entries, hold vectors and store. It has 3 request records, 2 walk entries,
 3 keys over 2 PASIDs, 2 fence entries, 2 slots of store, 4 requests and 2
 invalidations in all. In each cycle a request may arrive, any pending walk
@@ -679,6 +689,12 @@ Results
      - 250
      - 0
      - an outstanding request is on no list
+   * - ``pipeline_no_park_forwarding``
+     - the register of the oldest parked record does not take the record of
+       a request that parks into an empty list
+     - 3,757
+     - 0
+     - read of an oldest parked record that no park wrote
    * - ``pipeline_arrival_order``
      - 4 records and 5 requests, waiters must join in arrival order
      - 2,874,268
@@ -689,7 +705,10 @@ The states are those explored to the end, or to the first error, in one
 run of ``make model`` and ``make -C model variants`` on four threads; the
 pipeline rows come from the run after phase A pops and the RX turn after
 three waiting slots were added to the model, the message rows from the run
-before, since that model did not change. A
+before, since that model did not change. The row of
+``pipeline_no_park_forwarding`` comes from a run on three threads after the
+register of the oldest parked record was added, in which ``prq_pipeline``
+explored the same 2,981,004 states without error. A
 run that stops at an error explores a slightly different number of states
 each time, because the threads share the work in a different order.
 
@@ -734,6 +753,14 @@ stated as a result. Each counterexample is also a testbench case.
    must become that list. Freeing the entry loses the request
    (``pipeline_no_rejoin``). The workload run reaches this case many times
    and fails with the rejoin taken out of the walk table.
+9. A request that parks into an empty list must be forwarded into the
+   register of the oldest parked record. A phase A pop can free an entry in
+   the cycle of the park, the retry then starts in the next phase B, and
+   without the forwarding it reads a record number that no park wrote
+   (``pipeline_no_park_forwarding``). In the RTL that number was the record
+   of the previous lookup, which was looked up a second time, while the
+   parked request was never looked up again. The stalls run with seed 13
+   and the random run with seed 14 reach this case at 24 walk entries.
 
 Changes from the reviewed plan
 ------------------------------

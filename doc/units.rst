@@ -83,9 +83,12 @@ Walk table lookup (phase A, one cycle)
 
 Parked retry
   In phase B, when the park list is not empty, an entry is free and no retry
-  is under way, the record of the oldest parked request is read. In the next
-  phase A the retry takes the lookup slot (RX waits one slot) and is looked
-  up like a new request. After RX has waited three slots in a row, no retry
+  is under way, the record of the oldest parked request is read. Its number
+  comes from a register loaded in every cycle, which takes the record of the
+  lookup while the park list is empty, so a request that parks in a phase A
+  in which a pop frees an entry is retried from its own record in the next
+  phase B. In the next phase A the retry takes the lookup slot (RX waits one
+  slot) and is looked up like a new request. After RX has waited three slots in a row, no retry
   starts in the next phase B, and RX has that slot. It cannot park again, because the free entry that
   started it can be taken only by lookups, and it is the only one.
 

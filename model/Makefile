@@ -33,6 +33,8 @@ variants:
 	    FORWARD_LINK=false
 	$(VERIFY) pipeline_no_rejoin $(PIPELINE) stuttering "exactly one place" \
 	    REJOIN=false
+	$(VERIFY) pipeline_no_park_forwarding $(PIPELINE) stuttering "read of undefined value in park_oldest" \
+	    FORWARD_PARK=false
 	$(VERIFY) pipeline_arrival_order $(PIPELINE) stuttering "behind a later arrival" \
 	    RECORDS=4 REQUESTS=5 ARRIVAL_ORDER_CHECK=true
 

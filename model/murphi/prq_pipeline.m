@@ -19,6 +19,12 @@ const
   -- that cycle becomes the whole list, or it is lost with the freed entry.
   REJOIN : true;
 
+  -- The retry takes the oldest parked record from a register loaded in
+  -- every cycle. A request parked into an empty list is forwarded into it,
+  -- or a retry that a phase A pop starts in the next phase B reads a record
+  -- that no park wrote.
+  FORWARD_PARK : true;
+
   -- A parked request can join behind a later request of its key, so only
   -- join order is checked by default.
   ARRIVAL_ORDER_CHECK : false;
@@ -100,6 +106,7 @@ var
   retry_busy : boolean;
   rx_waits : 0..3;
   retry_record : record_t;
+  park_oldest : record_t;
   round_robin : walk_t;
 
   -- completion register and fence
@@ -364,6 +371,8 @@ var
   current : completion_t;
   popped : completion_t;
   single_pop : 0..WALKS;
+  park_was_empty : boolean;
+  oldest : record_t;
 begin
   current := completion;
   undefine popped;
@@ -377,6 +386,11 @@ begin
   responded := WALKS;
   mark := PASIDS;
   take_rx := false;
+  park_was_empty := park_count = 0;
+  undefine oldest;
+  if !park_was_empty then
+    oldest := park[0];
+  endif;
 
   -- walk table and waiter links
   if phase = 0 then
@@ -430,6 +444,9 @@ begin
       lookup(rx.request, rx.key, false, new_link);
       take_rx := true;
     endif;
+    if FORWARD_PARK & park_was_empty & park_count > 0 then
+      oldest := park[0];
+    endif;
 
     -- the popped list is freed, or the request that joined it is its head
     if single_pop < WALKS then
@@ -468,7 +485,7 @@ begin
     -- retry read of the oldest parked request
     if park_count > 0 & free_entry_exists() & !retry_busy & rx_waits != 3 then
       retry_busy := true;
-      retry_record := park[0];
+      retry_record := park_oldest;
       for i : 0..RECORDS-2 do
         if i + 1 < park_count then
           park[i] := park[i+1];
@@ -548,6 +565,11 @@ begin
   endif;
 
   -- end of cycle updates
+  if isundefined(oldest) then
+    undefine park_oldest;
+  else
+    park_oldest := oldest;
+  endif;
   if head_walk < WALKS then
     walk[head_walk].head := head_data;
   endif;
@@ -636,6 +658,7 @@ begin
   retry_busy := false;
   rx_waits := 0;
   undefine retry_record;
+  undefine park_oldest;
   round_robin := 0;
   undefine completion;
   completion.valid := false;
