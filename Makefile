@@ -38,7 +38,7 @@ REPORTS := $(BUILD)/reports/asap7/$(DESIGN_NAME)/base
 FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc \
   $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
-.PHONY: synth outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
+.PHONY: synth gate-report gate-report-fails outline pin-order floorplan place check-flow check-floorplan check-floorplan-fails \
   picture flow-ci cts global-route route final gds handoff
 
 # Synthesis and the cells of each unit
@@ -46,6 +46,26 @@ synth: $(SYNTH_DIR)/units.txt
 
 $(SYNTH_DIR)/units.txt: $(NETLIST) flow/unit_report.tcl
 	$(LAYOUT_ENV) NETLIST=$(NETLIST) UNIT_REPORT=$@ $(PNR) flow/unit_report.tcl
+
+# Clock gates and the flops behind each, split into gates of the RTL and of synthesis
+GATE_NETLIST ?= $(NETLIST)
+GATE_REPORT ?= $(SYNTH_DIR)/gates.txt
+
+gate-report:
+	mkdir -p $(dir $(GATE_REPORT))
+	$(LAYOUT_ENV) GATE_NETLIST=$(GATE_NETLIST) GATE_REPORT=$(GATE_REPORT) $(PNR) flow/gate_report.tcl
+
+# The report must refuse a missing netlist and one without flops
+gate-report-fails:
+	@if $(MAKE) --no-print-directory gate-report GATE_NETLIST=$(BUILD)/no_such_netlist.v \
+	  GATE_REPORT=$(BUILD)/gate_bad/missing.txt; then \
+	  echo "gate-report-fails: the missing netlist passed"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory gate-report GATE_NETLIST=tests/cases/gate_report_bad.v \
+	  GATE_REPORT=$(BUILD)/gate_bad/no_flops.txt; then \
+	  echo "gate-report-fails: the netlist without flops passed"; exit 1; \
+	fi
+	@echo "gate-report-fails: both bad netlists were rejected, as they must be"
 
 # Derive the die outline from the synthesized area; commit flow/outline.mk to freeze it
 outline: $(NETLIST)
