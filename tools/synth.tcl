@@ -28,9 +28,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# Gate wide enables with the same cell as the clock gate wrapper
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
-
 # Keep the units apart so that cells, flops and area can be counted for each
 set_keep_hierarchy $::env(SYNTH_UNITS)
 
