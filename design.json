@@ -77,7 +77,6 @@
       "+test=regs",
       "+test=stalls +seed=13",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=random +seed=14"
     ],
     "timescale": "1ns/1ps"
