@@ -25,13 +25,13 @@ proc tree_drivers {} {
     set leaf 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] &&
-          ![string match "macro_clock_buffer_*" [[$iterm getInst] getName]]} {
+          ![string match "macro_clock_*" [[$iterm getInst] getName]]} {
         set leaf 1
       }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match "macro_clock_buffer_*" [$inst getName]]} continue
+      if {[string match "macro_clock_*" [$inst getName]]} continue
       if {[$iterm isOutputSignal] && !$inverted && !$leaf && $net ne $root} {
         set driver_pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         set latency [dict create slow [pin_latency $driver_pin clk slow] fast [pin_latency $driver_pin clk fast]]
@@ -51,22 +51,78 @@ proc tree_drivers {} {
   return $drivers
 }
 
-# Connect a macro clock buffer's input to a net, rerouting it when the design is routed
-proc move_buffer_input {input net estimate} {
+# Connect a tap buffer's input to a net, with a number of delay buffers behind it, and reroute when
+# the design is routed. On the placed design the tap buffer moves beside the net's driver at the
+# given point; the delay buffers stand beside the tap buffer.
+proc move_buffer_input {input net estimate place delays} {
   if {$estimate eq "global_routing"} {
     global_route -start_incremental
   }
-  set buffer [get_cells [[$input getInst] getName]]
-  unset_dont_touch $buffer
+  set tap [$input getInst]
+  unset_dont_touch [get_cells [$tap getName]]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect $net
-  set_dont_touch $buffer
+  if {[llength $place]} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign $place x y
+    $tap setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  }
+  set_delays $tap $delays
+  set_dont_touch [get_cells [$tap getName]]
   if {$estimate eq "global_routing"} {
     global_route -end_incremental
   }
   estimate_parasitics -$estimate
+}
+
+# Put a number of delay buffers between a tap buffer and the long wire to its macro's buffer
+proc set_delays {tap count} {
+  set block [ord::get_db_block]
+  regexp {macro_clock_tap_(\d+)} [$tap getName] -> index
+  set feed [$block findNet "macro_clock_feed_$index"]
+  foreach old [$block getInsts] {
+    if {[string match "macro_clock_delay_${index}_*" [$old getName]]} {
+      unset_dont_touch [get_cells [$old getName]]
+      odb::dbInst_destroy $old
+    }
+  }
+  foreach old [$block getNets] {
+    if {[string match "macro_clock_step_${index}_*" [$old getName]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set output [$tap findITerm Y]
+  $output disconnect
+  for {set step 1} {$step <= $count} {incr step} {
+    set delay [odb::dbInst_create $block [$tap getMaster] "macro_clock_delay_${index}_$step"]
+    $delay setLocation {*}[$tap getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "macro_clock_step_${index}_$step"]
+    $net setSigType CLOCK
+    $output connect $net
+    [$delay findITerm A] connect $net
+    set output [$delay findITerm Y]
+  }
+  $output connect $feed
+  foreach delay [$block getInsts] {
+    if {[string match "macro_clock_delay_${index}_*" [$delay getName]]} {
+      set_dont_touch [get_cells [$delay getName]]
+    }
+  }
+}
+
+# Return the number of delay buffers behind a tap buffer
+proc delay_count {tap} {
+  regexp {macro_clock_tap_(\d+)} [$tap getName] -> index
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "macro_clock_delay_${index}_*" [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Return the clock pins of the flops that exchange data with an SRAM clock pin's ports: those that
@@ -114,33 +170,48 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Feed each SRAM clock pin's buffer from the tree net that brings the clock to the pin ahead of the
-# flops that exchange data with the SRAM by the macro's internal latency, at SS and at FF alike. Tree
-# delays scale unevenly between the corners, so a tap is judged by its worse error of the two. The
-# nets are ranked by their drivers' latency and distance, and the best eight are tried and timed.
+# Feed each SRAM clock pin from the tree net that brings the clock to the pin ahead of the flops
+# that exchange data with the SRAM by the macro's internal latency, at SS and at FF alike. Tree delays
+# scale unevenly between the corners, so a tap is judged by its worse error of the two. Each pin has
+# a buffer beside the macro that drives the pin, and a tap buffer that drives the long wire to it,
+# with up to two delay buffers behind it for finer steps. On the placed design the tap buffer stands
+# beside the driver of the net it taps, so the tree sees one input and no long wire, and its balance
+# holds. On global routes the tap buffers stay where they were legalized, and only nets driven within
+# 20 um of one are tried. The nets and delay counts are ranked by the latency that their drivers'
+# latency, the distance and the delays promise, and the best sixteen are tried and timed.
 proc tune_macro_clocks {file estimate} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set lead $::env(MACRO_CLOCK_LEAD)
   set corners {slow fast}
+  set movable [expr {$estimate eq "placement"}]
+  set wire [expr {$movable ? {slow 0.9 fast 0.55} : {slow 0.25 fast 0.15}}]
+  set stage {slow 18.0 fast 11.0}
   estimate_parasitics -$estimate
   set drivers [tree_drivers]
 
-  # Count the buffers on each tree net: every one hangs a long wire on it, which delays the flops
-  # behind that net too
+  # Count the tap buffers on each tree net, so that the taps spread over the tree
   set taps {}
-  foreach buffer [$block getInsts] {
-    if {[string match "macro_clock_buffer_*" [$buffer getName]] && [[$buffer findITerm A] getNet] ne "NULL"} {
-      dict incr taps [[[$buffer findITerm A] getNet] getName]
+  foreach tap [$block getInsts] {
+    if {[string match "macro_clock_tap_*" [$tap getName]] && [[$tap findITerm A] getNet] ne "NULL"} {
+      dict incr taps [[[$tap findITerm A] getNet] getName]
     }
   }
 
   set out [open $file w]
   puts $out [format "%-52s %6s %15s %15s %15s %7s  %s" "SRAM clock pin" flops "target SS/FF" "before SS/FF" \
-    "after SS/FF" "wire um" "tree net"]
-  foreach buffer [$block getInsts] {
-    if {![string match "macro_clock_buffer_*" [$buffer getName]]} continue
-    set input [$buffer findITerm A]
+    "after SS/FF" "wire um" "tree net, delay buffers"]
+  set tap_names {}
+  foreach tap [$block getInsts] {
+    if {[string match "macro_clock_tap_*" [$tap getName]]} {
+      lappend tap_names [$tap getName]
+    }
+  }
+  foreach tap_name $tap_names {
+    set tap [$block findInst $tap_name]
+    set input [$tap findITerm A]
+    regexp {macro_clock_tap_(\d+)} [$tap getName] -> index
+    set buffer [$block findInst "macro_clock_buffer_$index"]
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         set sink $iterm
@@ -165,87 +236,97 @@ proc tune_macro_clocks {file estimate} {
       dict set target $corner [expr {[mean $values] - $lead}]
     }
 
-    # Rank the tree nets by their drivers' distance from the buffer
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set buffer_x [expr {double($buffer_x) / $units}]
-    set buffer_y [expr {double($buffer_y) / $units}]
-    set ranked [lsort -real -index 0 [lmap driver $drivers {
+    # Rank the tree nets by the length of the wire that the tap would add: from the driver to the
+    # macro's buffer on the placed design, from the driver to the tap buffer on global routes
+    set from [expr {$movable ? $buffer : $tap}]
+    lassign [$from getLocation] from_x from_y
+    set from_x [expr {double($from_x) / $units}]
+    set from_y [expr {double($from_y) / $units}]
+    set ranked {}
+    set places {}
+    foreach driver $drivers {
       lassign $driver net driver_x driver_y latency
-      list [expr {hypot($driver_x - $buffer_x, $driver_y - $buffer_y)}] $net $latency
-    }]]
+      set distance [expr {hypot($driver_x - $from_x, $driver_y - $from_y)}]
+      if {!$movable && $distance > 20.0 && $net ne [$input getNet]} continue
+      lappend ranked [list $distance $net $latency]
+      dict set places [$net getName] [list $driver_x $driver_y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
     set present [$input getNet]
     if {$present eq "NULL"} {
-      move_buffer_input $input [lindex $ranked 0 1] $estimate
-      set present [$input getNet]
+      set present [lindex $ranked 0 1]
+      move_buffer_input $input $present $estimate [dict get $places [$present getName]] 0
     }
+    set present_delays [delay_count $tap]
+    lassign [$tap getLocation] tap_x tap_y
+    set here [list [expr {double($tap_x) / $units}] [expr {double($tap_y) / $units}]]
 
-    # Measure the present tap, and the wire and buffer beyond its driver, at both corners
+    # Measure the present tap, and the wire and buffers beyond its driver, at both corners
     set before [dict create]
     foreach corner $corners {
       dict set before $corner [pin_latency $pin clk $corner]
     }
-    set wire [dict create slow 0.25 fast 0.15]
-    set offset [dict create slow 20.0 fast 12.0]
+    set offset [dict create slow 40.0 fast 25.0]
+    set present_distance 0.0
     foreach candidate $ranked {
       lassign $candidate distance net latency
       if {$net ne $present} continue
+      set present_distance $distance
       foreach corner $corners {
         dict set offset $corner [expr {[dict get $before $corner] - [dict get $latency $corner] - \
-          [dict get $wire $corner] * $distance}]
+          [dict get $wire $corner] * $distance - [dict get $stage $corner] * $present_delays}]
       }
     }
 
-    # Try the nets that promise the targets best, leaving out those that already feed two buffers,
-    # and keep the best of them and the present one. A shorter wire is worth 2 ps in 10 um, since
-    # the delay of a long one after detailed routing strays most from the estimate.
+    # Try the nets that promise the targets best, leaving out those that already feed four taps, and
+    # keep the best of them and the present one. A shorter wire is worth 1 ps in 10 um, since the
+    # delay of a long one after detailed routing strays most from the estimate.
     dict incr taps [$present getName] -1
-    set present_distance 0.0
-    foreach candidate $ranked {
-      if {[lindex $candidate 1] eq $present} {
-        set present_distance [lindex $candidate 0]
-      }
-    }
-    set best [list $present $before [expr {[tap_error $before $target] + 0.2 * $present_distance}] \
-      $present_distance]
+    set best [list $present $before [expr {[tap_error $before $target] + 0.1 * $present_distance}] \
+      $present_distance $present_delays]
     if {[tap_error $before $target] > 5.0} {
-      set ranked [lmap candidate $ranked {
+      set options {}
+      foreach candidate $ranked {
         lassign $candidate distance net latency
-        set guess [dict create]
-        foreach corner $corners {
-          dict set guess $corner [expr {[dict get $latency $corner] + [dict get $offset $corner] + \
-            [dict get $wire $corner] * $distance}]
+        for {set delays 0} {$delays <= 2} {incr delays} {
+          set guess [dict create]
+          foreach corner $corners {
+            dict set guess $corner [expr {[dict get $latency $corner] + [dict get $offset $corner] + \
+              [dict get $wire $corner] * $distance + [dict get $stage $corner] * $delays}]
+          }
+          lappend options [list [expr {[tap_error $guess $target] + 0.1 * $distance}] $net $distance $delays]
         }
-        list [expr {[tap_error $guess $target] + 0.2 * $distance}] $net $distance
-      }]
+      }
       set tried 0
-      foreach candidate [lsort -real -index 0 $ranked] {
-        lassign $candidate - net distance
-        if {$net eq $present || ([dict exists $taps [$net getName]] && [dict get $taps [$net getName]] >= 2)} continue
-        move_buffer_input $input $net $estimate
+      foreach option [lsort -real -index 0 $options] {
+        lassign $option - net distance delays
+        if {$net eq $present && $delays == $present_delays} continue
+        if {$net ne $present && [dict exists $taps [$net getName]] && [dict get $taps [$net getName]] >= 4} continue
+        move_buffer_input $input $net $estimate [expr {$movable ? [dict get $places [$net getName]] : $here}] $delays
         set measured [dict create]
         foreach corner $corners {
           dict set measured $corner [pin_latency $pin clk $corner]
         }
         if {"" ni [dict values $measured]} {
-          set cost [expr {[tap_error $measured $target] + 0.2 * $distance}]
+          set cost [expr {[tap_error $measured $target] + 0.1 * $distance}]
           if {$cost < [lindex $best 2]} {
-            set best [list $net $measured $cost $distance]
+            set best [list $net $measured $cost $distance $delays]
           }
         }
-        if {[incr tried] == 8} break
+        if {[incr tried] == 16} break
       }
     }
-    lassign $best net latency - distance
-    if {[$input getNet] ne $net} {
-      move_buffer_input $input $net $estimate
+    lassign $best net latency - distance delays
+    if {[$input getNet] ne $net || [delay_count $tap] != $delays} {
+      move_buffer_input $input $net $estimate [expr {$movable ? [dict get $places [$net getName]] : $here}] $delays
     }
     dict incr taps [$net getName]
-    puts $out [format "%-52s %6d %7.1f/%-7.1f %7.1f/%-7.1f %7.1f/%-7.1f %7.1f  %s" [get_full_name $pin] \
+    puts $out [format "%-52s %6d %7.1f/%-7.1f %7.1f/%-7.1f %7.1f/%-7.1f %7.1f  %s +%d" [get_full_name $pin] \
       [llength $partners] [dict get $target slow] [dict get $target fast] [dict get $before slow] \
-      [dict get $before fast] [dict get $latency slow] [dict get $latency fast] $distance [$net getName]]
+      [dict get $before fast] [dict get $latency slow] [dict get $latency fast] $distance [$net getName] $delays]
   }
   close $out
-  puts "clock: SRAM clock pins tuned at SS and FF on [expr {$estimate eq "placement" ? "placed" : "global routing"}] parasitics"
+  puts "clock: SRAM clock pins tuned at SS and FF on [expr {$movable ? "placed" : "global routing"}] parasitics"
 }
 
 # Return the worse of a tap's errors at the two corners, in ps
