@@ -154,6 +154,80 @@ picture:
 	$(LAYOUT_ENV) LAYOUT_DEF=$(RESULTS)/3_3_place_gp.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl
 
+# Worst path of each path group in each mode, setup at SS and hold at FF and SS, on a finished layout
+# with sign-off's own database, parasitics and views. The timer is OpenROAD's, which sign-off runs.
+# The router's own timer takes another reference register for the port budgets and counts its clock
+# arrival otherwise, which put the release run's worst port paths up to 35 ps away from sign-off's.
+PATHS_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+PATHS_LAYOUT ?= $(PATHS_SIGNOFF)/layout/final.odb
+PATHS_SPEF_SS ?= $(PATHS_SIGNOFF)/parasitics/SS.spef
+PATHS_SPEF_FF ?= $(PATHS_SIGNOFF)/parasitics/FF.spef
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_RUN ?= $(PATHS_LAYOUT)
+PATHS_TIMER ?= openroad -exit -no_init -threads $(THREADS)
+PATHS_ENV = $(LAYOUT_ENV) PATHS_DIR=$(PATHS_DIR)
+
+# The sequential views are sign-off's copies, whose clock gates pass the clock without a condition.
+# With the kit's own, the timer stops the clock at a gate whose enable or test input is held at 1 and
+# leaves its flops untimed in shift mode.
+paths_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(NLDM_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(PATHS_SIGNOFF)/liberty$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ADDITIONAL_LIBS)
+
+.PHONY: paths paths-fails
+paths:
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    checks="setup hold"; libs="$(call paths_libs,SS)"; spef=$(PATHS_SPEF_SS); \
+	    if [ $$corner = FF ]; then checks=hold; libs="$(call paths_libs,FF)"; spef=$(PATHS_SPEF_FF); fi; \
+	    $(PATHS_ENV) LAYOUT=$(PATHS_LAYOUT) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_CHECKS="$$checks" \
+	      PATHS_LIBS="$$libs" PATHS_SPEF=$$spef PATHS_SDC=constraints/$$mode.sdc \
+	      $(PATHS_TIMER) flow/path_groups.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 && status=0 || status=$$?; \
+	    grep "^paths:" $(PATHS_DIR)/$${mode}_$$corner.log || true; \
+	    if [ $$status -ne 0 ] || ! grep -q "^paths: $$mode at $$corner done" $(PATHS_DIR)/$${mode}_$$corner.log; then \
+	      tail -5 $(PATHS_DIR)/$${mode}_$$corner.log; echo "paths: FAIL $$mode at $$corner"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	{ echo "Worst paths by path group"; echo "========================="; echo; \
+	  echo "Written by \`\`make paths\`\` from $(PATHS_RUN), with the parasitics"; \
+	  echo "$(notdir $(PATHS_SPEF_SS)) at SS and $(notdir $(PATHS_SPEF_FF)) at FF, in one session for each mode and corner."; \
+	  echo "Times are in ps. Depth counts the cells on the data path between start and end point."; \
+	  echo "The largest contributor is the slowest single cell arc or wire on the data path, leaving"; \
+	  echo "out the clock network and a port's external delay."; \
+	  echo; \
+	  for mode in func shift; do \
+	    cat $(PATHS_DIR)/$${mode}_SS_setup.rst $(PATHS_DIR)/$${mode}_FF_hold.rst $(PATHS_DIR)/$${mode}_SS_hold.rst; \
+	  done; } > $(PATHS_DIR)/paths.rst
+	@echo "paths: tables in $(PATHS_DIR)/paths.rst, paths in $(PATHS_DIR)/*_paths.rpt"
+
+# A layout without SRAMs or functional outputs, whose groups match nothing; the same without its
+# SPEF; and a path report with a line that the parser does not know
+PATHS_BAD_CASES = tests/cases/paths_small.spef:"match nothing" $(BUILD)/paths_bad/missing.spef:"does not exist"
+
+paths-fails:
+	rm -rf $(BUILD)/paths_bad
+	mkdir -p $(BUILD)/paths_bad
+	@for case in $(PATHS_BAD_CASES); do \
+	  spef=$${case%%:*}; expected=$${case#*:}; \
+	  if $(PATHS_ENV) PATHS_DIR=$(BUILD)/paths_bad LAYOUT=tests/cases/scan_bad.def PATHS_MODE=func \
+	    PATHS_CORNER=SS PATHS_CHECKS=setup PATHS_LIBS="$(CELL_LIBS_slow)" PATHS_SPEF=$$spef \
+	    PATHS_SDC=tests/cases/clock_bad.sdc $(PATHS_TIMER) flow/path_groups.tcl > $(BUILD)/paths_bad/run.log 2>&1; then \
+	    echo "paths-fails: the bad layout passed with $$spef"; exit 1; \
+	  fi; \
+	  grep "^paths: FAIL.*$$expected" $(BUILD)/paths_bad/run.log || { \
+	    echo "paths-fails: the bad layout with $$spef did not fail on what it must"; exit 1; }; \
+	done
+	@echo 'source flow/path_groups.tcl; parse_path_report [read [open tests/cases/paths_bad.rpt]]' \
+	  > $(BUILD)/paths_bad/parse.tcl
+	@if tclsh $(BUILD)/paths_bad/parse.tcl > $(BUILD)/paths_bad/parse.log 2>&1; then \
+	  echo "paths-fails: the bad report was parsed"; exit 1; \
+	fi
+	@grep -m1 "unparsed report line" $(BUILD)/paths_bad/parse.log
+	@echo "paths-fails: the bad layouts and the bad report were rejected, as they must be"
+
 # Synthesis through global placement with its checks, as CI runs it
 flow-ci: place check-floorplan-fails
 	@grep -h "placed: setup" $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
