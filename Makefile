@@ -73,20 +73,21 @@ place: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-flow check-floorplan
 
 # Repair and legalize the placement
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_done.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_done.tcl flow/path_groups.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, SRAM clock pins and timing repair at SS and FF
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_done.tcl flow/macro_clock.tcl \
-  flow/clock_report.tcl flow/scan_reorder.tcl
+  flow/clock_report.tcl flow/path_groups.tcl flow/scan_reorder.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global route with timing repair on its parasitics
 global-route: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_done.tcl flow/macro_clock.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_done.tcl flow/macro_clock.tcl \
+  flow/clock_report.tcl flow/path_groups.tcl
 	$(ORFS) do-5_1_grt
 
 # Filler cells and detailed route
@@ -98,7 +99,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_prepare.tcl flow/route
 # Extraction, final timing at both corners and the final database, DEF and netlist
 final: $(RESULTS)/6_final.def
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_done.tcl
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_done.tcl flow/clock_report.tcl \
+  flow/path_groups.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # GDS merged with the cells' layouts

@@ -1,5 +1,7 @@
 # Clock and stage reports
 
+source [file join [file dirname [info script]] path_groups.tcl]
+
 # Return the clock's latency at a pin for a rising clock edge, midway between early and late
 proc pin_latency {pin clock corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
@@ -96,17 +98,15 @@ proc clock_report {file} {
   }
 }
 
-# Print the figures of a stage: setup at SS, hold at FF and SS, area, hold buffers and SLVT share
+# Print the figures of a stage: setup at SS, hold at FF and SS, area, hold buffers and SLVT share, and
+# write the worst path of each path group
 proc stage_report {stage} {
   set reports $::env(REPORTS_DIR)
   set setup_wns [sta::worst_slack -max]
   set setup_tns [sta::total_negative_slack -max]
   report_checks -path_delay max -group_path_count 20 -format summary > $reports/${stage}_setup_summary.rpt
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $reports/${stage}_setup_paths.rpt
   report_checks -path_delay min -group_path_count 20 -format summary > $reports/${stage}_hold_summary.rpt
-  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $reports/${stage}_hold_paths.rpt
+  stage_path_report $stage
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
   set hold_wns [sta::worst_slack -min]
   set hold_tns [sta::total_negative_slack -min]
