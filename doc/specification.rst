@@ -537,6 +537,30 @@ page group responses and invalidation requests leave beside it, so a
 backlog clears while completions keep arriving at the full rate (a 40-item
 backlog cleared in 121 cycles in the unit simulation).
 
+Limiting paths
+~~~~~~~~~~~~~~
+
+The period is limited by a register-to-register path in the drain, not by a
+port, an SRAM or the fence loop. In the release run of commit 91bff1c (run
+record "Worst paths by path group: release run of commit 91bff1c"), the
+worst path runs from the burst tail through the 59-bit sum of the ring base
+and the beat offset into the staged write address (``u_drain/stage_addr``),
+34 cells deep, and meets setup at SS by 98.8 ps. The next classes are the
+SRAM paths. The request record's read data, which brings a parked miss's
+key back into the walk match, meets by 139.7 ps, and the open-group table's
+inputs, driven from the group tracker's row state, by 146.5 ps. Both figures
+rest on the abstract SRAM models and are estimates. Inputs keep at least
+201 ps, outputs 217 ps and the register port crossing 970 ps. The period
+could therefore shrink to about 1,012 ps before the drain's path fails, and
+to about 971 ps before the SRAM read fails.
+
+If you raise the clock, change the drain's address first. The beat offset
+changes only the low 14 bits of the address, so the upper 45 bits of the
+ring base, and of the base plus one, can be registered when a burst is
+loaded, and the carry out of the low sum then selects between them. The
+retry's compare behind the request record comes next. Hold does not move
+with the period.
+
 Model checking
 --------------
 
