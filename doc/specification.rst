@@ -289,6 +289,154 @@ pins, internal latency included, 350 ps of insertion delay, and hold buffers
 under 10% of the cell area. ``reg_clk`` has its own small tree beside the
 register pins.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is placed in the RTL, through the wrapper
+``prq_clock_gate`` (``ICGx2_ASAP7_75t_L``). A unit gates each bank of
+registers that loads together with the enable that it already uses for that
+bank, so a gated register loads in exactly the cycles in which it loaded
+without the gate. Where a bank has a synchronous reset, its gate enable also
+contains ``rst``, because a closed gate would otherwise hold the bank through
+the reset. The test enable of every gate is the top's ``scan_en``, so every
+gated flop shifts in scan mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - banks, each with the enable of its gate
+   * - ``prq_walk_match``
+     - 359
+     - per walk entry: key (fill), head and attributes (fill, link read or
+       rejoin), tail (fill or append) and result (walk response); per park
+       slot (lookup at the write pointer); walk request (lookup); owed link
+       write (append); round-robin start (pop); link pick (pop of a list of
+       more than one waiter); write and read pointers of the park list (park,
+       retry start); retry record (retry start)
+   * - ``prq_regs``
+     - 117
+     - per queue: ring base low and high, head, MSI address low and high and
+       MSI data (a write to the field), tail (a write while the queue is
+       disabled, or the drain's tail update); the four event counters (an
+       event below saturation); read data (request)
+   * - ``prq_fence``
+     - 84
+     - per fence entry (lowest free entry); per hold vector (the write at the
+       FIFO tail, or an invalidation completion that clears bits); head word
+       (store empty, or a read in flight); pass register (free); side
+       register (free); count of passed completions (a completion passed or
+       released)
+   * - ``prq_walker_if``
+     - 26
+     - per walk request queue slot (write at that slot); request register
+       (send); response register (walk response)
+   * - ``prq_queue_store``
+     - 16
+     - per queue: write pointer, read pointer and count (enqueue or dequeue
+       of that queue)
+   * - ``prq_group_tracker``
+     - 14
+     - request in its compare cycle (page request); per lost-group entry
+       (entry taken); owed answer waiting for a row (spill); descriptor (file);
+       answer in its compare cycle (response or owed answer served); two
+       answer entries for the fence (load of each)
+   * - ``prq_drain``
+     - 10
+     - burst base and mask (burst load); burst tail, room and beats (burst
+       load or running); last queue and tail (burst end); staged beat address
+       and words (descriptor or MSI issue); staged MSI data (MSI issue);
+       staged queue, tail and pair flag (descriptor issue); write port
+       (port free); first and second buffer entries (load of each); tail
+       report (beat accepted)
+   * - ``prq_cpl_queue``
+     - 7
+     - first and second entries of the input and of the output stage (load of
+       each); store count, write pointer and read pointer (store write or
+       read)
+   * - ``prq_egress``
+     - 6
+     - per side FIFO slot (push at that slot); beat register (beat taken);
+       count of sent completions (completion taken)
+   * - ``prq_ingress``
+     - 4
+     - per skid slot (push at that slot); staged request (stage load);
+       invalidation completion tags (invalidation completion)
+   * - ``prq_reg_bridge``
+     - 3
+     - held access on ``reg_clk`` (accept); read data on ``reg_clk``
+       (acknowledge); access on ``clk`` (start)
+   * - ``prq_cmd``
+     - 2
+     - head (head free); skid entry (skid empty)
+   * - ``prq_complete``
+     - 2
+     - completion register (pop); address of the link read (link read)
+
+The gate of every bank with a reset (the registers, counters and pointers
+above) also opens on ``rst``. A bank whose enable covers fewer than about 8
+flops is left ungated, because its gate would cost about as much as the
+multiplexers that it saves: the group tracker's row state and lost bits (3
+flops per row), the record allocator's free map (one flop per record), the
+valid, done and marked bits of the walk entries, the fence entries' valid
+bits, pointers and counts of 7 bits or fewer, and the narrow queue registers
+(size, enable, MSI enable and overflow). Flops that load in every cycle,
+such as the pop pick, the queues eligible for a burst and the synchronizers,
+have no enable to gate with.
+
+Synthesis infers no clock gates of its own. With its own gating switched on
+(the same cell, 8 bits at least) it found nothing left to gate on this RTL,
+and left on, it could gate a later bank outside a wrapper, or nest a second
+gate under one of the RTL's. ``make gate-report`` counts the gates of a
+netlist, those of the RTL by the wrapper's cell name, and the flops behind
+each. A bank that the RTL does not gate shows there as ungated flops of its
+unit.
+
+One gate drives from 8 to 343 flops, against at most 15 for the gates that
+synthesis inferred before, so the clock tree builder places buffers below
+the larger gates. The figures below come from ``make synth gate-report
+THREADS=4`` at commit ade9218 (before, gates inferred by synthesis) and at
+commit b3938df (after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - clock gates of the RTL
+     - 0
+     - 650
+   * - clock gates of synthesis
+     - 1,503
+     - 0
+   * - flops behind one gate (least, median, most)
+     - 8, 13, 15
+     - 8, 16, 343
+   * - flops behind a gate
+     - 18,433 of 21,262 (86.7%)
+     - 19,795 of 21,262 (93.1%)
+   * - flops behind no gate
+     - 2,829
+     - 1,467
+   * - synthesized cells (synthesis log)
+     - 68,441
+     - 67,908
+   * - synthesized area with macros (synthesis log)
+     - 21,062.5 um2
+     - 20,822.1 um2
+   * - cells and cell area of the units (unit report)
+     - 68,424 and 11,273.2 um2
+     - 67,891 and 11,032.8 um2
+
+The clock tree built on that netlist (``make cts`` and ``make clock-check
+CLOCK_LAYOUT=build/flow/results/asap7/mizzen_prq/base/4_cts.odb
+THREADS=4`` at commit b3938df) has 45.4 ps of skew at SS and 59.9 ps at FF
+across flops and SRAM clock pins, and at most 301.3 ps of insertion delay.
+The clock check counts every flop under its own unit, whether a gate drives
+it or not. That layout has not been routed.
+
 Scan
 ----
 

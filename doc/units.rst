@@ -6,7 +6,9 @@ module in one file under ``rtl/``. Every unit runs on ``clk`` unless stated
 and takes ``rst`` (synchronous, active high, from ``prq_reset_sync``). A
 unit on the slot schedule also takes the slot phase ``phase`` (0 in phase A,
 1 in phase B, 0 in the first cycle after reset, then toggling every cycle).
-Streams between units are valid/ready unless named a pulse. A pulse is high
+Every unit except ``prq_record_alloc`` takes ``scan_en``, the top's port,
+which is the test enable of its clock gates and holds its SRAM wrappers
+idle. Streams between units are valid/ready unless named a pulse. A pulse is high
 for one cycle.
 
 Common fields
@@ -110,7 +112,7 @@ Pop (every cycle)
 Units
 -----
 
-Ports are listed without ``clk``, ``rst`` and ``phase``.
+Ports are listed without ``clk``, ``rst``, ``phase`` and ``scan_en``.
 
 ``prq_ingress``
   ``rx_valid``, ``rx_ready``, ``rx_data[255:0]``, ``rx_guest[3:0]`` (top
@@ -269,6 +271,8 @@ Ports are listed without ``clk``, ``rst`` and ``phase``.
   ``reg_clk`` front end and the handshake crossing, with ``prq_sync`` on the
   request level into ``clk`` and on the acknowledge level into ``reg_clk``.
   Address and data cross as held words qualified by the synchronized levels.
+  Its clock gates sit in both domains, and ``scan_en`` is their test enable
+  in each.
 
 Wrappers
 --------
@@ -303,3 +307,8 @@ Wrappers
 
 An SRAM wrapper holds chip enable low while ``scan_en`` is high. A read
 returns data in the next cycle; the data is valid for that one cycle only.
+
+A clock gate passes the edges of ``clk`` in the cycles for which
+``enable``, latched while ``clk`` is low, is high, and every edge while
+``scan_en`` is high. The units gate their register banks through it, as
+Mizzen-PRQ specification, section Clock gating, lists.
