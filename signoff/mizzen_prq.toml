@@ -109,7 +109,22 @@ built = "$handoff/mizzen_prq_pin_order.txt"
 committed = "handoff/mizzen_prq_clock.rpt"
 built = "$handoff/mizzen_prq_clock.rpt"
 
-# Faults of the project's own checks, each planted in the final layout or its views
+# Faults of the fixed architecture, each caught by the bench
+[[fault]]
+patch = "tests/faults/walk_response_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fence_update_late.patch"
+fails = "bench"
+
+# Faults of the project's own checks, in the RTL, the final layout or its views
+[[fault]]
+name = "egress_no_reset"
+patch = "tests/faults/egress_no_reset.patch"
+command = "make fourstate"
+says = "unknown control outputs"
+
 [[fault]]
 name = "sram_clock_on_root"
 build = "make fault-sram_clock_on_root"
