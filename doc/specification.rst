@@ -141,16 +141,16 @@ Walk table size
 ~~~~~~~~~~~~~~~
 
 ``WALK_ENTRIES`` sets the number of walk entries and the depth of the walk
-request queue. It is 24 in the block as built and can range from 16 to 48.
+request queue. It is 16 in the block as built and can range from 16 to 48.
 It moves the size of the walk match array more than any other parameter.
 
 The table gives the figures of commit b9e617f with only ``WALK_ENTRIES``
 changed. The request and completion intervals are the FIGURE lines of the
 bench run ``test=workload``, and the parked-rate interval is
 ``parked_completion_interval_cycles`` of the run ``test=translate``, all in
-cycles. The bench column counts the bench's 11 runs. Cells, flops and area
-are the standard cells in the units report of the synthesis, without the 17
-macros.
+cycles. The bench column counts the bench's 11 runs of that commit. Cells,
+flops and area are the standard cells in the units report of the synthesis,
+without the 17 macros.
 
 .. list-table::
    :header-rows: 1
@@ -190,16 +190,24 @@ macros.
 
 The workload run never has more than 13 walks in flight, so its figures do
 not depend on the size. The parked-rate part of the translate run keeps every
-entry busy and stays under 2.0 cycles down to 16 entries. At 16 entries the
-stalls run fails because a translation request is never answered, so 16 is
-too small.
+entry busy and stays under 2.0 cycles down to 16 entries.
 
-At 20 entries every listed run passes, but the same defect shows more
-often with other seeds. Of the stalls run with ``+seed=1`` to ``+seed=16``,
-16 fail at 16 entries, 10 at 20 and 1 at 24 (``+seed=13``). Of the random
-run with the same seeds, 5 fail at 16 entries and 1 each at 20 and 24
-(``+seed=14``). The size therefore stays at 24 until that defect is fixed.
-Smaller sizes save 2,071 cells (20 entries) or 4,803 cells (16 entries).
+The stalls run failed at 16 entries because a translation request was never
+answered. The same defect showed with other seeds at every size: of the
+stalls run with ``+seed=1`` to ``+seed=32``, 32 failed at 16 entries, 17 at
+20 and 4 at 24. The retry of a parked request read a stale record number
+for one cycle after a request parked into an empty list (section Parked
+requests). With that fixed, the stalls and random runs with ``+seed=1`` to
+``+seed=128`` pass at 16, 20 and 24 entries, and so do the pages runs with
+``+seed=1`` to ``+seed=32``.
+
+On the fixed RTL with the clock gates in the RTL, 16 entries keep every rate
+that the goals measure: 2.000 cycles per request and per completion in the
+workload run, and 1.875 cycles per completion in the parked-rate run, with
+every one of the bench's 12 runs passing. ``WALK_ENTRIES`` is therefore 16,
+the smallest accepted size. It saves 5,034 cells against 24 entries (62,857
+against 67,891 at synthesis), and the outline was derived again from that
+synthesis (section Floorplan).
 
 Slot schedule
 -------------
