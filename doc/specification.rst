@@ -358,13 +358,29 @@ cleared by reset, so the first cycle after reset is phase A. What each
 reset discards, and which ports are held off during it, is given in
 Mizzen-PRQ interface, section Resets.
 
-The ``clk`` tree drives about 12,000 flops and 19 SRAM clock pins (the two
+The ``clk`` tree drives 18,869 flops and 19 SRAM clock pins (the two
 register files have separate read and write clocks). Each SRAM clock pin
 has 40 ps of internal latency, so the tree reaches it 40 ps ahead of the
-flops beside it. The targets are 80 ps of skew across flops and SRAM clock
-pins, internal latency included, 350 ps of insertion delay, and hold buffers
-under 10% of the cell area. ``reg_clk`` has its own small tree beside the
-register pins.
+flops that exchange data with its macro. The targets are 80 ps of skew
+across flops and SRAM clock pins, internal latency included, 350 ps of
+insertion delay, and hold buffers under 10% of the cell area. ``reg_clk``
+has its own small tree beside the register pins.
+
+The SRAM clock pins are taken off ``clk`` while the tree is built, since the
+tree builder would give them a macro tree of their own, clocked well ahead
+of the flops. Each pin then gets a buffer beside its macro and a tap buffer
+that stands beside the driver of an upper tree net (leaf nets are left out)
+and drives the long wire to the macro's buffer, with up to two delay buffers
+behind it. The tree therefore sees one buffer input for each pin and keeps
+the balance that it was built with. The flow chooses the tap net and the
+number of delay buffers for each pin against the mean latency of the flops
+that drive the macro's address, data and enables or take its read data, less
+the 40 ps, at SS and at FF at once: tree delays shrink by about 0.6 from SS
+to FF while the 40 ps does not, so the best tap is about equally early at SS
+and late at FF. It chooses on placed parasitics after the tree, and again on
+global routes, where the tap buffers stay in place and only nets driven
+within 20 um of one, or another count of delay buffers, are tried. Runs 27 to
+31 give the reasons (the runs' table and records).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -507,9 +523,15 @@ commit b3938df (after).
      - 68,424 and 11,273.2 um2
      - 67,891 and 11,032.8 um2
 
-The clock tree built on that netlist (``make cts`` and ``make clock-check
+With ``WALK_ENTRIES`` at 16 (``make synth gate-report`` at commit 5cd80c6),
+the RTL places 610 gates, of which 327 in the walk table, with 8, 15 and 343
+flops behind the least, median and most loaded; 17,499 of the 18,950 flops
+(92.3%) sit behind a gate and 1,451 behind none.
+
+The clock tree built on the netlist of commit b3938df, at 24 walk entries
+(``make cts`` and ``make clock-check
 CLOCK_LAYOUT=build/flow/results/asap7/mizzen_prq/base/4_cts.odb
-THREADS=4`` at commit b3938df) has 45.4 ps of skew at SS and 59.9 ps at FF
+THREADS=4``), has 45.4 ps of skew at SS and 59.9 ps at FF
 across flops and SRAM clock pins, and at most 301.3 ps of insertion delay.
 The clock check counts every flop under its own unit, whether a gate drives
 it or not. That layout has not been routed.
@@ -519,8 +541,9 @@ Scan
 
 Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on
 ``reg_clk``, and no chain crosses a clock domain. The chains are stitched by
-location after the first global placement, so each ``clk`` chain holds about
-800 flops. Clock gates take ``scan_en`` on their test enable. The SRAM
+location after the first global placement, so each ``clk`` chain holds
+1,258 flops and the ``reg_clk`` chain 81. After the clock tree is built, each
+chain is ordered again so that the flops of one clock leaf stay together. Clock gates take ``scan_en`` on their test enable. The SRAM
 wrappers hold chip enable low while ``scan_en`` is high, so shifting never
 writes a memory.
 
@@ -573,10 +596,13 @@ before synthesis buffering) and a starting utilization of 52%, the core
 needs (7,400 + 9,996) / 0.52 = 33,450 um2. A 2:1 core of that area is
 258.7 x 129.3 um. The first synthesis gave far more cells than that estimate, so the
 outline is derived from the synthesized area instead. With
-``WALK_ENTRIES`` at 24, synthesis gives 68,359 cells and 11,228 um2, the
-core needs (11,228 + 9,996) / 0.52 = 40,815 um2, and the flow sets the die
-to 292.68 x 146.34 um with the core 2.16 um inside it (51.8% starting
-utilization).
+``WALK_ENTRIES`` at 24, synthesis gave 68,359 cells and 11,228 um2, and
+the outline frozen with the RTL was 292.68 x 146.34 um (42,831 um2, 51.8%
+starting utilization), which the specification keeps as the largest die.
+With ``WALK_ENTRIES`` at 16 and the clock gates in the RTL, synthesis gives
+62,857 cells and 9,996 um2, the core needs (9,996 + 9,996) / 0.52 = 38,447
+um2, and ``make outline`` sets the die to 284.04 x 142.02 um (40,339 um2)
+with the core 2.16 um inside it (51.9% starting utilization).
 
 All macros except the register files are 42 um tall, so two tiers of macros,
 1 um apart so that the router can reach the pins between them, take the

@@ -372,6 +372,54 @@ decap and taps.
      - 13,997
      - 2.2 %
      - SRAM clock taps of run 27 on upper tree nets only
+   * - 30
+     - GDS (extraction, no sign-off)
+     - +171.3 ps
+     - 0
+     - +6.8 ps
+     - 75.6 / 64.3 ps
+     - 0
+     - 0
+     - 73,041
+     - 12,566
+     - 3.3 %
+     - Clock gates in the RTL, 16 walk entries, outline 284.04 x 142.02 um
+   * - 31
+     - GDS (extraction, no sign-off)
+     - +140.4 ps
+     - 0
+     - +9.0 ps
+     - 73.0 / 54.0 ps
+     - 0
+     - 0
+     - 72,226
+     - 12,492
+     - 2.4 %
+     - SRAM clock tap buffers beside the tree nets' drivers
+   * - 32
+     - GDS, hand-off views, sign-off
+     - +169.4 ps
+     - 0
+     - +9.4 ps
+     - 41.6 / 37.9 ps
+     - 0
+     - 0
+     - 71,788
+     - 12,475
+     - 2.4 %
+     - Delay buffers behind the SRAM clock taps
+   * - 33
+     - GDS (extraction, no sign-off)
+     - +131.9 ps
+     - 0
+     - +9.4 ps
+     - 40.6 / 29.2 ps
+     - 0
+     - 0
+     - 71,684
+     - 12,447
+     - 2.5 %
+     - Run 32 at a placement density of 0.60 (repeat of the clock figures)
 
 Sign-off runs
 -------------
