@@ -14,7 +14,8 @@ gds = "$layout/6_final.gds"
 # Bumps stand in rows 50 um apart, and each supply has a bump every 50 um along a row, so every 50 um
 # both ways. A VSS bump sits 21.8 um east of its VDD bump, on the nearest VSS strap, since the M9 straps
 # of the two nets alternate every 6.25 um. A bump's 16 um pad lands on one M9 strap of its net, fed at
-# three points along it.
+# three points along it. The bump column that would stand at x 282.16 lies 1.9 um inside the east edge,
+# beyond the last VSS strap (the core ends at 281.88), and does not feed this block.
 [power]
 sources.VDD = [
   ["M9", 10.36, 19.0], ["M9", 10.36, 25.0], ["M9", 10.36, 31.0], ["M9", 10.36, 69.0],
@@ -44,9 +45,7 @@ sources.VSS = [
   ["M9", 182.16, 81.0], ["M9", 182.16, 119.0], ["M9", 182.16, 125.0], ["M9", 182.16, 131.0],
   ["M9", 232.16, 19.0], ["M9", 232.16, 25.0], ["M9", 232.16, 31.0], ["M9", 232.16, 69.0],
   ["M9", 232.16, 75.0], ["M9", 232.16, 81.0], ["M9", 232.16, 119.0], ["M9", 232.16, 125.0],
-  ["M9", 232.16, 131.0], ["M9", 282.16, 19.0], ["M9", 282.16, 25.0], ["M9", 282.16, 31.0],
-  ["M9", 282.16, 69.0], ["M9", 282.16, 75.0], ["M9", 282.16, 81.0], ["M9", 282.16, 119.0],
-  ["M9", 282.16, 125.0], ["M9", 282.16, 131.0],
+  ["M9", 232.16, 131.0],
 ]
 
 [[mode]]
