@@ -3,18 +3,18 @@ mizzen_prq,bench_completion_interval_cycles,2
 mizzen_prq,bench_cycles,15951
 mizzen_prq,bench_page_request_interval_cycles,2
 mizzen_prq,bench_page_response_interval_cycles,2
-mizzen_prq,bench_parked_completion_interval_cycles,1.771
+mizzen_prq,bench_parked_completion_interval_cycles,1.875
 mizzen_prq,bench_request_interval_cycles,2
-mizzen_prq,cell_area_um2,14701.8
-mizzen_prq,core_area_um2,40952.9
-mizzen_prq,die_area_um2,42830.8
+mizzen_prq,cell_area_um2,12491.4
+mizzen_prq,core_area_um2,38517.4
+mizzen_prq,die_area_um2,40339.4
 mizzen_prq,excepted_endpoints,348
 mizzen_prq,exceptions,20
-mizzen_prq,hold_slack_ns,0.008275
+mizzen_prq,hold_slack_ns,0.00776
 mizzen_prq,max_delays_ns,15.111
 mizzen_prq,period_ns,1.111
-mizzen_prq,power_mw,88.9029
-mizzen_prq,setup_slack_ns,0.098753
-mizzen_prq,synth_cells,68424
-mizzen_prq,timed_endpoints,91491
-mizzen_prq,wire_length_um,715255
+mizzen_prq,power_mw,84.4534
+mizzen_prq,setup_slack_ns,0.175894
+mizzen_prq,synth_cells,62857
+mizzen_prq,timed_endpoints,80453
+mizzen_prq,wire_length_um,651346
