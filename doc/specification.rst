@@ -257,6 +257,12 @@ waiting request, invalidation completions among them, for more than three
 slots. A retry never parks again, because only lookups allocate and
 the retry is the only lookup before it.
 
+At the RX port, while retries are all that holds RX, ``rx_ready`` is low
+for at most 7 cycles in a row. A request that loses its slot in cycle *n*
+is taken in cycle *n* + 6, and the skid buffer, which filled behind it,
+takes a beat again in cycle *n* + 8. With back-to-back retries RX then gets
+one slot in four.
+
 The number of the oldest parked record is registered in every cycle for
 the phase B read. While the park list is empty, the register takes the
 record of the lookup instead. A request that parks into an empty list can
