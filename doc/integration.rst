@@ -863,8 +863,7 @@ section Open):
   is accepted beside a completion check. No port-level check tells it from
   the design.
 * The bench does not exercise the compare of walk entry 0's head and tail
-  with ones in its bits, and has no directed case for the RX turn after
-  three waiting retry slots.
+  with ones in its bits.
 * The cell count is well above the first estimate. The outline was set from
   synthesis and does not change.
 * The clock figures of the development layout are not yet signed off, and
