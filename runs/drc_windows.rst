@@ -1,0 +1,52 @@
+DRC windows checked on run 32
+=============================
+
+Sign-off's deck checks a sample of the die's windows in each run: 87 of the
+435 windows of run 32's die (29 columns of 9.79 um by 15 rows of 9.47 um).
+``--seed`` draws another sample. Each run below read the GDS of run 32 and
+found no marker outside the rules that stock blocks break too (sign-off's
+``drc_stock_markers``, not judged)::
+
+  signoff run signoff/mizzen_prq.toml --only drc --seed N -j 2 --out build/signoff/drc_seedN \
+    -D synthesis=build/flow/synth -D layout=build/flow/results/asap7/mizzen_prq/base \
+    -D handoff=build/flow/handoff
+
+``flow/drc_windows.py`` places each window that a run wrote (``drc/window*.gds``)
+on that grid, by the centre of the shapes that its clip keeps, and counts the
+distinct ones::
+
+  $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
+    build/signoff/mizzen_prq build/signoff/drc_seed2 build/signoff/drc_seed3
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new windows
+     - markers judged
+     - stock markers
+   * - full sign-off of run 32 (default draw)
+     - 87
+     - 87
+     - 0
+     - 89,171
+   * - ``--seed 2``
+     - 87
+     - 54
+     - 0
+     - 89,344
+   * - ``--seed 3``
+     - 87
+     - 36
+     - 0
+     - 90,534
+   * - all
+     - 261
+     - 177 of 435 (41%)
+     - 0
+     - --
+
+The other 258 windows have not been checked. The count is the project's own
+reading of the window files; the sign-off report gives only the number of
+windows in each run.
