@@ -556,6 +556,12 @@ writes a memory.
 Floorplan
 ---------
 
+.. image:: placement.png
+   :width: 600
+
+The picture shows the global placement of run 32 (``make picture``), with
+the cells coloured by unit.
+
 The outline is a 2:1 rectangle, and every port sits on its south long
 edge, which abuts the IOMMU core. The exact outline is set from the first
 synthesis. Until then the sizes below are derived from the estimated cell
