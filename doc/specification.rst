@@ -804,18 +804,18 @@ Limiting paths
 ~~~~~~~~~~~~~~
 
 The period is limited by a register-to-register path in the drain, not by a
-port, an SRAM or the fence loop. In the release run of commit 91bff1c (run
-record "Worst paths by path group: release run of commit 91bff1c"), the
-worst path runs from the burst tail through the 59-bit sum of the ring base
-and the beat offset into the staged write address (``u_drain/stage_addr``),
-34 cells deep, and meets setup at SS by 98.8 ps. The next classes are the
-SRAM paths. The request record's read data, which brings a parked miss's
-key back into the walk match, meets by 139.7 ps, and the open-group table's
-inputs, driven from the group tracker's row state, by 146.5 ps. Both figures
-rest on the abstract SRAM models and are estimates. Inputs keep at least
-201 ps, outputs 217 ps and the register port crossing 970 ps. The period
-could therefore shrink to about 1,012 ps before the drain's path fails, and
-to about 971 ps before the SRAM read fails.
+port, an SRAM or the fence loop. In run 32, the release candidate (run
+record "Worst paths by path group: run 32"), the worst path runs from the
+burst tail through the 59-bit sum of the ring base and the beat offset into
+the staged write address (``u_drain/stage_addr``), 30 cells deep, and meets
+setup at SS by 175.9 ps. The next classes are ``mem_wr_ready`` into the
+drain's clock gate enable (183.8 ps), the request record's read data into
+the walk table (199.9 ps) and the group tracker's row state into the
+open-group table (201.8 ps). The SRAM figures rest on the abstract SRAM
+models and are estimates. Outputs keep at least 230 ps and the register
+port crossing 907 ps. The period could therefore shrink to about 935 ps
+before the drain's path fails. In the release run of commit 91bff1c, on the
+larger outline with 24 walk entries, the same path met by 98.8 ps.
 
 If you raise the clock, change the drain's address first. The beat offset
 changes only the low 14 bits of the address, so the upper 45 bits of the
