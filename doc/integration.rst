@@ -13,7 +13,7 @@ Runs behind the figures
 -----------------------
 
 Figures measured on a layout stand only in the tables whose titles end in
-"figures", and each row names the run that gave it. Two runs are quoted.
+"figures", and each row names the run that gave it. One run is quoted.
 
 .. list-table::
    :header-rows: 1
@@ -21,27 +21,22 @@ Figures measured on a layout stand only in the tables whose titles end in
    * - run
      - what it is
      - state
-   * - release 91bff1c
-     - The release run of commit 91bff1c, run 21 in Layout runs. It built
-       the design from a clean checkout to GDS and the hand-off views, and
-       the sign-off command passed it.
-     - signed off
-   * - development
-     - A layout of the RTL of commit 91bff1c with the SRAM clock taps of
-       commit 7de9f88, which tunes each tap at SS and at FF. Figures come from
-       its final extraction.
-     - provisional, not signed off
+   * - run 32
+     - Run 32 in Layout runs: the layout of commit 5cd80c6 (clock gates in
+       the RTL, 16 walk entries), built by ``make handoff`` and judged by a
+       full sign-off run. The release run repeats it.
+     - not signed off: the sign-off run failed only in its static drop
+       check, whose list of ``VSS`` bumps held a column that lies on no
+       ``VSS`` strap of the narrower die (section Power grid). That check
+       passed when it was run again alone with the corrected list.
 
-The clock figures come from the development layout, because its SRAM clock
-taps are those of the layout being closed now. The hand-off views are still
-those of release 91bff1c, so their clock report and Liberty models differ
-from the clock figures below. The next release run replaces the figures of
-every table.
+The hand-off views in the repository are those of run 32, so their clock
+report and Liberty models give the same figures as the tables below.
 
 Placement
 ---------
 
-The outline is 292.68 x 146.34 um. Place every copy unrotated (R0), with
+The outline is 284.04 x 142.02 um. Place every copy unrotated (R0), with
 its south edge against the IOMMU core. All 1,382 signal pins sit on that
 edge, and their order from west to east follows the IOMMU core's bit order
 (section Pins). A mirrored copy would reverse that order along the edge.
@@ -95,14 +90,16 @@ The Liberty models carry the block's insertion delay in every arc from
 without further settings, and a clock tree builder that reads these
 attributes can balance the block as one sink.
 
-Each SRAM macro has 40 ps of internal clock latency. The block taps each of
-its 19 SRAM clock pins earlier in its own tree, so that with that latency
-the pin lines up with the flops that exchange data with the macro. Each tap
-is chosen so that the larger of its errors at SS and at FF is smallest. All of this stays inside the block, which has one ``clk``
-pin, so there is nothing for you to do about the SRAMs. The clock figures
-count every SRAM pin with its 40 ps. The block's own targets are 80 ps of
-skew and 350 ps of insertion delay (Mizzen-PRQ specification, section
-Clocking and resets).
+Each SRAM macro has 40 ps of internal clock latency. The block feeds each
+of its 19 SRAM clock pins through a tap buffer on an upper net of its own
+tree, with up to two delay buffers behind it, so that with that latency the
+pin lines up with the flops that exchange data with the macro. Each tap is
+chosen at SS and at FF at once. Tree delays shrink from SS to FF while the
+40 ps does not, so the pins come out somewhat early at SS and late at FF.
+All of this stays inside the block, which has one ``clk`` pin, so there is
+nothing for you to do about the SRAMs. The clock figures count every SRAM
+pin with its 40 ps. The block's own targets are 80 ps of skew and 350 ps of
+insertion delay (Mizzen-PRQ specification, section Clocking and resets).
 
 .. list-table:: Clock figures, in ps without derates, from the clock report of each run
    :header-rows: 1
@@ -116,89 +113,91 @@ Clocking and resets).
      - skew
      - run
    * - ``clk``
-     - 21,181 flops
+     - 18,869 flops
      - SS
-     - 241.2
-     - 262.8
-     - 282.5
-     - 41.3
-     - development
+     - 255.8
+     - 270.6
+     - 281.6
+     - 25.8
+     - run 32
    * - ``clk``
      - 19 SRAM clock pins, at the pin
      - SS
-     - 187.8
+     - 195.0
      - --
-     - 234.5
+     - 231.9
      - --
-     - development
+     - run 32
    * - ``clk``
      - 19 SRAM clock pins, with 40 ps
      - SS
-     - 227.8
+     - 235.0
      - --
-     - 274.5
+     - 271.9
      - --
-     - development
+     - run 32
    * - ``clk``
      - flops and SRAM pins with 40 ps
      - SS
-     - 227.8
+     - 235.0
      - --
-     - 282.5
-     - 54.7
-     - development
+     - 281.6
+     - 46.6
+     - run 32
    * - ``clk``
-     - 21,181 flops
+     - 18,869 flops
      - FF
-     - 137.4
-     - 153.8
-     - 171.7
-     - 34.3
-     - development
+     - 148.5
+     - 157.5
+     - 164.0
+     - 15.5
+     - run 32
    * - ``clk``
      - 19 SRAM clock pins, at the pin
      - FF
-     - 116.4
+     - 123.1
      - --
-     - 144.2
+     - 144.0
      - --
-     - development
+     - run 32
    * - ``clk``
      - 19 SRAM clock pins, with 40 ps
      - FF
-     - 156.4
+     - 163.1
      - --
-     - 184.2
+     - 184.0
      - --
-     - development
+     - run 32
    * - ``clk``
      - flops and SRAM pins with 40 ps
      - FF
-     - 137.4
+     - 148.5
      - --
-     - 184.2
-     - 46.8
-     - development
+     - 184.0
+     - 35.4
+     - run 32
    * - ``reg_clk``
      - 81 flops
      - SS
-     - 102.1
-     - 103.6
-     - 104.7
-     - 2.6
-     - development
+     - 97.7
+     - 99.3
+     - 100.7
+     - 2.9
+     - run 32
    * - ``reg_clk``
      - 81 flops
      - FF
-     - 57.7
-     - 58.7
-     - 59.8
+     - 55.1
+     - 56.4
+     - 57.2
      - 2.1
-     - development
+     - run 32
 
-The mean of the flops is the arrival from which the port budgets count
-(sign-off takes it midway between the early and late derated arrivals). The
-clock report gives the same figures per unit and per SRAM clock pin.
+The clock report takes the late arrival of the rising edge at each sink, and
+gives the same figures per unit and per SRAM clock pin. The port budgets
+count from the mean arrival at the flops as sign-off takes it, midway
+between the early and late derated arrivals. In run 32 that is 261.9 ps at
+SS and 153.6 ps at FF on ``clk``, and 96.9 ps and 55.5 ps on ``reg_clk``.
 
 .. list-table:: Clock pin figures, from the Liberty models of each run
    :header-rows: 1
@@ -208,13 +207,13 @@ clock report gives the same figures per unit and per SRAM clock pin.
      - capacitance at FF (fF)
      - run
    * - ``clk``
-     - 11.56
-     - 12.01
-     - release 91bff1c
+     - 10.34
+     - 10.80
+     - run 32
    * - ``reg_clk``
-     - 11.93
-     - 12.84
-     - release 91bff1c
+     - 9.94
+     - 10.76
+     - run 32
 
 Resets
 ------
@@ -342,13 +341,17 @@ shift), so no path from it is timed.
 Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L``, and every
 input and output pin carries 4 fF. Drive each input at least that strongly
 and load each output with no more, or the block's part of the path grows
-beyond what was signed off.
+beyond what sign-off timed.
 
 The table below gives the worst slack of the block's part of each
 interface, from sign-off's timing with extracted parasitics and 5% derates.
-The hold slack is the margin that your clock balance at FF may use. An input
-may change that much before the block's mean clock arrival, and an output
-holds its value that long after it.
+Each figure is the least slack among the endpoints whose worst path starts
+at one of the interface's inputs, or ends at one of its outputs. The hold
+slack is the margin that your clock balance at FF may use. An input may
+change that much before the block's mean clock arrival, and an output holds
+its value that long after it. The port registers of ``clk`` lie within
+13.5 ps of the mean arrival at SS and 9.5 ps at FF, those of ``reg_clk``
+within 1.4 ps (run 32, sign-off's clock check).
 
 .. list-table:: Port figures, worst slack in ps, setup at SS and hold at FF, functional mode unless stated
    :header-rows: 1
@@ -360,53 +363,60 @@ holds its value that long after it.
      - output hold
      - run
    * - RX
+     - 279.7
+     - 10.9
      - 230.6
-     - 16.2
-     - 217.6
-     - 58.4
-     - release 91bff1c
+     - 50.0
+     - run 32
    * - TX
-     - 223.2
-     - 16.5
-     - 461.7
-     - 42.4
-     - release 91bff1c
+     - 314.7
+     - 17.4
+     - 469.9
+     - 41.6
+     - run 32
    * - walker request
-     - 335.6
-     - 21.6
-     - 344.8
-     - 38.8
-     - release 91bff1c
+     - 298.5
+     - 32.6
+     - 353.5
+     - 44.3
+     - run 32
    * - walker response
-     - 326.4
-     - 12.3
-     - 375.7
-     - 50.9
-     - release 91bff1c
+     - 280.5
+     - 15.0
+     - 365.5
+     - 58.5
+     - run 32
    * - command
-     - 213.3
-     - 11.7
-     - 372.3
-     - 41.7
-     - release 91bff1c
+     - 245.9
+     - 18.0
+     - 378.8
+     - 43.2
+     - run 32
    * - memory write
-     - 201.0
-     - 18.1
-     - 364.4
-     - 46.9
-     - release 91bff1c
+     - 183.8
+     - 27.1
+     - 328.3
+     - 44.0
+     - run 32
    * - register
-     - 1,748.1
-     - 10.0
-     - 1,785.1
-     - 38.4
-     - release 91bff1c
+     - 1,736.5
+     - 10.6
+     - 1,764.5
+     - 42.0
+     - run 32
    * - every port, scan shift
-     - 6,551.6 or more
+     - 6,572.8 or more
      - as in functional mode
-     - 6,551.6 or more
+     - 6,564.6 or more
      - as in functional mode
-     - release 91bff1c
+     - run 32
+
+The Liberty models give your timer the block's part of each port path. Read
+back alone, each interface is within its budget in both models, with the
+least margin on ``mem_wr_ready``: 215.4 ps at SS and 374.1 ps at FF (run
+32). Their margins lie 6 to 33 ps above sign-off's slack on the same inputs
+and within 7 ps of it on the outputs (Hand-off views, section Views of run
+32). Sign-off's port timing stays the judge of the budgets.
 
 Pins
 ----
@@ -433,49 +443,49 @@ gives the same order by port.
      - run
    * - memory write
      - 349
-     - 2.10
-     - 74.78
-     - release 91bff1c
+     - 2.097
+     - 72.621
+     - run 32
    * - register
      - 77
-     - 74.99
-     - 90.88
-     - release 91bff1c
+     - 72.828
+     - 88.236
+     - run 32
    * - scan
      - 33
-     - 91.09
-     - 97.78
-     - release 91bff1c
+     - 88.425
+     - 94.905
+     - run 32
    * - command
      - 139
-     - 97.98
-     - 126.83
-     - release 91bff1c
+     - 95.100
+     - 123.084
+     - run 32
    * - clocks and resets (``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``)
      - 4
-     - 127.02
-     - 127.64
-     - release 91bff1c
+     - 123.273
+     - 123.900
+     - run 32
    * - RX
      - 262
-     - 127.84
-     - 182.36
-     - release 91bff1c
+     - 124.101
+     - 176.988
+     - run 32
    * - walker request
      - 130
-     - 182.56
-     - 209.53
-     - release 91bff1c
+     - 177.165
+     - 203.340
+     - run 32
    * - walker response
      - 130
-     - 209.75
-     - 236.70
-     - release 91bff1c
+     - 203.517
+     - 229.644
+     - run 32
    * - TX
      - 258
-     - 236.89
-     - 290.56
-     - release 91bff1c
+     - 229.869
+     - 281.916
+     - run 32
 
 .. list-table:: Pin pitch figures, from the layout log and the abstract view of each run
    :header-rows: 1
@@ -484,14 +494,14 @@ gives the same order by port.
      - um
      - run
    * - mean, along the edge
-     - 0.209
-     - release 91bff1c
+     - 0.203
+     - run 32
    * - between neighbouring pins, after the move to the tracks
-     - 0.171 to 0.249
-     - release 91bff1c
+     - 0.165 to 0.243
+     - run 32
    * - between neighbouring pins on one layer
      - 0.384 to 0.432
-     - release 91bff1c
+     - run 32
 
 Power grid
 ----------
@@ -499,7 +509,7 @@ Power grid
 The grid carries ``VDD`` and ``VSS`` from M9 down to the M1 and M2 rails of
 the cell rows. The abstract view gives the M9 straps as the block's supply
 pins. Each strap runs north to south over the full core height, from
-y = 2.151 um to 144.189 um.
+y = 2.151 um to 139.869 um (abstract view of run 32).
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +579,10 @@ corner, which is 2.16 um inside the outline in both directions. On M9 the
 Sign-off feeds each supply at bumps that stand in three rows, 50 um apart,
 at y = 25, 75 and 125 um from the block's south edge. Along each row a
 ``VDD`` bump comes every 50 um and a ``VSS`` bump every 50 um, the two
-alternating, so each supply has a bump every 50 um both ways. Each bump's
-16 um pad lands on one M9 strap of its own net, which sign-off feeds at the
-bump's centre and 6 um north and south of it.
+alternating, so each supply has a bump every 50 um both ways, six columns
+of ``VDD`` and five of ``VSS``. Each bump's 16 um pad lands on one M9 strap
+of its own net, which sign-off feeds at the bump's centre and 6 um north and
+south of it.
 
 .. list-table::
    :header-rows: 1
@@ -583,15 +594,19 @@ bump's centre and 6 um north and south of it.
      - 10.36, 60.36, 110.36, 160.36, 210.36, 260.36
      - 25, 75, 125
    * - ``VSS``
-     - 32.16, 82.16, 132.16, 182.16, 232.16, 282.16
+     - 32.16, 82.16, 132.16, 182.16, 232.16
      - 25, 75, 125
 
 The die's bump pattern must meet these points on every copy. A ``VSS`` bump
 sits 21.8 um east of each ``VDD`` bump rather than 25 um, because 25 um is
-four strap pitches and would land it on a ``VDD`` strap. Place the eight
-copies at the same offset from the die's bump grid, so that their origins
-lie a multiple of 50 um apart in both directions (300 um for two copies
-side by side, since the outline is 292.68 um wide).
+four strap pitches and would land it on a ``VDD`` strap. The die's bump
+grid would put a sixth ``VSS`` column at x = 282.16 um, 1.88 um inside the
+east edge. The core ends at 281.88 um and the last ``VSS`` strap is centred
+at 275.985 um, so no ``VSS`` wire lies under that point, and a bump there
+does not feed this block. Sign-off counts the ``VSS`` drop with the five
+columns above. Place the eight copies at the same offset from the die's bump
+grid, so that their origins lie a multiple of 50 um apart in both directions
+(300 um for two copies side by side, since the outline is 284.04 um wide).
 
 The static drop limit of 3% per rail is this level's alone. Sign-off
 measures it with ideal supplies at the bumps above, so the drop in your bumps,
@@ -609,15 +624,16 @@ estimates.
      - value
      - run
    * - static drop on ``VDD``, limit 3%
-     - 1.82% (12.7 mV), worst at the fenced-response register file
+     - 1.79% (12.5 mV), worst at the fenced-response register file
        ``u_fence/u_store_hi``
-     - release 91bff1c
+     - run 32
    * - static drop on ``VSS``, limit 3%
-     - 1.57% (11.0 mV), at the same macro
-     - release 91bff1c
+     - 1.51% (10.5 mV), at the same macro, from the static drop check run
+       again alone with the five ``VSS`` columns
+     - run 32
    * - power of one copy, workload run at TT
-     - 88.9 mW
-     - release 91bff1c
+     - 84.5 mW
+     - run 32
 
 Scan
 ----
@@ -633,10 +649,12 @@ functional mode. Because ``scan_en`` is a constant in both timed modes,
 allow it to settle after each change before the next clock edge. The block
 gives no figure for that settling time.
 
-Each flop feeds the next from its inverted output. The chains are cut from
-the placed flops by location after the first global placement, so their
-order changes with every layout, and the final netlist of the hand-off is
-the one to trace them from.
+Each flop feeds the next from its inverted output, and a chain also passes
+the inverters that placement repair puts on some scan nets, so the polarity
+of each chain changes with the layout. The chains are cut from the placed
+flops by location after the first global placement, and regrouped by clock
+leaf after the clock tree is built, so their order changes with every
+layout. The final netlist of the hand-off is the one to trace them from.
 
 .. list-table:: Scan figures, from the scan stitch and the scan shift check of each run
    :header-rows: 1
@@ -646,26 +664,26 @@ the one to trace them from.
      - flops per chain
      - scan_out against scan_in
      - run
-   * - 0 to 13
+   * - 0
      - ``clk``
-     - 1,412
-     - not inverted
-     - release 91bff1c
-   * - 14
-     - ``clk``
-     - 1,413
+     - 1,257
      - inverted
-     - release 91bff1c
+     - run 32
+   * - 1 to 14
+     - ``clk``
+     - 1,258
+     - not inverted
+     - run 32
    * - 15
      - ``reg_clk``
      - 81
      - inverted
-     - release 91bff1c
-   * - all 16, scan shift check
+     - run 32
+   * - all 16, scan shift check on the final layout
      - --
-     - 21,262 in all
+     - 18,950 in all
      - 256 random bits through each chain, none wrong
-     - release 91bff1c
+     - run 32
 
 Outstanding limits
 ------------------
@@ -814,7 +832,12 @@ Hand-off views
 --------------
 
 The ``handoff/`` folder of the repository holds the views of one routed
-layout, which ``MANIFEST`` names. They are those of release 91bff1c.
+layout, which ``MANIFEST`` names. They are those of run 32. ``MANIFEST``
+names commit 2de50ed, from which that layout was built. Commit 5cd80c6,
+which added the views, changed nothing else but the specification and the
+manifest script, so the design and the flow are the same in both. The
+sign-off run of run 32 found each committed view equal to the one in the
+build folder of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -848,26 +871,21 @@ that touches a macro is an estimate.
 Open items
 ----------
 
-The block is signed off, and these items stay open (Mizzen-PRQ README,
-section Open):
+Run 32 is not signed off, for the reason given in section Runs behind the
+figures. The release run repeats it, and its figures will replace those
+of run 32 here. These items stay open (Mizzen-PRQ README, section Open):
 
-* A translation request can stay unanswered. Two bench runs with seeds
-  other than the bench's own end with one translation outstanding and no
-  walk held. The cause is not yet found. A device then waits for that
-  completion, and the host bridge counts it as outstanding until a core
-  reset.
-* One bench run with another seed fails the drain's turn-order check: a
-  queue takes a second turn while another waits. The cause is not yet
-  found.
 * One mutant of the fence survives, in the cycle in which an invalidation
   is accepted beside a completion check. No port-level check tells it from
   the design.
 * The bench does not exercise the compare of walk entry 0's head and tail
   with ones in its bits.
-* The cell count is well above the first estimate. The outline was set from
-  synthesis and does not change.
-* The clock figures of the development layout are not yet signed off, and
-  the hand-off views will change with the next release run.
+* The bench's turn-order check of the queue rings takes the start of a
+  turn from its first descriptor write, less 24 cycles. A write port that
+  holds that write back for longer can make it flag a second turn that the
+  rule allows. No run has shown this.
+* The cell count is well above the first estimate: 62,857 cells at
+  synthesis (run 32) against about 50,000.
 * Power and static drop rest on abstract SRAM models and are estimates.
-  Sign-off's design rule deck ran on the 90 of the die's 450 windows that
-  it samples, and the others were not checked.
+  Sign-off's design rule deck ran on the 87 of the die's 435 windows that
+  it samples (run 32), and the others were not checked.
