@@ -548,7 +548,7 @@ Scan
 Every flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on
 ``reg_clk``, and no chain crosses a clock domain. The chains are stitched by
 location after the first global placement, so each ``clk`` chain holds
-1,258 flops and the ``reg_clk`` chain 81. After the clock tree is built, each
+1,257 or 1,258 flops and the ``reg_clk`` chain 81. After the clock tree is built, each
 chain is ordered again so that the flops of one clock leaf stay together. Clock gates take ``scan_en`` on their test enable. The SRAM
 wrappers hold chip enable low while ``scan_en`` is high, so shifting never
 writes a memory.
