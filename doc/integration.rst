@@ -24,11 +24,14 @@ Figures measured on a layout stand only in the tables whose titles end in
    * - run 32
      - Run 32 in Layout runs: the layout of commit 5cd80c6 (clock gates in
        the RTL, 16 walk entries), built by ``make handoff`` and judged by a
-       full sign-off run. The release run repeats it.
-     - not signed off: the sign-off run failed only in its static drop
-       check, whose list of ``VSS`` bumps held a column that lies on no
-       ``VSS`` strap of the narrower die (section Power grid). That check
-       passed when it was run again alone with the corrected list.
+       full sign-off run. The release run of commit 499a20f built the same
+       layout again from a clean clone: its views, SPEF and netlist are
+       identical.
+     - signed off: the release run of commit 499a20f ended SIGNOFF PASS
+       with the release bars (release 1.0). Run 32's own sign-off run had
+       failed only in its static drop check, whose list of ``VSS`` bumps
+       held a column that lies on no ``VSS`` strap of the narrower die
+       (section Power grid).
 
 The hand-off views in the repository are those of run 32, so their clock
 report and Liberty models give the same figures as the tables below.
@@ -871,9 +874,9 @@ that touches a macro is an estimate.
 Open items
 ----------
 
-Run 32 is not signed off, for the reason given in section Runs behind the
-figures. The release run repeats it, and its figures will replace those
-of run 32 here. These items stay open (Mizzen-PRQ README, section Open):
+The layout of run 32 is release 1.0, signed off by the release run of
+commit 499a20f, which built it again with identical views. These items stay
+open (Mizzen-PRQ README, section Open):
 
 * One mutant of the fence survives, in the cycle in which an invalidation
   is accepted beside a completion check. No port-level check tells it from

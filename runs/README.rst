@@ -420,6 +420,18 @@ decap and taps.
      - 12,447
      - 2.5 %
      - Run 32 at a placement density of 0.60 (repeat of the clock figures)
+   * - 34
+     - GDS, hand-off views, release sign-off (release run of commit 499a20f)
+     - +169.4 ps
+     - 0
+     - +9.4 ps
+     - 41.6 / 37.9 ps
+     - 0
+     - 0
+     - 71,788
+     - 12,475
+     - 2.4 %
+     - Release 1.0: the layout of run 32, built again from a clean clone
 
 Sign-off runs
 -------------
@@ -491,3 +503,15 @@ a dash marks a figure that was not kept.
      - +8.3 ps (FF)
      - 49.8 ps
      - none
+   * - 32 (commit 5cd80c6)
+     - FAIL
+     - +175.9 ps
+     - +7.8 ps (FF)
+     - 26.1 ps
+     - ir could not run: one bump column of the power sources lay off the narrower die; after it was dropped, ir passed alone (VDD 1.79 %, VSS 1.51 %)
+   * - 34 (release run of commit 499a20f, with ``--release``)
+     - PASS
+     - +175.9 ps
+     - +7.8 ps (FF)
+     - 26.1 ps
+     - none; rebuilt, faults and record pass too

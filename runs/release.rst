@@ -1,5 +1,101 @@
+Release run of commit 499a20f (release 1.0)
+============================================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
+499a20f, with an empty build folder, built the design from RTL to GDS and
+the hand-off views, ran the sign-off command (version 1.6d) with its release
+bars, and then ran the project's own checks. It took 35 minutes 49 seconds.
+Its layout is identical to run 32's: every committed view equals the one it
+built (sign-off's rebuilt item, and ``cmp`` on all seven files), the SPEF and
+the final netlist have the same SHA-256, and the GDS has the same SHA-256
+once the dates in its headers are set to zero (``handoff/MANIFEST``). It is
+listed as run 34 in the runs' table.
+
+Final figures of the flow (``6_final_figures.txt``)::
+
+  6_final: setup WNS 169.4 ps TNS 0.0 ps, hold WNS 9.4 ps TNS 0.0 ps, cells 71788,
+    area 12474.5 um2, hold buffers 3623 (2.4% of area), SLVT 0.6% of cells
+    slow: setup WNS 169.4 ps, hold WNS 30.9 ps
+    fast: setup WNS 356.9 ps, hold WNS 9.4 ps
+
+Lines of the sign-off report, in the order the checks ended::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed
+  PASS  rebuilt      7 of 7 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  macros       19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          21 of 21 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed
+  PASS  faults       7 of 7 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS mizzen_prq: 31 passed; not applicable: frozen, antenna, levels
+
+  notes: the deck ran on 87 of the die's 435 windows; --seed draws others
+         survivor 4 (all): rtl/prq_fence.v:148: '~cpl_valid' stuck at 1 in
+           'side_free & take_allowed & ~cpl_valid', in the logic of u_cmd.inv_ready
+
+With ``--release`` nothing may be open, the record item compares the run's
+main figures with ``runs/signoff.csv`` (21 of 21 within 2%), the rebuilt item
+compares the seven committed views, and the faults item plants the project's
+seven deliberate faults in copies of the project and sees each caught: a
+late walk response and a late fence update by the bench, an egress without
+reset by the four-state run, an SRAM clock pin on the clock root by the
+clock check, an SLVT swap by the cells check, a tied scan enable by scan
+shift, and two swapped pins by the abstract check.
+
+Figures of the report (``report.json``): 62,857 cells and 18,950 flops at
+synthesis, 72,175 placed cells of 12,491 um2 (58.6% of the core), setup
+slack +175.9 ps at SS and hold slack +7.8 ps at FF (+31.1 ps at SS) in both
+modes, clock skew 26.1 ps and latency 261.9 ps at SS by sign-off's own
+measure, power 84.5 mW (an estimate: the SRAMs have abstract power models),
+static drop 1.79% (12.5 mV) on VDD, lines 100% and branches 99.7% covered,
+29 of 30 mutants and 20 of 20 in control logic caught, 0 router violations
+and no marker of the deck in its 87 windows.
+
+The project's own checks after it::
+
+  fourstate: PASS no unknown control output in 1450 core and 398 register cycles
+  scan shift: PASS 16 chains, 18950 flops, 256 bits each
+  cells check: PASS utilization 58.6%, starting 51.9%, SLVT 0.6%, hold buffers 2.43%
+  clock check: PASS at slow, clk skew 46.6 insertion 281.6 ps, reg_clk skew 2.9 insertion 100.7 ps
+  clock check: PASS at fast, clk skew 35.4 insertion 184.0 ps, reg_clk skew 2.1 insertion 57.2 ps
+
+Release 1.0 is the commit that adds this record, the run's manifest and the
+README's figures to commit 499a20f; a second ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone of that commit is recorded
+below.
+
+Earlier release runs
+--------------------
+
 Release run of commit 91bff1c
-=============================
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean worktree of
 commit 91bff1c, with an empty build folder, built the design from RTL to
@@ -76,8 +172,8 @@ shift through 16 chains of 21,262 flops, the cell check (utilization
 clock check (clk skew 65.7 ps and insertion 300.1 ps at SS, 74.4 ps and
 211.0 ps at FF; reg_clk skew 2.8 ps and 2.1 ps).
 
-Earlier release runs
---------------------
+Release runs before commit 91bff1c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Commit c237506 (the layout of run 18, RTL frozen at 0e119ef): SIGNOFF
   OPEN with 27 passed; open were the static drop on VDD (4.35%) and the
