@@ -13,10 +13,12 @@ found no marker outside the rules that stock blocks break too (sign-off's
 
 ``flow/drc_windows.py`` places each window that a run wrote (``drc/window*.gds``)
 on that grid, by the centre of the shapes that its clip keeps, and counts the
-distinct ones::
+distinct ones. In three runs it placed two windows, or one, on a grid cell
+that another window of the same run had taken, so the count may be a few
+low::
 
   $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
-    build/signoff/mizzen_prq build/signoff/drc_seed2 build/signoff/drc_seed3
+    build/signoff/mizzen_prq build/signoff/drc_seed2 ... build/signoff/drc_seed10
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +43,50 @@ distinct ones::
      - 36
      - 0
      - 90,534
+   * - ``--seed 4``
+     - 87
+     - 22
+     - 0
+     - 88,098
+   * - ``--seed 5``
+     - 87
+     - 21
+     - 0
+     - 88,257
+   * - ``--seed 6``
+     - 87
+     - 10
+     - 0
+     - 88,169
+   * - ``--seed 7``
+     - 87
+     - 11
+     - 0
+     - 86,180
+   * - ``--seed 8``
+     - 87
+     - 6
+     - 0
+     - 89,310
+   * - ``--seed 9``
+     - 87
+     - 6
+     - 0
+     - 87,463
+   * - ``--seed 10``
+     - 87
+     - 5
+     - 0
+     - 88,878
    * - all
-     - 261
-     - 177 of 435 (41%)
+     - 870
+     - 258 of 435 (59%)
      - 0
      - --
 
-The other 258 windows have not been checked. The count is the project's own
+The other 177 windows have not been checked. Later seeds found fewer and
+fewer new windows (5 with ``--seed 10``), so the draws do not seem to cover
+the die evenly, and more seeds would add little. The release runs drew the
+same 87 windows as run 32's sign-off run. The count is the project's own
 reading of the window files; the sign-off report gives only the number of
 windows in each run.
