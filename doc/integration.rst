@@ -890,5 +890,7 @@ open (Mizzen-PRQ README, section Open):
 * The cell count is well above the first estimate: 62,857 cells at
   synthesis (run 32) against about 50,000.
 * Power and static drop rest on abstract SRAM models and are estimates.
-  Sign-off's design rule deck ran on the 87 of the die's 435 windows that
-  it samples (run 32), and the others were not checked.
+  Sign-off's design rule deck checks a sample of 87 of the die's 435
+  windows in each run. Ten draws on the layout of run 32 checked 258 of
+  them and found no marker; the other 177 were not checked (Mizzen-PRQ
+  run record "DRC windows checked on run 32").

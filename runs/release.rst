@@ -86,10 +86,16 @@ The project's own checks after it::
   clock check: PASS at slow, clk skew 46.6 insertion 281.6 ps, reg_clk skew 2.9 insertion 100.7 ps
   clock check: PASS at fast, clk skew 35.4 insertion 184.0 ps, reg_clk skew 2.1 insertion 57.2 ps
 
-Release 1.0 is the commit that adds this record, the run's manifest and the
-README's figures to commit 499a20f; a second ``make signoff
-SIGNOFF_ARGS=--release`` from a clean clone of that commit is recorded
-below.
+Release 1.0 is commit f7fa313, tagged ``v1.0``: it adds this record, the
+run's manifest and the README's figures to commit 499a20f, and changes
+nothing that the build reads. ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` from a clean clone of f7fa313, with an empty build
+folder, then ended SIGNOFF PASS again with 31 checks passed (rebuilt 7 of
+7, faults 7 of 7, record 21 of 21) in 35 minutes 48 seconds, and the
+project's own checks gave the same figures as above. Its manifest differs
+from the committed one only in the commit that it names and in the plain
+hash of the GDS, whose headers carry the time of writing; the hash with the
+dates set to zero, the SPEF's and the netlist's are equal.
 
 Earlier release runs
 --------------------
