@@ -1,6 +1,29 @@
 Release run of commit 499a20f (release 1.0)
 ============================================
 
+A release is named by its commit, because tags do not reach the main
+branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what it is
+     - sign-off run
+   * - 1.0
+     - f7fa313
+     - the layout of run 32 (16 walk entries, clock gates in the RTL), with
+       this record, the run's manifest and the README's figures added to
+       499a20f
+     - release run of 499a20f, SIGNOFF PASS with ``--release`` (31 passed),
+       repeated on f7fa313 with the same verdict (below)
+   * - 1.1
+     - none yet
+     - in progress: power and area recovery made as an ECO on the release
+       1.0 layout
+     - none yet
+
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
 499a20f, with an empty build folder, built the design from RTL to GDS and
 the hand-off views, ran the sign-off command (version 1.6d) with its release
@@ -86,7 +109,7 @@ The project's own checks after it::
   clock check: PASS at slow, clk skew 46.6 insertion 281.6 ps, reg_clk skew 2.9 insertion 100.7 ps
   clock check: PASS at fast, clk skew 35.4 insertion 184.0 ps, reg_clk skew 2.1 insertion 57.2 ps
 
-Release 1.0 is commit f7fa313, tagged ``v1.0``: it adds this record, the
+Release 1.0 is commit f7fa313: it adds this record, the
 run's manifest and the README's figures to commit 499a20f, and changes
 nothing that the build reads. ``make signoff THREADS=8
 SIGNOFF_ARGS=--release`` from a clean clone of f7fa313, with an empty build
