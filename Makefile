@@ -30,16 +30,18 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
 
 # The platform sets its own list of barred cells, so it is given here. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# A layout variant (the ECO of release 1.1) gives its flow variant and threshold flavours here
+ORFS_VARIANT ?=
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-  DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)"
+  DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)" $(ORFS_VARIANT)
 RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/base
 REPORTS := $(BUILD)/reports/asap7/$(DESIGN_NAME)/base
 FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc \
   $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
 .PHONY: synth gate-report gate-report-fails outline pin-order floorplan place check-flow check-floorplan \
-  check-floorplan-fails picture flow-ci cts global-route route final gds handoff handoff-views handoff-checks \
+  check-floorplan-fails picture flow-ci cts global-route route final gds handoff handoff-build handoff-views handoff-checks \
   lef-check lef-check-fails liberty-budget liberty-budget-fails
 
 # Synthesis and the cells of each unit
@@ -137,6 +139,10 @@ HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(ab
   PROJECT_SDC_DIR=$(CURDIR)/constraints
 
 handoff: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff-build
+
+# Build the views of the routed layout in RESULTS; the ECO of release 1.1 gives its own
+handoff-build:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(HANDOFF_RUN) HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=handoff_abstract
@@ -157,15 +163,16 @@ handoff: $(RESULTS)/6_final.gds
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-checks
 
-# Committed views: copy the text views that make handoff built into handoff/, with the manifest that
+# Committed views: copy the text views that make handoff built into their release folder, with the manifest that
 # lists the GDS, SPEF and netlist, which are not committed, by their hashes. LAYOUT_COMMIT names the
 # commit whose layout they come from, when that is not the one checked out.
 VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc \
   $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_pin_order.txt $(DESIGN_NAME)_clock.rpt
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+HANDOFF_COMMITTED ?= handoff/release-1.0
 
 handoff-views:
-	cp $(addprefix $(HANDOFF)/,$(VIEWS) MANIFEST) handoff/
+	cp $(addprefix $(HANDOFF)/,$(VIEWS) MANIFEST) $(HANDOFF_COMMITTED)/
 	git status --short handoff
 
 # Checks of the built views: the abstract against the design, and the port budgets in the timing models
@@ -196,12 +203,12 @@ LEF_CASES := lef_swapped_pins:"pin order differs" lef_pin_on_m4:"on M4" lef_unpa
 
 lef-check-fails:
 	mkdir -p $(HANDOFF_CHECKS)
-	$(LEF_CHECK) handoff/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/lef_good.log || { \
+	$(LEF_CHECK) $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/lef_good.log || { \
 	  cat $(HANDOFF_CHECKS)/lef_good.log; echo "lef-check-fails: the committed view fails, so the cases prove nothing"; \
 	  exit 1; }
 	@for entry in $(LEF_CASES); do \
 	  case=$${entry%%:*}; expected=$${entry#*:}; \
-	  sed -f tests/cases/$$case.sed handoff/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/$$case.lef; \
+	  sed -f tests/cases/$$case.sed $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef > $(HANDOFF_CHECKS)/$$case.lef; \
 	  if $(LEF_CHECK) $(HANDOFF_CHECKS)/$$case.lef > $(HANDOFF_CHECKS)/$$case.log; then \
 	    cat $(HANDOFF_CHECKS)/$$case.log; echo "lef-check-fails: $$case passed"; exit 1; \
 	  fi; \
@@ -336,12 +343,17 @@ flow-ci: place check-floorplan-fails
 	@grep -h "placed: setup" $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
 
 # Continuous integration, one target a step
-.PHONY: ci ci-function ci-flow ci-equiv ci-early
-ci: ci-function ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-function-eco1 ci-flow ci-equiv ci-early
+ci: ci-function ci-function-eco1 ci-flow ci-equiv ci-early
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/ci-function
+
+# Release 1.1 keeps the RTL and bench of release 1.0
+ci-function-eco1:
+	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench -j $(THREADS) \
+	  --out build/signoff/ci-function-eco1
 
 ci-flow: flow-ci
 
@@ -353,14 +365,16 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
+include tests/power.mk tests/sweep.mk eco/eco.mk
 
 # Murphi models of the protocol and the slot pipeline, outside CI
 .PHONY: model
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Sign-off from this checkout: layout to GDS and hand-off views, the sign-off command, and the
-# project's own checks on the final layout
+# Sign-off from this checkout, both levels: release 1.0 to GDS and hand-off views, the sign-off
+# command and the project's own checks; the check that the rebuilt layout is release 1.0's; then the
+# ECO of release 1.1 on it, with its views, its own sign-off and the same checks
 .PHONY: signoff own-checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -368,6 +382,8 @@ signoff: handoff
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \
 	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) -D handoff=$(HANDOFF) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory release-1.0-check
+	$(MAKE) --no-print-directory eco1-signoff
 
 own-checks:
 	$(MAKE) --no-print-directory fourstate

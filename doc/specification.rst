@@ -199,7 +199,11 @@ stalls run with ``+seed=1`` to ``+seed=32``, 32 failed at 16 entries, 17 at
 for one cycle after a request parked into an empty list (section Parked
 requests). With that fixed, the stalls and random runs with ``+seed=1`` to
 ``+seed=128`` pass at 16, 20 and 24 entries, and so do the pages runs with
-``+seed=1`` to ``+seed=32``.
+``+seed=1`` to ``+seed=32``. ``make sweep`` repeats exactly these 864 runs.
+It builds the bench once for each size from a copy of the RTL with that
+``WALK_ENTRIES``, and fails if any run fails or gives no verdict. On
+release 1.0 every run passed (Mizzen-PRQ run record "Seed sweep of release
+1.0").
 
 On the fixed RTL with the clock gates in the RTL, 16 entries keep every rate
 that the goals measure: 2.000 cycles per request and per completion in the
@@ -823,6 +827,275 @@ ring base, and of the base plus one, can be registered when a burst is
 loaded, and the carry out of the low sum then selects between them. The
 retry's compare behind the request record comes next. Hold does not move
 with the period.
+
+ECOs
+----
+
+A change to a released layout is made as an ECO on that release's routed
+database. The release's RTL and layout scripts stay as they are, so that
+``make`` still rebuilds its database, and the ECO is a script that edits it.
+Any RTL or test change goes with it as a patch that ``make`` applies to a
+copy. Each ECO has its own sign-off configuration, with the block's limits
+and a frozen table of what it must leave unchanged.
+
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+A functional ECO changes what the block does, so its netlist edit must be
+proved equal to the patched RTL. Two properties of this RTL make that edit
+larger than the RTL patch suggests.
+
+Registers load through their clock gates. Almost every bank of registers is
+clocked through a ``prq_clock_gate`` whose enable is the bank's load
+condition (section Clock gating), and the D input of a gated flop carries
+only the new value, with no hold multiplexer. The logic cone of a changed
+register therefore includes the enable of its clock gate, and an edit that
+copies the cones of the D pins alone leaves the register loading in its old
+cycles. The patch must rewire the enable of the existing gate, or add a gate
+for a register that loads on a condition of its own. A new gate is a new
+cell of the clock tree, so the ECO's frozen table must list it as an
+exception, and its flops must still meet the skew target.
+
+New flops must join a chain of their own clock. Every flop is a scan flop
+in one of the chains, which are stitched by location (section Scan). The
+``reg_clk`` front end sits on the south edge below the register block, so a
+new flop beside the register block can find the ``reg_clk`` chain nearest.
+No chain may cross between ``clk`` and ``reg_clk``, so a new ``clk`` flop is
+stitched into the nearest ``clk`` chain even where a ``reg_clk`` flop lies
+closer, and the scan shift simulation is run on the ECO layout.
+
+Release 1.0 has no spare cells. A functional ECO on it is therefore an
+all-layer change: its new cells are placed in free sites, and the router
+may change every layer near them.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change can only rewire cells that the base layout already
+holds. This section is a proposal for the next layout. Release 1.0 does not
+have these cells.
+
+The spare cells stand in clusters. Each cluster has the cells below, 22
+cells and 2.62 um2 from the LEF sizes. The ASAP7 library has no multiplexer,
+so an ``AO22x1`` with an ``INVx1`` on its select stands in for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 4
+     - logic
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - logic
+   * - ``INVx1_ASAP7_75t_L``
+     - 4
+     - logic, multiplexer select
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - multiplexer
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - logic
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - repeater
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - spare flops, in a scan chain of their clock
+   * - ``ICGx2_ASAP7_75t_L``
+     - 1
+     - clock gate of the two flops, test enable on ``scan_en``
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every logic input, the flops' D inputs and the gate's enable
+
+The two flops take their clock through their own gate, whose enable is tied
+low, so they are already sinks of the clock tree. A change makes a register
+from them by rewiring their D inputs and the gate's enable, as the RTL's own
+registers are made, and needs no new clock cell. The outputs of the logic
+cells are left open, so the spare logic starts no timing path, and the
+spare flops start only shift paths.
+
+Each unit gets one cluster for every started 2,500 cells of its synthesis.
+That gives every unit at least one cluster of its own and keeps the spares
+at about 1% of the cells. The cell counts come from the unit report of the
+release 1.0 synthesis (``make synth``). The cluster of ``prq_reg_bridge``
+has its flops and gate on ``reg_clk``, and every other cluster is on
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - clusters
+   * - ``prq_walk_match``
+     - 13,569
+     - 6
+   * - ``prq_fence``
+     - 10,245
+     - 5
+   * - ``prq_group_tracker``
+     - 9,848
+     - 4
+   * - ``prq_regs``
+     - 9,013
+     - 4
+   * - ``prq_drain``
+     - 7,382
+     - 3
+   * - ``prq_walker_if``
+     - 2,928
+     - 2
+   * - ``prq_queue_store``
+     - 2,515
+     - 2
+   * - ``prq_record_alloc``, ``prq_cpl_queue``, ``prq_egress``,
+       ``prq_ingress``, ``prq_cmd``, ``prq_complete``, ``prq_reg_bridge``
+     - 270 to 1,690 each
+     - 1 each
+   * - all
+     - 62,857
+     - 33
+
+The 33 clusters hold 726 cells, 66 of them flops, and 86.6 um2, which is
+0.7% of the placed cell area of release 1.0 and raises the utilization by
+0.2 points. In the next layout a script places them after the first global
+placement, each at the centre of an equal share of its unit's cells, and
+before the scan chains are stitched, so that their flops join the chains by
+location like every other flop. The spare logic cells and their nets are set
+``dont_touch``, so that timing repair, buffer removal and hold repair leave
+them, and detailed placement legalizes them with the rest. The spare flops
+are left free, because a ``dont_touch`` flop stops the tree builder. Because they serve no function until
+a change uses them, the next layout's checks must accept them as stated
+exceptions.
+
+Release 1.1 recovery
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes no function. It is an ECO on the routed database of
+release 1.0, which ``make`` rebuilds from the frozen RTL and scripts and
+checks against the release's manifest before the ECO starts. The ECO removes
+hold buffers that the final parasitics show to be needless, and swaps logic
+cells and flops from LVT and SLVT to RVT where setup slack allows. Clock
+buffers, clock gates and the SRAM clock taps keep their cells, so the clock
+tree and its figures stay as released.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The table gives release 1.0 at TT, the sign-off power corner, with the
+activity of the sign-off workload (run record *Power by group on the release
+1.0 layout*). Sign-off's power figure (84.45 mW) is the Liberty total of the
+table (about 60 mW) with the 24.5 mW of the memories' stated figures added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - total mW
+     - leakage at TT, uW
+     - leakage at SS, uW
+     - worth the work
+   * - SRAM macros (Liberty)
+     - 17
+     - 48.40
+     - 2,191
+     - 2,191
+     - no: abstract models, outside the block
+   * - clock network
+     - 1,344
+     - 4.42
+     - 9
+     - 81
+     - no: kept, with the clock figures
+   * - flops
+     - 18,950
+     - 4.87
+     - 55
+     - 521
+     - yes, by Vt where setup allows
+   * - other logic
+     - 47,648
+     - 2.03
+     - 57
+     - 398
+     - yes, by Vt where setup allows
+   * - clock gates
+     - 610
+     - 0.28
+     - 2
+     - 20
+     - no: kept, with the clock figures
+   * - hold buffers
+     - 3,623
+     - 0.09
+     - 6
+     - 30
+     - for area and wiring, not power
+
+Dynamic power sits in the memories and the clock, which this ECO does not
+touch, so the total falls by well under 1%. The cells' leakage is small at
+TT but is what the recovery can take: at SS (100 C) the standard cells leak
+1.05 mW, and RVT cells leak a fifth to a tenth of LVT ones.
+
+Targets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - target of release 1.1
+     - judged by
+   * - power at TT with the workload
+     - 84.45 mW
+     - at most 84.1 mW
+     - sign-off (``power_mw``)
+   * - leakage at TT, macros included
+     - 2.319 mW
+     - at most 2.25 mW
+     - sign-off (``leakage_power_mw``)
+   * - standard cell leakage at SS
+     - 1,050 uW
+     - at most 500 uW
+     - ``make power-groups``
+   * - hold buffers
+     - 3,623
+     - at most 2,000
+     - the clock report and the cells check
+   * - standard cell area
+     - 12,491 um2
+     - at most 12,400 um2
+     - sign-off (``cell_area_um2``)
+
+Guard band
+^^^^^^^^^^
+
+After recovery the worst setup slack of every path group at SS stays at or
+above 55 ps, 5% of the period, because the SRAM paths rest on abstract
+models. Hold keeps the release's repair margin of 10 ps at FF and SS in both
+modes, and no path already under it gets worse. Skew and insertion delay
+stay within their targets at both corners with the SRAM taps as released.
+
+The ECO chooses its lists with the router's timer, one mode at one corner
+per session, on the release's extracted parasitics. That timer takes the
+port budgets' reference register otherwise than sign-off does, and read port
+paths up to 35 ps away from it, so the swap works to 90 ps of setup slack.
+The nets that lose a buffer are priced by estimate until they are routed,
+and a first routed layout lost up to 4 ps of hold on them, so the removals
+are chosen to 14 ps. The routed layout is then timed again on the flow's
+own extraction, which read hold up to 1.5 ps better than sign-off's, so
+every routed hold path must keep 12 ps or be no worse than in release 1.0.
+An endpoint that does not gets a larger margin of its own, and the lists
+are chosen again from the release database. The section Release 1.1 of the
+integration notes gives the figures that the recovery reached.
 
 Model checking
 --------------

@@ -1,10 +1,11 @@
 # Scan, cell and clock checks on the layout
 
 NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+# Every threshold flavour: the release 1.1 layout holds RVT cells as well
 CELL_LIBS_slow = $(sort $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
-  $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+  $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*))
 CELL_LIBS_fast = $(sort $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
-  $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*))
+  $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_RVT_FF_nldm_2*.lib*))
 
 .PHONY: scan-shift scan-shift-fails cells-check cells-check-fails clock-check clock-check-fails clock-report
 

@@ -1,15 +1,15 @@
-# Deliberate test bug: every LVT logic cell swapped to SLVT
+# Deliberate test bug: every LVT and RVT logic cell swapped to SLVT
 # The cells check must then find the SLVT share over its limit and fail.
 
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Swap every LVT logic cell that has an SLVT twin
+# Swap every LVT and RVT logic cell that has an SLVT twin
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![string match "*_ASAP7_75t_L" $name] || [regexp {^(TAPCELL|FILLER|DECAP|DFF|SDF|ICG)} $name]} continue
+  if {![regexp {_ASAP7_75t_[LR]$} $name] || [regexp {^(TAPCELL|FILLER|DECAP|DFF|SDF|ICG)} $name]} continue
   set twin [$db findMaster [string range $name 0 end-1]SL]
   if {$twin ne "NULL" && ![$inst isDoNotTouch] && [$inst swapMaster $twin]} {
     incr swapped
