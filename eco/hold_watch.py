@@ -44,20 +44,23 @@ def main():
                 endpoint, margin = line.split()
                 watch[endpoint] = float(margin)
 
-    raised = 0
-    under = 0
+    # Take each endpoint's worst slack over the sessions where it fell under the margin and below
+    # the release
+    failing = {}
     for session in SESSIONS:
         base = read_check(args.base, session)
         eco = read_check(args.eco, session)
         for endpoint, slack in eco.items():
             if slack >= args.routed_margin or slack >= base.get(endpoint, math.inf) - 0.05:
                 continue
-            under += 1
-            needed = math.ceil(2 * (args.margin + args.routed_margin - slack + 1.0)) / 2
-            if needed > watch.get(endpoint, args.margin):
-                watch[endpoint] = max(needed, watch.get(endpoint, args.margin) + 1.0)
-                raised += 1
-                print(f"hold watch: {session} {endpoint} at {slack:.2f} ps, chosen to {watch[endpoint]:.1f} ps from now on")
+            if endpoint not in failing or slack < failing[endpoint][1]:
+                failing[endpoint] = (session, slack)
+
+    # Raise the margin of each such endpoint by what it lost, and by at least 1 ps over its last one
+    for endpoint, (session, slack) in sorted(failing.items()):
+        needed = math.ceil(2 * (args.margin + args.routed_margin - slack + 1.0)) / 2
+        watch[endpoint] = max(needed, watch.get(endpoint, args.margin) + 1.0)
+        print(f"hold watch: {session} {endpoint} at {slack:.2f} ps, chosen to {watch[endpoint]:.1f} ps from now on")
 
     text = "# hold endpoint and the margin its removals are chosen to (ps); written by eco/hold_watch.py\n"
     text += "".join(f"{endpoint} {margin:.1f}\n" for endpoint, margin in sorted(watch.items()))
@@ -65,9 +68,9 @@ def main():
     if text != old:
         with open(args.watch, "w") as file:
             file.write(text)
-    print(f"hold watch: {under} endpoint checks under {args.routed_margin} ps and worse than the release, "
-          f"{raised} margins raised, {len(watch)} endpoints watched")
-    sys.exit(3 if raised else 0)
+    print(f"hold watch: {len(failing)} endpoints under {args.routed_margin} ps and worse than the release, "
+          f"{len(watch)} endpoints watched")
+    sys.exit(3 if failing else 0)
 
 
 if __name__ == "__main__":
