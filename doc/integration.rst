@@ -13,7 +13,8 @@ Runs behind the figures
 -----------------------
 
 Figures measured on a layout stand only in the tables whose titles end in
-"figures", and each row names the run that gave it. One run is quoted.
+"figures", and each row names the run that gave it. Two runs are quoted:
+run 32 for release 1.0, and run 37 for release 1.1 in section Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,16 @@ Figures measured on a layout stand only in the tables whose titles end in
        held a column that lies on no ``VSS`` strap of the narrower die
        (section Power grid).
 
-The hand-off views in the repository are those of run 32, so their clock
-report and Liberty models give the same figures as the tables below.
+   * - run 37
+     - Run 37 in Layout runs: release 1.1, the ECO of ``make eco1`` on the
+       rebuilt layout of release 1.0, with its views built by ``make
+       eco1-handoff`` and judged by the sign-off configuration of level
+       ``mizzen_prq_eco1``.
+     - see section Release 1.1
+
+The hand-off views in ``handoff/release-1.0`` are those of run 32, so their
+clock report and Liberty models give the same figures as the tables below
+outside section Release 1.1.
 
 Placement
 ---------
@@ -834,8 +843,12 @@ reset get no completion.
 Hand-off views
 --------------
 
-The ``handoff/`` folder of the repository holds the views of one routed
-layout, which ``MANIFEST`` names. They are those of run 32. ``MANIFEST``
+The ``handoff/`` folder of the repository holds the views of each release
+in a folder of its own: ``release-1.0`` for run 32 and ``release-1.1`` for
+run 37 (section Release 1.1). The files and their use are the same in both,
+and each ``MANIFEST`` names the commit whose layout the views come from.
+The rest of this section speaks of release 1.0, whose views are those of
+run 32. ``MANIFEST``
 names commit 2de50ed, from which that layout was built. Commit 5cd80c6,
 which added the views, changed nothing else but the specification and the
 manifest script, so the design and the flow are the same in both. The
@@ -871,12 +884,127 @@ with ``MANIFEST`` to tell that a copy belongs to these views. The timing
 models rest on SRAM models that have a typical view only, so every path
 that touches a macro is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 after an ECO that recovers power and area. It
+changes no function, pin or clock, and you can take its views in place of
+release 1.0's without changing the top's floorplan, clocks or constraints.
+Its views are in ``handoff/release-1.1`` and release 1.0's in
+``handoff/release-1.0``. The figures below come from run 37 (Mizzen-PRQ
+run record *Runs 35 and 36: the first layouts of the release 1.1 ECO* and
+the runs' table), against release 1.0's from run 32.
+
+What the ECO changed:
+
+* 58,795 cells changed threshold flavour, from LVT or SLVT to RVT, every
+  flop among them. No cell moved, and the clock buffers, clock gates and
+  SRAM clock taps kept their cells.
+* 1,862 of the 3,623 hold buffers were removed, and the nets they broke
+  were routed again, 3,549 nets in all.
+
+Release 1.1 figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 32)
+     - release 1.1 (run 37)
+   * - power at TT with the workload (sign-off, estimate)
+     - 84.45 mW
+     - 84.04 mW
+   * - leakage at TT, macros included (sign-off)
+     - 2.32 mW
+     - 2.23 mW
+   * - standard cells' leakage at SS (``make power-groups``)
+     - 1,050 uW
+     - 327 uW
+   * - hold buffers
+     - 3,623, 2.43% of cell area
+     - 1,761, 1.28% of cell area
+   * - standard cell area
+     - 12,491 um2
+     - 12,346 um2
+   * - clk skew at SS and FF (clock report)
+     - 46.6 and 35.4 ps
+     - 46.4 and 35.6 ps
+   * - clk insertion at SS and FF (clock report)
+     - 281.6 and 184.0 ps
+     - 281.4 and 184.0 ps
+   * - ``reg_clk`` skew and insertion at SS (clock report)
+     - 2.9 and 100.7 ps
+     - 2.8 and 100.4 ps
+   * - static drop, VDD and VSS
+     - 1.79% and 1.51%
+     - 1.79% and 1.51%
+
+The abstract keeps the outline, every pin and the pin order. It differs
+from release 1.0's only in two obstruction layers, ``RVTN`` and ``RVTP``,
+over the whole block, which the RVT cells bring (``make eco1-handoff``
+compares the two).
+
+The port arcs of the timing models are slower, because the flops that launch
+and capture at the ports are RVT now. Every interface stays within its
+budget. The worst arc of each interface at SS (``make liberty-budget``; the
+margin is what is left of the budget after the model's arc and the path
+outside the block that the budget allows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - worst pin
+     - release 1.0 arc, margin
+     - release 1.1 arc, margin
+   * - RX in
+     - ``rx_valid``
+     - 112.3 ps, 286.2 ps
+     - 152.6 ps, 246.1 ps
+   * - RX out
+     - ``rx_ready``
+     - 626.3 ps, 237.2 ps
+     - 704.4 ps, 158.9 ps
+   * - TX in
+     - ``tx_ready``
+     - 66.9 ps, 331.6 ps
+     - 104.9 ps, 293.8 ps
+   * - TX out
+     - ``tx_data[28]``
+     - 398.6 ps, 464.9 ps
+     - 455.8 ps, 407.5 ps
+   * - walker out
+     - ``walk_req_data[47]``
+     - 402.4 ps, 351.1 ps
+     - 460.8 ps, 292.5 ps
+   * - command out
+     - ``cmd_done_tag[1]``, ``cmd_ready``
+     - 379.2 ps, 374.3 ps
+     - 429.4 ps, 323.9 ps
+   * - write port in
+     - ``mem_wr_ready``
+     - 128.1 ps, 215.4 ps
+     - 203.1 ps, 140.6 ps
+   * - write port out
+     - ``mem_wr_valid``
+     - 481.3 ps, 327.2 ps
+     - 563.1 ps, 245.2 ps
+   * - register port out
+     - ``reg_rdata[21]``
+     - 266.7 ps, 1,766.9 ps
+     - 338.8 ps, 1,694.6 ps
+
+At FF the arcs grew by 10 to 26 ps. The block's own hold is better than in
+release 1.0: every path group keeps at least 11.1 ps at FF on sign-off's
+parasitics, where release 1.0 had 7.8 ps into the SRAM inputs.
+
 Open items
 ----------
 
 The layout of run 32 is release 1.0, signed off by the release run of
-commit 499a20f, which built it again with identical views. These items stay
-open (Mizzen-PRQ README, section Open):
+commit 499a20f, which built it again with identical views. Release 1.1 is
+the layout of run 37 (section Release 1.1). These items stay open for both
+(Mizzen-PRQ README, section Open):
 
 * One mutant of the fence survives, in the cycle in which an invalidation
   is accepted beside a completion check. No port-level check tells it from

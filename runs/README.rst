@@ -7,7 +7,9 @@ timing at the last stage reached (placement estimate, global routes or
 extracted parasitics). Skew counts the flops and the 19 SRAM clock pins, each
 pin with its 40 ps of internal latency. Overflow is that of the global router
 against the full track capacity. Area is the standard cell area without fill,
-decap and taps.
+decap and taps. Runs 35 to 38 are ECOs on the layout of run 34
+(release 1.0): they route only the nets that changed, so they give no
+overflow figure.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +434,56 @@ decap and taps.
      - 12,475
      - 2.4 %
      - Release 1.0: the layout of run 32, built again from a clean clone
+   * - 35
+     - ECO on run 34's layout: GDS (extraction, no sign-off)
+     - +86.7 ps
+     - 0
+     - +6.0 ps
+     - 41.5 / 38.1 ps
+     - --
+     - 0
+     - 69,270
+     - 12,275
+     - 0.8 %
+     - Runs 35 and 36: the first layouts of the release 1.1 ECO
+   * - 36
+     - ECO on run 34's layout: GDS, hand-off views, sign-off
+     - +86.8 ps
+     - 0
+     - +10.9 ps
+     - 41.4 / 38.1 ps
+     - --
+     - 0
+     - 69,924
+     - 12,329
+     - 1.3 %
+     - Runs 35 and 36: the first layouts of the release 1.1 ECO
+   * - 37
+     - ECO on run 34's layout: GDS, hand-off views, sign-off
+     - +86.8 ps
+     - 0
+     - +12.2 ps
+     - 41.4 / 38.1 ps
+     - --
+     - 0
+     - 69,926
+     - 12,329
+     - 1.3 %
+     - Release 1.1: the ECO with its routed hold check (Runs 35 and 36,
+       Fix; Worst paths by path group: run 37; Power by group on the
+       release 1.1 layout)
+   * - 38
+     - ECO on run 34's layout: GDS (extraction, no sign-off)
+     - +81.6 ps
+     - 0
+     - +10.9 ps
+     - 40.9 / 38.0 ps
+     - --
+     - 0
+     - 70,159
+     - 12,302
+     - 1.3 %
+     - Run 38: smaller drives in the release 1.1 ECO, not taken
 
 Sign-off runs
 -------------
@@ -515,3 +567,18 @@ a dash marks a figure that was not kept.
      - +7.8 ps (FF)
      - 26.1 ps
      - none; rebuilt, faults and record pass too
+   * - 36 (level ``mizzen_prq_eco1``)
+     - FAIL
+     - +98.6 ps
+     - +9.4 ps (FF)
+     - 26.2 ps
+     - goals (power 84.041 mW against 83.5, leakage 2.228 mW against 1.2,
+       targets set before the power was read by group); hold passed, but
+       one scan path fell to +9.4 ps from +18.1 ps in release 1.0
+   * - 37 (level ``mizzen_prq_eco1``, commit b5bd89a, with ``--record``)
+     - PASS
+     - +98.6 ps
+     - +11.1 ps (FF)
+     - 26.2 ps
+     - none; frozen: 1,862 cells removed, 58,795 resized, none added or
+       moved, 3,549 nets rerouted

@@ -18,3 +18,22 @@ mizzen_prq,setup_slack_ns,0.175894
 mizzen_prq,synth_cells,62857
 mizzen_prq,timed_endpoints,80453
 mizzen_prq,wire_length_um,651346
+mizzen_prq_eco1,bench_completion_interval_cycles,2
+mizzen_prq_eco1,bench_cycles,15951
+mizzen_prq_eco1,bench_page_request_interval_cycles,2
+mizzen_prq_eco1,bench_page_response_interval_cycles,2
+mizzen_prq_eco1,bench_parked_completion_interval_cycles,1.875
+mizzen_prq_eco1,bench_request_interval_cycles,2
+mizzen_prq_eco1,cell_area_um2,12345.9
+mizzen_prq_eco1,core_area_um2,38517.4
+mizzen_prq_eco1,die_area_um2,40339.4
+mizzen_prq_eco1,excepted_endpoints,348
+mizzen_prq_eco1,exceptions,20
+mizzen_prq_eco1,hold_slack_ns,0.011084
+mizzen_prq_eco1,max_delays_ns,15.111
+mizzen_prq_eco1,period_ns,1.111
+mizzen_prq_eco1,power_mw,84.041
+mizzen_prq_eco1,setup_slack_ns,0.098577
+mizzen_prq_eco1,synth_cells,62857
+mizzen_prq_eco1,timed_endpoints,80453
+mizzen_prq_eco1,wire_length_um,650298
