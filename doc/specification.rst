@@ -1094,8 +1094,10 @@ are chosen to 14 ps. The routed layout is then timed again on the flow's
 own extraction, which read hold up to 1.5 ps better than sign-off's, so
 every routed hold path must keep 12 ps or be no worse than in release 1.0.
 An endpoint that does not gets a larger margin of its own, and the lists
-are chosen again from the release database. The section Release 1.1 of the
-integration notes gives the figures that the recovery reached.
+are chosen again from the release database. The ASAP7 kit has no antenna
+rules, so the changed nets need no antenna repair, and sign-off's antenna
+check has nothing to judge. The section Release 1.1 of the integration
+notes gives the figures that the recovery reached.
 
 Model checking
 --------------
