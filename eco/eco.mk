@@ -169,6 +169,7 @@ manifest_rows = grep -v '^\#' $(1) | awk '{ print $$1, $$2, ($$4 == "-" ? $$3 : 
 
 .PHONY: release-1.0-check release-1.0-check-fails
 release-1.0-check:
+	mkdir -p $(ECO_DIR)
 	python3 flow/handoff_manifest.py --out $(ECO_DIR)/release-1.0.manifest --commit rebuilt \
 	  $(HANDOFF)/$(DESIGN_NAME).gds=handoff $(HANDOFF)/$(DESIGN_NAME).spef=handoff $(HANDOFF)/$(DESIGN_NAME).v=handoff
 	@if diff <($(call manifest_rows,$(RELEASE_MANIFEST))) <($(call manifest_rows,$(ECO_DIR)/release-1.0.manifest)); then \
