@@ -38,8 +38,10 @@ run 32 for release 1.0, and run 37 for release 1.1 in section Release 1.1.
      - Run 37 in Layout runs: release 1.1, the ECO of ``make eco1`` on the
        rebuilt layout of release 1.0, with its views built by ``make
        eco1-handoff`` and judged by the sign-off configuration of level
-       ``mizzen_prq_eco1``.
-     - see section Release 1.1
+       ``mizzen_prq_eco1``. The release run of commit 7035d5f built the
+       same layout again from a clean clone.
+     - signed off: the release run of commit 7035d5f ended SIGNOFF PASS
+       with the release bars at both levels (release 1.1)
 
 The hand-off views in ``handoff/release-1.0`` are those of run 32, so their
 clock report and Liberty models give the same figures as the tables below

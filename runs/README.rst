@@ -484,6 +484,19 @@ overflow figure.
      - 12,302
      - 1.3 %
      - Run 38: smaller drives in the release 1.1 ECO, not taken
+   * - 39
+     - release 1.0 and its ECO, GDS, hand-off views, release sign-off of
+       both levels (release run of commit 7035d5f)
+     - +86.8 ps
+     - 0
+     - +12.2 ps
+     - 41.4 / 38.1 ps
+     - --
+     - 0
+     - 69,926
+     - 12,329
+     - 1.3 %
+     - Release 1.1: the layout of run 37, built again from a clean clone
 
 Sign-off runs
 -------------
@@ -582,3 +595,10 @@ a dash marks a figure that was not kept.
      - 26.2 ps
      - none; frozen: 1,862 cells removed, 58,795 resized, none added or
        moved, 3,549 nets rerouted
+   * - 39 (release run of commit 7035d5f, both levels, with ``--release``)
+     - PASS
+     - +98.6 ps
+     - +11.1 ps (FF)
+     - 26.2 ps
+     - none at either level; release 1.0 again with 31 passed, the ECO with
+       32, rebuilt, frozen, faults and record included

@@ -1,5 +1,5 @@
-Release run of commit 499a20f (release 1.0)
-============================================
+Release runs
+============
 
 A release is named by its commit, because tags do not reach the main
 branch.
@@ -19,10 +19,89 @@ branch.
      - release run of 499a20f, SIGNOFF PASS with ``--release`` (31 passed),
        repeated on f7fa313 with the same verdict (below)
    * - 1.1
-     - none yet
-     - in progress: power and area recovery made as an ECO on the release
-       1.0 layout
-     - none yet
+     - the commit that adds the release run of 7035d5f below (named in the
+       README)
+     - release 1.0 after an ECO that recovers power and area (run 37), with
+       this record, the run's manifest and the README's figures added to
+       7035d5f
+     - release run of 7035d5f, SIGNOFF PASS with ``--release`` at both
+       levels (31 and 32 passed)
+
+Release run of commit 7035d5f (release 1.1)
+-------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
+7035d5f, with an empty build folder, built release 1.0 from RTL to GDS and
+its hand-off views, signed it off as level ``mizzen_prq`` with the release
+bars, ran the project's own checks on it, and checked that the rebuilt GDS,
+SPEF and netlist hash as ``handoff/release-1.0/MANIFEST`` lists them. It then
+made the ECO (``make eco1``), its views and its frozen table, signed it off
+as level ``mizzen_prq_eco1`` with the release bars, and ran the project's own
+checks on the ECO layout. It took 1 hour 15 minutes 39 seconds. It is listed as run 39 in the
+runs' table, and its ECO layout is identical to run 37's: every committed
+view and the frozen table equal the ones it built.
+
+Lines of the two sign-off reports, the main checks and the verdicts (the
+other checks passed too)::
+
+  PASS  rebuilt      7 of 7 items passed, 2 s
+  PASS  equiv        6 of 6 items passed, 114 s
+  PASS  lvs          7 of 7 items passed, 205 s
+  PASS  slack        36 of 36 items passed, 223 s
+  PASS  power        4 of 4 items passed, 1001 s
+  PASS  ir           2 of 2 items passed, 1182 s
+  PASS  drc          3 of 3 items passed, 1341 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       7 of 7 items passed, 174 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mizzen_prq: 31 passed; not applicable: frozen, antenna, levels
+  PASS  rebuilt      8 of 8 items passed, 2 s
+  PASS  frozen       8 of 8 items passed, 168 s
+  PASS  equiv        6 of 6 items passed, 215 s
+  PASS  slack        36 of 36 items passed, 250 s
+  PASS  lvs          7 of 7 items passed, 331 s
+  PASS  power        4 of 4 items passed, 732 s
+  PASS  ir           2 of 2 items passed, 850 s
+  PASS  drc          3 of 3 items passed, 1342 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 931 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mizzen_prq_eco1: 32 passed; not applicable: antenna, levels
+
+The checks between and after them::
+
+  fourstate: PASS no unknown control output in 1450 core and 398 register cycles
+  scan shift: PASS 16 chains, 18950 flops, 256 bits each
+  cells check: PASS utilization 58.6%, starting 51.9%, SLVT 0.6%, hold buffers 2.43%
+  clock check: PASS at slow, clk skew 46.6 insertion 281.6 ps, reg_clk skew 2.9 insertion 100.7 ps
+  clock check: PASS at fast, clk skew 35.4 insertion 184.0 ps, reg_clk skew 2.1 insertion 57.2 ps
+  release 1.0: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-1.0/MANIFEST lists them
+  abstract: obstruction layer RVTN added (1 rectangles)
+  abstract: obstruction layer RVTP added (1 rectangles)
+  abstract: outline, 1384 pins and every other obstruction layer equal
+  scan shift: PASS 16 chains, 18950 flops, 256 bits each
+  cells check: PASS utilization 58.2%, starting 51.9%, SLVT 0.4%, hold buffers 1.28%
+  clock check: PASS at slow, clk skew 46.4 insertion 281.4 ps, reg_clk skew 2.8 insertion 100.4 ps
+  clock check: PASS at fast, clk skew 35.6 insertion 184.0 ps, reg_clk skew 2.0 insertion 57.0 ps
+
+Figures of the ECO level's report, equal to run 37's: 70,313 placed cells
+of 12,346 um2 (58.2% of the core), setup slack +98.6 ps at SS and hold
+slack +11.1 ps at FF (+38.9 ps at SS) in both modes, clock skew 26.2 ps and
+latency 261.7 ps by sign-off's own measure, power 84.04 mW with 2.23 mW of
+leakage (estimates: the SRAMs have abstract power models), static drop
+1.79% (12.5 mV) on VDD, 0 router violations and no marker of the deck in its
+87 windows. Its frozen check counted 1,862 cells removed, 58,795 resized,
+none added or moved, and 3,549 nets rerouted.
+
+An earlier clean ``make signoff`` of commit 7883d15 signed release 1.0 off
+with the release bars (31 passed) and passed its own checks, but stopped at
+the manifest check, whose folder did not exist yet in an empty build folder.
+Commit 7035d5f makes the folder. The rest of that run, the manifest check
+and the ECO level with the release bars, then passed in the same build
+folder (SIGNOFF PASS, 32 passed, in 43 minutes).
+
+Release run of commit 499a20f (release 1.0)
+--------------------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
 499a20f, with an empty build folder, built the design from RTL to GDS and
@@ -31,7 +110,7 @@ bars, and then ran the project's own checks. It took 35 minutes 49 seconds.
 Its layout is identical to run 32's: every committed view equals the one it
 built (sign-off's rebuilt item, and ``cmp`` on all seven files), the SPEF and
 the final netlist have the same SHA-256, and the GDS has the same SHA-256
-once the dates in its headers are set to zero (``handoff/MANIFEST``). It is
+once the dates in its headers are set to zero (``handoff/release-1.0/MANIFEST``). It is
 listed as run 34 in the runs' table.
 
 Final figures of the flow (``6_final_figures.txt``)::
