@@ -19,8 +19,7 @@ branch.
      - release run of 499a20f, SIGNOFF PASS with ``--release`` (31 passed),
        repeated on f7fa313 with the same verdict (below)
    * - 1.1
-     - the commit that adds the release run of 7035d5f below (named in the
-       README)
+     - cf574b7
      - release 1.0 after an ECO that recovers power and area (run 37), with
        this record, the run's manifest and the README's figures added to
        7035d5f
