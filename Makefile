@@ -28,6 +28,43 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
   SC_LEF="$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef" \
   ADDITIONAL_LEFS="$(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)"
 
+# SRAM timing views with the macros' internal clock latency folded in (specification, section Clocking
+# and resets), derived at build time from the kit's views. Release 1.2 on is timed with these.
+MACRO_LATENCY_PS := 40
+MACRO_VIEW_DIR := $(BUILD)/macro_views
+MACRO_VIEWS := $(foreach macro,$(MACROS),$(MACRO_VIEW_DIR)/$(macro).lib)
+comma := ,
+macro_clocks = $(if $(findstring regfile,$(1)),rclk$(comma)wclk,clk)
+MACRO_VIEW_RUN = python3 flow/macro_views.py --latency-ps $(MACRO_LATENCY_PS)
+
+$(MACRO_VIEW_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_views.py
+	$(MACRO_VIEW_RUN) --clocks $(call macro_clocks,$*) --out $@ $<
+
+.PHONY: macro-views macro-views-fails
+macro-views: $(MACRO_VIEWS)
+
+# The derivation must refuse a view with no arc from a clock pin, a view with an arc type that it
+# has no rule for, and a view whose clock pins are not the ones it is given
+MACRO_VIEW_KIT := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+MACRO_VIEW_CASES := no_arcs:'s/timing()/timing_removed()/':clk:"no arc to change" \
+  falling_edge:'0,/rising_edge/s/rising_edge/falling_edge/':clk:"no rule for timing type falling_edge" \
+  other_clock:'':rclk:"its clock pins are"
+
+macro-views-fails:
+	mkdir -p $(MACRO_VIEW_DIR)/bad
+	@for entry in $(MACRO_VIEW_CASES); do \
+	  IFS=: read -r case edit clocks expected <<< "$$entry"; \
+	  sed "$$edit" $(MACRO_VIEW_KIT) > $(MACRO_VIEW_DIR)/bad/$$case.lib; \
+	  if $(MACRO_VIEW_RUN) --clocks $$clocks --out $(MACRO_VIEW_DIR)/bad/$$case.out.lib \
+	    $(MACRO_VIEW_DIR)/bad/$$case.lib > $(MACRO_VIEW_DIR)/bad/$$case.log 2>&1; then \
+	    cat $(MACRO_VIEW_DIR)/bad/$$case.log; echo "macro-views-fails: $$case passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" $(MACRO_VIEW_DIR)/bad/$$case.log; \
+	  grep -q "FAIL.*$$expected" $(MACRO_VIEW_DIR)/bad/$$case.log || { \
+	    echo "macro-views-fails: $$case failed, but not on '$$expected'"; exit 1; }; \
+	done
+	@echo "macro-views-fails: every bad view was refused on its fault, as it must be"
+
 # The platform sets its own list of barred cells, so it is given here. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # A layout variant (the ECO of release 1.1) gives its flow variant and threshold flavours here
@@ -282,10 +319,10 @@ PATHS_ENV = $(LAYOUT_ENV) PATHS_DIR=$(PATHS_DIR)
 # leaves its flops untimed in shift mode.
 paths_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(NLDM_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(PATHS_SIGNOFF)/liberty$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ADDITIONAL_LIBS)
+  $(PATHS_SIGNOFF)/liberty$(NLDM_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_VIEWS)
 
-.PHONY: paths paths-fails
-paths:
+.PHONY: paths paths-fails macro-timing
+paths: $(MACRO_VIEWS)
 	rm -rf $(PATHS_DIR)
 	mkdir -p $(PATHS_DIR)
 	for mode in func shift; do \
@@ -312,6 +349,34 @@ paths:
 	    cat $(PATHS_DIR)/$${mode}_SS_setup.rst $(PATHS_DIR)/$${mode}_FF_hold.rst $(PATHS_DIR)/$${mode}_SS_hold.rst; \
 	  done; } > $(PATHS_DIR)/paths.rst
 	@echo "paths: tables in $(PATHS_DIR)/paths.rst, paths in $(PATHS_DIR)/*_paths.rpt"
+
+# SRAM timing by path group, by macro and by input class, with the derived macro views: each mode at SS
+# and FF in a session of its own, on sign-off's layout and parasitics as for make paths
+MACRO_TIMING_DIR ?= $(BUILD)/macro_timing
+MACRO_MARGIN ?= 10
+
+macro-timing: $(MACRO_VIEWS)
+	rm -rf $(MACRO_TIMING_DIR)
+	mkdir -p $(MACRO_TIMING_DIR)
+	pids=(); for mode in func shift; do \
+	  for corner in SS FF; do \
+	    libs="$(call paths_libs,SS)"; spef=$(PATHS_SPEF_SS); \
+	    if [ $$corner = FF ]; then libs="$(call paths_libs,FF)"; spef=$(PATHS_SPEF_FF); fi; \
+	    $(PATHS_ENV) LAYOUT=$(PATHS_LAYOUT) MACRO_MODE=$$mode MACRO_CORNER=$$corner MACRO_LIBS="$$libs" \
+	      MACRO_SPEF=$$spef MACRO_SDC=constraints/$$mode.sdc MACRO_MARGIN=$(MACRO_MARGIN) \
+	      MACRO_OUT=$(MACRO_TIMING_DIR)/$${mode}_$$corner.txt openroad -exit -no_init -threads 2 \
+	      flow/macro_timing.tcl > $(MACRO_TIMING_DIR)/$${mode}_$$corner.log 2>&1 & pids+=($$!); \
+	  done; \
+	done; \
+	status=0; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	for session in func_SS func_FF shift_SS shift_FF; do \
+	  grep "^macro timing:" $(MACRO_TIMING_DIR)/$$session.log || true; \
+	  grep -q "^macro timing: .* done" $(MACRO_TIMING_DIR)/$$session.log || status=1; \
+	done; \
+	[ $$status = 0 ] || { echo "macro timing: FAIL a session did not finish"; exit 1; }
+	python3 flow/macro_timing.py --margin $(MACRO_MARGIN) --source "$(PATHS_RUN)" $(MACRO_TIMING_DIR) \
+	  > $(MACRO_TIMING_DIR)/macro_timing.rst
+	@echo "macro timing: tables in $(MACRO_TIMING_DIR)/macro_timing.rst"
 
 # A layout without SRAMs or functional outputs, whose groups match nothing; the same without its
 # SPEF; and a path report with a line that the parser does not know
@@ -343,8 +408,8 @@ flow-ci: place check-floorplan-fails
 	@grep -h "placed: setup" $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
 
 # Continuous integration, one target a step
-.PHONY: ci ci-function ci-function-eco1 ci-flow ci-equiv ci-early
-ci: ci-function ci-function-eco1 ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early
+ci: ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -354,6 +419,11 @@ ci-function:
 ci-function-eco1:
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench -j $(THREADS) \
 	  --out build/signoff/ci-function-eco1
+
+# Release 1.2 keeps them too: its lock and design items (the bench is the one just run)
+ci-function-eco2: $(MACRO_VIEWS)
+	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design -j $(THREADS) \
+	  --out build/signoff/ci-function-eco2
 
 ci-flow: flow-ci
 
@@ -365,16 +435,17 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
-include tests/power.mk tests/sweep.mk eco/eco.mk
+include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk
 
 # Murphi models of the protocol and the slot pipeline, outside CI
 .PHONY: model
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Sign-off from this checkout, both levels: release 1.0 to GDS and hand-off views, the sign-off
+# Sign-off from this checkout, all three levels: release 1.0 to GDS and hand-off views, the sign-off
 # command and the project's own checks; the check that the rebuilt layout is release 1.0's; then the
-# ECO of release 1.1 on it, with its views, its own sign-off and the same checks
+# ECO of release 1.1 on it, with its views, its own sign-off and the same checks; then the check that
+# the rebuilt ECO is release 1.1's, and the ECO of release 1.2 on it, with its views, sign-off and checks
 .PHONY: signoff own-checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -384,6 +455,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory release-1.0-check
 	$(MAKE) --no-print-directory eco1-signoff
+	$(MAKE) --no-print-directory eco2-signoff
 
 own-checks:
 	$(MAKE) --no-print-directory fourstate

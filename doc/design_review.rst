@@ -4,9 +4,10 @@ Mizzen-PRQ design review
 The plan was reviewed against the requirements before design work started.
 Each row gives a case that failed in the plan, its severity, the fix that the
 design now has (or the reason why there is none) and the test or run that
-covers it. The first twelve rows are the findings of the review. The last
+covers it. The first twelve rows are the findings of the review. The next
 six are cases that were worked through the fixed plan and changed the
-contract again. Bench runs are named as in the testbench, and ``make model``
+contract again. Row 19 was found by reading release 1.1's timing against
+the clock plan. Bench runs are named as in the testbench, and ``make model``
 runs the two Murphi models described in Mizzen-PRQ specification, section
 Model checking.
 
@@ -187,3 +188,20 @@ Model checking.
        request record, and the record port's phase B read serves the
        retry.
      - ``make model`` (pipeline model), translate, random
+   * - 19
+     - The SRAMs' timing views leave out the macros' 40 ps internal clock
+       latency, which the tree's SRAM taps lead by, so timing sees each
+       macro clocked 40 ps early. Release 1.1's worst register-to-SRAM hold
+       at FF, ``u_group_tracker/enq_desc[55]`` into write data bit 55 of
+       ``u_queue_store/g_pair[1].g_word[0]``, is +19.1 ps on the kit's
+       views and -20.9 ps with the latency; 129 SRAM inputs miss hold at FF
+       and 209 are under the 10 ps repair margin. Releases 1.0 and 1.1 were
+       signed off on the kit's views.
+     - high
+     - Release 1.2 times the block with macro views that carry the latency
+       (Mizzen-PRQ specification, section SRAM timing views), and an ECO on
+       release 1.1 puts delay cells before the short SRAM inputs (section
+       Release 1.2 timing ECO).
+     - ``make macro-timing`` on release 1.1 (the run record of release 1.1
+       under the derived views), sign-off of release 1.2 with the derived
+       views, and its fault ``eco2_kit_views.patch``

@@ -392,6 +392,58 @@ global routes, where the tap buffers stay in place and only nets driven
 within 20 um of one, or another count of delay buffers, are tried. Runs 27 to
 31 give the reasons (the runs' table and records).
 
+SRAM timing views
+~~~~~~~~~~~~~~~~~
+
+The kit's timing views of the four macro types time each macro at its clock
+pin, with flat arcs: 218 ps from the clock to the read data, and 50 ps of
+setup and 50 ps of hold on every input, related to ``clk`` (to ``rclk`` and
+``wclk`` on ``fakeregfile_64x64``). None carries the 40 ps of internal
+latency, so timing on them sees each macro clocked 40 ps before its array
+is. From release 1.2 on the block is timed with views derived from the
+kit's, in which every arc from a clock pin carries the latency. With the
+latency L = 40 ps between the pin's edge and the internal one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - kit's view
+     - derived view
+     - why
+   * - clock to read data
+     - 218 ps
+     - 218 + L = 258 ps
+     - the data leaves the array 218 ps after the internal edge, which
+       comes L after the pin's
+   * - setup of an input
+     - 50 ps
+     - 50 - L = 10 ps
+     - the input must be there 50 ps before the internal edge, which is
+       only 10 ps before the pin's edge
+   * - hold of an input
+     - 50 ps
+     - 50 + L = 90 ps
+     - the input must stay 50 ps after the internal edge, so 90 ps after
+       the pin's edge
+
+Power, pins, capacitances and transitions are the kit's. ``make
+macro-views`` writes the views into the build folder
+(``flow/macro_views.py``); they are not committed. The script refuses a view
+in which it finds no arc to change, an arc of a timing type or table that it
+has no rule for, and a view whose clock pins are not the ones it is given
+(``make macro-views-fails``). Sign-off takes them through ``lib`` in the
+macro entries of release 1.2's configuration, and the ECO's timing sessions,
+``make paths``, ``make macro-timing`` and the hand-off Liberty of release
+1.2 read them.
+
+The tree's 40 ps lead of each SRAM pin puts the internal edge on the flops'
+edge, so with the derived views an SRAM input needs 50 ps of hold after the
+launching flop's edge, like a flop with a 50 ps hold time, where the kit's
+views asked for 10 ps. A larger lead would mend the inputs' hold and cost
+their setup and the read data's hold; a smaller one would make the inputs'
+hold worse.
+
 Clock gating
 ~~~~~~~~~~~~
 

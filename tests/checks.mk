@@ -116,7 +116,8 @@ clock-check-fails:
 	fi
 	@echo "clock-check-fails: the bad tree was rejected, as it must be"
 
-# Hold buffers sorted by path class, with their hold slack in each mode at SS and FF, one session each
+# Hold buffers sorted by path class, with their hold slack in each mode at SS and FF, one session each,
+# with the SRAMs' derived timing views
 HOLD_LAYOUT ?= $(RESULTS)/6_final.odb
 HOLD_SPEF ?= $(RESULTS)/6_final.spef
 HOLD_DIR ?= $(BUILD)/hold_classes
@@ -124,7 +125,7 @@ HOLD_ENV = $(LAYOUT_ENV) LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_BUFFE
 
 .PHONY: hold-classes hold-classes-fails
 
-hold-classes:
+hold-classes: $(MACRO_VIEWS)
 	@if [ ! -f $(HOLD_LAYOUT) ]; then \
 	  echo "hold classes: FAIL no layout at $(HOLD_LAYOUT); give HOLD_LAYOUT and HOLD_SPEF"; exit 1; \
 	fi
@@ -132,8 +133,8 @@ hold-classes:
 	mkdir -p $(HOLD_DIR)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    libs="$(CELL_LIBS_slow) $(ADDITIONAL_LIBS)"; \
-	    if [ $$corner = fast ]; then libs="$(CELL_LIBS_fast) $(ADDITIONAL_LIBS)"; fi; \
+	    libs="$(CELL_LIBS_slow) $(MACRO_VIEWS)"; \
+	    if [ $$corner = fast ]; then libs="$(CELL_LIBS_fast) $(MACRO_VIEWS)"; fi; \
 	    $(HOLD_ENV) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC=constraints/$$mode.sdc HOLD_LIBS="$$libs" \
 	      HOLD_OUT=$(HOLD_DIR)/$${mode}_$$corner.tsv $(PNR) flow/hold_classes.tcl > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -5 $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \

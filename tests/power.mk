@@ -3,7 +3,8 @@
 .PHONY: power-groups power-groups-fails
 
 # Power at TT by group with the sign-off workload's activity and the given parasitics, then leakage at SS.
-# Every flavour's Liberty is read, so that a layout with RVT cells is priced in full.
+# Every flavour's Liberty is read, so that a layout with RVT cells is priced in full. The SRAMs take
+# their derived views, whose power tables are the kit's.
 POWER_LAYOUT ?= $(RESULTS)/6_final.odb
 POWER_SPEF ?= $(RESULTS)/6_final.spef
 POWER_ACTIVITY ?= build/signoff/$(DESIGN_NAME)/activity/activity.tcl
@@ -14,14 +15,14 @@ POWER_LIMITS ?= signoff/$(DESIGN_NAME).limits.toml
 POWER_DIR = $(patsubst %/,%,$(dir $(POWER_REPORT)))
 POWER_FLAVOURS ?= RVT LVT SLVT
 power_libs = $(foreach vt,$(POWER_FLAVOURS),$(sort $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
-  $(ADDITIONAL_LIBS)
+  $(MACRO_VIEWS)
 POWER_ENV = $(LAYOUT_ENV) SC_LEF="$(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
   LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_SDC) \
   POWER_LIMITS=$(POWER_LIMITS) POWER_SIGNOFF_TABLE=$(POWER_SIGNOFF_TABLE) POWER_REPORT=$(POWER_REPORT) \
   POWER_DIR=$(POWER_DIR) POWER_HOLD_NAMES='hold*' POWER_ANNOTATED_MIN=95
 
 # A session that stops still lets the report be written, and the report then says FAIL
-power-groups:
+power-groups: $(MACRO_VIEWS)
 	mkdir -p $(POWER_DIR)
 	rm -f $(POWER_REPORT) $(POWER_DIR)/power_TT.dict $(POWER_DIR)/power_SS.dict
 	@started=$$(date +%s); status=0; \
