@@ -162,30 +162,40 @@ eco1-signoff: eco1-handoff
 	  -D eco=$(ECO_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco1-own-checks
 
-# The rebuilt start must be release 1.0 itself: its netlist and SPEF, and its GDS with the header
-# dates zeroed, hash as the release's manifest lists them
-RELEASE_MANIFEST ?= handoff/release-1.0/MANIFEST
+# A rebuilt release must be the release itself: its netlist and SPEF, and its GDS with the header
+# dates zeroed, hash as the release's manifest lists them. Arguments: the release, its built views,
+# its manifest and a scratch folder.
 manifest_rows = grep -v '^\#' $(1) | awk '{ print $$1, $$2, ($$4 == "-" ? $$3 : $$4) }'
+define release_check
+	mkdir -p $(4)
+	python3 flow/handoff_manifest.py --out $(4)/release-$(1).manifest --commit rebuilt \
+	  $(2)/$(DESIGN_NAME).gds=handoff $(2)/$(DESIGN_NAME).spef=handoff $(2)/$(DESIGN_NAME).v=handoff
+	@if diff <($(call manifest_rows,$(3))) <($(call manifest_rows,$(4)/release-$(1).manifest)); then \
+	  echo "release $(1): PASS the rebuilt GDS, SPEF and netlist hash as $(3) lists them"; \
+	else \
+	  echo "release $(1): FAIL the rebuilt layout is not release $(1)'s"; exit 1; \
+	fi
+endef
+
+# A manifest with one digit of the SPEF's hash changed must not match. Arguments: the release, its
+# check's target, its manifest, a scratch folder and the variable that names the manifest.
+define release_check_fails
+	mkdir -p $(4)
+	sed '/spef/ s/\([0-9a-f]\{10\}\)[0-9a-f]/\10/' $(3) > $(4)/manifest_bad
+	@if ! cmp -s $(4)/manifest_bad $(3) && \
+	  ! $(MAKE) --no-print-directory $(2) $(5)=$(4)/manifest_bad > $(4)/manifest_bad.log 2>&1 && \
+	  grep -q "FAIL the rebuilt layout" $(4)/manifest_bad.log; then \
+	  echo "$(2)-fails: the changed hash was found, as it must be"; \
+	else \
+	  cat $(4)/manifest_bad.log; echo "$(2)-fails: the changed hash passed"; exit 1; \
+	fi
+endef
+
+RELEASE_MANIFEST ?= handoff/release-1.0/MANIFEST
 
 .PHONY: release-1.0-check release-1.0-check-fails
 release-1.0-check:
-	mkdir -p $(ECO_DIR)
-	python3 flow/handoff_manifest.py --out $(ECO_DIR)/release-1.0.manifest --commit rebuilt \
-	  $(HANDOFF)/$(DESIGN_NAME).gds=handoff $(HANDOFF)/$(DESIGN_NAME).spef=handoff $(HANDOFF)/$(DESIGN_NAME).v=handoff
-	@if diff <($(call manifest_rows,$(RELEASE_MANIFEST))) <($(call manifest_rows,$(ECO_DIR)/release-1.0.manifest)); then \
-	  echo "release 1.0: PASS the rebuilt GDS, SPEF and netlist hash as $(RELEASE_MANIFEST) lists them"; \
-	else \
-	  echo "release 1.0: FAIL the rebuilt layout is not release 1.0's"; exit 1; \
-	fi
+	$(call release_check,1.0,$(HANDOFF),$(RELEASE_MANIFEST),$(ECO_DIR))
 
-# A manifest with one digit of the SPEF's hash changed must not match
 release-1.0-check-fails:
-	mkdir -p $(ECO_DIR)
-	sed '/spef/ s/\([0-9a-f]\{10\}\)[0-9a-f]/\10/' $(RELEASE_MANIFEST) > $(ECO_DIR)/manifest_bad
-	@if ! cmp -s $(ECO_DIR)/manifest_bad $(RELEASE_MANIFEST) && \
-	  ! $(MAKE) --no-print-directory release-1.0-check RELEASE_MANIFEST=$(ECO_DIR)/manifest_bad > $(ECO_DIR)/manifest_bad.log 2>&1 && \
-	  grep -q "FAIL the rebuilt layout" $(ECO_DIR)/manifest_bad.log; then \
-	  echo "release-1.0-check-fails: the changed hash was found, as it must be"; \
-	else \
-	  cat $(ECO_DIR)/manifest_bad.log; echo "release-1.0-check-fails: the changed hash passed"; exit 1; \
-	fi
+	$(call release_check_fails,1.0,release-1.0-check,$(RELEASE_MANIFEST),$(ECO_DIR),RELEASE_MANIFEST)

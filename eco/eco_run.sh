@@ -22,7 +22,8 @@ for round in 1 2 3 4; do
   check_layout "$ECO_RESULTS" "$ECO_DIR/check_eco"
   status=0
   python3 eco/hold_watch.py --base "$ECO_DIR/check_base" --eco "$ECO_DIR/check_eco" --watch "$ECO_WATCH" \
-    --routed-margin "$ECO_ROUTED_MARGIN" --margin "$ECO_HOLD_MARGIN" || status=$?
+    --routed-margin "$ECO_ROUTED_MARGIN" --margin "$ECO_HOLD_MARGIN" \
+    ${ECO_LISTED:+--listed "$ECO_LISTED" --repair-margin "$ECO_REPAIR_MARGIN"} || status=$?
   if [ $status -eq 0 ]; then
     echo "eco: round $round, every routed hold path meets the margin or is no worse than the release"
     exit 0

@@ -33,7 +33,16 @@ def main():
     parser.add_argument("--watch", required=True)
     parser.add_argument("--routed-margin", type=float, required=True)
     parser.add_argument("--margin", type=float, required=True, help="margin the lists are chosen to")
+    parser.add_argument("--listed", help="load pins that got delay cells: judged on the margin alone")
+    parser.add_argument("--repair-margin", type=float, help="with --listed, an endpoint that the start has "
+                        "under this margin is judged on the routed margin alone too")
     args = parser.parse_args()
+    listed = set()
+    if args.listed:
+        if args.repair_margin is None:
+            sys.exit("hold watch: FAIL --listed needs --repair-margin")
+        with open(args.listed) as file:
+            listed = {line.split()[0] for line in file if line.strip() and not line.startswith("#")}
 
     watch = {}
     if os.path.isfile(args.watch):
@@ -51,7 +60,11 @@ def main():
         base = read_check(args.base, session)
         eco = read_check(args.eco, session)
         for endpoint, slack in eco.items():
-            if slack >= args.routed_margin or slack >= base.get(endpoint, math.inf) - 0.05:
+            if slack >= args.routed_margin:
+                continue
+            start = base.get(endpoint, math.inf)
+            judged_alone = endpoint in listed or (args.listed and start < args.repair_margin)
+            if not judged_alone and slack >= start - 0.05:
                 continue
             if endpoint not in failing or slack < failing[endpoint][1]:
                 failing[endpoint] = (session, slack)

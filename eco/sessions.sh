@@ -8,7 +8,7 @@ four_sessions() {
   mkdir -p "$folder"
   local pids=()
   for session in func:SS func:FF shift:SS shift:FF; do
-    $MAKE --no-print-directory eco1-session ECO_TASK="$task" ECO_MODE=${session%%:*} ECO_CORNER=${session##*:} \
+    $MAKE --no-print-directory "${ECO_SESSION_TARGET:-eco1-session}" ECO_TASK="$task" ECO_MODE=${session%%:*} ECO_CORNER=${session##*:} \
       ECO_FOLDER="$folder" "$@" &
     pids+=($!)
   done

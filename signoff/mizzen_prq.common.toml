@@ -1,4 +1,4 @@
-# Mizzen-PRQ layout settings shared by release 1.0 and its ECO
+# Mizzen-PRQ layout settings shared by every release
 
 # Bumps stand in rows 50 um apart, and each supply has a bump every 50 um along a row, so every 50 um
 # both ways. A VSS bump sits 21.8 um east of its VDD bump, on the nearest VSS strap, since the M9 straps
@@ -44,22 +44,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/sram/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/sram/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["tb/sram/fakeram7_256x34.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/sram/fakeregfile_64x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

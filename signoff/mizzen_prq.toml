@@ -1,4 +1,5 @@
-include = ["signoff/mizzen_prq.limits.toml", "signoff/mizzen_prq.logic.toml", "signoff/mizzen_prq.common.toml"]
+include = ["signoff/mizzen_prq.limits.toml", "signoff/mizzen_prq.logic.toml", "signoff/mizzen_prq.common.toml",
+  "signoff/mizzen_prq.kit_macros.toml"]
 design = "design.json"
 
 [vars]
