@@ -37,3 +37,22 @@ mizzen_prq_eco1,setup_slack_ns,0.098577
 mizzen_prq_eco1,synth_cells,62857
 mizzen_prq_eco1,timed_endpoints,80453
 mizzen_prq_eco1,wire_length_um,650298
+mizzen_prq_eco2,bench_completion_interval_cycles,2
+mizzen_prq_eco2,bench_cycles,15951
+mizzen_prq_eco2,bench_page_request_interval_cycles,2
+mizzen_prq_eco2,bench_page_response_interval_cycles,2
+mizzen_prq_eco2,bench_parked_completion_interval_cycles,1.875
+mizzen_prq_eco2,bench_request_interval_cycles,2
+mizzen_prq_eco2,cell_area_um2,12384.8
+mizzen_prq_eco2,core_area_um2,38517.4
+mizzen_prq_eco2,die_area_um2,40339.4
+mizzen_prq_eco2,excepted_endpoints,348
+mizzen_prq_eco2,exceptions,20
+mizzen_prq_eco2,hold_slack_ns,0.009157
+mizzen_prq_eco2,max_delays_ns,15.111
+mizzen_prq_eco2,period_ns,1.111
+mizzen_prq_eco2,power_mw,84.1053
+mizzen_prq_eco2,setup_slack_ns,0.09115
+mizzen_prq_eco2,synth_cells,62857
+mizzen_prq_eco2,timed_endpoints,80453
+mizzen_prq_eco2,wire_length_um,656942
