@@ -996,17 +996,93 @@ outside the block that the budget allows):
      - 266.7 ps, 1,766.9 ps
      - 338.8 ps, 1,694.6 ps
 
-At FF the arcs grew by 10 to 26 ps. The block's own hold is better than in
-release 1.0: every path group keeps at least 11.1 ps at FF on sign-off's
-parasitics, where release 1.0 had 7.8 ps into the SRAM inputs.
+At FF the arcs grew by 10 to 26 ps. On the kit's SRAM views, the block's
+own hold is better than in release 1.0: every path group keeps at least
+11.1 ps at FF on sign-off's parasitics, where release 1.0 had 7.8 ps into
+the SRAM inputs. Those views leave out the SRAMs' internal clock latency;
+with it, both releases miss hold into the SRAM inputs at FF (section
+Release 1.2).
+
+Release 1.2
+-----------
+
+Release 1.2 is the release to integrate. It is release 1.1 after an ECO
+that adds delay before the SRAM inputs whose hold failed once the SRAMs
+were timed with their 40 ps internal clock latency. It changes no function,
+pin, clock or cell of release 1.1, and you can take its views in place of
+release 1.1's without changing the top's floorplan, clocks or constraints.
+Its views are in ``handoff/release-1.2``. The figures come from run 41
+(Mizzen-PRQ run record *Run 41: the release 1.2 ECO*), against release 1.1
+timed the same way in run 40.
+
+The block's timing now includes the SRAMs' internal latency. Releases 1.0
+and 1.1 were signed off with the kit's SRAM views, which time each macro at
+its clock pin: clock to read data 218 ps, setup and hold 50 ps. Release 1.2
+is signed off with views in which each arc carries the 40 ps between the
+pin and the array (258 ps, 10 ps and 90 ps; Mizzen-PRQ specification,
+section SRAM timing views). Timed so, release 1.1 had 129 SRAM inputs under
+0 ps of hold at FF, the worst at -20.9 ps. Release 1.0, at +7.8 ps on the
+kit's views, would read about 40 ps less; it was not timed again.
+If your top times the block flat, time it with such views as well.
+
+What the ECO changed:
+
+* 534 delay cells (``BUFx2_ASAP7_75t_R``, named ``hold_eco2_N``) stand
+  before 242 SRAM inputs, in the rows at the mouths of the macro channels.
+  No cell of release 1.1 moved, changed size or was removed.
+* 763 nets were routed again: the nets that lost an SRAM input to a delay
+  cell, the new nets, and neighbours that the router moved.
+
+Release 1.2 figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 37; run 40 with the derived views)
+     - release 1.2 (run 41)
+   * - worst hold at FF into the SRAM inputs (sign-off, derived views)
+     - -20.9 ps, 129 inputs under 0
+     - +9.2 ps, none under 0
+   * - worst setup at SS of any path group (sign-off, derived views)
+     - +94.0 ps
+     - +91.1 ps
+   * - power at TT with the workload (sign-off, estimate)
+     - 84.04 mW
+     - 84.11 mW
+   * - leakage at TT, macros included (sign-off)
+     - 2.23 mW
+     - 2.23 mW
+   * - hold buffers
+     - 1,761, 1.28% of cell area
+     - 2,295, 1.59% of cell area
+   * - standard cell area
+     - 12,346 um2
+     - 12,385 um2
+   * - clk skew at SS and FF (clock report)
+     - 46.4 and 35.6 ps
+     - 45.7 and 35.7 ps
+   * - clk insertion at SS and FF (clock report)
+     - 281.4 and 184.0 ps
+     - 281.5 and 184.0 ps
+   * - static drop, VDD
+     - 1.79%
+     - 1.79%
+
+The abstract equals release 1.1's (``make eco2-handoff`` compares the two).
+No port path passes an SRAM, so the port arcs of the timing models are
+release 1.1's within 1.1 ps, and every interface keeps its margin
+(``make liberty-budget``: RX out 157.8 ps, write port in 140.6 ps at SS,
+the smallest).
 
 Open items
 ----------
 
 The layout of run 32 is release 1.0, signed off by the release run of
 commit 499a20f, which built it again with identical views. Release 1.1 is
-the layout of run 37 (section Release 1.1). These items stay open for both
-(Mizzen-PRQ README, section Open):
+the layout of run 37 (section Release 1.1), and release 1.2 that of run 41
+(section Release 1.2). These items stay open for all three (Mizzen-PRQ
+README, section Open):
 
 * One mutant of the fence survives, in the cycle in which an invalidation
   is accepted beside a completion check. No port-level check tells it from
@@ -1023,4 +1099,5 @@ the layout of run 37 (section Release 1.1). These items stay open for both
   Sign-off's design rule deck checks a sample of 87 of the die's 435
   windows in each run. Ten draws on the layout of run 32 checked 258 of
   them and found no marker; the other 177 were not checked (Mizzen-PRQ
-  run record "DRC windows checked on run 32").
+  run record "DRC windows checked on run 32"). Ten draws on release 1.2
+  checked 259 and found none.

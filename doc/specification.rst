@@ -1151,6 +1151,85 @@ rules, so the changed nets need no antenna repair, and sign-off's antenna
 check has nothing to judge. The section Release 1.1 of the integration
 notes gives the figures that the recovery reached.
 
+Release 1.2 timing ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes no function. It is an ECO on the routed database of
+release 1.1, which ``make`` rebuilds and checks against release 1.1's
+manifest first, and it is the first release timed with the SRAMs' derived
+views (section SRAM timing views). Timed so, release 1.1 misses hold at FF
+into the SRAM inputs, in both modes, and meets every other check (run 40,
+Mizzen-PRQ run record *Release 1.1 under the derived SRAM views*):
+
+* 209 SRAM inputs lie under the 10 ps repair margin at FF, 129 of them under
+  0; the worst, write data bit 55 of ``u_queue_store/g_pair[1].g_word[0]``
+  from ``u_group_tracker/enq_desc[55]``, has -20.9 ps.
+* By class: 194 write data inputs (118 under 0, worst -20.9 ps), 14 address
+  inputs of the completion queue's two stores (10 under 0, worst -12.9 ps)
+  and one enable (+9.6 ps). The register files' write masks are tied and
+  have no path. No input is short of the margin by more than 30.9 ps.
+* Hold at SS keeps 63.1 ps into the SRAMs. Setup at SS falls by 40 ps on
+  the read data (``sram2reg`` +94.0 ps) and gains 40 ps on the inputs
+  (``reg2sram`` +144.9 ps).
+
+Every failing path starts at a flop and ends at an SRAM input, so the ECO
+puts delay cells (``BUFx2_ASAP7_75t_R``, the release's hold buffer, about
+11 to 17 ps each at FF) before each short input, at the input, and leaves
+the start of the path as it is. A larger SRAM tap lead would mend the inputs
+but take the same 40 ps from the inputs' setup and the read data's hold, and
+means a new clock tree for 17 macros; the delay cells change no clock.
+
+Targets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 under the derived views
+     - target of release 1.2
+     - judged by
+   * - worst hold at FF into the SRAM inputs
+     - -20.9 ps, 129 inputs under 0, 209 under 10 ps
+     - 10 ps on the flow's timing, 0 in sign-off
+     - the ECO's routed check, sign-off (``slack``)
+   * - worst setup of every path group at SS
+     - +94.0 ps (``sram2reg``)
+     - at least 55 ps
+     - sign-off, ``make paths``
+   * - delay cells added
+     - --
+     - at most 1,000, no cell of the release moved, resized or removed
+     - sign-off (``cells_added`` and the others)
+   * - standard cell area
+     - 12,346 um2
+     - at most 12,450 um2
+     - sign-off (``cell_area_um2``)
+   * - power at TT with the workload
+     - 84.04 mW
+     - at most 84.3 mW
+     - sign-off (``power_mw``)
+   * - leakage at TT, macros included
+     - 2.228 mW
+     - at most 2.25 mW
+     - sign-off (``leakage_power_mw``)
+   * - clk skew and insertion at SS and FF
+     - 46.4 and 35.6 ps, 281.4 and 184.0 ps
+     - within 80 and 350 ps, with the SRAM taps as released
+     - the clock report
+
+The guard band is release 1.1's: the delay cells are chosen to 14 ps of
+hold on the router's timer, the routed layout must keep 12 ps on the flow's
+extraction, and an endpoint that falls under it gets a larger margin of its
+own before the cells are chosen again from the release database. A cell's
+input that release 1.1 left between 10 and 14 ps gets no cell, as long as
+the ECO does not make it worse. The cells are legalized with every cell of
+the release held in place, into the rows at the mouth of each macro
+channel, since the 8 um channels between facing macros hold no rows; the
+wire from a cell to its input then runs up the channel beside the one it
+replaces. The incremental global route is read for gcell edges over
+capacity in the macro channels before detailed routing.
+
 Model checking
 --------------
 

@@ -9,7 +9,11 @@ pin with its 40 ps of internal latency. Overflow is that of the global router
 against the full track capacity. Area is the standard cell area without fill,
 decap and taps. Runs 35 to 38 are ECOs on the layout of run 34
 (release 1.0): they route only the nets that changed, so they give no
-overflow figure.
+overflow figure. Run 40 times release 1.1 again with the SRAMs' derived
+views, and run 41 is the ECO of release 1.2 on it; their setup and hold are
+the ECO's own check on the flow's extraction, with the derived views, and
+their skew was not taken on the flow's timing (the clock report gives 45.7
+and 35.7 ps for run 41).
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +501,33 @@ overflow figure.
      - 12,329
      - 1.3 %
      - Release 1.1: the layout of run 37, built again from a clean clone
+   * - 40
+     - run 37's layout (release 1.1) timed again with the derived SRAM views;
+       no layout change
+     - +84.1 ps
+     - 0
+     - -18.7 ps
+     - as run 37
+     - --
+     - 0
+     - 69,926
+     - 12,329
+     - 1.3 %
+     - Run 40: release 1.1 under the derived SRAM views
+   * - 41
+     - ECO on release 1.1 (run 39's layout): GDS, hand-off views, sign-off
+     - +83.6 ps
+     - 0
+     - +12.1 ps
+     - --
+     - --
+     - 0
+     - 70,460
+     - 12,368
+     - 1.6 %
+     - Run 41: the release 1.2 ECO, delay cells before the short SRAM
+       inputs; Worst paths by path group: runs 40 and 41; DRC windows
+       checked (release 1.2)
 
 Sign-off runs
 -------------
@@ -602,3 +633,19 @@ a dash marks a figure that was not kept.
      - 26.2 ps
      - none at either level; release 1.0 again with 31 passed, the ECO with
        32, rebuilt, frozen, faults and record included
+   * - 40 (level ``mizzen_prq_eco2``, ``--only timing`` on release 1.1)
+     - PARTIAL
+     - +94.0 ps
+     - -20.9 ps (FF)
+     - --
+     - slack: hold at FF in both modes, 129 SRAM inputs under 0, with the
+       derived SRAM views
+   * - 41 (level ``mizzen_prq_eco2``, commit 7a70329 and the views of
+       7cc5f33; then with ``--record``)
+     - PASS
+     - +91.1 ps
+     - +9.2 ps (FF)
+     - 26.2 ps
+     - none; the first run failed only record, which the second wrote;
+       frozen: 534 cells added, none removed, resized or moved, 763 nets
+       rerouted

@@ -90,3 +90,84 @@ the die evenly, and more seeds would add little. The release runs drew the
 same 87 windows as run 32's sign-off run. The count is the project's own
 reading of the window files; the sign-off report gives only the number of
 windows in each run.
+
+Release 1.2 (run 41)
+--------------------
+
+The same draws on the GDS of run 41, the release 1.2 ECO, one file for
+every draw (sha256 7b86181d2edb...), with sign-off's configuration of level
+``mizzen_prq_eco2``::
+
+  signoff run signoff/mizzen_prq_eco2.toml --only drc --seed N -j 2 --out build/signoff/drc2_seedN \
+    -D layout=build/flow/results/asap7/mizzen_prq/eco2 ...
+
+  $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
+    build/signoff/mizzen_prq_eco2 build/signoff/drc2_seed2 ... build/signoff/drc2_seed10
+
+Every run found no marker outside the rules that stock blocks break too.
+The deck draws the same windows for a seed on the same die, so the counts
+follow release 1.0's; the tool placed one window more here (259 against
+258).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new windows
+     - markers judged
+     - stock markers
+   * - full sign-off of run 41 (default draw)
+     - 87
+     - 87
+     - 0
+     - 88,886
+   * - ``--seed 2``
+     - 87
+     - 54
+     - 0
+     - 89,358
+   * - ``--seed 3``
+     - 87
+     - 36
+     - 0
+     - 90,302
+   * - ``--seed 4``
+     - 87
+     - 22
+     - 0
+     - 88,654
+   * - ``--seed 5``
+     - 87
+     - 21
+     - 0
+     - 88,288
+   * - ``--seed 6``
+     - 87
+     - 9
+     - 0
+     - 88,204
+   * - ``--seed 7``
+     - 87
+     - 12
+     - 0
+     - 86,192
+   * - ``--seed 8``
+     - 87
+     - 6
+     - 0
+     - 89,568
+   * - ``--seed 9``
+     - 87
+     - 7
+     - 0
+     - 87,536
+   * - ``--seed 10``
+     - 87
+     - 5
+     - 0
+     - 88,967
+
+After ten draws 259 of the 435 windows (60%) have been checked, and the
+last three draws added 6, 7 and 5. The other 176 windows have not been
+checked.
