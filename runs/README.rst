@@ -528,6 +528,19 @@ and 35.7 ps for run 41).
      - Run 41: the release 1.2 ECO, delay cells before the short SRAM
        inputs; Worst paths by path group: runs 40 and 41; DRC windows
        checked (release 1.2)
+   * - 42
+     - releases 1.0, 1.1 and 1.2, GDS, hand-off views, release sign-off of
+       all three levels (release run of commit ba97a55)
+     - +83.6 ps
+     - 0
+     - +12.1 ps
+     - --
+     - --
+     - 0
+     - 70,460
+     - 12,368
+     - 1.6 %
+     - Release 1.2: the layout of run 41, built again from a clean clone
 
 Sign-off runs
 -------------
@@ -649,3 +662,11 @@ a dash marks a figure that was not kept.
      - none; the first run failed only record, which the second wrote;
        frozen: 534 cells added, none removed, resized or moved, 763 nets
        rerouted
+   * - 42 (release run of commit ba97a55, three levels, with ``--release``)
+     - PASS
+     - +91.1 ps
+     - +9.2 ps (FF)
+     - 26.2 ps
+     - none at any level; releases 1.0 and 1.1 again with 31 and 32
+       passed, release 1.2 with 32, rebuilt, frozen, goals, faults and
+       record included

@@ -25,6 +25,81 @@ branch.
        7035d5f
      - release run of 7035d5f, SIGNOFF PASS with ``--release`` at both
        levels (31 and 32 passed)
+   * - 1.2
+     - the commit that adds this record, the README's figures and the
+       runs' rows to ba97a55 (named in the README)
+     - release 1.1 after an ECO that adds 534 delay cells before the SRAM
+       inputs short of hold at FF on the derived SRAM views (run 41)
+     - release run of ba97a55, SIGNOFF PASS with ``--release`` at all three
+       levels (31, 32 and 32 passed)
+
+Release run of commit ba97a55 (release 1.2)
+-------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
+ba97a55, with an empty build folder, built release 1.0 from RTL to GDS and
+its hand-off views, signed it off as level ``mizzen_prq`` with the release
+bars, ran the project's own checks on it and checked it against
+``handoff/release-1.0/MANIFEST``; made the first ECO (``make eco1``), signed
+it off as level ``mizzen_prq_eco1`` with the release bars, ran the own checks
+and checked it against ``handoff/release-1.1/MANIFEST``; then derived the
+SRAM views, made the second ECO (``make eco2``), its views and its frozen
+table, signed it off as level ``mizzen_prq_eco2`` with the release bars, and
+ran the project's own checks on its layout. It took 3 hours 48 minutes 25 seconds. It is listed
+as run 42 in the runs' table. Its release 1.2 layout is identical to run
+41's: the seven committed views of ``handoff/release-1.2`` and the frozen
+table equal the ones it built (``cmp``), the SPEF and the netlist have the
+same SHA-256, and the GDS has the same SHA-256 once the dates in its
+headers are set to zero; the plain GDS hash and the commit named differ
+from the committed ``MANIFEST``.
+
+The verdicts, and the lines of the release 1.2 level's report for its main
+checks (the other checks passed too)::
+
+  SIGNOFF PASS mizzen_prq: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS mizzen_prq_eco1: 32 passed; not applicable: antenna, levels
+  PASS  frozen       7 of 7 items passed, 537 s
+  PASS  slack        36 of 36 items passed, 763 s
+  PASS  lvs          7 of 7 items passed, 791 s
+  PASS  power        4 of 4 items passed, 1493 s
+  PASS  ir           2 of 2 items passed, 2227 s
+  PASS  drc          3 of 3 items passed, 2683 s
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 2480 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mizzen_prq_eco2: 32 passed; not applicable: antenna, levels
+
+The checks between and after them::
+
+  release 1.0: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-1.0/MANIFEST lists them
+  release 1.1: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-1.1/MANIFEST lists them
+  macro views: fakeram_256x64.lib -> build/flow/macro_views/fakeram_256x64.lib: 4 hold_rising, 1 rising_edge, 4 setup_rising arcs moved by 40 ps
+  macro views: fakeram7_256x32.lib -> build/flow/macro_views/fakeram7_256x32.lib: 4 hold_rising, 1 rising_edge, 4 setup_rising arcs moved by 40 ps
+  macro views: fakeram7_256x34.lib -> build/flow/macro_views/fakeram7_256x34.lib: 4 hold_rising, 1 rising_edge, 4 setup_rising arcs moved by 40 ps
+  macro views: fakeregfile_64x64.lib -> build/flow/macro_views/fakeregfile_64x64.lib: 6 hold_rising, 1 rising_edge, 6 setup_rising arcs moved by 40 ps
+  frozen table: 534 delay cells before 242 pins, written to build/flow/eco2/mizzen_prq_eco2.frozen.toml
+  scan shift: PASS 16 chains, 18950 flops, 256 bits each
+  cells check: PASS utilization 58.3%, starting 51.9%, SLVT 0.4%, hold buffers 1.59%
+  clock check: PASS at slow, clk skew 45.7 insertion 281.5 ps, reg_clk skew 2.8 insertion 100.4 ps
+  clock check: PASS at fast, clk skew 35.7 insertion 184.0 ps, reg_clk skew 2.0 insertion 57.0 ps
+
+Figures of the release 1.2 level's report, equal to run 41's: 70,847
+placed cells of 12,385 um2, setup slack +91.1 ps at SS and hold slack +9.2
+ps at FF in both modes, with the SRAMs' derived views, clock skew 26.2 ps
+and latency 261.7 ps by sign-off's own measure, power 84.11 mW with 2.23 mW
+of leakage (estimates: the SRAMs have abstract power models), static drop
+1.79% (12.5 mV) on VDD and 1.51% (10.5 mV) on VSS, and no marker of the deck
+in its 87 windows. Its frozen check counted 534 cells added, none removed,
+resized or moved, and 763 nets rerouted. The goals item passed 11 of 11,
+the release's targets among them, and the faults item 4 of 4: among them the
+ECO chosen on the kit's views, which adds no delay cell and which sign-off's
+hold check on the derived views fails, as it must.
+
+The three levels ran one after another at eight threads. Each level's
+checks took longer than in the release run of 7035d5f (drc 2,222, 2,117 and
+2,683 s, against 1,341 and 1,342 s there). A CI run shared the machine for
+the first 14 minutes; what slowed the rest was not found.
+
 
 Release run of commit 7035d5f (release 1.1)
 -------------------------------------------
