@@ -26,8 +26,8 @@ branch.
      - release run of 7035d5f, SIGNOFF PASS with ``--release`` at both
        levels (31 and 32 passed)
    * - 1.2
-     - the commit that adds this record, the README's figures and the
-       runs' rows to ba97a55 (named in the README)
+     - cb7fb83, which adds this record, the README's figures and the
+       runs' rows to ba97a55
      - release 1.1 after an ECO that adds 534 delay cells before the SRAM
        inputs short of hold at FF on the derived SRAM views (run 41)
      - release run of ba97a55, SIGNOFF PASS with ``--release`` at all three
