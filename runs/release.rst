@@ -2,7 +2,8 @@ Release runs
 ============
 
 A release is named by its commit, because tags do not reach the main
-branch.
+branch. What each release changed, and its figures against its targets, are
+in Mizzen-PRQ releases.
 
 .. list-table::
    :header-rows: 1

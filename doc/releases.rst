@@ -1,0 +1,743 @@
+Mizzen-PRQ releases
+===================
+
+Mizzen-PRQ is released as the routed layout of the block ``mizzen_prq``
+with its hand-off views. A release is named by its commit, because tags do
+not reach the main branch. Release 1.2 is the release to integrate, and
+release 2.0, the 1,100 MHz speed grade, is in progress. The release runs
+themselves are recorded in Release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what it is
+     - sign-off run
+   * - 1.0
+     - f7fa313
+     - the layout of run 32 (16 walk entries, clock gates in the RTL), with
+       the release run's record, manifest and figures added to 499a20f
+     - release run of 499a20f, SIGNOFF PASS with ``--release`` (31 passed),
+       repeated on f7fa313 with the same verdict (``runs/release.rst``)
+   * - 1.1
+     - cf574b7, which adds the release run's record, manifest and figures
+       to 7035d5f
+     - release 1.0 after an ECO that recovers power and area (run 37): the
+       same RTL, bench, synthesis, placement and clock tree
+     - release run of 7035d5f: SIGNOFF PASS with ``--release`` at both
+       levels, 31 passed for release 1.0 and 32 for release 1.1
+       (``runs/release.rst``)
+   * - 1.2
+     - cb7fb83, which adds the release run's record and figures to
+       ba97a55
+     - release 1.1 after an ECO that adds 534 delay cells before the SRAM
+       inputs that the derived views show short of hold at FF (run 41): the
+       same RTL, bench, synthesis, placement and clock tree
+     - release run of ba97a55: SIGNOFF PASS with ``--release`` at all
+       three levels, 31, 32 and 32 passed (``runs/release.rst``)
+
+Releases 1.0 and 1.1 were signed off with the kit's timing views of the
+SRAM macros, which leave out the macros' 40 ps internal clock latency: they
+time each macro as if it were clocked 40 ps early. Under views that carry
+the latency (specification, section SRAM timing views), release 1.1 misses
+hold at FF on 129 SRAM inputs, by up to 20.9 ps (run 40, section Release
+1.2). Their sign-off verdicts stand for the views they were signed off
+with, and both still pass them; neither is to be integrated. Release 1.2 is release 1.1
+with delay cells before those inputs, signed off with the derived views.
+
+``make signoff`` builds all three from a clean checkout. It rebuilds
+release 1.0 from the frozen RTL and scripts, signs it off as level
+``mizzen_prq``, checks that its GDS, SPEF and netlist hash as release 1.0's
+manifest lists them (``make release-1.0-check``), makes the first ECO
+(``make eco1``) and signs it off as level ``mizzen_prq_eco1``, checks that
+result against release 1.1's manifest (``make release-1.1-check``), and
+then makes the second ECO (``make eco2``) and signs it off as level
+``mizzen_prq_eco2``. The project's own checks run on all three layouts.
+Timing is sign-off's, with extracted parasitics and 5% derates (10% on the
+SRAMs), and power rests on the SRAMs' abstract models, so it is an
+estimate. Levels ``mizzen_prq`` and ``mizzen_prq_eco1`` time the SRAMs on
+the kit's views, level ``mizzen_prq_eco2`` on the derived views.
+
+Figures by release
+------------------
+
+Each release against the specification's targets, with the run that gave
+each figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.0 (run 32, release run of 499a20f)
+     - release 1.1 (run 37)
+     - release 1.2 (run 41)
+     - state
+   * - clock
+     - 900 MHz (1.111 ns)
+     - setup slack +175.9 ps at SS
+     - +98.6 ps at SS
+     - +91.1 ps at SS (SRAM read data, derived views)
+     - met
+   * - hold
+     - no violation at SS and FF
+     - +7.8 ps at FF, +31.1 ps at SS, both modes, on the kit's SRAM
+       views; not timed on the derived views, which take 40 ps from its
+       worst path (register to SRAM input at FF)
+     - +11.1 ps at FF, +38.9 ps at SS, both modes, on the kit's SRAM
+       views; -20.9 ps at FF on the derived views (run 40)
+     - +9.2 ps at FF (one SRAM write data input; no other endpoint
+       under 10 ps), +38.2 ps at SS, both modes, on the derived views
+     - met by release 1.2; missed by 1.1 with the latency
+   * - request and completion interval
+     - at most 2.0 cycles
+     - 2.000 and 2.000 cycles (workload run); 1.875 cycles per completion
+       with parked requests
+     - the same RTL and bench
+     - the same RTL and bench
+     - met
+   * - walk response to TX
+     - at most 7 cycles
+     - assertion in every bench run; 6 cycles for one-waiter walks
+     - the same RTL and bench
+     - the same RTL and bench
+     - met
+   * - clock skew, flops and SRAM clock pins
+     - 80 ps
+     - 46.6 ps at SS, 35.4 ps at FF (the project's clock report, SRAM
+       internal latency counted); sign-off's own skew 26.1 ps
+     - 46.4 ps at SS, 35.6 ps at FF
+     - 45.7 ps at SS, 35.7 ps at FF; sign-off's own skew 26.2 ps
+     - met
+   * - insertion delay
+     - 350 ps
+     - 281.6 ps at SS, 184.0 ps at FF (clock report)
+     - 281.4 ps at SS, 184.0 ps at FF
+     - 281.5 ps at SS, 184.0 ps at FF
+     - met
+   * - hold buffers
+     - under 10% of cell area
+     - 2.43% (3,623 buffers)
+     - 1.28% (1,761 buffers)
+     - 1.59% (2,295 buffers: 1,761 and the 534 delay cells)
+     - met
+   * - SLVT cells
+     - at most 35%
+     - 0.6%
+     - 0.4%
+     - 0.4% (the delay cells are RVT)
+     - met
+   * - die area
+     - at most 42,831 um2 (the outline frozen with the RTL)
+     - 284.04 x 142.02 um, 40,339 um2
+     - the same outline
+     - the same outline
+     - met
+   * - starting utilization
+     - 52%
+     - 51.9%
+     - the same placement
+     - the same placement
+     - met
+   * - static drop per rail
+     - 3%
+     - VDD 1.79% (12.5 mV), VSS 1.51% (10.5 mV), with power 84.5 mW
+       (estimate)
+     - VDD 1.79%, VSS 1.51%, with power 84.0 mW (estimate)
+     - VDD 1.79%, VSS 1.51%, with power 84.1 mW (estimate)
+     - met
+   * - cells
+     - about 50,000
+     - 62,857 at synthesis, 72,175 placed and routed
+     - 70,313 placed and routed
+     - 70,847 placed and routed
+     - over the estimate
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS with ``--release`` at commit 499a20f (31 passed)
+     - SIGNOFF PASS with ``--release`` at commit 7035d5f, both levels (31
+       and 32 passed)
+     - SIGNOFF PASS with ``--release`` at commit ba97a55, all three
+       levels (31, 32 and 32 passed)
+     - signed off
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the routed database of release 1.1 (``make eco2``,
+scripts in ``eco/``), and the first release timed with the SRAMs' derived
+timing views (``make macro-views``; specification, section SRAM timing
+views): clock to read data 258 ps, setup 10 ps and hold 90 ps, the kit's
+figures with the macros' 40 ps internal clock latency folded in. Under them,
+release 1.1 misses hold at FF on 129 SRAM inputs and keeps 209 under the
+10 ps repair margin: 194 write data inputs, 14 address inputs of the
+completion queue's stores and one enable (run 40,
+``runs/r40_release_1.1_derived_views.rst``). The ECO puts 534 delay cells
+(``BUFx2_ASAP7_75t_R``) before 242 of those inputs, in the rows at the
+mouths of the macro channels, with every cell of release 1.1 held in place,
+and routes only the changed nets. Clock tree, SRAM taps, pins, outline and
+placement stay as released, and sign-off's frozen check holds it to that.
+The specification's section Release 1.2 timing ECO sets the targets. The
+figures are those of run 41 (``runs/r41_release_1.2_eco.rst``). The release
+run of commit ba97a55 (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in
+a clean clone with an empty build folder, 3 hours 48 minutes) built the same
+layout again, with every view, the frozen table, the SPEF, the netlist and
+the GDS without its dates equal, and signed off all three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, kit's SRAM views (run 37)
+     - release 1.1, derived views (run 40)
+     - target
+     - release 1.2 (run 41)
+     - state
+   * - worst setup of any path group at SS (sign-off)
+     - +98.6 ps (register to register)
+     - +94.0 ps (SRAM read data)
+     - at least +55 ps
+     - +91.1 ps (SRAM read data)
+     - met
+   * - worst hold at FF (sign-off)
+     - +11.1 ps (scan shift)
+     - -20.9 ps (register to SRAM input)
+     - 0 in sign-off, 10 ps on the flow's timing
+     - +9.2 ps (register to SRAM input); 12.1 ps on the flow's timing
+     - met
+   * - SRAM inputs under 0 and under 10 ps at FF
+     - none and none
+     - 129 and 209
+     - none under 0
+     - none and 1
+     - met
+   * - cells added, removed, resized, moved
+     - 
+     - 
+     - at most 1,000 added; none removed, resized or moved
+     - 534 delay cells added; none removed, resized or moved
+     - met
+   * - nets rerouted
+     - 
+     - 
+     - 
+     - 763
+     - 
+   * - hold buffers, share of cell area
+     - 1,761, 1.28%
+     - as run 37
+     - under 10%
+     - 2,295, 1.59%
+     - met
+   * - standard cell area
+     - 12,346 um2
+     - as run 37
+     - at most 12,450 um2
+     - 12,385 um2
+     - met
+   * - power at TT with the workload (sign-off, estimate)
+     - 84.04 mW
+     - as run 37
+     - at most 84.3 mW
+     - 84.11 mW
+     - met
+   * - leakage at TT, macros included (sign-off)
+     - 2.228 mW
+     - as run 37
+     - at most 2.25 mW
+     - 2.228 mW
+     - met
+   * - static drop, VDD and VSS (sign-off)
+     - 1.79%, 1.51%
+     - as run 37
+     - 3%
+     - 1.79%, 1.51%
+     - met
+   * - clk skew at SS and FF (clock report)
+     - 46.4 ps, 35.6 ps
+     - as run 37
+     - 80 ps
+     - 45.7 ps, 35.7 ps
+     - met
+   * - clk insertion at SS and FF (clock report)
+     - 281.4 ps, 184.0 ps
+     - as run 37
+     - 350 ps
+     - 281.5 ps, 184.0 ps
+     - met
+
+The clock report counts the SRAMs' internal latency in every release, so
+its figures do not depend on the macro views. The one SRAM input under
+10 ps in release 1.2 is the write data input named below, at +9.2 ps in
+sign-off; it keeps the 10 ps margin on the flow's timing, which the target
+asks, and meets hold in sign-off.
+
+Worst slack of each path group in ps, setup at SS and hold at FF in the
+functional mode (scan groups: both modes alike), from sign-off's parasitics
+(``make paths``; ``runs/paths_run37.rst``, ``runs/paths_run40.rst``,
+``runs/paths_run41.rst``). Release 1.1 is given without the latency (kit's
+views, run 37) and with it (derived views, run 40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - setup 1.1 without
+     - setup 1.1 with
+     - setup 1.2
+     - hold 1.1 without
+     - hold 1.1 with
+     - hold 1.2
+   * - input to register
+     - +108.4
+     - +108.4
+     - +107.8
+     - +12.6
+     - +12.6
+     - +12.1
+   * - register to register
+     - +98.6
+     - +98.6
+     - +98.6
+     - +11.5
+     - +11.5
+     - +11.4
+   * - register to output
+     - +149.4
+     - +149.4
+     - +149.0
+     - +52.4
+     - +52.4
+     - +52.8
+   * - SRAM read data to register
+     - +138.0
+     - +94.0
+     - +91.1
+     - +153.8
+     - +189.8
+     - +189.8
+   * - register to SRAM inputs
+     - +104.9
+     - +144.9
+     - +101.7
+     - +19.1
+     - -20.9
+     - +9.2
+   * - SRAM to SRAM
+     - +332.1
+     - +328.1
+     - +328.3
+     - +307.8
+     - +303.8
+     - +303.6
+   * - ``reg_clk`` to ``clk``, ``clk`` to ``reg_clk``
+     - +824.4, +932.4
+     - +824.4, +932.4
+     - +824.4, +932.4
+     - no path
+     - no path
+     - no path
+   * - scan input, scan shift, scan output
+     - +619.5, +620.6, +867.0
+     - +619.5, +620.6, +867.0
+     - +618.8, +619.5, +867.0
+     - +17.4, +11.1, +44.5
+     - +17.4, +11.1, +44.5
+     - +16.9, +11.1, +44.5
+
+The cells that moved each group's worst path are in
+``runs/r41_release_1.2_eco.rst``: register to SRAM hold rose from -20.9 to
++9.2 ps, its worst now ``u_group_tracker/enq_desc[30]`` into write data bit
+30 of ``u_queue_store/g_pair[2].g_word[0]`` through one delay cell,
+``hold_eco2_497``, which the flow's extraction reads at 12.1 ps and
+sign-off's 2.9 ps lower. Register to SRAM setup fell from +144.9 to +101.7
+ps, since ``u_cpl_queue/store_count[0]`` now reaches ``addr_in[3]`` of the
+completion queue's low store through three delay cells (``hold_eco2_210`` to
+``212``). SRAM read data setup fell from +94.0 to +91.1 ps, where the router
+moved the read data wire ``rd_out[23]`` of ``u_complete/u_record_low``
+beside the new wires. Every other group moved by under 1 ps. The
+integration notes (section Release 1.2) give what changed for the top: the
+timing models now carry the SRAMs' latency, the port arcs moved by at most
+1.1 ps, and the abstract, pins and clock figures are release 1.1's.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed database of release 1.0 (``make
+eco1``, scripts in ``eco/``). It swaps logic cells and flops to RVT where
+setup allows and removes hold buffers whose paths keep the 10 ps repair
+margin without them. Clock buffers, clock gates, SRAM clock taps, pins,
+outline and placement stay as released, and sign-off's frozen check holds
+it to that. The specification's section Release 1.1 recovery sets the
+targets and the guard band. The figures are those of run 37. The release
+run of commit 7035d5f (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in
+a clean clone with an empty build folder, 1 hour 16 minutes) built the same
+layout again, with every view, the frozen table, the SPEF, the netlist and
+the GDS without its dates equal, and signed off both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - target
+     - release 1.1
+     - state
+   * - power at TT with the workload (sign-off, estimate)
+     - 84.45 mW
+     - at most 84.1 mW
+     - 84.04 mW
+     - met
+   * - leakage at TT, macros included (sign-off)
+     - 2.319 mW
+     - at most 2.25 mW
+     - 2.228 mW
+     - met
+   * - standard cells' leakage at SS (``make power-groups``)
+     - 1,050 uW
+     - at most 500 uW
+     - 327 uW
+     - met
+   * - hold buffers
+     - 3,623
+     - at most 2,000
+     - 1,761
+     - met
+   * - standard cell area
+     - 12,491 um2
+     - at most 12,400 um2
+     - 12,346 um2
+     - met
+   * - cells removed, added, moved
+     - 
+     - 
+     - 1,862 hold buffers removed, none added or moved (filler aside)
+     - 
+   * - cells resized
+     - 
+     - 
+     - 58,795 swapped to RVT
+     - 
+   * - nets rerouted
+     - 
+     - 
+     - 3,549
+     - 
+   * - worst setup of any path group at SS
+     - +175.9 ps
+     - at least +55 ps
+     - +98.6 ps (register to register)
+     - met
+   * - worst hold of any path group at FF and SS
+     - +7.8 ps
+     - 10 ps, or no worse than release 1.0
+     - +11.1 ps at FF (scan shift), +38.9 ps at SS
+     - met
+
+Power by group at TT with sign-off's workload activity, and leakage at SS
+(``make power-groups``; runs/power_release_1.0.rst for run 32 and
+runs/power_release_1.1.rst for run 37):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power 1.0
+     - power 1.1
+     - leakage at SS 1.0
+     - leakage at SS 1.1
+   * - SRAM macros (Liberty, estimate)
+     - 48.40 mW
+     - 48.40 mW
+     - 2,191 uW
+     - 2,191 uW
+   * - clock network
+     - 4.42 mW
+     - 4.40 mW
+     - 81 uW
+     - 81 uW
+   * - flops
+     - 4.87 mW
+     - 4.63 mW
+     - 521 uW
+     - 76 uW
+   * - other logic
+     - 2.03 mW
+     - 1.91 mW
+     - 398 uW
+     - 147 uW
+   * - clock gates
+     - 0.28 mW
+     - 0.28 mW
+     - 20 uW
+     - 20 uW
+   * - hold buffers
+     - 0.09 mW
+     - 0.06 mW
+     - 30 uW
+     - 2 uW
+
+The cells' leakage fell by 72% at TT and by 69% at SS, but the block's
+power is the macros' models and the clock network's, which the ECO does not
+touch.
+
+Worst slack of each path group in ps, setup at SS and hold at FF, from
+sign-off's parasitics (``make paths``; runs/paths_run32.rst and
+runs/paths_run37.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - setup 1.0
+     - setup 1.1
+     - hold 1.0
+     - hold 1.1
+   * - input to register
+     - +183.8
+     - +108.4
+     - +10.6
+     - +12.6
+   * - register to register
+     - +175.9
+     - +98.6
+     - +10.5
+     - +11.5
+   * - register to output
+     - +230.6
+     - +149.4
+     - +41.6
+     - +52.4
+   * - SRAM read data to register
+     - +199.9
+     - +138.0
+     - +151.6
+     - +153.8
+   * - register to SRAM inputs
+     - +201.8
+     - +104.9
+     - +7.8
+     - +19.1
+   * - SRAM to SRAM
+     - +363.4
+     - +332.1
+     - +299.7
+     - +307.8
+   * - ``reg_clk`` to ``clk``, ``clk`` to ``reg_clk``
+     - +907.2, +989.5
+     - +824.4, +932.4
+     - no path
+     - no path
+   * - scan input, scan shift, scan output
+     - +607.8, +692.6, +927.0
+     - +619.5, +620.6, +867.0
+     - +23.8, +9.4, +34.4
+     - +17.4, +11.1, +44.5
+
+The worst path of every group,
+with the cells that moved it, is in ``runs/paths_run37.rst``. The integration
+notes (section Release 1.1) give what changed for the top: no pin, outline
+or clock figure, the port arcs of the timing models by 10 to 80 ps within
+their budgets, and two implant obstruction layers in the abstract.
+
+Hand-off views and records
+--------------------------
+
+The hand-off views of each release are in ``handoff/release-1.0``,
+``handoff/release-1.1`` and ``handoff/release-1.2``, with their README.
+Each clock report gives insertion delay and skew for each flop group and
+each SRAM clock pin at SS and FF, and the hold-buffer share. The worst path of each path group, the
+hold buffers by path class and the clock runs of release 1.0 are recorded in
+``runs/`` (``paths_run32.rst``, ``hold_classes_run32.rst``,
+``r30_gated_tree_and_sram_taps.rst``).
+
+DRC windows
+-----------
+
+The DRC deck of sign-off samples windows of the die: each run checks 87 of
+its 435 windows of about 10 um. For release 1.0, run 32's sign-off run and
+nine more runs of the deck with ``--seed 2`` to ``--seed 10`` checked 258
+distinct windows, 59% of the die, and found no marker
+(``runs/drc_windows.rst``). The other 177 windows have not been checked.
+Release 1.1's runs drew the deck's default windows only. For release 1.2,
+run 41's sign-off run and the deck with ``--seed 2`` to ``--seed 10``
+checked 259 distinct windows, 60% of the die, with no marker outside the
+rules that stock blocks break too; the last three draws added 6, 7 and 5
+windows, and the other 176 windows have not been checked
+(``runs/drc_windows.rst``, section Release 1.2 (run 41)).
+
+Changes since release 1.1
+-------------------------
+
+The RTL, the testbench, synthesis, placement and the clock tree stay as
+release 1.0 has them. Release 1.2 changes the timing views of the SRAMs
+and the layout:
+
+#. ``make macro-views`` derives a timing view of each of the four SRAM
+   macro types from the kit's, at build time into the build folder, with
+   the macros' 40 ps internal clock latency folded in
+   (``flow/macro_views.py``); it refuses a view in which it finds no arc to
+   change or a clock pin it does not expect (``make macro-views-fails``).
+   ``make paths``, ``make power-groups``, ``make hold-classes``, the ECO's
+   timing sessions, release 1.2's hand-off Liberty and sign-off of level
+   ``mizzen_prq_eco2`` read them. Levels ``mizzen_prq`` and
+   ``mizzen_prq_eco1`` keep the kit's views they were signed off with
+   (``signoff/mizzen_prq.kit_macros.toml``), so ``make`` rebuilds both
+   equal to their manifests.
+#. ``make macro-timing`` reports SRAM timing by path group, by macro and by
+   input class, and lists the inputs that no timed path reaches.
+#. ``make eco2`` puts delay cells before the SRAM inputs short of hold on
+   the rebuilt release 1.1 database (``eco/eco2.mk``,
+   ``eco/eco2_apply.tcl``), and ``signoff/mizzen_prq_eco2.toml`` signs it
+   off as level ``mizzen_prq_eco2``, with its frozen table (written by
+   ``make eco2-frozen``), goals and faults; one fault chooses the ECO's
+   cells on the kit's views, and sign-off's hold check catches it.
+#. ``make release-1.1-check`` shows that the start of the ECO is release
+   1.1, and ``make signoff`` runs all three levels. CI runs the lock and
+   design checks of the new configuration.
+#. Release 1.2's views stand in ``handoff/release-1.2``.
+
+Changes since release 1.0
+-------------------------
+
+The RTL and the testbench are frozen as release 1.0 has them, and sign-off's
+lock holds them to it. Release 1.1 changes the layout alone:
+
+#. ``make eco1`` recovers power and area on the rebuilt release 1.0
+   database. Four timing sessions (each mode at SS and FF) choose the cells
+   to swap to RVT and the hold buffers to remove, ``eco/eco_apply.tcl``
+   swaps, removes, fills and routes the changed nets, and the final stage
+   extracts and writes the GDS. The routed layout is timed again, and an
+   endpoint that fell under 12 ps gets a larger margin of its own before the
+   lists are chosen again (run records *Runs 35 and 36* and *Run 38*).
+#. ``signoff/mizzen_prq_eco1.toml`` signs the ECO off as its own level,
+   with a frozen table (ports, logic, pins, pin order, outline, placement,
+   clock tree; the removed buffers listed as exceptions, in
+   ``signoff/mizzen_prq_eco1.frozen.toml``, which ``make eco1-frozen``
+   writes), its own goals and faults, and its rebuilt views. The settings
+   both levels share moved to ``signoff/mizzen_prq.common.toml``.
+#. Release 1.0's views moved to ``handoff/release-1.0``, and release 1.1's
+   stand in ``handoff/release-1.1``.
+#. ``make release-1.0-check`` shows that the rebuilt layout is release
+   1.0's, and ``make signoff`` runs both levels. CI runs the lock, design
+   and bench checks of both configurations.
+#. ``make power-groups`` prices the layout by group and threshold flavour,
+   ``make sweep`` repeats the seed sweeps, and the own checks read the RVT
+   views as well.
+
+Changes since the RTL freeze
+----------------------------
+
+The RTL was frozen at commit 0e119ef. A later RTL change needs a reason
+from a report, a review or a failing test. Six changes have been made:
+
+#. A walk of one waiter also pops in phase A. The release run's goals check
+   measured 2.001 cycles per completion against at most 2.0, because the
+   walk table popped one waiter per two cycles, exactly the arrival rate.
+#. After RX has waited three slots in a row for retries, the next slot goes
+   to RX. A gate-level random run with random power-up values left an
+   invalidation completion waiting behind retries.
+#. A request that parks into an empty park list is forwarded to its retry.
+   Bench runs with other seeds lost a translation when the walk table
+   filled: the retry read a stale record number for one cycle.
+#. The drain keeps a queue with writes in flight in its round robin. A
+   pages run with another seed let the queue that had just finished take a
+   second turn while another waited.
+#. The clock gates are placed in the RTL through ``prq_clock_gate``, with
+   the enables that the units already use, and synthesis infers none. The
+   requirements ask for clock gates in the hand-written RTL behind wrappers,
+   and none was instantiated (specification, section Clock gating: 610
+   gates, 92.3% of the flops gated).
+#. ``WALK_ENTRIES`` is 16, down from 24. With the retry fixed, 16 entries
+   keep every rate that the goals measure at 2.000 cycles (specification,
+   section Walk table size), and the outline was derived again.
+
+Each change has its bench case, and the bench, coverage (lines 100%,
+branches 99.7%), mutants (29 of 30, control 20 of 20), equivalence,
+gate-level simulation, the four-state run and scan shift pass on the
+current RTL.
+
+Open items
+----------
+
+Nothing in ``signoff/pending``. These items stay open or are listed as
+weaknesses:
+
+* Release 2.0, the 1,100 MHz speed grade (level ``mizzen_prq_1100``), is
+  in progress.
+* The cell count is 62,857 at synthesis against the estimate of about
+  50,000. The largest units are the walk table (13,569 cells), the fence
+  (10,245), the group tracker (9,848) and the registers (9,013).
+* The skew at FF repeats less well than at SS: a layout that differs only
+  in its placement density (run 33) gave 47.0 ps at SS and 26.8 ps at FF,
+  against 46.6 and 35.4 ps, because the SRAM taps move in steps of about
+  10 ps at FF.
+* Release 1.1 keeps 1,761 hold buffers. 854 of them would meet hold
+  without them at 0 ps, but not with the margin of 10 ps that the ECO
+  keeps, and 12 ps on the routed layout (run 37's hold classes:
+  ``make hold-classes`` on ``build/flow/results/asap7/mizzen_prq/eco1``).
+* No cell was taken to a smaller drive. Run 38 tried it, and it kept 233
+  more hold buffers and left four hold endpoints under the routed margin
+  (``runs/r38_eco_smaller_drives.rst``).
+* The ECO chooses its lists with the router's timer and the flow's
+  extraction, and guards against the differences from sign-off's timing by
+  margins measured on these layouts (90 ps of setup, 14 and 12 ps of hold).
+  Sign-off confirmed them on runs 37 and 41; another layout may need them
+  again.
+* The SS leakage of ``make power-groups`` uses the timer's default signal
+  probabilities, since sign-off's workload is simulated at TT only.
+* The DRC deck has checked 258 of the die's 435 windows of release 1.0,
+  the default draw of 87 windows of release 1.1, and 259 windows of
+  release 1.2 (section DRC windows). On release 1.2 the count had not stopped growing:
+  the last three draws added 6, 7 and 5 windows, and no draw beyond
+  ``--seed 10`` was run.
+* Releases 1.0 and 1.1 were signed off on the kit's SRAM views, which
+  leave out the 40 ps internal clock latency; with it, release 1.1 misses
+  hold at FF by up to 20.9 ps (run 40). Release 1.0 was not timed on the
+  derived views; its worst register-to-SRAM hold at FF, +7.8 ps on the
+  kit's views, loses the same 40 ps there. Release 1.2 is the one to
+  integrate.
+* One SRAM input of release 1.2, write data bit 30 of
+  ``u_queue_store/g_pair[2].g_word[0]``, has +9.2 ps of hold at FF in
+  sign-off: it meets hold, and the 10 ps repair margin on the flow's timing
+  (12.1 ps), but not 10 ps in sign-off, whose extraction reads the routed
+  delay cell's nets 2.9 ps lower. The targets judge the margin on the
+  flow's timing, as for releases 1.0 and 1.1.
+* A larger lead of the SRAM clock taps would mend the SRAM inputs' hold
+  without delay cells, at the cost of the same time from the inputs' setup
+  and the read data's hold, which both have room. It was not tried: it
+  rebuilds the clock tree of 17 macros, which the frozen table holds, and
+  moves the clock report's SRAM pins further from the flops' mean. Its
+  effect on skew is not measured.
+* The derived SRAM views are made from the kit's typical-only views, as
+  were the kit's views that they replace; sign-off notes that paths through
+  the macros rest on typical views and derates them by 10%.
+* The bench's one-waiter latency sweep probes walk entry 0 with request
+  record 0 only, since a request that holds a lower record needs a lower
+  walk entry too; the compare of entry 0's head and tail is not exercised
+  with ones in its bits.
+* The bench's turn-order check of the rings cannot see when a turn
+  starts, so it takes the raising of the turn's first descriptor write,
+  less 24 cycles, instead. A write port that holds that write back for
+  longer can make it flag a second turn that the rule allows. No run has
+  shown this.
+* The bench holds at most twelve runs, so the random run with seed 2 left
+  the list when seed 14 joined it, and the stalls run uses seed 13 only.
+  ``make sweep`` runs seeds 1 to 128 of the stalls and random runs, and 1
+  to 32 of the pages run, at 16, 20 and 24 walk entries. On release 1.0 all
+  864 runs passed (``runs/sweep_release_1.0.rst``).
+* A proof of equivalence between the RTL before and after the clock gates
+  moved into it ended without an answer; the equal function rests on the
+  construction, the bench and the mutants. The final netlist is proved
+  equal to the current RTL.
+* One mutant of 30 survives: the fence's invalidation ready without its
+  ``~cpl_valid`` term, which lets an invalidation be accepted in the cycle
+  in which a completion is checked. The completion is then still checked
+  against the entries as they were and is not held, as the interface
+  document's table of meeting requests says, but the invalidation request
+  no longer counts it among the completions that it must follow. Rule 2 of
+  the fence asks that of completions that passed before the acceptance,
+  and one that passes in the same cycle is not before it, so no port-level
+  check tells this design from the mutant; the bench has none.
