@@ -16,22 +16,29 @@ WRAPPERS := prq_sram_256x64 prq_sram_256x32 prq_sram_256x34 prq_rf_64x64 prq_clo
   prq_reset_sync
 UNITS := $(filter-out $(DESIGN_NAME) $(WRAPPERS),$(basename $(notdir $(RTL))))
 
+# Functional constraints and layout settings; the 1,100 MHz grade gives its own
+FUNC_SDC ?= constraints/func.sdc
+FLOW_CONFIG ?= flow/config.mk
+# Shell words that print the constraints of the mode in $$mode
+MODE_SDC_OF = if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/$$mode.sdc; fi
+
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 include tools/tools.mk
 
 # Layout settings, shared with the flow and its checks
-include flow/config.mk
+include $(FLOW_CONFIG)
 LEF_DIR := $(PLATFORM_DIR)/lef
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
   SC_LEF="$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef" \
   ADDITIONAL_LEFS="$(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)"
 
 # SRAM timing views with the macros' internal clock latency folded in (specification, section Clocking
-# and resets), derived at build time from the kit's views. Release 1.2 on is timed with these.
+# and resets), derived at build time from the kit's views. Release 1.2 on is timed with these. One
+# folder serves every layout, the grade's too.
 MACRO_LATENCY_PS := 40
-MACRO_VIEW_DIR := $(BUILD)/macro_views
+MACRO_VIEW_DIR := build/flow/macro_views
 MACRO_VIEWS := $(foreach macro,$(MACROS),$(MACRO_VIEW_DIR)/$(macro).lib)
 comma := ,
 macro_clocks = $(if $(findstring regfile,$(1)),rclk$(comma)wclk,clk)
@@ -69,12 +76,12 @@ macro-views-fails:
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # A layout variant (the ECO of release 1.1) gives its flow variant and threshold flavours here
 ORFS_VARIANT ?=
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS="$(DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)" $(ORFS_VARIANT)
 RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/base
 REPORTS := $(BUILD)/reports/asap7/$(DESIGN_NAME)/base
-FLOW_INPUTS := flow/config.mk $(OUTLINE) flow/pin_order.txt constraints/func.sdc \
+FLOW_INPUTS := $(FLOW_CONFIG) $(OUTLINE) flow/pin_order.txt $(FUNC_SDC) \
   $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
 .PHONY: synth gate-report gate-report-fails outline pin-order floorplan place check-flow check-floorplan \
@@ -122,7 +129,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 # Placement: a first placement for the scan chains, then timing-driven global placement
@@ -173,7 +180,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # mode, pin order and the clock report
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(abspath $(HANDOFF)) \
-  PROJECT_SDC_DIR=$(CURDIR)/constraints
+  PROJECT_SDC_DIR=$(CURDIR)/constraints HANDOFF_FUNC_SDC=$(CURDIR)/$(FUNC_SDC)
 
 handoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-build
@@ -218,7 +225,7 @@ LEF_CHECK = python3 flow/check_lef.py --rtl rtl/$(DESIGN_NAME).v --order flow/pi
 BUDGET_NETLIST ?= $(HANDOFF)/$(DESIGN_NAME).v
 BUDGET_DRIVER_ss := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*)
 BUDGET_DRIVER_ff := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_*.lib*)
-BUDGET_RUN = DESIGN_NAME=$(DESIGN_NAME) BUDGET_SDC=constraints/func.sdc BUDGET_NETLIST=$(BUDGET_NETLIST) \
+BUDGET_RUN = DESIGN_NAME=$(DESIGN_NAME) BUDGET_SDC=$(FUNC_SDC) BUDGET_NETLIST=$(BUDGET_NETLIST) \
   $(PNR) flow/liberty_budget.tcl
 
 handoff-checks: lef-check liberty-budget
@@ -276,7 +283,7 @@ liberty-budget-fails:
 # Unmatched constraints, open endpoints, unconnected supplies and macro legality, in each mode
 check-flow:
 	for mode in func shift; do \
-	  MODE_SDC=$(CURDIR)/constraints/$$mode.sdc $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
+	  MODE_SDC=$(CURDIR)/$$($(MODE_SDC_OF)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
 	    RUN_LOG_NAME_STEM=check_flow_$$mode; \
 	done
 
@@ -330,7 +337,7 @@ paths: $(MACRO_VIEWS)
 	    checks="setup hold"; libs="$(call paths_libs,SS)"; spef=$(PATHS_SPEF_SS); \
 	    if [ $$corner = FF ]; then checks=hold; libs="$(call paths_libs,FF)"; spef=$(PATHS_SPEF_FF); fi; \
 	    $(PATHS_ENV) LAYOUT=$(PATHS_LAYOUT) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_CHECKS="$$checks" \
-	      PATHS_LIBS="$$libs" PATHS_SPEF=$$spef PATHS_SDC=constraints/$$mode.sdc \
+	      PATHS_LIBS="$$libs" PATHS_SPEF=$$spef PATHS_SDC=$$($(MODE_SDC_OF)) \
 	      $(PATHS_TIMER) flow/path_groups.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 && status=0 || status=$$?; \
 	    grep "^paths:" $(PATHS_DIR)/$${mode}_$$corner.log || true; \
 	    if [ $$status -ne 0 ] || ! grep -q "^paths: $$mode at $$corner done" $(PATHS_DIR)/$${mode}_$$corner.log; then \
@@ -363,7 +370,7 @@ macro-timing: $(MACRO_VIEWS)
 	    libs="$(call paths_libs,SS)"; spef=$(PATHS_SPEF_SS); \
 	    if [ $$corner = FF ]; then libs="$(call paths_libs,FF)"; spef=$(PATHS_SPEF_FF); fi; \
 	    $(PATHS_ENV) LAYOUT=$(PATHS_LAYOUT) MACRO_MODE=$$mode MACRO_CORNER=$$corner MACRO_LIBS="$$libs" \
-	      MACRO_SPEF=$$spef MACRO_SDC=constraints/$$mode.sdc MACRO_MARGIN=$(MACRO_MARGIN) \
+	      MACRO_SPEF=$$spef MACRO_SDC=$$($(MODE_SDC_OF)) MACRO_MARGIN=$(MACRO_MARGIN) \
 	      MACRO_OUT=$(MACRO_TIMING_DIR)/$${mode}_$$corner.txt openroad -exit -no_init -threads 2 \
 	      flow/macro_timing.tcl > $(MACRO_TIMING_DIR)/$${mode}_$$corner.log 2>&1 & pids+=($$!); \
 	  done; \
@@ -406,6 +413,17 @@ paths-fails:
 # Synthesis through global placement with its checks, as CI runs it
 flow-ci: place check-floorplan-fails
 	@grep -h "placed: setup" $(BUILD)/logs/asap7/$(DESIGN_NAME)/base/3_3_place_gp.log
+
+# The 1,100 MHz grade: the same RTL laid out again at a 909 ps clock, in a folder of its own and at
+# its own thread count. Any target of this file runs for the grade as grade-TARGET.
+GRADE_BUILD := build/flow1100
+GRADE_THREADS := 6
+GRADE_VARS := BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) FLOW_CONFIG=flow/config_1100.mk \
+  FUNC_SDC=constraints/func_1100.sdc HANDOFF_COMMITTED=handoff/release-2.0 SYNTH_EFFORT=high \
+  SYNTH_MACRO_VIEWS=$(CURDIR)/$(MACRO_VIEW_DIR) SYNTH_MACRO_DEPS="$(MACRO_VIEWS)"
+
+grade-%: $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory $(GRADE_VARS) $*
 
 # Continuous integration, one target a step
 .PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early

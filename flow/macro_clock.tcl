@@ -182,8 +182,16 @@ proc mean {values} {
 proc tune_macro_clocks {file estimate} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set lead $::env(MACRO_CLOCK_LEAD)
   set corners {slow fast}
+
+  # A layout may give each SRAM its own lead, and the corners it is set at, in a tap table
+  set leads {}
+  set aimed $corners
+  if {[info exists ::env(MACRO_TAP_TABLE)] && $::env(MACRO_TAP_TABLE) ne ""} {
+    source $::env(MACRO_TAP_TABLE)
+    set leads $::macro_tap_leads
+    set aimed $::macro_tap_corners
+  }
   set movable [expr {$estimate eq "placement"}]
   set wire [expr {$movable ? {slow 0.9 fast 0.55} : {slow 0.25 fast 0.15}}]
   set stage {slow 18.0 fast 11.0}
@@ -219,10 +227,18 @@ proc tune_macro_clocks {file estimate} {
     }
     set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
 
-    # Aim at the mean latency of the partner flops at each corner
+    # Aim at the mean latency of the partner flops at each corner that the lead is set at
+    set lead $::env(MACRO_CLOCK_LEAD)
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    foreach {pattern value} $leads {
+      if {[string match $pattern $macro]} {
+        set lead $value
+        break
+      }
+    }
     set partners [partner_flops $pin]
     set target {}
-    foreach corner $corners {
+    foreach corner $aimed {
       set values {}
       foreach flop $partners {
         set latency [pin_latency $flop clk $corner]
@@ -321,8 +337,9 @@ proc tune_macro_clocks {file estimate} {
       move_buffer_input $input $net $estimate [expr {$movable ? [dict get $places [$net getName]] : $here}] $delays
     }
     dict incr taps [$net getName]
-    puts $out [format "%-52s %6d %7.1f/%-7.1f %7.1f/%-7.1f %7.1f/%-7.1f %7.1f  %s +%d" [get_full_name $pin] \
-      [llength $partners] [dict get $target slow] [dict get $target fast] [dict get $before slow] \
+    set aim_fast [expr {[dict exists $target fast] ? [format %.1f [dict get $target fast]] : "-"}]
+    puts $out [format "%-52s %6d %7.1f/%-7s %7.1f/%-7.1f %7.1f/%-7.1f %7.1f  %s +%d" [get_full_name $pin] \
+      [llength $partners] [dict get $target slow] $aim_fast [dict get $before slow] \
       [dict get $before fast] [dict get $latency slow] [dict get $latency fast] $distance [$net getName] $delays]
   }
   close $out

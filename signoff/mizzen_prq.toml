@@ -1,5 +1,5 @@
 include = ["signoff/mizzen_prq.limits.toml", "signoff/mizzen_prq.logic.toml", "signoff/mizzen_prq.common.toml",
-  "signoff/mizzen_prq.kit_macros.toml"]
+  "signoff/mizzen_prq.bumps.toml", "signoff/mizzen_prq.kit_macros.toml"]
 design = "design.json"
 
 [vars]

@@ -1,5 +1,5 @@
 include = ["signoff/mizzen_prq_eco1.limits.toml", "signoff/mizzen_prq.logic.toml", "signoff/mizzen_prq.common.toml",
-  "signoff/mizzen_prq.kit_macros.toml",
+  "signoff/mizzen_prq.bumps.toml", "signoff/mizzen_prq.kit_macros.toml",
   "signoff/mizzen_prq_eco1.frozen.toml"]
 design = "design.json"
 

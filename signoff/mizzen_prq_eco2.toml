@@ -1,5 +1,5 @@
 include = ["signoff/mizzen_prq_eco2.limits.toml", "signoff/mizzen_prq.logic.toml", "signoff/mizzen_prq.common.toml",
-  "signoff/mizzen_prq_eco2.frozen.toml"]
+  "signoff/mizzen_prq.bumps.toml", "signoff/mizzen_prq_eco2.frozen.toml"]
 design = "design.json"
 
 # Release 1.2: the release 1.1 layout (start) after the ECO that times the SRAMs with their internal

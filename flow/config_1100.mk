@@ -1,0 +1,23 @@
+# Mizzen-PRQ layout settings, 1,100 MHz grade
+
+# The grade's own outline, frozen by committing
+OUTLINE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/outline_1100.mk
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/func_1100.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func_1100.sdc
+
+# Timing views: the SRAMs' derived views, with their internal clock latency, at both corners
+MACRO_VIEWS_DIR = $(PROJECT_DIR)/build/flow/macro_views
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_VIEWS_DIR)/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: 52% of the synthesized cells, the spare cells (33 clusters of 2.62 um2) and the macros,
+# inside the area held for the block
+export OUTLINE_SPARE_AREA = 86.6
+export OUTLINE_DIE_MAX = 42831
+
+# Spare cells, placed after the first global placement and stitched with the other flops
+export SPARE_CELLS = 1
