@@ -12,9 +12,13 @@ foreach flavour {LVT SLVT} {
 }
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
 
-# Read the macro views last
+# Read the macro views last: the kit's, or the derived views with the SRAMs' internal latency
+set macro_views $platform/lib/NLDM
+if {[info exists ::env(SYNTH_MACRO_VIEWS)] && $::env(SYNTH_MACRO_VIEWS) ne ""} {
+  set macro_views $::env(SYNTH_MACRO_VIEWS)
+}
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+  read_liberty $macro_views/$macro.lib
 }
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -35,7 +39,11 @@ set_keep_hierarchy $::env(SYNTH_UNITS)
 read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+set options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set options [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$options
 
 # Report and write
 report_results
