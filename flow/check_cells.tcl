@@ -5,6 +5,20 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] / $units * [$core dy] / $units}]
 set faults 0
 
+# Read the spare cell clusters of a layout that carries them. The spare cells count in the
+# utilization but not in the SLVT and hold-buffer shares, which they would dilute.
+set spare_layout [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"}]
+set spares {}
+if {$spare_layout} {
+  source [file join [file dirname [info script]] spare_list.tcl]
+  foreach entry [spare_cluster_names [read_spare_clusters $spare_list_file]] {
+    foreach cell [spare_cells $spare_mix [lindex $entry 0]] {
+      dict set spares [lindex $cell 0] [lrange $cell 1 2]
+    }
+  }
+}
+set spare_area 0.0
+
 # Sum the cells by kind, leaving out fill and decaps
 set cells 0
 set cell_area 0.0
@@ -23,6 +37,8 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "CORE_WELLTAP" || [string match "TAPCELL*" [$master getName]]} {
       set tap_area [expr {$tap_area + $area}]
     }
+  } elseif {$spare_layout && [string match "spare_*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -42,9 +58,85 @@ if {$cells == 0} {
 puts [format "cells: core %.1f um2, cells %d (%.1f um2), taps %.1f um2, macros %.1f um2" \
   $core_area $cells $cell_area $tap_area $macro_area]
 
-# Compare the starting utilization, from the synthesized areas over this core, with its target
-set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-set start [expr {100.0 * ($::env(OUTLINE_CELL_AREA) + $::env(OUTLINE_MACRO_AREA)) / $core_area}]
+# Hold the spare cells to their clusters: every cell of the list on its master, the logic, the tie
+# cells and the tie nets dont_touch, the flops and clock gates free for the tree builder, the logic
+# outputs open, and no other cell named as a spare
+if {$spare_layout} {
+  set spare_faults {}
+  set open_outputs 0
+  set logic_cells 0
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "spare_*" $name]} continue
+    if {![dict exists $spares $name]} {
+      lappend spare_faults "$name is named as a spare but is no cell of the list"
+      continue
+    }
+    incr found
+    lassign [dict get $spares $name] master role
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend spare_faults "$name is a [[$inst getMaster] getName], not a $master"
+    }
+    set held [expr {$role ni {flop gate}}]
+    if {[$inst isDoNotTouch] != $held} {
+      lappend spare_faults "$name is [expr {$held ? "not dont_touch" : "dont_touch, which stops the tree builder"}]"
+    }
+    if {$role eq "tie"} {
+      set net [[lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+      }] 0] getNet]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} {
+        lappend spare_faults "the net of $name is not dont_touch"
+      }
+    } elseif {$role ni {flop gate}} {
+      incr logic_cells
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+          incr open_outputs
+        } elseif {[$iterm isOutputSignal]} {
+          lappend spare_faults "$name drives [[$iterm getNet] getName]"
+        }
+      }
+    }
+  }
+  if {$found != [dict size $spares]} {
+    lappend spare_faults "[expr {[dict size $spares] - $found}] of the [dict size $spares] spare cells of the list are missing"
+  }
+  foreach fault [lrange $spare_faults 0 9] {
+    puts "cells: FAIL spare cells: $fault"
+  }
+  if {[llength $spare_faults] > 10} {
+    puts "cells: FAIL spare cells: [expr {[llength $spare_faults] - 10}] more faults"
+  }
+  if {[llength $spare_faults] > 0} {
+    incr faults
+  } else {
+    puts [format "cells: ok   spare cells %d of %d (%.1f um2), %d open outputs on %d logic cells" \
+      $found [dict size $spares] $spare_area $open_outputs $logic_cells]
+    puts "cells: the spare cells count in the utilization, not in the cell count or the SLVT and hold-buffer shares"
+  }
+}
+
+# Compare the spare area that the outline counted with the spare cells placed
+set outline_spare 0.0
+if {$spare_layout} {
+  if {![info exists ::env(OUTLINE_SPARE_AREA)] || ![string is double -strict $::env(OUTLINE_SPARE_AREA)]} {
+    puts "cells: FAIL the outline states no spare cell area (OUTLINE_SPARE_AREA)"
+    incr faults
+  } elseif {abs($::env(OUTLINE_SPARE_AREA) - $spare_area) > 0.05} {
+    puts [format "cells: FAIL the outline counts %s um2 of spare cells, the layout holds %.1f um2" \
+      $::env(OUTLINE_SPARE_AREA) $spare_area]
+    incr faults
+  } else {
+    set outline_spare $::env(OUTLINE_SPARE_AREA)
+  }
+}
+
+# Compare the starting utilization, from the synthesized areas over this core, with its target. The
+# spare cells are placed after synthesis, so the outline adds their area to the synthesized area.
+set utilization [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
+set start [expr {100.0 * ($::env(OUTLINE_CELL_AREA) + $outline_spare + $::env(OUTLINE_MACRO_AREA)) / $core_area}]
 set target $::env(OUTLINE_UTILIZATION)
 puts [format "cells: utilization %.1f%% (cells, taps and macros over the core)" $utilization]
 if {abs($start - $target) > 0.5} {

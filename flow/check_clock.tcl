@@ -7,6 +7,35 @@ foreach lib $::env(CLOCK_LIBS) {
 }
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# Read the spare cell clusters of a layout that carries them. Their flops are sinks like any other,
+# each behind its cluster's own gate on the cluster's clock.
+set spare_layout [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"}]
+set spare_flops {}
+set lifted 0
+if {$spare_layout} {
+  source [file join [file dirname [info script]] spare_list.tcl]
+  foreach entry [spare_cluster_names [read_spare_clusters $spare_list_file]] {
+    lassign $entry cluster unit clock
+    foreach cell [spare_cells $spare_mix $cluster] {
+      if {[lindex $cell 2] eq "flop"} {
+        dict set spare_flops [lindex $cell 0] [list $clock ${cluster}_gate]
+      }
+    }
+
+    # Lift the gate's enable off its tie cell in this session. The timer takes the tied enable and the
+    # scan enable that the constraints hold low as a gate that never opens, and would leave the spare
+    # flops with no clock; a change that uses them rewires the enable in the same way.
+    set gate [$block findInst ${cluster}_gate]
+    if {$gate ne "NULL" && [[$gate findITerm ENA] getNet] ne "NULL"} {
+      [[$gate findITerm ENA] getNet] setDoNotTouch 0
+      [$gate findITerm ENA] disconnect
+      incr lifted
+    }
+  }
+  puts "clock: the enables of $lifted spare gates are lifted off their tie cells for this check"
+}
+set spare_seen {}
+
 # Propagate the clocks through the tree without derates
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
@@ -20,6 +49,16 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 set lead $::env(MACRO_CLOCK_LEAD)
+
+# A layout with a tap table has each SRAM's lead judged against it. The taps are tuned on global
+# routes, and detailed routing moved the grade's leads by up to 24 ps from there, so a lead may stray
+# by 25 ps; skew and insertion are judged as tightly as ever.
+set tap_table [expr {[info exists ::env(MACRO_TAP_TABLE)] && $::env(MACRO_TAP_TABLE) ne ""}]
+set tap_tolerance 25
+if {$tap_table} {
+  source $::env(MACRO_TAP_TABLE)
+  source [file join [file dirname [info script]] macro_clock.tcl]
+}
 set skew_max $::env(CLOCK_SKEW_MAX)
 set insertion_max $::env(CLOCK_INSERTION_MAX)
 set faults 0
@@ -53,9 +92,13 @@ proc arrival {iterm} {
   return [expr {[string is double -strict $value] && abs($value) < 1e9 ? $value : ""}]
 }
 
-# Return a flop's unit: its first level of hierarchy, or its wrapper at the top
+# Return a flop's unit: its first level of hierarchy, or its wrapper at the top. Spare flops form a
+# group of their own.
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
+  if {$::spare_layout && [string match "spare_*" $name]} {
+    return "(spare)"
+  }
   if {[string first / $name] > 0} {
     return [lindex [split $name /] 0]
   }
@@ -65,13 +108,14 @@ proc unit_of {name} {
   return "(top)"
 }
 
-# Return the clock port of a clock pin and the buffers and inverters on the way to it
+# Return the clock port of a clock pin, the buffers and inverters on the way to it, and its gates
 proc clock_path {iterm} {
   set net [$iterm getNet]
   set buffers 0
+  set gates {}
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [list [$bterm getName] $buffers]
+      return [list [$bterm getName] $buffers $gates]
     }
     set driver ""
     foreach pin [$net getITerms] {
@@ -85,6 +129,7 @@ proc clock_path {iterm} {
     set kind [[$driver getMaster] getName]
     if {[string match "ICG*" $kind]} {
       set input [$driver findITerm CLK]
+      lappend gates [$driver getName]
     } else {
       set input [$driver findITerm A]
       incr buffers
@@ -94,7 +139,7 @@ proc clock_path {iterm} {
     }
     set net [$input getNet]
   }
-  return [list none $buffers]
+  return [list none $buffers $gates]
 }
 
 # Collect the flop and SRAM clock pins of each clock, and count those that no buffer drives
@@ -114,10 +159,39 @@ foreach inst [$block getInsts] {
   }
   foreach entry $pins {
     lassign $entry iterm kind
-    lassign [clock_path $iterm] clock buffers
+    lassign [clock_path $iterm] clock buffers gates
+    if {$spare_layout && [string match "spare_*" [$inst getName]]} {
+      set name [$inst getName]
+      if {![dict exists $spare_flops $name]} {
+        fault "$name is named as a spare but is no spare flop of the list"
+      } else {
+        lassign [dict get $spare_flops $name] spare_clock spare_gate
+        if {$clock ne $spare_clock || [lindex $gates 0] ne $spare_gate} {
+          fault "spare flop $name is clocked from $clock through [expr {[llength $gates] ? [join $gates ,] : "no gate"}], not from $spare_clock through $spare_gate"
+        } else {
+          dict incr spare_seen $spare_clock
+        }
+      }
+    }
     dict lappend sinks $clock [list $iterm $kind]
     if {$buffers == 0} {
       dict incr unbuffered $clock
+    }
+  }
+}
+
+# Count the spare flops of each clock against the list
+if {$spare_layout} {
+  set expected {}
+  dict for {name entry} $spare_flops {
+    dict incr expected [lindex $entry 0]
+  }
+  dict for {clock count} $expected {
+    set seen [expr {[dict exists $spare_seen $clock] ? [dict get $spare_seen $clock] : 0}]
+    if {$seen != $count} {
+      fault "$seen spare flops on $clock, the list gives $count"
+    } else {
+      say "$clock has all $count spare flops of the list, each behind its own spare gate, judged with the other sinks"
     }
   }
 }
@@ -199,6 +273,42 @@ foreach clock $clocks {
       say [format "  %-56s %8.1f %+8.1f" [string map {\\ {}} $name] $value [expr {$value - $flop_mean}]]
       if {$value > $insertion_max} {
         fault [format "%s reaches %.1f ps, above %s ps" $name $value $insertion_max]
+      }
+    }
+  }
+
+  # Hold each SRAM clock pin to the lead that the tap table gives it, at the corners the table sets
+  # the leads at: the lead is the mean arrival at the flops that exchange data with the macro, less
+  # the pin's own arrival, and may stray by the tap tolerance
+  if {$tap_table && [llength $srams] > 0 && $corner in $::macro_tap_corners} {
+    say [format "%s at %s, SRAM clock taps against the tap table, tolerance %s ps (ps)" $clock $corner $tap_tolerance]
+    say [format "  %-56s %8s %8s %8s %8s" "SRAM clock pin" partners table lead error]
+    foreach sram [lsort -index 0 $srams] {
+      lassign $sram name value
+      set macro [regsub {/[^/]+$} [string map {\\ {}} $name] ""]
+      set wanted $lead
+      foreach {pattern table_lead} $::macro_tap_leads {
+        if {[string match $pattern $macro]} {
+          set wanted $table_lead
+          break
+        }
+      }
+      set partners {}
+      foreach flop [partner_flops [get_pins $name]] {
+        set time [get_property $flop arrival_max_rise]
+        if {[string is double -strict $time] && abs($time) < 1e9} {
+          lappend partners $time
+        }
+      }
+      if {![llength $partners]} {
+        fault "$name exchanges data with no clocked flop, so its tap cannot be judged"
+        continue
+      }
+      set measured [expr {[tcl::mathop::+ {*}$partners] / [llength $partners] - ($value - $lead)}]
+      say [format "  %-56s %8d %8.1f %8.1f %+8.1f" [string map {\\ {}} $name] [llength $partners] $wanted \
+        $measured [expr {$measured - $wanted}]]
+      if {abs($measured - $wanted) > $tap_tolerance} {
+        fault [format "%s leads its partner flops by %.1f ps, the tap table gives %s ps" $name $measured $wanted]
       }
     }
   }

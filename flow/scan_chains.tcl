@@ -4,6 +4,23 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set chains $::env(SCAN_CHAINS)
 set faults 0
 
+# Read the spare flops of a layout that carries them, with the clock of each; each must sit in a
+# chain of that clock alone
+set spare_layout [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"}]
+set spare_flops {}
+if {$spare_layout} {
+  source [file join [file dirname [info script]] spare_list.tcl]
+  foreach entry [spare_cluster_names [read_spare_clusters $spare_list_file]] {
+    lassign $entry cluster unit clock
+    foreach cell [spare_cells $spare_mix $cluster] {
+      if {[lindex $cell 2] eq "flop"} {
+        dict set spare_flops [lindex $cell 0] $clock
+      }
+    }
+  }
+}
+set spare_chained 0
+
 # Return the scan inputs and output ports that a net reaches through buffers and inverters, with
 # the inversions on the way
 proc loads {net} {
@@ -99,6 +116,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {!$ended} continue
   set length [llength $flops]
   incr chained $length
+  if {$spare_layout} {
+    set spares 0
+    foreach flop $flops {
+      if {[dict exists $spare_flops [$flop getName]]} {
+        incr spares
+        set own [dict get $spare_flops [$flop getName]]
+        if {[dict keys $clocks] ne [list $own]} {
+          puts "scan: FAIL spare flop [$flop getName] of $own is in chain $chain on [join [dict keys $clocks] ,]"
+          incr faults
+        }
+      }
+    }
+    incr spare_chained $spares
+    lappend plusargs "+spares$chain=$spares"
+  }
   set first [expr {$length ? [[lindex $flops 0] getName] : "-"}]
   set last [expr {$length ? [[lindex $flops end] getName] : "-"}]
   puts $report "$chain [join [dict keys $clocks] ,] $length $inversions $first $last"
@@ -117,6 +149,14 @@ foreach inst [$block getInsts] {
 if {$chained != $scan_flops} {
   puts "scan: FAIL $chained flops on chains, $scan_flops scan flops in the layout"
   incr faults
+}
+if {$spare_layout} {
+  if {$spare_chained != [dict size $spare_flops]} {
+    puts "scan: FAIL $spare_chained spare flops on chains, the list gives [dict size $spare_flops]"
+    incr faults
+  } else {
+    puts "scan: all $spare_chained spare flops of the list sit in chains"
+  }
 }
 set file [open $::env(CHAIN_PLUSARGS) w]
 puts $file [join $plusargs "\n"]

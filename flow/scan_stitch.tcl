@@ -8,6 +8,11 @@ set chains $::env(SCAN_CHAINS)
 # Place the cells once, without timing, to see where the flops are
 global_placement -density [place_density_with_lb_addon] -overflow 0.3
 
+# Add the spare cells of a layout that asks for them, so that their flops join the chains
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # Sort the scan flops into the two clock domains
 set register_domain {}
 foreach cell [all_registers -clock reg_clk -edge_triggered] {

@@ -7,7 +7,14 @@ CELL_LIBS_slow = $(sort $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*
 CELL_LIBS_fast = $(sort $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
   $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_RVT_FF_nldm_2*.lib*))
 
-.PHONY: scan-shift scan-shift-fails cells-check cells-check-fails clock-check clock-check-fails clock-report
+.PHONY: scan-shift scan-shift-fails cells-check cells-check-fails clock-check clock-check-fails clock-report \
+  spare-cells-fails
+
+# Spare cell clusters: a layout that carries them sets SPARE_CELLS = 1, and its checks then hold the
+# spares to the cluster list and take them as stated exceptions
+SPARE_CELLS ?=
+SPARE_CLUSTERS ?= flow/spare_clusters.txt
+SPARE_ENV = SPARE_CELLS=$(SPARE_CELLS) SPARE_CLUSTERS=$(SPARE_CLUSTERS)
 
 # Scan shift through every chain of the stitched netlist, with cells from Liberty
 SCAN_LAYOUT ?= $(RESULTS)/3_3_place_gp.odb
@@ -20,7 +27,7 @@ $(SCAN_MODELS):
 
 scan-shift: $(SCAN_MODELS)
 	mkdir -p $(SCAN_DIR)
-	$(LAYOUT_ENV) LAYOUT=$(SCAN_LAYOUT) SCAN_CHAINS=$(SCAN_CHAINS) CHAIN_LIST=$(SCAN_DIR)/chains.txt \
+	$(LAYOUT_ENV) $(SPARE_ENV) LAYOUT=$(SCAN_LAYOUT) SCAN_CHAINS=$(SCAN_CHAINS) CHAIN_LIST=$(SCAN_DIR)/chains.txt \
 	  CHAIN_PLUSARGS=$(SCAN_DIR)/chains.args $(PNR) flow/scan_chains.tcl
 	$(LAYOUT_ENV) LAYOUT=$(SCAN_LAYOUT) NETLIST_OUT=$(SCAN_DIR)/netlist.v $(PNR) flow/write_netlist.tcl
 	@echo "scan: building the shift simulation of $(SCAN_LAYOUT)"
@@ -41,33 +48,46 @@ scan-shift-fails:
 	fi
 	@grep -q "scan shift: FAIL 1 of 2 chains" $(BUILD)/scan_bad/run.log || { \
 	  echo "scan-shift-fails: the bad case did not fail on its bad chain alone"; exit 1; }
-	@echo "scan-shift-fails: the bad chain was found, as it must be"
+	@if $(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=tests/cases/scan_bad.def \
+	  SCAN_DIR=$(BUILD)/scan_bad_spare SCAN_CHAINS=2 SPARE_CELLS=1 > $(BUILD)/scan_bad_spare.log 2>&1; then \
+	  echo "scan-shift-fails: the chains without their spare flops passed"; exit 1; \
+	fi
+	@grep "scan: FAIL .*spare flops" $(BUILD)/scan_bad_spare.log || { \
+	  echo "scan-shift-fails: the chains without their spare flops failed for another reason"; exit 1; }
+	@echo "scan-shift-fails: the bad chain and the missing spare flops were found, as they must be"
 
 # Utilization, SLVT share and hold-buffer share of a layout; the routed one once it exists
 CELLS_LAYOUT ?= $(RESULTS)/3_3_place_gp.odb
-CELLS_ENV = $(LAYOUT_ENV) HOLD_BUFFER_NAMES='hold*' SLVT_SHARE_MAX=35 HOLD_AREA_MAX=10 \
-  OUTLINE_CELL_AREA=$(OUTLINE_CELL_AREA) OUTLINE_MACRO_AREA=$(OUTLINE_MACRO_AREA) \
+CELLS_ENV = $(LAYOUT_ENV) $(SPARE_ENV) HOLD_BUFFER_NAMES='hold*' SLVT_SHARE_MAX=35 HOLD_AREA_MAX=10 \
+  OUTLINE_CELL_AREA=$(OUTLINE_CELL_AREA) OUTLINE_MACRO_AREA=$(OUTLINE_MACRO_AREA) OUTLINE_SPARE_AREA=$(OUTLINE_SPARE_AREA) \
   OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION)
 
 cells-check:
 	$(CELLS_ENV) LAYOUT=$(CELLS_LAYOUT) $(PNR) flow/check_cells.tcl
 
-# Half the cells SLVT, a hold buffer of a sixth of the area, a core far too small
+# Half the cells SLVT, a hold buffer of a sixth of the area, a core far too small; then the same
+# layout judged as one that carries spare cells, none of which it holds
 cells-check-fails:
 	@if $(MAKE) --no-print-directory cells-check CELLS_LAYOUT=tests/cases/cells_bad.def; then \
 	  echo "cells-check-fails: the bad layout passed"; exit 1; \
 	fi
-	@echo "cells-check-fails: the bad layout was rejected, as it must be"
+	@if $(MAKE) --no-print-directory cells-check CELLS_LAYOUT=tests/cases/cells_bad.def SPARE_CELLS=1 \
+	  > $(BUILD)/cells_bad_spare.log 2>&1; then \
+	  echo "cells-check-fails: the layout without its spare cells passed"; exit 1; \
+	fi
+	@grep "cells: FAIL spare cells" $(BUILD)/cells_bad_spare.log || { \
+	  echo "cells-check-fails: the layout without its spare cells failed for another reason"; exit 1; }
+	@echo "cells-check-fails: the bad layout and the missing spare cells were rejected, as they must be"
 
 # Skew and insertion delay of the clock tree at SS and FF, with each SRAM clock pin 40 ps ahead
 CLOCK_LAYOUT ?= $(RESULTS)/4_cts.odb
-CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SDC ?= $(FUNC_SDC)
 CLOCK_SPEF ?=
 CLOCK_CORNERS ?= slow fast
 CLOCK_SKEW_MAX = 80
 CLOCK_INSERTION_MAX = 350
 CLOCK_REPORT ?=
-CLOCK_ENV = $(LAYOUT_ENV) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
+CLOCK_ENV = $(LAYOUT_ENV) $(SPARE_ENV) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
   CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_REPORT=$(CLOCK_REPORT)
 
 clock-check:
@@ -108,13 +128,41 @@ clock-report:
 	@grep "^Verdict" $(CLOCK_REPORT_FILE)
 	@echo "clock report: wrote $(CLOCK_REPORT_FILE)"
 
-# A tree whose one long branch breaks both skew and insertion delay
+# A tree whose one long branch breaks both skew and insertion delay; then the same tree judged as
+# one that carries spare flops, none of which it holds
 clock-check-fails:
 	@if $(MAKE) --no-print-directory clock-check CLOCK_LAYOUT=tests/cases/clock_bad.def \
 	  CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_CORNERS=slow; then \
 	  echo "clock-check-fails: the bad tree passed"; exit 1; \
 	fi
-	@echo "clock-check-fails: the bad tree was rejected, as it must be"
+	@if $(MAKE) --no-print-directory clock-check CLOCK_LAYOUT=tests/cases/clock_bad.def \
+	  CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_CORNERS=slow SPARE_CELLS=1 > $(BUILD)/clock_bad_spare.log 2>&1; then \
+	  echo "clock-check-fails: the tree without its spare flops passed"; exit 1; \
+	fi
+	@grep "FAIL .*spare flops" $(BUILD)/clock_bad_spare.log || { \
+	  echo "clock-check-fails: the tree without its spare flops failed for another reason"; exit 1; }
+	@echo "clock-check-fails: the bad tree and the missing spare flops were rejected, as they must be"
+
+# Cluster lists that the spare cell script must refuse: a unit that the layout does not hold, and
+# clusters that do not add up to the stated total. A good list is placed by the flow's own run.
+SPARE_CASES := spare_unknown_unit:"unknown unit u_walk_matcher" \
+  spare_wrong_total:"add up to 3, not to its total of 33"
+
+spare-cells-fails:
+	rm -rf $(BUILD)/spare_bad
+	mkdir -p $(BUILD)/spare_bad
+	@echo 'source flow/read_layout.tcl; source flow/spare_cells.tcl' > $(BUILD)/spare_bad/run.tcl
+	@for entry in $(SPARE_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  if $(LAYOUT_ENV) LAYOUT=tests/cases/scan_bad.def SPARE_CELLS=1 SPARE_CLUSTERS=tests/cases/$$case.txt \
+	    $(PNR) $(BUILD)/spare_bad/run.tcl > $(BUILD)/spare_bad/$$case.log 2>&1; then \
+	    cat $(BUILD)/spare_bad/$$case.log; echo "spare-cells-fails: $$case was placed"; exit 1; \
+	  fi; \
+	  grep "spare cells:" $(BUILD)/spare_bad/$$case.log; \
+	  grep -q "spare cells: .*$$expected" $(BUILD)/spare_bad/$$case.log || { \
+	    echo "spare-cells-fails: $$case was refused, but not on '$$expected'"; exit 1; }; \
+	done
+	@echo "spare-cells-fails: every bad cluster list was refused, as it must be"
 
 # Hold buffers sorted by path class, with their hold slack in each mode at SS and FF, one session each,
 # with the SRAMs' derived timing views
@@ -135,7 +183,7 @@ hold-classes: $(MACRO_VIEWS)
 	  for corner in slow fast; do \
 	    libs="$(CELL_LIBS_slow) $(MACRO_VIEWS)"; \
 	    if [ $$corner = fast ]; then libs="$(CELL_LIBS_fast) $(MACRO_VIEWS)"; fi; \
-	    $(HOLD_ENV) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC=constraints/$$mode.sdc HOLD_LIBS="$$libs" \
+	    $(HOLD_ENV) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC=$$($(MODE_SDC_OF)) HOLD_LIBS="$$libs" \
 	      HOLD_OUT=$(HOLD_DIR)/$${mode}_$$corner.tsv $(PNR) flow/hold_classes.tcl > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -5 $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	    grep "^hold classes" $(HOLD_DIR)/$${mode}_$$corner.log; \

@@ -51,6 +51,7 @@ module scan_shift_tb;
 
   int chains;
   int length [MAX_CHAINS];
+  int spares [MAX_CHAINS];
   bit invert [MAX_CHAINS];
   int errors [MAX_CHAINS];
   bit [MAX_CHAINS-1:0] shifted [];
@@ -67,6 +68,9 @@ module scan_shift_tb;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
           !$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain]))
         $fatal(1, "scan: chain %0d has no length", chain);
+      // Spare flops are counted only in a layout that carries them
+      if (!$value$plusargs($sformatf("spares%0d=%%d", chain), spares[chain]))
+        spares[chain] = 0;
       if (length[chain] > longest)
         longest = length[chain];
       errors[chain] = 0;
@@ -101,18 +105,24 @@ module scan_shift_tb;
     begin
       int failed;
       int flops;
+      int spare_flops;
+      string spare_note;
       failed = 0;
       flops = 0;
+      spare_flops = 0;
       for (int chain = 0; chain < chains; chain++) begin
-        $display("scan: chain %0d, %0d flops, %s, %0d of %0d bits wrong", chain, length[chain],
+        spare_note = spares[chain] > 0 ? $sformatf(" (%0d spare)", spares[chain]) : "";
+        $display("scan: chain %0d, %0d flops%s, %s, %0d of %0d bits wrong", chain, length[chain], spare_note,
                  invert[chain] ? "inverting" : "not inverting", errors[chain], PATTERN);
         flops += length[chain];
+        spare_flops += spares[chain];
         if (errors[chain] > 0)
           failed++;
       end
+      spare_note = spare_flops > 0 ? $sformatf(" (%0d spare)", spare_flops) : "";
       if (failed > 0)
-        $fatal(1, "scan shift: FAIL %0d of %0d chains wrong, %0d flops", failed, chains, flops);
-      $display("scan shift: PASS %0d chains, %0d flops, %0d bits each", chains, flops, PATTERN);
+        $fatal(1, "scan shift: FAIL %0d of %0d chains wrong, %0d flops%s", failed, chains, flops, spare_note);
+      $display("scan shift: PASS %0d chains, %0d flops%s, %0d bits each", chains, flops, spare_note, PATTERN);
       $finish;
     end
   end
