@@ -132,8 +132,10 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
-# Placement: a first placement for the scan chains, then timing-driven global placement
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed.tcl
+# Placement: a first placement for the scan chains, then timing-driven global placement. A layout with
+# spare cells places them after the first placement.
+SPARE_INPUTS := $(if $(filter 1,$(SPARE_CELLS)),flow/spare_cells.tcl flow/spare_list.tcl flow/spare_clusters.txt)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed.tcl $(SPARE_INPUTS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_3_place_gp.odb
@@ -385,6 +387,21 @@ macro-timing: $(MACRO_VIEWS)
 	  > $(MACRO_TIMING_DIR)/macro_timing.rst
 	@echo "macro timing: tables in $(MACRO_TIMING_DIR)/macro_timing.rst"
 
+# Failing setup cones of each path group, grouped by start and end bank with their cell count and
+# main cause, and the named paths of the timing budget, at SS in the functional mode
+CONE_DIR ?= $(BUILD)/cones
+
+.PHONY: cones
+cones: $(MACRO_VIEWS)
+	rm -rf $(CONE_DIR)
+	mkdir -p $(CONE_DIR)
+	$(PATHS_ENV) LAYOUT=$(PATHS_LAYOUT) CONE_DIR=$(CONE_DIR) CONE_LIBS="$(call paths_libs,SS)" \
+	  CONE_SPEF=$(PATHS_SPEF_SS) CONE_SDC=$(FUNC_SDC) CONE_NAMED=flow/named_paths.tcl \
+	  $(PATHS_TIMER) flow/cone_report.tcl > $(CONE_DIR)/cones.log 2>&1 || { tail -5 $(CONE_DIR)/cones.log; \
+	  echo "cones: FAIL the report did not finish"; exit 1; }
+	@grep -q "^cones: done" $(CONE_DIR)/cones.log || { echo "cones: FAIL no verdict"; exit 1; }
+	@grep "^cones:" $(CONE_DIR)/cones.log
+
 # A layout without SRAMs or functional outputs, whose groups match nothing; the same without its
 # SPEF; and a path report with a line that the parser does not know
 PATHS_BAD_CASES = tests/cases/paths_small.spef:"match nothing" $(BUILD)/paths_bad/missing.spef:"does not exist"
@@ -425,9 +442,27 @@ GRADE_VARS := BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) FLOW_CONFIG=flow/con
 grade-%: $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
 
+# The grade's last hold misses (SRAM inputs, and scan inputs next to the spare flops, which func mode
+# leaves unclocked) are mended on its routed database by release 1.2's ECO
+# stage, and its hand-off views come from the result
+GRADE_ECO_VARS := ECO2_BASE=$(GRADE_BUILD)/results/asap7/$(DESIGN_NAME)/base ECO2_NAME=eco ECO2_SETUP_TARGET=50 \
+  ECO2_BUFFER=BUFx2_ASAP7_75t_L
+GRADE_RESULTS := $(GRADE_BUILD)/results/asap7/$(DESIGN_NAME)/eco
+GRADE_HANDOFF := $(GRADE_BUILD)/handoff-eco
+
+.PHONY: grade-layout grade-handoff-build
+grade-layout: $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory $(GRADE_VARS) final
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) eco2
+
+grade-handoff-build:
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) eco2-handoff-build
+
 # Continuous integration, one target a step
-.PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early
-ci: ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early ci-grade-function \
+  ci-grade-flow ci-grade-equiv ci-grade-early
+ci: ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early ci-grade-function ci-grade-flow \
+  ci-grade-equiv ci-grade-early
 
 ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -450,6 +485,25 @@ ci-equiv: equiv
 ci-early: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_3_place_gp.def -j $(THREADS) \
 	  --out build/signoff/ci-early
+
+# The 1,100 MHz grade: lock and design items, its flow through global placement with the flow's checks,
+# equivalence of that netlist, and its early sign-off
+GRADE_PLACED := $(GRADE_BUILD)/results/asap7/$(DESIGN_NAME)/base/3_3_place_gp.def
+
+ci-grade-function: $(MACRO_VIEWS)
+	signoff run signoff/$(DESIGN_NAME)_1100.toml --only lock,design -j $(THREADS) \
+	  --out build/signoff/ci-grade-function
+
+ci-grade-flow:
+	$(MAKE) --no-print-directory grade-flow-ci
+
+ci-grade-equiv:
+	$(MAKE) --no-print-directory grade-equiv
+
+ci-grade-early:
+	$(MAKE) --no-print-directory grade-$(GRADE_PLACED)
+	signoff run signoff/$(DESIGN_NAME)_1100.toml --early $(GRADE_PLACED) -j $(THREADS) \
+	  --out build/signoff/ci-grade-early
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk

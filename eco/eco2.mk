@@ -1,9 +1,10 @@
 # Release 1.2: the SRAMs timed with their internal clock latency, and their short input paths mended
 # on the release 1.1 layout
 
-# Start: the release 1.1 routed database, rebuilt from the frozen RTL and scripts
-ECO2_BASE := $(ECO_RESULTS)
-ECO2_NAME := eco2
+# Start: the release 1.1 routed database, rebuilt from the frozen RTL and scripts. The 1,100 MHz
+# grade runs the same stage on its own routed database (grade-eco).
+ECO2_BASE ?= $(ECO_RESULTS)
+ECO2_NAME ?= eco2
 ECO2_DIR := $(BUILD)/$(ECO2_NAME)
 ECO2_RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/$(ECO2_NAME)
 ECO2_REPORTS := $(BUILD)/reports/asap7/$(DESIGN_NAME)/$(ECO2_NAME)
@@ -37,7 +38,7 @@ ECO2_ENV = $(LAYOUT_ENV) PROJECT_DIR=$(CURDIR) ECO_RVT_LEF=$(ECO_RVT_LEF) \
 eco2-session: $(ECO_SEQ_LIBS) $(MACRO_VIEWS)
 	@mkdir -p $(ECO_FOLDER)
 	@$(ECO2_ENV) ECO_TASK=$(ECO_TASK) ECO_MODE=$(ECO_MODE) ECO_CORNER=$(ECO_CORNER) ECO_OUT=$(ECO_FOLDER) \
-	  ECO_INSERT=$(ECO_INSERT_LIST) ECO_SDC=constraints/$(ECO_MODE).sdc \
+	  ECO_INSERT=$(ECO_INSERT_LIST) ECO_SDC=$(if $(filter func,$(ECO_MODE)),$(FUNC_SDC),constraints/$(ECO_MODE).sdc) \
 	  ECO_LIBS="$(call eco2_libs,$(ECO_CORNER))" $(ECO_TIMER) eco/eco2_timing.tcl \
 	  > $(ECO_FOLDER)/$(ECO_TASK)_$(ECO_MODE)_$(ECO_CORNER).log 2>&1
 
@@ -111,13 +112,17 @@ ECO2_HANDOFF := $(BUILD)/handoff-$(ECO2_NAME)
 ECO2_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO2_RESULTS) REPORTS=$(ECO2_REPORTS) HANDOFF=$(ECO2_HANDOFF) \
   HANDOFF_CHECKS=$(BUILD)/handoff_checks-$(ECO2_NAME) ORFS_VARIANT='$(ECO2_VARIANT)'
 
-.PHONY: eco2-handoff eco2-handoff-views eco2-own-checks eco2-signoff
+.PHONY: eco2-handoff eco2-handoff-build eco2-handoff-views eco2-own-checks eco2-signoff
 eco2-handoff: eco2 $(ECO2_FROZEN)
 	$(ECO2_MAKE) handoff-build
 	$(ECO2_ABSTRACT_CHECK) $(ECO2_HANDOFF)/$(DESIGN_NAME).lef
 
 eco2-handoff-views:
 	$(ECO2_MAKE) handoff-views HANDOFF_COMMITTED=handoff/release-1.2
+
+# The views alone, for a layout that only borrows this stage (the grade)
+eco2-handoff-build:
+	$(ECO2_MAKE) handoff-build
 
 # The project's own checks on the ECO layout
 eco2-own-checks:

@@ -80,12 +80,25 @@ if {$task eq "check"} {
 lassign [insert_delays [read_list $::env(ECO_INSERT)] $::env(ECO_BUFFER) hold_eco2] changed cells pins
 puts "eco: [llength $cells] delay cells put in before [llength $pins] pins"
 
-# The delay of one cell at this corner, as the chains give it: the smallest, and the mean
+# The delay of one cell at this corner, as the chains give it: the smallest, and the mean. A cell
+# that no clocked path reaches in this mode (after a spare flop, whose gate is closed) gives none.
 set delays {}
 foreach name $cells {
-  set rise [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-  set fall [expr {[get_property [get_pins $name/Y] arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall]}]
-  lappend delays [expr {min($rise, $fall)}]
+  set times {}
+  foreach pin {Y A} {
+    foreach edge {rise fall} {
+      set time [get_property [get_pins $name/$pin] arrival_min_$edge]
+      if {![string is double -strict $time] || abs($time) > 1e9} {
+        set times {}
+        break
+      }
+      lappend times $time
+    }
+    if {![llength $times]} break
+  }
+  if {[llength $times] != 4} continue
+  lassign $times y_rise y_fall a_rise a_fall
+  lappend delays [expr {min($y_rise - $a_rise, $y_fall - $a_fall)}]
 }
 if {[llength $delays]} {
   set smallest [tcl::mathfunc::min {*}$delays]

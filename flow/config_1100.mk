@@ -21,3 +21,12 @@ export OUTLINE_DIE_MAX = 42831
 
 # Spare cells, placed after the first global placement and stitched with the other flops
 export SPARE_CELLS = 1
+
+# SRAM clock taps: a lead for each macro, set at SS
+export MACRO_TAP_TABLE = $(PROJECT_DIR)/flow/clock_taps_1100.tcl
+
+# Timing repair margins. Setup is repaired to 50 ps, which keeps the SRAM groups' 45 ps guard band;
+# sign-off read every group equal to or better than the flow on these layouts. Hold keeps the 10 ps
+# margin: a 20 ps margin took the hold buffers from 2.7% to 10.1% of the cell area. The SRAM inputs
+# that routing leaves under it are mended by the grade's ECO stage.
+export SETUP_SLACK_MARGIN = 50
