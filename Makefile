@@ -514,20 +514,66 @@ include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Sign-off from this checkout, all three levels: release 1.0 to GDS and hand-off views, the sign-off
-# command and the project's own checks; the check that the rebuilt layout is release 1.0's; then the
-# ECO of release 1.1 on it, with its views, its own sign-off and the same checks; then the check that
-# the rebuilt ECO is release 1.1's, and the ECO of release 1.2 on it, with its views, sign-off and checks
-.PHONY: signoff own-checks
+# Sign-off from this checkout, all four levels. First the layouts: the chain of releases (release 1.0
+# to GDS and hand-off views, the ECO of release 1.1 on it and the ECO of release 1.2 on that, at eight
+# threads, the count their manifests were made at) beside the 1,100 MHz grade (its layout, ECO and
+# views, in build/flow1100 at six threads). The macro views are derived once, before both start. No
+# sign-off starts until every detailed route is done, since two flat routes and sign-off sessions
+# together approach the machine's memory. Then the sign-offs: the chain's levels one after another
+# (each with the project's own checks and the check that its start is the release it must be) beside
+# the grade's. Each side writes its log to build/signoff-*.log.
+.PHONY: signoff signoff-layouts signoff-chain grade-signoff grade-own-checks own-checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-signoff: handoff
+SIGNOFF_LOGS := build
+
+signoff: $(MACRO_VIEWS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-layouts; \
+	echo "signoff: layouts done after $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory signoff-chain > $(SIGNOFF_LOGS)/signoff-chain.log 2>&1 & chain=$$!; \
+	$(MAKE) --no-print-directory grade-signoff > $(SIGNOFF_LOGS)/signoff-grade.log 2>&1 & grade=$$!; \
+	status=0; wait $$chain || status=1; wait $$grade || status=1; \
+	grep -h "^SIGNOFF\|FAIL" $(SIGNOFF_LOGS)/signoff-chain.log $(SIGNOFF_LOGS)/signoff-grade.log || true; \
+	echo "signoff: four levels in $$(( $$(date +%s) - start )) s"; \
+	[ $$status = 0 ] || { echo "signoff: FAIL see $(SIGNOFF_LOGS)/signoff-chain.log and signoff-grade.log"; exit 1; }
+
+signoff-layouts:
+	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory eco1-handoff && \
+	  $(MAKE) --no-print-directory eco2-handoff; } > $(SIGNOFF_LOGS)/layouts-chain.log 2>&1 & chain=$$!; \
+	{ $(MAKE) --no-print-directory grade-layout && $(MAKE) --no-print-directory grade-handoff-build; } \
+	  > $(SIGNOFF_LOGS)/layouts-grade.log 2>&1 & grade=$$!; \
+	status=0; wait $$chain || status=1; wait $$grade || status=1; \
+	[ $$status = 0 ] || { tail -5 $(SIGNOFF_LOGS)/layouts-chain.log $(SIGNOFF_LOGS)/layouts-grade.log; \
+	  echo "signoff: FAIL a layout was not built"; exit 1; }
+
+signoff-chain:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \
 	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) -D handoff=$(HANDOFF) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory release-1.0-check
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory eco2-signoff
+
+# The grade's sign-off and own checks, on its layout after the ECO stage; its frozen start is the
+# release 1.0 layout that the chain builds
+grade-signoff:
+	signoff run signoff/$(DESIGN_NAME)_1100.toml -j $(GRADE_THREADS) --out build/signoff/$(DESIGN_NAME)_1100 \
+	  -D synthesis=$(GRADE_BUILD)/synth -D layout=$(GRADE_RESULTS) -D handoff=$(GRADE_HANDOFF) \
+	  -D start=$(RESULTS) -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory grade-own-checks
+
+grade-own-checks:
+	$(MAKE) --no-print-directory $(GRADE_VARS) fourstate
+	$(MAKE) --no-print-directory $(GRADE_VARS) scan-shift SCAN_LAYOUT=$(GRADE_RESULTS)/6_final.odb \
+	  SCAN_DIR=$(GRADE_BUILD)/scan-eco
+	$(MAKE) --no-print-directory $(GRADE_VARS) cells-check CELLS_LAYOUT=$(GRADE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory $(GRADE_VARS) clock-check CLOCK_LAYOUT=$(GRADE_RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(GRADE_RESULTS)/6_final.spef
+
+# Copy the grade's built views into handoff/release-2.0
+grade-handoff-views:
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) HANDOFF=$(GRADE_HANDOFF) handoff-views
 
 own-checks:
 	$(MAKE) --no-print-directory fourstate
