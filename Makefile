@@ -500,8 +500,8 @@ ci-grade-flow:
 ci-grade-equiv:
 	$(MAKE) --no-print-directory grade-equiv
 
-ci-grade-early:
-	$(MAKE) --no-print-directory grade-$(GRADE_PLACED)
+ci-grade-early: $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_PLACED)
 	signoff run signoff/$(DESIGN_NAME)_1100.toml --early $(GRADE_PLACED) -j $(THREADS) \
 	  --out build/signoff/ci-grade-early
 

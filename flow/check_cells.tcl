@@ -82,7 +82,7 @@ if {$spare_layout} {
     if {[$inst isDoNotTouch] != $held} {
       lappend spare_faults "$name is [expr {$held ? "not dont_touch" : "dont_touch, which stops the tree builder"}]"
     }
-    if {$role eq "tie"} {
+    if {$role in {tie high}} {
       set net [[lindex [lmap iterm [$inst getITerms] {
         expr {[$iterm isOutputSignal] ? $iterm : [continue]}
       }] 0] getNet]

@@ -11,7 +11,6 @@ source [file join [file dirname [info script]] read_layout.tcl]
 # each behind its cluster's own gate on the cluster's clock.
 set spare_layout [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"}]
 set spare_flops {}
-set lifted 0
 if {$spare_layout} {
   source [file join [file dirname [info script]] spare_list.tcl]
   foreach entry [spare_cluster_names [read_spare_clusters $spare_list_file]] {
@@ -21,18 +20,7 @@ if {$spare_layout} {
         dict set spare_flops [lindex $cell 0] [list $clock ${cluster}_gate]
       }
     }
-
-    # Lift the gate's enable off its tie cell in this session. The timer takes the tied enable and the
-    # scan enable that the constraints hold low as a gate that never opens, and would leave the spare
-    # flops with no clock; a change that uses them rewires the enable in the same way.
-    set gate [$block findInst ${cluster}_gate]
-    if {$gate ne "NULL" && [[$gate findITerm ENA] getNet] ne "NULL"} {
-      [[$gate findITerm ENA] getNet] setDoNotTouch 0
-      [$gate findITerm ENA] disconnect
-      incr lifted
-    }
   }
-  puts "clock: the enables of $lifted spare gates are lifted off their tie cells for this check"
 }
 set spare_seen {}
 

@@ -21,57 +21,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 tee -variable text -quiet { check_setup -verbose }
 
-# Return the cell that drives a pin, through buffers and inverters
-proc source_of {pin} {
-  set block [ord::get_db_block]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return ""
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# Take the spare flops out of the report as a stated exception, with the scan inputs that they feed.
-# Their clock gate's enable is tied low, so in func mode the timer leaves them unclocked until a
-# change uses them.
-if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
-  set kept {}
-  set header ""
-  set spares 0
-  foreach line [split $text "\n"] {
-    set pin [string trim $line]
-    if {[regexp {^\s+spare_\S+_flop\d+/\S+$} $line]} {
-      incr spares
-    } elseif {[regexp {^\s+\S+/SI$} $line] && [set source [source_of $pin]] ne "" &&
-              [string match "spare_*_flop*" [$source getName]]} {
-      incr spares
-    } elseif {[regexp {^\s} $line]} {
-      if {$header ne ""} {
-        lappend kept $header
-        set header ""
-      }
-      lappend kept $line
-    } else {
-      set header $line
-    }
-  }
-  set text [join $kept "\n"]
-  puts "check: $spares pins of spare flops, or fed by them, taken out of the check_setup report"
-}
 set lines [llength [regexp -all -line -inline {\S} $text]]
 if {$lines > 0} {
   puts "check: check_setup reports:"

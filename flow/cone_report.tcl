@@ -28,6 +28,19 @@ proc failing_ends {scratch group bound} {
   return $ends
 }
 
+# Return the pins or ports of a list of endpoint names
+proc endpoint_objects {names} {
+  set found {}
+  foreach name $names {
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+      set object [get_ports -quiet $name]
+    }
+    lappend found {*}$object
+  }
+  return $found
+}
+
 # Return the largest fanout and the summed wire delay of a full path report with fanout fields
 proc path_loads {text} {
   set fanout 0
@@ -123,7 +136,7 @@ puts "cones: [file tail $::env(LAYOUT)] with [file tail $::env(CONE_SPEF)] and [
 
 # Group the failing setup endpoints of each group into cones by end bank and start bank
 set out [open $folder/cones.csv w]
-puts $out "group,worst slack (ps),failing endpoints,cone start,cone end,endpoints,cells in cone,depth,slack (ps),cause"
+puts $out "group,worst slack (ps),failing endpoints,cone start,cone end,endpoints,cells in the worst endpoint's fan-in,depth,slack (ps),cause"
 foreach group [dict keys $::path_groups] {
   set text [checks_text $scratch -path_delay max -digits 1 -path_group $group -group_path_count 1]
   set worst [parse_path_report $text]
@@ -159,8 +172,8 @@ foreach group [dict keys $::path_groups] {
       puts $out ",,,[expr {[dict size $banks] - $listed}] further cones not listed,,,,,,"
       break
     }
-    set pins [get_pins -quiet [dict get $banks $bank]]
-    set end_pin [get_pins -quiet [dict get $worst_pin $bank]]
+    set pins [endpoint_objects [dict get $banks $bank]]
+    set end_pin [endpoint_objects [list [dict get $worst_pin $bank]]]
     if {[llength $end_pin] != 1 || [llength $pins] != [llength [dict get $banks $bank]]} {
       error "the endpoints of cone $bank are not found by name"
     }
@@ -168,7 +181,7 @@ foreach group [dict keys $::path_groups] {
     lassign [worst_path $text] path text
     set start [dict get $path startpoint]
     set span [path_span $start [dict get $path endpoint]]
-    set cone [llength [get_fanin -to $pins -only_cells -flat]]
+    set cone [llength [get_fanin -to $end_pin -only_cells -flat]]
     set head [expr {$first ? "$group,[dict get $worst slack],[llength $ends]" : ",,"}]
     puts $out "$head,[bank_of $start/x],$bank,[llength $pins],$cone,[dict get $path depth],[dict get $path slack],[path_cause $path $text $span]"
     set first 0
@@ -194,3 +207,4 @@ foreach {name options} $::named_paths {
 }
 close $out
 puts "cones: done"
+exit 0

@@ -14,9 +14,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_VIEWS_DIR)/$(macro).l
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: 52% of the synthesized cells, the spare cells (33 clusters of 2.62 um2) and the macros,
+# Floorplan: 52% of the synthesized cells, the spare cells (33 clusters of 2.67 um2) and the macros,
 # inside the area held for the block
-export OUTLINE_SPARE_AREA = 86.6
+export OUTLINE_SPARE_AREA = 88.0
 export OUTLINE_DIE_MAX = 42831
 
 # Spare cells, placed after the first global placement and stitched with the other flops

@@ -106,8 +106,10 @@ set site_width [$first_row getSpacing]
 set row_height [[$first_row getSite] getHeight]
 set grid_x [lindex [$first_row getOrigin] 0]
 
-# Build each cluster at the centre of its share: a tie cell that holds every logic input, the flops'
-# data and the gate's enable low, two flops behind their own clock gate, and the logic with open outputs
+# Build each cluster at the centre of its share: a tie cell that holds every logic input and the flops'
+# data low, two flops behind their own clock gate, and the logic with open outputs. A second tie cell
+# holds the gate's enable high, so that the flops load their low data in every cycle and keep a known
+# state: sign-off's equivalence check cannot decide a flop that never loads.
 set scan_en [dict get $port_nets scan_en]
 set report {}
 set placed 0
@@ -124,6 +126,7 @@ foreach entry $clusters {
     set cluster [spare_cluster_name $unit $index]
     lassign [share_centre $share] centre_x centre_y
     set low [odb::dbNet_create $block "${cluster}_low"]
+    set high [odb::dbNet_create $block "${cluster}_high"]
     set gated [odb::dbNet_create $block "${cluster}_gclk"]
     set cells {}
     foreach cell [spare_cells $spare_mix $cluster] {
@@ -137,6 +140,9 @@ foreach entry $clusters {
           tie {
             $iterm connect $low
           }
+          high {
+            $iterm connect $high
+          }
           flop {
             switch -- $pin {
               D { $iterm connect $low }
@@ -146,7 +152,7 @@ foreach entry $clusters {
           }
           gate {
             switch -- $pin {
-              ENA { $iterm connect $low }
+              ENA { $iterm connect $high }
               SE { $iterm connect $scan_en }
               CLK { $iterm connect [dict get $port_nets $clock] }
               GCLK { $iterm connect $gated }
@@ -168,6 +174,7 @@ foreach entry $clusters {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     $low setDoNotTouch 1
+    $high setDoNotTouch 1
 
     # Lay the cells in two rows about the centre, on the site grid. They stay movable: the scan chain
     # then draws each cluster along with its unit in the timed global placement that follows, and

@@ -11,6 +11,7 @@ set spare_mix {
   SDFHx1_ASAP7_75t_L 2 flop
   ICGx2_ASAP7_75t_L 1 gate
   TIELOx1_ASAP7_75t_L 1 tie
+  TIEHIx1_ASAP7_75t_L 1 high
 }
 
 # Take the cluster list that the environment gives, or the flow's own
