@@ -22,8 +22,11 @@ export OUTLINE_DIE_MAX = 42831
 # Spare cells, placed after the first global placement and stitched with the other flops
 export SPARE_CELLS = 1
 
-# SRAM clock taps: a lead for each macro, set at SS
+# SRAM clock taps: a lead for each macro, set at SS. On global routes a tap buffer stays where it was
+# legalized, and the queue store's lower tier, tapped at the root with two delay buffers, still led by
+# 92 ps against 65; four delay buffers reach the table.
 export MACRO_TAP_TABLE = $(PROJECT_DIR)/flow/clock_taps_1100.tcl
+export MACRO_TAP_DELAYS = 4
 
 # Timing repair margins. Setup is repaired to 50 ps, which keeps the SRAM groups' 45 ps guard band;
 # sign-off read every group equal to or better than the flow on these layouts. Hold keeps the 10 ps

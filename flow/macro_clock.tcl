@@ -174,7 +174,7 @@ proc mean {values} {
 # that exchange data with the SRAM by the macro's internal latency, at SS and at FF alike. Tree delays
 # scale unevenly between the corners, so a tap is judged by its worse error of the two. Each pin has
 # a buffer beside the macro that drives the pin, and a tap buffer that drives the long wire to it,
-# with up to two delay buffers behind it for finer steps. On the placed design the tap buffer stands
+# with up to two delay buffers behind it for finer steps (a layout may allow more, MACRO_TAP_DELAYS). On the placed design the tap buffer stands
 # beside the driver of the net it taps, so the tree sees one input and no long wire, and its balance
 # holds. On global routes the tap buffers stay where they were legalized, and only nets driven within
 # 20 um of one are tried. The nets and delay counts are ranked by the latency that their drivers'
@@ -183,6 +183,10 @@ proc tune_macro_clocks {file estimate} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set corners {slow fast}
+  set most_delays 2
+  if {[info exists ::env(MACRO_TAP_DELAYS)] && $::env(MACRO_TAP_DELAYS) ne ""} {
+    set most_delays $::env(MACRO_TAP_DELAYS)
+  }
 
   # A layout may give each SRAM its own lead, and the corners it is set at, in a tap table
   set leads {}
@@ -304,7 +308,7 @@ proc tune_macro_clocks {file estimate} {
       set options {}
       foreach candidate $ranked {
         lassign $candidate distance net latency
-        for {set delays 0} {$delays <= 2} {incr delays} {
+        for {set delays 0} {$delays <= $most_delays} {incr delays} {
           set guess [dict create]
           foreach corner $corners {
             dict set guess $corner [expr {[dict get $latency $corner] + [dict get $offset $corner] + \
