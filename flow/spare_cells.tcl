@@ -126,7 +126,7 @@ foreach entry $clusters {
     set cluster [spare_cluster_name $unit $index]
     lassign [share_centre $share] centre_x centre_y
     set low [odb::dbNet_create $block "${cluster}_low"]
-    set high [odb::dbNet_create $block "${cluster}_high"]
+    set high [odb::dbNet_create $block "${cluster}_enable"]
     set gated [odb::dbNet_create $block "${cluster}_gclk"]
     set cells {}
     foreach cell [spare_cells $spare_mix $cluster] {
