@@ -7,7 +7,10 @@ design now has (or the reason why there is none) and the test or run that
 covers it. The first twelve rows are the findings of the review. The next
 six are cases that were worked through the fixed plan and changed the
 contract again. Row 19 was found by reading release 1.1's timing against
-the clock plan. Bench runs are named as in the testbench, and ``make model``
+the clock plan. Rows 20 to 26 were found when the plan of the 1,100 MHz
+grade was read against the requirements, release 1.0's recorded paths,
+clock report and constraints, the kit's macro views and the grade's draft
+limits (Mizzen-PRQ specification, section 1,100 MHz grade). Bench runs are named as in the testbench, and ``make model``
 runs the two Murphi models described in Mizzen-PRQ specification, section
 Model checking.
 
@@ -205,3 +208,105 @@ Model checking.
      - ``make macro-timing`` on release 1.1 (the run record of release 1.1
        under the derived views), sign-off of release 1.2 with the derived
        views, and its fault ``eco2_kit_views.patch``
+   * - 20
+     - The grade closes the SRAM read data, SRAM input and SRAM-to-SRAM
+       paths to 0 ps at 0.909 ns, on SRAM models that are typical only and
+       carry a 10% derate. The kit's LVT flop slows by a factor of 1.42 from
+       TT to SS, and a macro that slowed the same way would read its data
+       about 70 ps later than timed. At 900 MHz these groups had about
+       200 ps of slack to cover it, and release 1.1 kept 5% of the period.
+     - medium
+     - The SRAM path groups keep 5% of the grade's period, 45 ps, of setup
+       slack at SS in sign-off, and their figures are marked as estimates.
+     - ``make paths`` on the grade's sign-off run, run 50,
+       by SRAM path group
+   * - 21
+     - The grade's frozen table keeps ports and pin order, which compare
+       names, edge and sequence but not positions. An outline derived again
+       at 52% moves the pins and passes that table: the spare cells added
+       to release 1.0's synthesis need one more row, which moves the east
+       pins by 0.54 um, more than two mean pin pitches, and a synthesis 5%
+       larger moves them by about 4 um. The IOMMU core would then be routed
+       to the wrong positions.
+     - medium
+     - The grade keeps 52% and takes its own pin positions and abstract,
+       and the integration notes give each pin's offset against release
+       1.0. The grade's synthesis with the spare cells needs no more core
+       than release 1.0's, so its die is release 1.0's (284.04 x 142.02
+       um) and every offset is 0 um.
+     - the grade's abstract against release 1.0's, outline and pins, on
+       the grade's layout, run 50
+   * - 22
+     - The plan placed the drain beside the queue store's pins to shorten
+       its limiting path. That path runs from the burst tail through the
+       sum of the ring base and the beat offset into the staged write
+       address, 30 cells that all lie within ``u_drain``, and touches no
+       queue store pin, so the move gains nothing.
+     - low
+     - The move is dropped. SLVT on that cone (``SDFHx1`` is about 19%
+       faster in SLVT at SS) covers its -26.1 ps (run 43).
+     - the register-to-register group of the path report on the grade's
+       sign-off run, run 50
+   * - 23
+     - The draft limits scaled the external delays with the period (364,
+       454 and 409 ps), but the requirements give them in picoseconds
+       (445, 555 and 500 ps). The block took 81 to 101 ps of each path that
+       belongs to its neighbours, and sign-off compares the constraints
+       with the limits only. With the requirements' figures,
+       ``mem_wr_ready`` into the drain's first clock gate goes from
+       +183.8 ps (run 32, at 900 MHz) to -18.2 ps at 0.909 ns on release
+       1.0's layout (run 43), and ``rx_ready`` keeps +28.6 ps there. On
+       release 1.2's layout ``rx_ready`` fails by -53.0 ps (run 44).
+     - high
+     - The grade's limits and constraints keep 445, 555, 500 and 2,000 ps
+       and the shift figures, and the ``mem_wr_ready`` and ``rx_ready``
+       cones join the paths to close.
+     - runs 43 and 44 (the released layouts at the grade's constraints);
+       sign-off's timing and port budgets on the grade, run
+       50
+   * - 24
+     - At the area held for the block (42,831 um2), 52% leaves about
+       11,200 um2 for synthesized cells, about 12% more than release 1.0
+       synthesized. A synthesis at the faster clock that grows by 23% needs
+       a die of about 45,000 um2 at 52%, or 54.6% inside the held area, and the plan did not say which target gives way.
+     - medium
+     - The grade's synthesis must stay within about 11,200 um2, and the
+       outline step stops before the floorplan if it does not. The clock
+       is reached by placement, thresholds and repair after placement.
+       The grade synthesized 61,024 cells of 9,892.7 um2, which gives
+       51.9%.
+     - the outline step of the grade's synthesis; the starting
+       utilization of the cells check on the grade's layout, run
+       50
+   * - 25
+     - Release 1.0's rebuild and the grade, built side by side in one
+       build folder, both write the synthesis folder's netlist, so release
+       1.0's manifest check fails or the grade is laid out from the 900 MHz
+       netlist, and their clock reports share scratch files. Two flat
+       routes of about 72,000 cells with sign-off beside them come close to
+       the machine's memory.
+     - high
+     - The grade builds in ``build/flow1100`` (``make grade-TARGET``) and
+       shares no synthesis, results or scratch folder with release 1.0's
+       chain. The SRAM views are derived once, before both. The chain keeps
+       the eight threads that its manifests were made at, the grade takes
+       six, and no sign-off starts during a detailed route.
+     - ``make signoff`` as written for the four levels, not yet run from a
+       clean checkout; the grade's own layout and sign-off in its folder,
+       run 50
+   * - 26
+     - A floor of 40 ps on every SRAM tap lead names no corner. Tree delays
+       shrink at FF and the latency does not, so release 1.0 leads by about
+       52 ps at SS and 13 to 25 ps at FF (run 32), and a floor read at FF
+       takes about 15 ps of input setup from every macro. The open-group
+       table has no side to spare: on release 1.0's layout at 0.909 ns its
+       input cone has +39.8 ps and its read cone +8.7 ps (run 43), both
+       under the 45 ps guard band, so no lead closes both.
+     - medium
+     - Leads are set at SS, macro by macro, from a table in the grade's
+       clock script, and FF follows from the tuning, with skew within
+       80 ps at both corners. The open-group table keeps about the released
+       lead, and its input and read cones join the paths to close, by
+       placement and thresholds.
+     - the grade's clock report with its tap table, run 50;
+       the path report by SRAM group, run 50

@@ -162,6 +162,165 @@ each figure:
        levels (31, 32 and 32 passed)
      - signed off
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1,100 MHz speed grade (clk at 0.909 ns), level
+``mizzen_prq_1100``: the RTL, bench, ports, pin order, clocks and modes of
+release 1.0, synthesized and laid out again in ``build/flow1100``
+(``make grade-layout``), with its own hand-off views in
+``handoff/release-2.0``. The specification's section 1,100 MHz grade sets
+its budgets and targets, and the run records *Runs 43 and 44*, *Runs 45 to
+47* and *Runs 48 to 50* give how they were met. Its layout is run 50.
+
+* Synthesis at the grade's clock, at high effort with the derived SRAM
+  views: 61,041 cells, 9,892.7 um2 by LEF size (1% less than release 1.0).
+* Release 1.0's die (284.04 x 142.02 um) at 51.9% starting utilization,
+  with 33 spare-cell clusters (759 cells, 88.0 um2) placed after the first
+  global placement; every pin at release 1.0's position.
+* SRAM taps from a table led at SS (specification, section 1,100 MHz grade),
+  up to four delay buffers a tap.
+* Setup repaired to 50 ps, hold to 10 ps; 11.6% of cells SLVT.
+* Release 1.2's ECO stage on the routed database: 90 delay cells before 84
+  pins (scan inputs and SRAM inputs), routed hold 10.0 ps on the flow's
+  timing.
+
+Sign-off's timing by path group (``make macro-timing`` on run 50's sign-off
+parasitics, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS
+     - hold at FF
+     - hold at SS
+     - endpoints under 10 ps at FF
+   * - input to register
+     - +58.3
+     - +10.6
+     - +36.3
+     - 0
+   * - register to register
+     - +79.7
+     - +12.6
+     - +36.9
+     - 0
+   * - register to output
+     - +156.0
+     - +40.3
+     - +84.5
+     - 0
+   * - SRAM read data to register
+     - +69.1
+     - +180.2
+     - +155.0
+     - 0
+   * - register to SRAM inputs
+     - +95.1
+     - +9.0
+     - +84.6
+     - 5
+   * - SRAM to SRAM
+     - +266.6
+     - +250.6
+     - +325.9
+     - 0
+   * - ``reg_clk`` to ``clk``, ``clk`` to ``reg_clk``
+     - +736.2, +782.2
+     - no path
+     - no path
+     - 0
+   * - scan in, shift, out
+     - +403.0, +561.9, +736.9
+     - +29.2, +9.6, +35.1
+     - +55.3, +27.8, +77.4
+     - 0, 10, 0
+
+The shift mode reads the same hold figures. The SRAM groups keep at least
+69.1 ps of setup against the 45 ps guard band.
+
+Cells of each unit at synthesis (``make grade-synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area um2
+   * - ``u_walk_match``
+     - 13,080
+     - 5,286
+     - 2,551.5
+   * - ``u_fence``
+     - 9,960
+     - 2,883
+     - 1,557.8
+   * - ``u_regs``
+     - 9,023
+     - 3,137
+     - 1,418.5
+   * - ``u_group_tracker``
+     - 8,975
+     - 1,679
+     - 1,232.5
+   * - ``u_drain``
+     - 7,401
+     - 1,340
+     - 1,033.6
+   * - ``u_walker_if``
+     - 2,885
+     - 1,778
+     - 654.4
+   * - ``u_queue_store``
+     - 2,337
+     - 306
+     - 298.5
+   * - ``u_record_alloc``
+     - 1,671
+     - 264
+     - 198.3
+   * - ``u_cpl_queue``
+     - 1,585
+     - 542
+     - 245.9
+   * - ``u_egress``
+     - 1,421
+     - 699
+     - 272.8
+   * - ``u_ingress``
+     - 844
+     - 468
+     - 173.4
+   * - ``u_cmd``
+     - 764
+     - 251
+     - 109.7
+   * - ``u_complete``
+     - 569
+     - 185
+     - 82.3
+   * - ``u_reg_bridge``
+     - 270
+     - 127
+     - 44.8
+   * - top
+     - 239
+     - 5
+     - 18.7
+   * - all
+     - 61,024
+     - 18,950
+     - 9,892.7
+
+The clock report (``handoff/release-2.0/mizzen_prq_clock.rpt``) gives each
+flop group's and SRAM pin's insertion and skew at SS and FF and the tap
+table. At SS the flop groups span 251.7 to 274.8 ps (skew within a group at
+most 23.0 ps), the 19 SRAM pins 231.3 to 254.3 ps with their 40 ps latency,
+and the taps lead their partner flops by 47.8 to 76.9 ps against the
+table's 50 to 70 ps. At FF the skew is 25.9 ps and the insertion 171.1 ps.
+
 Release 1.2
 -----------
 
@@ -666,7 +825,19 @@ Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
 * Release 2.0, the 1,100 MHz speed grade (level ``mizzen_prq_1100``), is
-  in progress.
+  signed off at its own level (section Release 2.0), but the run of
+  ``make signoff`` that builds and signs off all four levels from a clean
+  checkout has not been made: the three releases alone took 3 hours 48
+  minutes, more than the session had left.
+* The grade's taps are tuned on global routes, and detailed routing moves
+  them: the tap check allows 25 ps against the table, and run 49's queue
+  store taps strayed 27 ps before four delay buffers were allowed. A tap
+  tuned again after routing was not tried.
+* The spare clusters drift from the centres that the script chose, since
+  the timed global placement moves them with their scan neighbours. In the
+  script's test on release 1.0's netlist they moved up to 45 um, and 8 of
+  33 clusters had less than half their cells among their own unit's cells
+  within 10 um; the grade's layout was not measured so.
 * The cell count is 62,857 at synthesis against the estimate of about
   50,000. The largest units are the walk table (13,569 cells), the fence
   (10,245), the group tracker (9,848) and the registers (9,013).
@@ -695,9 +866,9 @@ weaknesses:
   ``--seed 10`` was run.
 * Releases 1.0 and 1.1 were signed off on the kit's SRAM views, which
   leave out the 40 ps internal clock latency; with it, release 1.1 misses
-  hold at FF by up to 20.9 ps (run 40). Release 1.0 was not timed on the
-  derived views; its worst register-to-SRAM hold at FF, +7.8 ps on the
-  kit's views, loses the same 40 ps there. Release 1.2 is the one to
+  hold at FF by up to 20.9 ps (run 40). Release 1.0, timed on the derived
+  views with the grade's constraints (run 43), misses hold at FF by
+  32.2 ps on 262 SRAM inputs; hold does not depend on the period. Release 1.2 is the one to
   integrate.
 * One SRAM input of release 1.2, write data bit 30 of
   ``u_queue_store/g_pair[2].g_word[0]``, has +9.2 ps of hold at FF in

@@ -924,11 +924,12 @@ Spare cells
 ~~~~~~~~~~~
 
 A metal-only change can only rewire cells that the base layout already
-holds. This section is a proposal for the next layout. Release 1.0 does not
-have these cells.
+holds. Releases 1.0 to 1.2 do not have the cells of this section. The
+1,100 MHz grade is the first layout that carries them (section 1,100 MHz
+grade).
 
-The spare cells stand in clusters. Each cluster has the cells below, 22
-cells and 2.62 um2 from the LEF sizes. The ASAP7 library has no multiplexer,
+The spare cells stand in clusters. Each cluster has the cells below, 23
+cells and 2.67 um2 from the LEF sizes. The ASAP7 library has no multiplexer,
 so an ``AO22x1`` with an ``INVx1`` on its select stands in for one.
 
 .. list-table::
@@ -963,14 +964,22 @@ so an ``AO22x1`` with an ``INVx1`` on its select stands in for one.
      - clock gate of the two flops, test enable on ``scan_en``
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
-     - ties every logic input, the flops' D inputs and the gate's enable
+     - ties every logic input and the flops' D inputs low
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - ties the gate's enable high
 
-The two flops take their clock through their own gate, whose enable is tied
-low, so they are already sinks of the clock tree. A change makes a register
-from them by rewiring their D inputs and the gate's enable, as the RTL's own
-registers are made, and needs no new clock cell. The outputs of the logic
-cells are left open, so the spare logic starts no timing path, and the
-spare flops start only shift paths.
+The two flops take their clock through their own gate, so they are already
+sinks of the clock tree. The gate's enable is tied high, so the flops load
+their low D inputs in every cycle and hold a known 0. A flop behind a gate
+that never opens keeps whatever value it powered up with, and sign-off's
+equivalence check cannot decide such a flop: with the enable tied low, 34
+of the 66 spare flops were left undecided (run record *Run 48: the grade's
+layout*). A change makes a register from them by rewiring their D inputs and
+the gate's enable, as the RTL's own registers are made, and needs no new
+clock cell. The outputs of the logic cells are left open, so the spare
+logic starts no timing path, and the spare flops start only shift paths and
+the paths into the next flop's scan input.
 
 Each unit gets one cluster for every started 2,500 cells of its synthesis.
 That gives every unit at least one cluster of its own and keeps the spares
@@ -1014,16 +1023,16 @@ has its flops and gate on ``reg_clk``, and every other cluster is on
      - 62,857
      - 33
 
-The 33 clusters hold 726 cells, 66 of them flops, and 86.6 um2, which is
+The 33 clusters hold 759 cells, 66 of them flops, and 88.0 um2, which is
 0.7% of the placed cell area of release 1.0 and raises the utilization by
-0.2 points. In the next layout a script places them after the first global
+0.2 points. In the grade's layout a script places them after the first global
 placement, each at the centre of an equal share of its unit's cells, and
 before the scan chains are stitched, so that their flops join the chains by
 location like every other flop. The spare logic cells and their nets are set
 ``dont_touch``, so that timing repair, buffer removal and hold repair leave
 them, and detailed placement legalizes them with the rest. The spare flops
 are left free, because a ``dont_touch`` flop stops the tree builder. Because they serve no function until
-a change uses them, the next layout's checks must accept them as stated
+a change uses them, the layout's checks must accept them as stated
 exceptions.
 
 Release 1.1 recovery
@@ -1445,6 +1454,365 @@ stated as a result. Each counterexample is also a testbench case.
    of the previous lookup, which was looked up a second time, while the
    parked request was never looked up again. The stalls run with seed 13
    and the random run with seed 14 reach this case at 24 walk entries.
+
+1,100 MHz grade
+---------------
+
+Release 2.0 is a faster speed grade of the block. The frozen RTL of release
+1.0 is synthesized and laid out again with ``clk`` at 0.909 ns (1,100 MHz)
+and signed off as the level ``mizzen_prq_1100``. The RTL, the testbench, the
+ports, the pin order and the names of the clocks and modes stay as they
+are, and so do the cycle counts of section Timing budget: one request and
+one completion every two cycles, at most 7 cycles from a walk response to
+TX, and the fence check with its table update in one cycle. The grade is
+timed with the derived SRAM views (section SRAM timing views) from its
+first step on, synthesis included.
+
+The grade builds in ``build/flow1100``, and ``make grade-TARGET`` runs any
+target of the Makefile there with the grade's constraints, layout settings
+and outline, at six threads. Its synthesis, results, reports and scratch
+files never meet those of releases 1.0 to 1.2 in ``build/flow``, so the two
+can be built side by side. Only the derived SRAM views serve both. They are
+made once, in ``build/flow/macro_views``, before either build starts.
+
+The grade is closed by physical design: synthesis at the new clock within
+the area that the outline allows, SLVT on the critical cones, placement,
+repair after placement and the SRAM clock taps. The RTL is changed for the
+grade only if three well-founded physical attempts leave a path failing and
+its report shows the logic depth as the cause. Such a change is a patch that
+``make`` applies to a copy of the RTL, as for an ECO. It must keep the cycle
+behaviour of every port, pass the testbench, equivalence and mutants on that
+copy, and it gets the design review of an architectural change.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 0.909 ns (1,100 MHz)
+     - core, every memory
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz), as at 900 MHz
+     - register front end, asynchronous to ``clk``
+   * - ``clk`` and ``reg_clk`` in scan shift
+     - 10.0 ns (100 MHz), as at 900 MHz
+     - both driven by the tester
+
+Uncertainty (35 ps for setup, 10 ps for hold), the derates and the SS and FF
+corners are those of section Clocking and resets.
+
+The external delays are the requirements' figures in picoseconds. They do
+not scale with the period, because they are the neighbours' share of each
+path, so the block keeps what the shorter cycle leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - period (ps)
+     - external delay (ps)
+     - left inside (ps)
+     - after 35 ps uncertainty (ps)
+   * - RX, TX
+     - 909
+     - 445
+     - 464
+     - 429
+   * - walker, command
+     - 909
+     - 555
+     - 354
+     - 319
+   * - memory write
+     - 909
+     - 500
+     - 409
+     - 374
+   * - register
+     - 4,000
+     - 2,000
+     - 2,000
+     - 1,965
+
+The walker and command ports leave the least, 319 ps for the wire from the
+pin and one flop. Two port paths hold more logic than that, and they are
+the ports at risk: ``mem_wr_ready`` reaches the enable of the drain's first
+clock gate through 6 cells, and ``rx_ready`` leaves the core reset
+synchronizer through 5 (run 32). In scan shift every port keeps 3.0 ns in
+and 3.0 ns out of the 10 ns period, which leaves 6,965 ps inside after the
+uncertainty.
+
+The register handshake crossing is bounded to one core period, 909 ps, in
+both directions. So are the core reset ``rst_n`` into its synchronizer and,
+in the functional mode, the scan ports. ``reg_rst_n`` stays bounded to one
+period of its own clock, 4.0 ns. The crossing and the two resets have no
+hold check, as at 900 MHz.
+
+Guard bands
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner and modes
+     - margin
+     - judged by
+   * - setup of the SRAM path groups: SRAM read data to register, register
+       to SRAM inputs, SRAM to SRAM
+     - SS, both modes
+     - at least 45 ps
+     - sign-off, and ``make paths`` by path group
+   * - setup of every other path group
+     - SS, both modes
+     - 0 ps or more
+     - sign-off
+   * - hold of every path group
+     - FF and SS, both modes
+     - 10 ps, the repair margin, on the flow's routed timing; 0 ps or more
+       in sign-off
+     - the flow's routed check, sign-off
+
+The SRAM path groups keep 5% of the period, 45 ps, because the SRAM models
+are typical only and carry a 10% derate. The kit's LVT flop slows by a
+factor of 1.42 from TT to SS. A macro that slowed the same way would read
+its data about 70 ps later than timed (218 ps x 1.42 = 310 ps against
+218 ps x 1.10 = 240 ps). At 900 MHz the 200 ps of slack of these groups
+covered this. Their figures are estimates.
+
+The flow repairs setup on its own timing to 50 ps. That holds the SRAM
+guard band with 5 ps to spare for the difference between the flow's timing
+and sign-off's, and gives every other group the same margin. Hold is
+repaired to the 10 ps margin on global routes, and routed hold can come out
+below that figure, so the SRAM inputs that routing leaves under the margin
+are mended on the routed database by the delay-cell stage of release 1.2
+(section Release 1.2 timing ECO). ``make grade-layout`` runs that stage
+after the flow, with every cell of the layout held in place.
+
+Outline
+~~~~~~~
+
+The outline is derived as in section Floorplan: the smallest 2:1 die whose
+core, 2.16 um inside it, holds the standard cells, the spare cells and the
+macros at 52% starting utilization, with sides in whole rows of 0.27 um. The
+grade's synthesis, at its own clock with the derived SRAM views and at high
+effort, gave 61,024 cells of 9,892.7 um2 by LEF size. The grade's committed
+outline records these figures (``make grade-outline``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized cells, 61,024
+     - 9,892.7
+   * - spare cells, 33 clusters (section Spare cells)
+     - 88.0
+   * - macros, 17
+     - 9,996.3
+   * - all
+     - 19,977.0
+   * - core needed at 52%
+     - 38,417.3
+
+The smallest die that holds this is 284.04 x 142.02 um (40,339 um2). Its
+core of 279.72 x 137.70 um (38,517 um2) is used to 51.9%. The next smaller
+2:1 die, 283.50 x 141.75 um, has a core of 38,368 um2, which is 49 um2 short.
+The grade's die is therefore exactly release 1.0's.
+
+The die must also lie within the 42,831 um2 (292.68 x 146.34 um) held for
+the block since RTL freeze. That die has a core of 40,953 um2, so at 52% it
+leaves about 11,200 um2 for synthesized cells beside the spare cells and
+macros. This is about 12% more than release 1.0 synthesized. A synthesis
+that needs more stops at the outline step, before the floorplan. Placement,
+threshold swaps and repair after placement, which do not count in the
+starting utilization, are what reach the clock.
+
+Macro groups, pin order, pin layers, the power grid and the bump sites are
+those of section Floorplan.
+
+Pins
+~~~~
+
+The grade keeps release 1.0's ports and pin order, with the same edge and
+layers, and its sign-off configuration holds both against release 1.0's
+final layout. That check compares names, edge and sequence, not positions,
+so the grade takes its own pin positions. They are placed by the block's
+rule: spread evenly along the south edge from 2 um inside each corner, each
+moved to the nearest track of its layer. The die and the pin order are
+release 1.0's, so every pin lands at release 1.0's position. The offset of
+each pin against release 1.0 is 0 um.
+
+The grade still hands over its own abstract, and its pin positions follow
+its outline. A die one row larger would move the pins at the east end by
+0.54 um, more than two mean pin pitches, so Mizzen-PRQ integration notes
+give the offsets for every layout of the grade.
+
+Spare cells
+~~~~~~~~~~~
+
+The section Spare cells applies to this layout. The grade carries its 33
+clusters (759 cells, 66 of them flops, 88.0 um2), one for every started
+2,500 cells of each unit in release 1.0's synthesis. A script places them
+after the first global placement, before the scan chains are stitched, and
+their flops join the chains by location. Their area counts in the outline
+and in the starting utilization. The cells check holds every spare cell to
+its cluster and leaves the spares out of the SLVT and hold-buffer shares.
+
+SRAM clock taps
+~~~~~~~~~~~~~~~
+
+Each SRAM clock pin leads the mean clock arrival at the flops that exchange
+data with its macro. The macro's internal edge comes 40 ps after the pin's,
+so a lead of *L* puts that edge *L* - 40 ps ahead of the flops. The read
+data then gains that much setup, and the inputs lose that much setup and
+gain as much hold. Release 1.0 leads by about 52 ps at SS and 13 to 25 ps
+at FF (run 32), because tree delays shrink at FF and the latency does not.
+
+The grade sets the lead at SS only, macro by macro, from a table in its
+clock script. The tap is chosen as in section Clocking and resets, but
+aimed at SS alone, and the lead at FF follows from that choice. The skew
+target of 80 ps, with the latency counted, must hold at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - lead at SS (ps)
+     - internal edge ahead of the flops at SS (ps)
+   * - request records
+     - ``u_complete/u_record_high.u_macro``,
+       ``u_complete/u_record_low.u_macro``
+     - 70
+     - 30
+   * - waiter links
+     - ``u_complete/u_link.u_macro``
+     - 55
+     - 15
+   * - completion store
+     - ``u_cpl_queue/u_store_*.u_macro``
+     - 65
+     - 25
+   * - queue store
+     - ``u_queue_store/*``, all eight
+     - 65
+     - 25
+   * - fenced responses
+     - ``u_fence/u_store_*.u_macro``, read and write clocks
+     - 60
+     - 20
+   * - open groups
+     - ``u_group_tracker/u_table_*.u_macro``
+     - 50
+     - 10
+
+A macro whose read data binds and whose inputs have setup to spare leads by
+more, which also takes hold at FF off its short input paths. The request
+records lead most, because their read data into the walk table's park-list
+gate is the worst path of release 1.0 at this clock (run 43, below). The
+open-group table keeps about the released lead. Its input cone and its read
+cone are both under the 45 ps guard band in run 43 (+39.8 and +8.7 ps), and
+a lead moves time from one to the other. The two sum to 48.5 ps against the
+90 ps that two guard bands need, so no lead closes both, and these cones
+are closed by placement and thresholds.
+
+Thresholds and other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LVT stays the base flavour, for flops and the clock tree. SLVT is used only
+on the critical cones, those that fail at 0.909 ns, and on at most 35% of
+the cells, counted without the spare cells. Release 1.0 has SLVT on 0.6% of
+its cells (run 32). The scan flop ``SDFHx1`` is about 19% faster in SLVT
+than in LVT at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - judged by
+   * - ``clk`` skew across flops and SRAM clock pins, latency included
+     - 80 ps at SS and FF
+     - the clock report
+   * - insertion delay
+     - 350 ps
+     - the clock report
+   * - hold buffers
+     - under 10% of the cell area
+     - the clock report and the cells check
+   * - SLVT cells
+     - at most 35% of the cells, critical cones only
+     - the cells check
+   * - starting utilization
+     - 52%
+     - the cells check
+   * - die area
+     - at most 42,831 um2
+     - sign-off (``die_area_um2``)
+   * - static drop
+     - at most 3% per rail
+     - sign-off
+
+Power rises with the clock, so the static drop is measured again on the
+grade's layout, with the macros at their stated figures. The drop and power
+figures rest on the abstract SRAM models and are estimates.
+
+Timing before the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets above were set from the released layouts timed at the new
+clock before any change, as sign-off times them, with the grade's
+constraints and the derived SRAM views, setup at SS and hold at FF in the
+functional mode. Run 43 times release 1.0's layout and run 44 release 1.2's.
+
+.. list-table:: Worst setup slack at SS of the paths to close, release 1.0's layout at 0.909 ns
+   :header-rows: 1
+
+   * - path
+     - path group
+     - slack (ps)
+     - run
+   * - request records' read data into the walk table's park-list gate
+     - SRAM read data to register
+     - -46.1
+     - run 43
+   * - drain's staged write address (``u_drain/stage_addr``), 30 cells
+     - register to register
+     - -26.1
+     - run 43
+   * - ``mem_wr_ready`` into the drain's first clock gate
+     - input to register
+     - -18.2
+     - run 43
+   * - ``rx_ready`` from the core reset synchronizer
+     - register to output
+     - +28.6
+     - run 43
+   * - open-group table, input cone
+     - register to SRAM inputs
+     - +39.8
+     - run 43
+   * - open-group table, read cone
+     - SRAM read data to register
+     - +8.7
+     - run 43
+
+In run 43, 44 endpoints fail setup, and 262 endpoints fail hold at FF, all
+of them SRAM inputs, the worst by -32.2 ps. Both open-group cones meet setup
+but not the 45 ps guard band. Run 44 fails setup by -110.9 ps at 3,322
+endpoints, because the RVT swaps of release 1.1's recovery slowed the paths
+that release 1.0 had closed, and ``rx_ready`` by -53.0 ps. The grade
+therefore starts from release 1.0's RTL and a new layout, not from release
+1.2's database. The drain's staged address lies wholly within ``u_drain``
+and touches no SRAM pin, so moving the drain gains nothing and SLVT on its
+cone is the fix. The section Limiting paths gives an RTL change for that
+path, which the grade does not take while the RTL stays frozen.
 
 Changes from the reviewed plan
 ------------------------------

@@ -9,7 +9,10 @@ pin with its 40 ps of internal latency. Overflow is that of the global router
 against the full track capacity. Area is the standard cell area without fill,
 decap and taps. Runs 35 to 38 are ECOs on the layout of run 34
 (release 1.0): they route only the nets that changed, so they give no
-overflow figure. Run 40 times release 1.1 again with the SRAMs' derived
+overflow figure. Runs 43 and 44 time released layouts with the 1,100 MHz
+grade's constraints, and runs 45 to 50 are the grade's own layouts, whose
+overflow is 0 against the full track capacity (one to four gcell edges over
+the adjusted capacity, each with free tracks). Run 40 times release 1.1 again with the SRAMs' derived
 views, and run 41 is the ECO of release 1.2 on it; their setup and hold are
 the ECO's own check on the flow's extraction, with the derived views, and
 their skew was not taken on the flow's timing (the clock report gives 45.7
@@ -541,6 +544,102 @@ and 35.7 ps for run 41).
      - 12,368
      - 1.6 %
      - Release 1.2: the layout of run 41, built again from a clean clone
+   * - 43
+     - release 1.0's layout (run 32) timed with the grade's constraints; no layout change
+     - -46.1 ps (sign-off)
+     - --
+     - -32.2 ps (sign-off)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Runs 43 and 44: release 1.0 and 1.2 under the grade's constraints
+   * - 44
+     - release 1.2's layout (run 41) timed with the grade's constraints; no layout change
+     - -110.9 ps (sign-off)
+     - --
+     - +9.2 ps (sign-off)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Runs 43 and 44: release 1.0 and 1.2 under the grade's constraints
+   * - 45
+     - grade: final report (release 1.0's settings at 909 ps)
+     - +45.4 ps
+     - 0
+     - +1.2 ps
+     - 43.4 / 27.1 ps
+     - 0
+     - 0
+     - 71,409
+     - 12,505
+     - 3,988, 2.7 %
+     - Runs 45 to 47: the first layouts of the 1,100 MHz grade
+   * - 46
+     - grade: final report (spare cells, tap table at SS)
+     - +45.1 ps
+     - 0
+     - +1.0 ps
+     - 46.7 / 32.1 ps
+     - 0
+     - 0
+     - 72,369
+     - 12,615
+     - 4,075, 2.7 %
+     - Runs 45 to 47: the first layouts of the 1,100 MHz grade
+   * - 47
+     - grade: final report (hold to 20 ps, setup to 50 ps); set aside
+     - +60.3 ps
+     - 0
+     - +16.7 ps
+     - 56.0 / 25.1 ps
+     - 0
+     - 0
+     - 87,812
+     - 13,736
+     - 18,294, 10.1 %
+     - Runs 45 to 47: the first layouts of the 1,100 MHz grade
+   * - 48
+     - grade: final report and ECO stage (hold to 10 ps, setup to 50 ps)
+     - +60.8 ps
+     - 0
+     - +10.1 ps
+     - 56.1 / 25.6 ps
+     - 0
+     - 0
+     - 71,994 before the ECO
+     - 12,566 before the ECO
+     - 3,706, 2.5 % before the ECO
+     - Runs 48 to 50: the grade's layout
+   * - 49
+     - grade: as run 48 with the spare gates tied open
+     - +56.8 ps
+     - 0
+     - +10.0 ps
+     - --
+     - 0
+     - 0
+     - 72,531 before the ECO
+     - 12,609 before the ECO
+     - 3,865, 2.5 % before the ECO
+     - Runs 48 to 50: the grade's layout
+   * - 50
+     - grade: as run 49 with up to four tap delay buffers; GDS, hand-off views (release 2.0)
+     - +55.8 ps
+     - 0
+     - +10.0 ps
+     - 39.3 / 27.8 ps
+     - 0
+     - 0
+     - 72,650
+     - 12,619
+     - 3,966, 2.6 %
+     - Runs 48 to 50: the grade's layout
 
 Sign-off runs
 -------------
