@@ -85,7 +85,7 @@ FLOW_INPUTS := $(FLOW_CONFIG) $(OUTLINE) flow/pin_order.txt $(FUNC_SDC) \
   $(addprefix flow/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_done.tcl)
 
 .PHONY: synth gate-report gate-report-fails outline pin-order floorplan place check-flow check-floorplan \
-  check-floorplan-fails picture flow-ci cts global-route route final gds handoff handoff-build handoff-views handoff-checks \
+  check-floorplan-fails picture picture-layout grade-picture flow-ci cts global-route route final gds handoff handoff-build handoff-views handoff-checks \
   lef-check lef-check-fails liberty-budget liberty-budget-fails
 
 # Synthesis and the cells of each unit
@@ -303,12 +303,22 @@ check-floorplan-fails:
 # Pictures: the routed layout with its units and macros named, and the placement by unit
 PICTURE_ENV = $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.3
 
-picture:
-	mkdir -p doc
-	$(PICTURE_ENV) LAYOUT_DEF=$(RESULTS)/6_final.def PICTURE=doc/layout.png openroad -exit -no_init \
-	  flow/picture_final.tcl
+LAYOUT_PICTURE ?= doc/layout.png
+PICTURE_DEF ?= $(RESULTS)/6_final.def
+
+picture: picture-layout
 	$(PICTURE_ENV) LAYOUT_DEF=$(RESULTS)/3_3_place_gp.def PICTURE=doc/placement.png openroad -exit -no_init \
 	  flow/picture.tcl
+
+picture-layout:
+	mkdir -p doc
+	$(PICTURE_ENV) LAYOUT_DEF=$(PICTURE_DEF) PICTURE=$(LAYOUT_PICTURE) openroad -exit -no_init \
+	  flow/picture_final.tcl
+
+# The grade's routed layout after its ECO stage
+grade-picture:
+	$(MAKE) --no-print-directory $(GRADE_VARS) picture-layout LAYOUT_PICTURE=doc/layout_1100.png \
+	  PICTURE_DEF=$(GRADE_RESULTS)/6_final.def
 
 # Worst path of each path group in each mode, setup at SS and hold at FF and SS, on a finished layout
 # with sign-off's own database, parasitics and views. The timer is OpenROAD's, which sign-off runs.

@@ -173,6 +173,12 @@ release 1.0, synthesized and laid out again in ``build/flow1100``
 its budgets and targets, and the run records *Runs 43 and 44*, *Runs 45 to
 47* and *Runs 48 to 50* give how they were met. Its layout is run 50.
 
+.. image:: layout_1100.png
+   :width: 640
+
+The picture is run 50's routed layout (``make grade-picture``), with the
+cells coloured by unit and the macros labelled as in the README.
+
 * Synthesis at the grade's clock, at high effort with the derived SRAM
   views: 61,041 cells, 9,892.7 um2 by LEF size (1% less than release 1.0).
 * Release 1.0's die (284.04 x 142.02 um) at 51.9% starting utilization,
