@@ -1075,6 +1075,182 @@ release 1.1's within 1.1 ps, and every interface keeps its margin
 (``make liberty-budget``: RX out 157.8 ps, write port in 140.6 ps at SS,
 the smallest).
 
+Release 2.0 (1,100 MHz grade)
+-----------------------------
+
+Release 2.0 is the block at 1,100 MHz. Release 1.0's RTL is synthesized and
+laid out again with ``clk`` at 0.909 ns (Mizzen-PRQ specification, section
+1,100 MHz grade). Its function, ports, pin order, registers, resets and scan
+are release 1.0's, and so is every rule of this document. It is in progress
+and not signed off yet, so release 1.2 stays the release to integrate at
+900 MHz. Release 2.0 is a new layout with views of its own, so take all of
+its views together and mix none of them with an earlier release's.
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The outline is 284.04 x 142.02 um (40,339 um2), exactly release 1.0's, and
+you place each copy as in section Placement: unrotated, with its south edge
+against the IOMMU core. The grade's outline is derived again from its own
+synthesis at 52% starting utilization, and it comes out at release 1.0's
+die. The pins keep release 1.0's order, edge and layers and are placed by
+the same rule, so every pin lies where release 1.0's does. The offset of
+each pin against release 1.0 is 0 um, and the pin figures of section Pins
+hold for release 2.0 unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface, west to east
+     - pins
+     - offset against release 1.0 (um)
+   * - memory write
+     - 349
+     - 0
+   * - register
+     - 77
+     - 0
+   * - scan
+     - 33
+     - 0
+   * - command
+     - 139
+     - 0
+   * - clocks and resets
+     - 4
+     - 0
+   * - RX
+     - 262
+     - 0
+   * - walker request
+     - 130
+     - 0
+   * - walker response
+     - 130
+     - 0
+   * - TX
+     - 258
+     - 0
+
+The power grid, its M9 supply straps and the bump sites of section Power
+grid are release 1.0's as well, so a top floorplan made for release 1.0 or
+1.2 needs no change of position, pin access or bumps.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional mode
+     - scan shift
+   * - ``clk``
+     - 1,100 MHz (909 ps)
+     - 100 MHz (10 ns), from the tester
+   * - ``reg_clk``
+     - 250 MHz (4.0 ns)
+     - 100 MHz (10 ns), from the tester
+
+``clk`` and ``reg_clk`` stay asynchronous to each other. Balance ``clk``
+and ``reg_clk`` against the block's registers as section Clocks describes,
+at SS and at FF. Release 2.0's insertion delay comes from its own clock
+tree and is given in its clock report and Liberty models, so balance the top
+again for this release rather than reuse release 1.0's figures.
+
+Inside the block each SRAM clock pin leads the flops that exchange data
+with its macro by a lead set at SS for each macro, from 50 ps for the
+open-group table to 70 ps for the request records. The lead at FF follows
+from the tree. The clock report lists the table, and there is nothing for
+you to do about the SRAMs.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are those of section Port budgets, in picoseconds, and
+the minimum external delay is still 0 ps on every port. Your part of each
+path is therefore unchanged, and the block keeps what the shorter period
+leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - period (ps)
+     - your part (ps)
+     - block's part (ps)
+     - block's part after 35 ps uncertainty (ps)
+   * - RX, TX
+     - 909
+     - 445
+     - 464
+     - 429
+   * - walker, command
+     - 909
+     - 555
+     - 354
+     - 319
+   * - memory write
+     - 909
+     - 500
+     - 409
+     - 374
+   * - register
+     - 4,000
+     - 2,000
+     - 2,000
+     - 1,965
+
+In scan shift every port still has 3.0 ns in and 3.0 ns out of the 10 ns
+period. ``rst_n`` and, in the functional mode, the scan ports are bounded
+to one ``clk`` period (909 ps), and ``reg_rst_n`` to one ``reg_clk`` period
+(4.0 ns). The drive and load of every port are as in section Port budgets.
+
+Power
+~~~~~
+
+Power rises with the clock. One copy takes 97.9 mW at TT with the
+workload, and the worst static drop is 2.10% on VDD and 1.77% on VSS (at the fence's store) against the block's limit
+of 3% per rail. Both rest on the abstract SRAM models and are estimates.
+See the release record, Mizzen-PRQ releases, for these figures and the run
+that gave them. The drop limit is this level's alone, as in section Power
+grid, and the drop outside the block comes on top of it.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views of release 2.0 will be in ``handoff/release-2.0``, built from
+the grade's routed layout in its own build folder. They carry the same
+files as the other releases, and each is the grade's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mizzen_prq.lef``
+     - abstract view: the outline, every signal pin on the south edge in
+       release 1.0's positions, the supply pins on M9 and obstructions on
+       every layer
+   * - ``mizzen_prq_ss.lib``
+     - timing model at SS (0.63 V, 100 C), built with the SRAMs' 40 ps
+       internal clock latency
+   * - ``mizzen_prq_ff.lib``
+     - timing model at FF (0.77 V, 0 C), built with the same latency
+   * - ``mizzen_prq_func.sdc``, ``mizzen_prq_shift.sdc``
+     - the constraints of each mode as timed on the routed layout, ``clk``
+       at 909 ps in the functional mode
+   * - ``mizzen_prq_pin_order.txt``
+     - the south edge pin order from west to east with each pin's layer,
+       the same as release 1.0's
+   * - ``mizzen_prq_clock.rpt``
+     - insertion delay and skew of each clock per flop group and per SRAM
+       clock pin, at SS and FF, with the grade's tap table
+   * - ``MANIFEST``
+     - name, size and SHA-256 of ``mizzen_prq.gds``, ``mizzen_prq.spef``
+       and the final netlist ``mizzen_prq.v``, with the commit of the
+       layout
+
 Open items
 ----------
 

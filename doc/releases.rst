@@ -179,6 +179,18 @@ its budgets and targets, and the run records *Runs 43 and 44*, *Runs 45 to
 The picture is run 50's routed layout (``make grade-picture``), with the
 cells coloured by unit and the macros labelled as in the README.
 
+Level ``mizzen_prq_1100`` is signed off: ``make grade-signoff
+SIGNOFF_ARGS=--release`` on run 50 ended SIGNOFF PASS with 32 checks passed
+(antenna and levels not applicable), rebuilt, frozen (ports and pin order
+of release 1.0), goals, faults and record included, and the project's own
+checks passed (four-state run, scan shift of 16 chains with the 66 spare
+flops, cells check, clock check with the tap table). Sign-off's figures:
+setup +58.3 ps, hold +9.0 ps (FF), power 97.94 mW at TT with the workload
+(2.41 mW leakage, 83.15 mW of it the SRAMs' stated figures), static drop
+VDD 2.10% and VSS 1.77%, 12,639 um2 of cells, 660 mm of wire. The run of
+``make signoff`` that builds and signs off all four levels from a clean
+checkout has not been made, so release 2.0 has no release run yet.
+
 * Synthesis at the grade's clock, at high effort with the derived SRAM
   views: 61,041 cells, 9,892.7 um2 by LEF size (1% less than release 1.0).
 * Release 1.0's die (284.04 x 142.02 um) at 51.9% starting utilization,

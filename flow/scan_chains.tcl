@@ -10,13 +10,8 @@ set spare_layout [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) 
 set spare_flops {}
 if {$spare_layout} {
   source [file join [file dirname [info script]] spare_list.tcl]
-  foreach entry [spare_cluster_names [read_spare_clusters $spare_list_file]] {
-    lassign $entry cluster unit clock
-    foreach cell [spare_cells $spare_mix $cluster] {
-      if {[lindex $cell 2] eq "flop"} {
-        dict set spare_flops [lindex $cell 0] $clock
-      }
-    }
+  dict for {name entry} [spare_flops_of $spare_list_file $spare_mix] {
+    dict set spare_flops $name [lindex $entry 0]
   }
 }
 set spare_chained 0

@@ -91,3 +91,17 @@ proc spare_cluster_names {clusters} {
   }
   return $names
 }
+
+# Return each spare flop of a cluster list with its clock and the gate it sits behind
+proc spare_flops_of {path mix} {
+  set flops {}
+  foreach entry [spare_cluster_names [read_spare_clusters $path]] {
+    lassign $entry cluster unit clock
+    foreach cell [spare_cells $mix $cluster] {
+      if {[lindex $cell 2] eq "flop"} {
+        dict set flops [lindex $cell 0] [list $clock ${cluster}_gate]
+      }
+    }
+  }
+  return $flops
+}

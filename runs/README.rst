@@ -769,3 +769,25 @@ a dash marks a figure that was not kept.
      - none at any level; releases 1.0 and 1.1 again with 31 and 32
        passed, release 1.2 with 32, rebuilt, frozen, goals, faults and
        record included
+   * - 48 (level ``mizzen_prq_1100``, ``--only timing``, then a full run)
+     - FAIL
+     - +62.3 ps
+     - +8.0 ps (FF)
+     - --
+     - equiv: 34 spare flops whose gate never opens left undecided; the
+       full run was stopped after power, every check to then passing
+   * - 50 (level ``mizzen_prq_1100``, commit 6f69217's record run: bench,
+       size, placement, routing, power, slack, sdc, exceptions and
+       constrained with ``--record``)
+     - PARTIAL
+     - +58.3 ps
+     - +9.0 ps (FF)
+     - --
+     - none; wrote the level's rows of ``runs/signoff.csv``
+   * - 50 (level ``mizzen_prq_1100``, commit 6f69217, with ``--release``)
+     - PASS
+     - +58.3 ps
+     - +9.0 ps (FF)
+     - 24.0 ps
+     - none; 32 passed, rebuilt, frozen, goals, faults and record
+       included; own checks passed

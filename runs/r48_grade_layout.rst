@@ -98,3 +98,44 @@ the TIEHI cell that drives it, which broke sign-off's netlist reading
 (``Cannot add cell spare_cmd_0_high because a signal with the same name was
 already created``); the net is now ``spare_*_enable``, and run 50 is the
 layout with that name.
+
+Sign-off of run 50
+------------------
+
+First the main figures were recorded (``signoff run
+signoff/mizzen_prq_1100.toml --only bench,size,placement,routing,power,slack,sdc,exceptions,constrained --record``),
+since a release run compares them with ``runs/signoff.csv`` and cannot
+record them itself. Then ``make grade-signoff SIGNOFF_ARGS=--release`` at
+eight threads, in 35 minutes. Excerpt::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       (ports and pin order against release 1.0's final DEF)
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed   drop/VDD 2.1024 %, drop/VSS 1.7703 % at u_fence/u_store_hi.u_macro
+  PASS  drc          3 of 3 items passed
+  PASS  faults       3 of 3 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS mizzen_prq_1100: 32 passed; not applicable: antenna, levels
+  fourstate: PASS no unknown control output in 1450 core and 398 register cycles
+  scan shift: PASS 16 chains, 19016 flops (66 spare), 256 bits each
+  cells check: PASS utilization 59.0%, starting 51.9%, SLVT 11.6%, hold buffers 2.61%
+  clock check: PASS at slow, clk skew 43.5 insertion 274.8 ps, reg_clk skew 3.7 insertion 105.2 ps
+  clock check: PASS at fast, clk skew 25.9 insertion 171.1 ps, reg_clk skew 3.0 insertion 60.3 ps
+
+By path group (``make macro-timing`` on the sign-off run's parasitics),
+setup at SS: input to register +58.3, register to register +79.7, register
+to output +156.0, SRAM read data +69.1, SRAM inputs +95.1, SRAM to SRAM
++266.6 ps; hold at FF +10.6, +12.6, +40.3, +180.2, +9.0 and +250.6 ps, with
+five SRAM inputs and ten scan paths under 10 ps and none under 0. No
+setup endpoint fails, and the named paths of the timing budget (``make
+cones`` on the sign-off run) read: the request records into the walk
+table's park-list gate +118.2 ps, the fence loop +129.0 ps,
+``mem_wr_ready`` into the drain's first gate +67.8 ps, ``rx_ready`` from the
+core reset synchronizer +191.8 ps, the open-group table's input cone
++95.1 ps and read cone +129.9 ps, the drain's staged address +102.7 ps, and
+the walk response to TX +336.9 ps (response register) and +284.1 ps (TX
+beat to the port). Power
+97.94 mW at TT with the workload, 2.41 mW of it leakage. The frozen check
+counts the grade's changes against release 1.0's layout as well (10,317
+cells added, 9,389 removed, 33,602 resized, 62,740 moved), which it records
+and does not judge, since only ports and pin order are kept.
