@@ -743,7 +743,11 @@ run 41's sign-off run and the deck with ``--seed 2`` to ``--seed 10``
 checked 259 distinct windows, 60% of the die, with no marker outside the
 rules that stock blocks break too; the last three draws added 6, 7 and 5
 windows, and the other 176 windows have not been checked
-(``runs/drc_windows.rst``, section Release 1.2 (run 41)).
+(``runs/drc_windows.rst``, section Release 1.2 (run 41)). For release 2.0,
+run 50's release sign-off and the deck with ``--seed 2`` to ``--seed 4``
+checked 199 windows (46%) with no judged marker; the draws still added 55,
+36 and 21 windows, so the count has not stopped growing (section Release
+2.0 (run 50) of that record).
 
 Changes since release 1.1
 -------------------------

@@ -171,3 +171,53 @@ follow release 1.0's; the tool placed one window more here (259 against
 After ten draws 259 of the 435 windows (60%) have been checked, and the
 last three draws added 6, 7 and 5. The other 176 windows have not been
 checked.
+
+Release 2.0 (run 50)
+--------------------
+
+The grade's GDS of run 50 (sha256 52b9c3e90779...), drawn by its release
+sign-off run and by the deck alone with further seeds, each at two threads
+beside other work::
+
+  signoff run signoff/mizzen_prq_1100.toml --only drc --seed N -j 2 --out <folder>
+
+  $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
+    build/signoff/mizzen_prq_1100 <seed 2 folder> <seed 3 folder> <seed 4 folder>
+
+Every draw passed, with no marker outside the rules that stock blocks break
+too. The die is release 1.0's, but the windows fall otherwise than on
+releases 1.0 and 1.2, so the counts differ from theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new windows
+     - markers judged
+     - stock markers
+   * - release sign-off of run 50
+     - 87
+     - 87
+     - 0
+     - 87,415
+   * - ``--seed 2``
+     - 87
+     - 55
+     - 0
+     - 86,663
+   * - ``--seed 3``
+     - 86
+     - 36
+     - 0
+     - 88,358
+   * - ``--seed 4``
+     - 84
+     - 21
+     - 0
+     - 87,045
+
+After four draws 199 of the 435 windows (46%) have been checked, and each
+draw still added windows (55, 36, 21), so the count has not stopped growing.
+A fifth draw (``--seed 5``) was running when the session's time ran out and
+is not counted. The other 236 windows have not been checked.
