@@ -468,6 +468,18 @@ grade-layout: $(MACRO_VIEWS)
 grade-handoff-build:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) eco2-handoff-build
 
+# The rebuilt grade must be release 2.0 itself: its GDS (dates zeroed), SPEF and netlist hash as
+# release 2.0's manifest lists them
+RELEASE_2_0_MANIFEST ?= handoff/release-2.0/MANIFEST
+GRADE_CHECK_DIR := $(GRADE_BUILD)/release-check
+
+.PHONY: release-2.0-check release-2.0-check-fails
+release-2.0-check:
+	$(call release_check,2.0,$(GRADE_HANDOFF),$(RELEASE_2_0_MANIFEST),$(GRADE_CHECK_DIR))
+
+release-2.0-check-fails:
+	$(call release_check_fails,2.0,release-2.0-check,$(RELEASE_2_0_MANIFEST),$(GRADE_CHECK_DIR),RELEASE_2_0_MANIFEST)
+
 # Continuous integration, one target a step
 .PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early ci-grade-function \
   ci-grade-flow ci-grade-equiv ci-grade-early
@@ -564,6 +576,7 @@ signoff-chain:
 	$(MAKE) --no-print-directory release-1.0-check
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory release-1.2-check
 
 # The grade's sign-off and own checks, on its layout after the ECO stage; its frozen start is the
 # release 1.0 layout that the chain builds
@@ -572,6 +585,7 @@ grade-signoff:
 	  -D synthesis=$(GRADE_BUILD)/synth -D layout=$(GRADE_RESULTS) -D handoff=$(GRADE_HANDOFF) \
 	  -D start=$(RESULTS) -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory grade-own-checks
+	$(MAKE) --no-print-directory release-2.0-check
 
 grade-own-checks:
 	$(MAKE) --no-print-directory $(GRADE_VARS) fourstate

@@ -147,3 +147,13 @@ release-1.1-check:
 
 release-1.1-check-fails:
 	$(call release_check_fails,1.1,release-1.1-check,$(RELEASE_1_1_MANIFEST),$(ECO2_DIR),RELEASE_1_1_MANIFEST)
+
+# The rebuilt release 1.2 must be release 1.2 itself, checked after its level's sign-off
+RELEASE_1_2_MANIFEST ?= handoff/release-1.2/MANIFEST
+
+.PHONY: release-1.2-check release-1.2-check-fails
+release-1.2-check:
+	$(call release_check,1.2,$(ECO2_HANDOFF),$(RELEASE_1_2_MANIFEST),$(ECO2_DIR))
+
+release-1.2-check-fails:
+	$(call release_check_fails,1.2,release-1.2-check,$(RELEASE_1_2_MANIFEST),$(ECO2_DIR),RELEASE_1_2_MANIFEST)
