@@ -401,8 +401,11 @@ macro-timing: $(MACRO_VIEWS)
 # main cause, and the named paths of the timing budget, at SS in the functional mode
 CONE_DIR ?= $(BUILD)/cones
 
-.PHONY: cones
+.PHONY: cones cones-fails
 cones: $(MACRO_VIEWS)
+	@for needed in $(PATHS_SIGNOFF) $(PATHS_LAYOUT) $(PATHS_SPEF_SS); do \
+	  [ -e $$needed ] || { echo "cones: FAIL $$needed does not exist"; exit 1; }; \
+	done
 	rm -rf $(CONE_DIR)
 	mkdir -p $(CONE_DIR)
 	$(PATHS_ENV) LAYOUT=$(PATHS_LAYOUT) CONE_DIR=$(CONE_DIR) CONE_LIBS="$(call paths_libs,SS)" \
@@ -411,6 +414,32 @@ cones: $(MACRO_VIEWS)
 	  echo "cones: FAIL the report did not finish"; exit 1; }
 	@grep -q "^cones: done" $(CONE_DIR)/cones.log || { echo "cones: FAIL no verdict"; exit 1; }
 	@grep "^cones:" $(CONE_DIR)/cones.log
+
+# A missing sign-off folder, an endpoint report without its column header and a path report without
+# its slack section must each stop make cones
+CONES_BAD_REPORTS = tests/cases/cones_no_header.rpt:parse_end_report:"before the column header" \
+  tests/cases/cones_no_slack.rpt:worst_path:"the report has no slack"
+
+cones-fails:
+	rm -rf $(BUILD)/cones_bad
+	mkdir -p $(BUILD)/cones_bad
+	@if $(MAKE) --no-print-directory cones PATHS_SIGNOFF=$(BUILD)/cones_bad/missing \
+	  CONE_DIR=$(BUILD)/cones_bad/out > $(BUILD)/cones_bad/missing.log 2>&1; then \
+	  echo "cones-fails: a missing sign-off folder passed"; exit 1; \
+	fi
+	@grep "^cones: FAIL .*missing does not exist" $(BUILD)/cones_bad/missing.log || { \
+	  cat $(BUILD)/cones_bad/missing.log; echo "cones-fails: the missing folder did not fail on what it must"; exit 1; }
+	@for case in $(CONES_BAD_REPORTS); do \
+	  file=$${case%%:*}; rest=$${case#*:}; parser=$${rest%%:*}; expected=$${rest#*:}; \
+	  echo "source flow/path_groups.tcl; source flow/cone_parse.tcl; $$parser [read [open $$file]]" \
+	    > $(BUILD)/cones_bad/parse.tcl; \
+	  if tclsh $(BUILD)/cones_bad/parse.tcl > $(BUILD)/cones_bad/parse.log 2>&1; then \
+	    echo "cones-fails: $$file was parsed"; exit 1; \
+	  fi; \
+	  grep -m1 "$$expected" $(BUILD)/cones_bad/parse.log || { \
+	    cat $(BUILD)/cones_bad/parse.log; echo "cones-fails: $$file did not fail on what it must"; exit 1; }; \
+	done
+	@echo "cones-fails: the missing folder and the bad reports were rejected, as they must be"
 
 # A layout without SRAMs or functional outputs, whose groups match nothing; the same without its
 # SPEF; and a path report with a line that the parser does not know

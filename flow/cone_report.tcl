@@ -1,6 +1,7 @@
 # Failing cones and named paths
 
 source [file join [file dirname [info script]] path_groups.tcl]
+source [file join [file dirname [info script]] cone_parse.tcl]
 
 # Return the bank of an endpoint: a register's name without its bit, or a macro's instance
 proc bank_of {pin} {
@@ -11,21 +12,8 @@ proc bank_of {pin} {
 
 # Return the endpoints under a slack, with their slack, from an endpoint report of one group
 proc failing_ends {scratch group bound} {
-  set text [checks_text $scratch -path_delay max -digits 1 -path_group $group -group_path_count 100000000 \
-    -slack_max $bound -format end]
-  set ends {}
-  foreach line [split $text \n] {
-    set trimmed [string trim $line]
-    if {$trimmed eq "" || [regexp {^-+$} $trimmed] || $trimmed eq "No paths found."} continue
-    if {[regexp {^max_delay/setup group } $trimmed]} continue
-    if {[regexp {^Required\s+Actual$} $trimmed] || [regexp {^Endpoint\s+Delay\s+Delay\s+Slack$} $trimmed]} continue
-    if {[regexp {^(\S+) \(.+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $trimmed -> pin slack]} {
-      lappend ends [list $pin $slack]
-      continue
-    }
-    error "unparsed endpoint line: $line"
-  }
-  return $ends
+  return [parse_end_report [checks_text $scratch -path_delay max -digits 1 -path_group $group \
+    -group_path_count 100000000 -slack_max $bound -format end]]
 }
 
 # Return the pins or ports of a list of endpoint names
@@ -91,31 +79,6 @@ proc path_cause {path text span} {
     return [format "wire length (%.0f um across the rows)" $span]
   }
   return "logic depth ([dict get $path depth] cells)"
-}
-
-# Parse a report that may hold one path for each group, and return the worst path and its text
-proc worst_path {text} {
-  set parts {}
-  set part {}
-  foreach line [split $text \n] {
-    if {[string match "Startpoint:*" $line] && [llength $part]} {
-      lappend parts [join $part \n]
-      set part {}
-    }
-    lappend part $line
-  }
-  lappend parts [join $part \n]
-  set worst {}
-  set worst_text ""
-  foreach part $parts {
-    set path [parse_path_report $part]
-    if {![dict size $path]} continue
-    if {![dict size $worst] || [dict get $path slack] < [dict get $worst slack]} {
-      set worst $path
-      set worst_text $part
-    }
-  }
-  return [list $worst $worst_text]
 }
 
 # Read the views, the layout, its constraints and parasitics
