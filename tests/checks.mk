@@ -8,7 +8,7 @@ CELL_LIBS_fast = $(sort $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*
   $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_RVT_FF_nldm_2*.lib*))
 
 .PHONY: scan-shift scan-shift-fails cells-check cells-check-fails clock-check clock-check-fails clock-report \
-  spare-cells-fails
+  spare-cells-fails spare-drift spare-drift-fails
 
 # Spare cell clusters: a layout that carries them sets SPARE_CELLS = 1, and its checks then hold the
 # spares to the cluster list and take them as stated exceptions
@@ -163,6 +163,43 @@ spare-cells-fails:
 	    echo "spare-cells-fails: $$case was refused, but not on '$$expected'"; exit 1; }; \
 	done
 	@echo "spare-cells-fails: every bad cluster list was refused, as it must be"
+
+# Spare cluster drift on a finished layout: each cluster's move from where the placement step put it,
+# and each unit's farthest cell from its nearest own cluster, naming the units past SPARE_REACH um
+SPARE_DRIFT_LAYOUT ?= $(RESULTS)/6_final.odb
+SPARE_DRIFT_PLACED ?= $(BUILD)/results/asap7/$(DESIGN_NAME)/base/spare_cells.txt
+SPARE_DRIFT_DIR ?= $(BUILD)/spare_drift
+SPARE_REACH ?= 40
+
+spare-drift:
+	mkdir -p $(SPARE_DRIFT_DIR)
+	$(LAYOUT_ENV) LAYOUT=$(SPARE_DRIFT_LAYOUT) SPARE_PLACED=$(SPARE_DRIFT_PLACED) SPARE_REACH=$(SPARE_REACH) \
+	  SPARE_DRIFT_OUT=$(SPARE_DRIFT_DIR)/spare_drift.rst $(PNR) flow/spare_drift.tcl \
+	  > $(SPARE_DRIFT_DIR)/spare_drift.log 2>&1 || true
+	@grep "^spare drift:" $(SPARE_DRIFT_DIR)/spare_drift.log || true
+	@grep -q "^spare drift: done" $(SPARE_DRIFT_DIR)/spare_drift.log || { \
+	  tail -5 $(SPARE_DRIFT_DIR)/spare_drift.log; echo "spare drift: FAIL no verdict"; exit 1; }
+
+# A placement list that names a cluster the layout lacks, and a line that is not a placement, must
+# stop the drift report
+SPARE_DRIFT_CASES := missing_cluster:"has no cells in the layout" bad_line:"is not 'cluster unit clock"
+
+spare-drift-fails:
+	rm -rf $(BUILD)/spare_drift_bad
+	mkdir -p $(BUILD)/spare_drift_bad
+	@printf 'spare_walk_match_9 u_walk_match clk 100 10.00 10.00\n' > $(BUILD)/spare_drift_bad/missing_cluster.txt
+	@printf 'spare_walk_match_0 u_walk_match clk 100 10.00\n' > $(BUILD)/spare_drift_bad/bad_line.txt
+	@for entry in $(SPARE_DRIFT_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  if $(MAKE) --no-print-directory spare-drift SPARE_DRIFT_LAYOUT=tests/cases/scan_bad.def \
+	    SPARE_DRIFT_PLACED=$(BUILD)/spare_drift_bad/$$case.txt SPARE_DRIFT_DIR=$(BUILD)/spare_drift_bad/$$case \
+	    > $(BUILD)/spare_drift_bad/$$case.log 2>&1; then \
+	    cat $(BUILD)/spare_drift_bad/$$case.log; echo "spare-drift-fails: $$case passed"; exit 1; \
+	  fi; \
+	  grep -q "spare drift: FAIL .*$$expected" $(BUILD)/spare_drift_bad/$$case.log || { \
+	    cat $(BUILD)/spare_drift_bad/$$case.log; echo "spare-drift-fails: $$case failed, but not on '$$expected'"; exit 1; }; \
+	done
+	@echo "spare-drift-fails: both bad placement lists were refused, as they must be"
 
 # Hold buffers sorted by path class, with their hold slack in each mode at SS and FF, one session each,
 # with the SRAMs' derived timing views
