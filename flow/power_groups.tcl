@@ -2,11 +2,11 @@
 
 set stage $::env(POWER_STAGE)
 set data_dir $::env(POWER_DIR)
-set groups {clock_network clock_gates flops hold_buffers logic}
+set groups {clock_network clock_gates flops hold_buffers spare_cells logic}
 set flavours {RVT LVT SLVT}
 array set titles {
   clock_network "clock network" clock_gates "clock gates" flops "flops" hold_buffers "hold buffers"
-  logic "other logic" macros "macros" physical "taps, fill, decaps"
+  spare_cells "spare cells" logic "other logic" macros "macros" physical "taps, fill, decaps"
 }
 
 # Return the figures that a session left, or an empty dict
@@ -369,6 +369,11 @@ proc group_of {name kind} {
   switch $kind {
     macro { return macros }
     physical { return physical }
+  }
+  if {[string match $::env(POWER_SPARE_NAMES) $name]} {
+    return spare_cells
+  }
+  switch $kind {
     gate { return clock_gates }
     flop { return flops }
   }

@@ -2,7 +2,8 @@
 
 .PHONY: power-groups power-groups-fails
 
-# Power at TT by group with the sign-off workload's activity and the given parasitics, then leakage at SS.
+# Power at TT by group (the spare clusters' flops, gates and logic in a group of their own) with the
+# sign-off workload's activity and the given parasitics, then leakage at SS.
 # Every flavour's Liberty is read, so that a layout with RVT cells is priced in full. The SRAMs take
 # their derived views, whose power tables are the kit's.
 POWER_LAYOUT ?= $(RESULTS)/6_final.odb
@@ -19,7 +20,7 @@ power_libs = $(foreach vt,$(POWER_FLAVOURS),$(sort $(wildcard $(NLDM_DIR)/asap7s
 POWER_ENV = $(LAYOUT_ENV) SC_LEF="$(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
   LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_SDC) \
   POWER_LIMITS=$(POWER_LIMITS) POWER_SIGNOFF_TABLE=$(POWER_SIGNOFF_TABLE) POWER_REPORT=$(POWER_REPORT) \
-  POWER_DIR=$(POWER_DIR) POWER_HOLD_NAMES='hold*' POWER_ANNOTATED_MIN=95
+  POWER_DIR=$(POWER_DIR) POWER_HOLD_NAMES='hold*' POWER_SPARE_NAMES='spare_*' POWER_ANNOTATED_MIN=95
 
 # A session that stops still lets the report be written, and the report then says FAIL
 power-groups: $(MACRO_VIEWS)
