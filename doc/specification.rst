@@ -971,15 +971,30 @@ so an ``AO22x1`` with an ``INVx1`` on its select stands in for one.
 
 The two flops take their clock through their own gate, so they are already
 sinks of the clock tree. The gate's enable is tied high, so the flops load
-their low D inputs in every cycle and hold a known 0. A flop behind a gate
-that never opens keeps whatever value it powered up with, and sign-off's
-equivalence check cannot decide such a flop: with the enable tied low, 34
-of the 66 spare flops were left undecided (run record *Run 48: the grade's
-layout*). A change makes a register from them by rewiring their D inputs and
-the gate's enable, as the RTL's own registers are made, and needs no new
-clock cell. The outputs of the logic cells are left open, so the spare
-logic starts no timing path, and the spare flops start only shift paths and
-the paths into the next flop's scan input.
+their low D inputs in every cycle and hold a known 0. There are two reasons
+for this:
+
+* the design's: a spare flop that is clocked and loads a tied value holds a
+  known state, and it takes a new function by a metal change of its D and Q
+  alone. The gate, its enable and the clock stay as they are, and a change
+  that wants an enabled register rewires the enable as well, as the RTL's own
+  registers are made. No new clock cell is needed.
+* sign-off's: a flop behind a gate that never opens keeps whatever value it
+  powered up with, and sign-off's equivalence check cannot decide such a
+  flop. With the enable tied low, 34 of the 66 spare flops were left
+  undecided (run record *Run 48: the grade's layout*).
+
+The cost is the clock of the 66 flops and 33 gates in every cycle. On the
+grade's layout (run 50, ``make power-groups`` with sign-off's workload
+activity and typical parasitics, run record *Power by group on the release
+2.0 layout*) the 759 spare cells draw 0.156 mW at TT: 0.134 mW internal,
+0.021 mW switching and 0.001 mW leakage, 0.16% of the block's 97.94 mW. The
+clock buffers that reach the 33 gates are counted with the clock network and
+are not split out.
+
+The outputs of the logic cells are left open, so the spare logic starts no
+timing path, and the spare flops start only shift paths and the paths into
+the next flop's scan input.
 
 Each unit gets one cluster for every started 2,500 cells of its synthesis.
 That gives every unit at least one cluster of its own and keeps the spares
@@ -1663,6 +1678,105 @@ after the first global placement, before the scan chains are stitched, and
 their flops join the chains by location. Their area counts in the outline
 and in the starting utilization. The cells check holds every spare cell to
 its cluster and leaves the spares out of the SLVT and hold-buffer shares.
+
+Spare cluster drift
+^^^^^^^^^^^^^^^^^^^
+
+The clusters stay movable after the script places them, so the timed
+global placement that follows draws each one along with its scan-chain
+neighbours, and detailed placement and the ECO stage move them again.
+``make spare-drift`` measures the result on the grade's final layout (run
+50, after its ECO stage). For each cluster it gives the rectilinear distance
+from the point where the script placed it (the centre of its unit's share)
+to the mean of its 23 cells in the final layout, and the spread of those
+cells about that mean, in um between cell centres.
+
+=========================  ================  =============  =====  ======
+cluster                    placed at (x, y)  now at (x, y)  drift  spread
+=========================  ================  =============  =====  ======
+``spare_walk_match_0``     175.1, 62.3       174.5, 69.3      7.5     9.0
+``spare_walk_match_1``     211.4, 31.4       225.6, 4.7      41.0     6.5
+``spare_walk_match_2``     203.8, 66.6       230.3, 57.1     36.0     5.0
+``spare_walk_match_3``     178.4, 100.3      181.2, 93.4      9.8     2.7
+``spare_walk_match_4``     209.5, 85.7       215.9, 87.6      8.3     2.9
+``spare_walk_match_5``     200.9, 121.6      213.9, 123.5    14.8     2.3
+``spare_fence_0``          132.6, 34.6       131.7, 28.3      7.2     2.1
+``spare_fence_1``          133.3, 56.9       136.0, 67.5     13.3    10.7
+``spare_fence_2``          153.7, 36.8       161.7, 52.2     23.4     3.3
+``spare_fence_3``          164.8, 29.0       158.0, 47.9     25.6     2.4
+``spare_fence_4``          193.9, 42.2       199.8, 38.1     10.1     1.7
+``spare_group_tracker_0``  123.5, 89.4       147.7, 89.2     24.4    27.6
+``spare_group_tracker_1``  127.0, 121.4      122.8, 120.3     5.3     1.8
+``spare_group_tracker_2``  144.1, 105.2      153.3, 90.1     24.3     2.9
+``spare_group_tracker_3``  145.3, 127.4      157.9, 130.8    16.0     2.1
+``spare_regs_0``           45.4, 12.7        20.6, 2.6       34.9    13.5
+``spare_regs_1``           49.5, 32.0        18.4, 26.8      36.3    20.2
+``spare_regs_2``           77.0, 25.6        92.7, 15.2      26.2     3.0
+``spare_regs_3``           99.1, 26.9        91.2, 46.1      27.1     3.5
+``spare_drain_0``          24.4, 26.9        14.1, 31.8      15.2     3.2
+``spare_drain_1``          61.8, 28.9        63.2, 33.9       6.4     2.1
+``spare_drain_2``          105.4, 31.3       106.4, 8.6      23.7    21.6
+``spare_walker_if_0``      196.8, 11.3       200.0, 4.5       9.9     8.5
+``spare_walker_if_1``      205.5, 48.8       218.7, 44.8     17.1    10.6
+``spare_queue_store_0``    68.2, 60.6        59.3, 50.6      18.8     2.9
+``spare_queue_store_1``    112.8, 55.8       121.2, 60.2     12.9     4.6
+``spare_record_alloc_0``   220.2, 110.7      170.4, 125.6    64.8     2.8
+``spare_cpl_queue_0``      250.6, 53.1       267.0, 46.8     22.8     6.3
+``spare_egress_0``         239.8, 30.8       258.5, 4.2      45.3     3.0
+``spare_ingress_0``        145.1, 35.5       154.0, 44.8     18.2     2.2
+``spare_cmd_0``            121.3, 9.5        126.2, 14.2      9.6     2.3
+``spare_complete_0``       189.5, 41.1       187.3, 50.5     11.7     3.0
+``spare_reg_bridge_0``     80.4, 4.2         83.2, 3.1        3.8     3.1
+=========================  ================  =============  =====  ======
+
+The median drift is 17.1 um and the largest 64.8 um
+(``spare_record_alloc_0``). Each cluster's cells stay together: the widest
+spread is 27.6 um (``spare_group_tracker_0``).
+
+For each unit, the distance from each of its logic cells to the nearest
+cluster of its own gives the reach of a metal-only change in that unit: the
+farthest cell, the 90th percentile, and the cells farther than 40 um with
+their share. The last column gives the farthest cell's distance to the
+nearest cluster of any unit on the same clock, since a metal change may
+take any spare flop of its clock and any spare logic cell.
+
+=====================  ======  ========  =============  ==============  =============  =============
+unit                   cells   clusters  own, farthest  own, 90th pct.  beyond 40 um   any, farthest
+=====================  ======  ========  =============  ==============  =============  =============
+``prq_cmd``               799         1          138.3            24.6      30 (3.8%)           40.5
+``prq_complete``          608         1          154.6           103.9    368 (60.5%)           64.3
+``prq_cpl_queue``       1,969         1          201.8            68.8    339 (17.2%)           37.2
+``prq_drain``           7,709         3           54.5            37.8     523 (6.8%)           36.9
+``prq_egress``          1,355         1          149.5            43.5    227 (16.8%)           40.2
+``prq_fence``          10,554         5           72.6            41.7  1,301 (12.3%)           42.7
+``prq_group_tracker``   9,567         4          148.0            27.0     188 (2.0%)           34.9
+``prq_ingress``           881         1          128.9            50.9    424 (48.1%)           40.2
+``prq_queue_store``     2,428         2          117.0            35.5     174 (7.2%)           90.6
+``prq_record_alloc``    1,691         1          139.6            21.0       2 (0.1%)           27.2
+``prq_reg_bridge``        268         1           86.1            16.4       1 (0.4%)           86.1
+``prq_regs``            9,195         4           46.1            38.9     718 (7.8%)           36.9
+``prq_walk_match``     13,502         6          100.9            30.1     300 (2.2%)           36.9
+``prq_walker_if``       3,344         2          212.6            41.4    372 (11.1%)           37.3
+=====================  ======  ========  =============  ==============  =============  =============
+
+Every unit has cells more than 40 um from a cluster of its own: ``prq_cmd``
+(138.3 um, 30 cells), ``prq_complete`` (154.6 um, 368 cells),
+``prq_cpl_queue`` (201.8 um, 339 cells), ``prq_drain`` (54.5 um, 523 cells),
+``prq_egress`` (149.5 um, 227 cells), ``prq_fence`` (72.6 um, 1,301 cells),
+``prq_group_tracker`` (148.0 um, 188 cells), ``prq_ingress`` (128.9 um, 424
+cells), ``prq_queue_store`` (117.0 um, 174 cells), ``prq_record_alloc``
+(139.6 um, 2 cells), ``prq_reg_bridge`` (86.1 um, 1 cell), ``prq_regs``
+(46.1 um, 718 cells), ``prq_walk_match`` (100.9 um, 300 cells),
+``prq_walker_if`` (212.6 um, 372 cells). In most units these cells are a
+tail: at the 90th percentile only ``prq_complete`` (103.9 um),
+``prq_cpl_queue`` (68.8 um), ``prq_ingress`` (50.9 um), ``prq_egress`` (43.5
+um), ``prq_fence`` (41.7 um) and ``prq_walker_if`` (41.4 um) exceed 40 um.
+Counting the clusters of every unit on the same clock, the farthest cell of
+each unit lies within 43 um of one, except in ``prq_complete`` (64.3 um),
+``prq_queue_store`` (90.6 um) and ``prq_reg_bridge`` (86.1 um, whose
+``reg_clk`` cluster is the only one on its clock). A change in those places
+takes longer wires or an all-layer ECO. The table is in the run record
+*Spare cluster drift on the release 2.0 layout*.
 
 SRAM clock taps
 ~~~~~~~~~~~~~~~
