@@ -291,9 +291,13 @@ Model checking.
        chain. The SRAM views are derived once, before both. The chain keeps
        the eight threads that its manifests were made at, the grade takes
        six, and no sign-off starts during a detailed route.
-     - ``make signoff`` as written for the four levels, not yet run from a
-       clean checkout; the grade's own layout and sign-off in its folder,
-       run 50
+     - run 51, the release run of commit 9b8b545: ``make signoff
+       SIGNOFF_ARGS=--release`` from a clean checkout built the chain at
+       eight threads beside the grade at six and signed off all four
+       levels (SIGNOFF PASS, 31, 32, 32 and 32 passed) in 2 hours 20
+       minutes, each release equal to its manifest; the memory logged once
+       a minute peaked at 36,964 MiB used of 47 GiB, with the sign-offs of
+       ``mizzen_prq`` and ``mizzen_prq_1100`` side by side
    * - 26
      - A floor of 40 ps on every SRAM tap lead names no corner. Tree delays
        shrink at FF and the latency does not, so release 1.0 leads by about

@@ -3,8 +3,8 @@ Mizzen-PRQ releases
 
 Mizzen-PRQ is released as the routed layout of the block ``mizzen_prq``
 with its hand-off views. A release is named by its commit, because tags do
-not reach the main branch. Release 1.2 is the release to integrate, and
-release 2.0, the 1,100 MHz speed grade, is in progress. The release runs
+not reach the main branch. Release 1.2 at 900 MHz and release 2.0, the
+1,100 MHz speed grade, are the releases to integrate. The release runs
 themselves are recorded in Release runs.
 
 .. list-table::
@@ -36,6 +36,14 @@ themselves are recorded in Release runs.
        same RTL, bench, synthesis, placement and clock tree
      - release run of ba97a55: SIGNOFF PASS with ``--release`` at all
        three levels, 31, 32 and 32 passed (``runs/release.rst``)
+   * - 2.0
+     - the commit that adds the release run's record and figures to
+       9b8b545
+     - the 1,100 MHz speed grade, level ``mizzen_prq_1100``: release 1.0's
+       RTL, bench, ports and pin order, synthesized and laid out again at
+       909 ps with spare cells and an ECO stage (run 50)
+     - release run of 9b8b545 (run 51): SIGNOFF PASS with ``--release`` at
+       all four levels, 31, 32, 32 and 32 passed (``runs/release.rst``)
 
 Releases 1.0 and 1.1 were signed off with the kit's timing views of the
 SRAM macros, which leave out the macros' 40 ps internal clock latency: they
@@ -187,12 +195,23 @@ checks passed (four-state run, scan shift of 16 chains with the 66 spare
 flops, cells check, clock check with the tap table). Sign-off's figures:
 setup +58.3 ps, hold +9.0 ps (FF), power 97.94 mW at TT with the workload
 (2.41 mW leakage, 83.15 mW of it the SRAMs' stated figures), static drop
-VDD 2.10% and VSS 1.77%, 12,639 um2 of cells, 660 mm of wire. The run of
-``make signoff`` that builds and signs off all four levels from a clean
-checkout has not been made, so release 2.0 has no release run yet.
+VDD 2.10% and VSS 1.77%, 12,639 um2 of cells, 660 mm of wire.
+
+Release 2.0's release run is run 51: ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` in a clean clone of commit 9b8b545 with an empty
+build folder. It built the four levels (the chain of releases 1.0 to 1.2 at
+eight threads beside the grade at six) in 9 minutes and signed them off in
+2 hours 20 minutes in all, with at most 36,964 MiB of memory in use. Each
+level ended SIGNOFF PASS (31, 32, 32 and 32 passed), the own checks passed
+at each, and ``make release-2.0-check`` found the rebuilt GDS (dates
+zeroed), SPEF and netlist equal to ``handoff/release-2.0/MANIFEST``, as the
+checks of releases 1.0 to 1.2 did for theirs. The seven committed views of
+``handoff/release-2.0`` equal the ones it built, and its sign-off figures
+equal run 50's (Release runs, section Release run of commit 9b8b545).
 
 * Synthesis at the grade's clock, at high effort with the derived SRAM
-  views: 61,041 cells, 9,892.7 um2 by LEF size (1% less than release 1.0).
+  views: 61,024 cells and the 17 macros, 9,892.7 um2 by LEF size (1% less
+  than release 1.0).
 * Release 1.0's die (284.04 x 142.02 um) at 51.9% starting utilization,
   with 33 spare-cell clusters (759 cells, 88.0 um2) placed after the first
   global placement; every pin at release 1.0's position.
@@ -846,20 +865,20 @@ Open items
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
-* Release 2.0, the 1,100 MHz speed grade (level ``mizzen_prq_1100``), is
-  signed off at its own level (section Release 2.0), but the run of
-  ``make signoff`` that builds and signs off all four levels from a clean
-  checkout has not been made: the three releases alone took 3 hours 48
-  minutes, more than the session had left.
 * The grade's taps are tuned on global routes, and detailed routing moves
   them: the tap check allows 25 ps against the table, and run 49's queue
   store taps strayed 27 ps before four delay buffers were allowed. A tap
   tuned again after routing was not tried.
-* The spare clusters drift from the centres that the script chose, since
-  the timed global placement moves them with their scan neighbours. In the
-  script's test on release 1.0's netlist they moved up to 45 um, and 8 of
-  33 clusters had less than half their cells among their own unit's cells
-  within 10 um; the grade's layout was not measured so.
+* The spare clusters drift from the points where the script placed them,
+  since the timed global placement moves them with their scan neighbours.
+  On the grade's final layout (run 50, ``make spare-drift``) the median
+  drift is 17.1 um and the largest 64.8 um, and every unit has cells more
+  than 40 um from a cluster of its own, from 1 cell of ``prq_reg_bridge``
+  to 1,301 of ``prq_fence``. Counting any cluster on the same clock, the
+  farthest cells of ``prq_complete`` (64.3 um), ``prq_queue_store``
+  (90.6 um) and ``prq_reg_bridge`` (86.1 um) are more than 43 um from one
+  (specification, section Spare cluster drift). Clusters held in place, or
+  more of them, were not tried.
 * The cell count is 62,857 at synthesis against the estimate of about
   50,000. The largest units are the walk table (13,569 cells), the fence
   (10,245), the group tracker (9,848) and the registers (9,013).

@@ -640,6 +640,20 @@ and 35.7 ps for run 41).
      - 12,619
      - 3,966, 2.6 %
      - Runs 48 to 50: the grade's layout
+   * - 51
+     - releases 1.0, 1.1, 1.2 and 2.0, GDS, hand-off views, release sign-off
+       of all four levels (release run of commit 9b8b545)
+     - +55.8 ps (grade)
+     - 0
+     - +10.0 ps (grade)
+     - 39.3 / 27.8 ps (grade)
+     - 0
+     - 0
+     - 72,650 (grade)
+     - 12,619 (grade)
+     - 3,966, 2.6 % (grade)
+     - Release run of commit 9b8b545: releases 1.0 to 1.2 as run 42 built
+       them, and the grade as run 50 built it
 
 Sign-off runs
 -------------
@@ -791,3 +805,11 @@ a dash marks a figure that was not kept.
      - 24.0 ps
      - none; 32 passed, rebuilt, frozen, goals, faults and record
        included; own checks passed
+   * - 51 (release run of commit 9b8b545, four levels, with ``--release``)
+     - PASS
+     - +58.3 ps (grade)
+     - +9.0 ps (FF, grade)
+     - 24.0 ps (grade)
+     - none at any level; releases 1.0, 1.1 and 1.2 again with 31, 32 and
+       32 passed, the grade with 32, its figures equal to run 50's; own
+       checks and the four manifest checks passed

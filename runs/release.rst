@@ -33,6 +33,145 @@ in Mizzen-PRQ releases.
        inputs short of hold at FF on the derived SRAM views (run 41)
      - release run of ba97a55, SIGNOFF PASS with ``--release`` at all three
        levels (31, 32 and 32 passed)
+   * - 2.0
+     - the commit that adds this record and the README's figures to 9b8b545
+       (named in the README)
+     - the 1,100 MHz grade, level ``mizzen_prq_1100``: release 1.0's RTL,
+       ports and pin order laid out again at 909 ps with spare cells and
+       the ECO stage of release 1.2 (run 50)
+     - release run of 9b8b545 (run 51), SIGNOFF PASS with ``--release`` at
+       all four levels (31, 32, 32 and 32 passed)
+
+Release run of commit 9b8b545 (releases 1.0 to 2.0, run 51)
+-----------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
+9b8b545, with ``build/`` linked to an empty folder under /var/cache, built
+and signed off all four levels with the release bars:
+
+* the chain, at eight threads: release 1.0 from RTL to GDS and its hand-off
+  views, the ECO of release 1.1 on it and the ECO of release 1.2 on that,
+  each with its views and frozen table;
+* beside it, at six threads, the 1,100 MHz grade in ``build/flow1100``: its
+  synthesis, layout, ECO stage and views;
+* then the chain's three sign-offs one after another, each followed by the
+  project's own checks and its manifest check, beside the grade's sign-off,
+  its own checks and its manifest check.
+
+The machine's used memory was logged once a minute beside the run
+(``free -m``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+     - time
+   * - layouts of both sides (the grade's ended at 23:53:20)
+     - 23:45:28
+     - 23:54:31
+     - 9 min 3 s
+   * - sign-off of ``mizzen_prq``
+     - 23:54:31
+     - 00:27:24
+     - 32 min 53 s
+   * - own checks and manifest check of release 1.0
+     - 00:27:24
+     - 00:29:07
+     - 1 min 43 s
+   * - sign-off of ``mizzen_prq_eco1``, its own checks and the manifest
+       check of release 1.1
+     - 00:29:07
+     - 01:19:50
+     - 50 min 43 s (sign-off 48 min 0 s)
+   * - sign-off of ``mizzen_prq_eco2``, its own checks and the manifest
+       check of release 1.2
+     - 01:19:50
+     - 02:05:43
+     - 45 min 53 s (sign-off 44 min 6 s)
+   * - sign-off of ``mizzen_prq_1100``, its own checks and the manifest
+       check of release 2.0 (beside the chain)
+     - 23:54:31
+     - 00:37:25
+     - 42 min 54 s (sign-off 40 min 54 s)
+   * - the whole run
+     - 23:45:28
+     - 02:05:43
+     - 2 h 20 min 15 s (``signoff: four levels in 8415 s``)
+
+Times are UTC, from the start and end stamps and from the files that each
+step wrote last. The peak of the memory log was 36,964 MiB used (11,365 MiB
+available of 47 GiB) at 23:58:28, when the sign-offs of ``mizzen_prq`` and
+``mizzen_prq_1100`` ran side by side; during the layouts it stayed under
+7,000 MiB. A minute's sampling can miss a shorter peak.
+
+The verdicts::
+
+  SIGNOFF PASS mizzen_prq: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS mizzen_prq_eco1: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS mizzen_prq_eco2: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS mizzen_prq_1100: 32 passed; not applicable: antenna, levels
+  signoff: four levels in 8415 s
+
+Lines of the grade's report for its main checks (the other checks passed
+too)::
+
+  PASS  rebuilt      7 of 7 items passed, 3 s
+  PASS  equiv        6 of 6 items passed, 273 s
+  PASS  frozen       2 of 2 items passed, 285 s
+  PASS  slack        36 of 36 items passed, 378 s
+  PASS  lvs          7 of 7 items passed, 450 s
+  PASS  power        4 of 4 items passed, 1045 s
+  PASS  ir           2 of 2 items passed, 1455 s
+  PASS  drc          3 of 3 items passed, 2169 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 193 s
+  PASS  record       21 of 21 items passed, 0 s
+
+The project's own checks and the four manifest checks::
+
+  fourstate: PASS no unknown control output in 1450 core and 398 register cycles
+  scan shift: PASS 16 chains, 18950 flops, 256 bits each
+  cells check: PASS utilization 58.6%, starting 51.9%, SLVT 0.6%, hold buffers 2.43%
+  clock check: PASS at slow, clk skew 46.6 insertion 281.6 ps, reg_clk skew 2.9 insertion 100.7 ps
+  clock check: PASS at fast, clk skew 35.4 insertion 184.0 ps, reg_clk skew 2.1 insertion 57.2 ps
+  release 1.0: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-1.0/MANIFEST lists them
+  scan shift: PASS 16 chains, 18950 flops, 256 bits each
+  cells check: PASS utilization 58.2%, starting 51.9%, SLVT 0.4%, hold buffers 1.28%
+  clock check: PASS at slow, clk skew 46.4 insertion 281.4 ps, reg_clk skew 2.8 insertion 100.4 ps
+  clock check: PASS at fast, clk skew 35.6 insertion 184.0 ps, reg_clk skew 2.0 insertion 57.0 ps
+  release 1.1: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-1.1/MANIFEST lists them
+  scan shift: PASS 16 chains, 18950 flops, 256 bits each
+  cells check: PASS utilization 58.3%, starting 51.9%, SLVT 0.4%, hold buffers 1.59%
+  clock check: PASS at slow, clk skew 45.7 insertion 281.5 ps, reg_clk skew 2.8 insertion 100.4 ps
+  clock check: PASS at fast, clk skew 35.7 insertion 184.0 ps, reg_clk skew 2.0 insertion 57.0 ps
+  release 1.2: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-1.2/MANIFEST lists them
+  fourstate: PASS no unknown control output in 1450 core and 398 register cycles
+  scan shift: PASS 16 chains, 19016 flops (66 spare), 256 bits each
+  cells check: PASS utilization 59.0%, starting 51.9%, SLVT 11.6%, hold buffers 2.61%
+  clock check: PASS at slow, clk skew 43.5 insertion 274.8 ps, reg_clk skew 3.7 insertion 105.2 ps
+  clock check: PASS at fast, clk skew 25.9 insertion 171.1 ps, reg_clk skew 3.0 insertion 60.3 ps
+  release 2.0: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-2.0/MANIFEST lists them
+
+Every level came out as its release. For each of the four, the seven
+committed views (abstract, SS and FF timing views, both modes' constraints,
+clock report and pin order) equal the ones the run built (``cmp``), and the
+GDS with its header dates set to zero, the SPEF and the netlist hash as the
+release's manifest lists them (the four checks above). The frozen tables of
+releases 1.1 and 1.2 equal the committed ones. The grade's sign-off figures
+equal run 50's in all 111 of its figures but the simulation's run time, and
+the checks of ``record`` passed at every level against ``runs/signoff.csv``.
+
+After the run, ``make release-1.2-check-fails`` and
+``make release-1.1-check-fails`` in the same clone found the changed hash,
+as ``make release-2.0-check-fails`` had on run 50's views before it.
+
+The release run of ba97a55 took 3 hours 48 minutes for three levels; this
+one took 2 hours 20 minutes for four. The deck's drc items of the chain's
+levels took 1,647, 1,588 and 1,518 s here, against 2,222, 2,117 and 2,683 s
+there; the cause of that run's slower checks was not found.
+
 
 Release run of commit ba97a55 (release 1.2)
 -------------------------------------------
