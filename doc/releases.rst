@@ -37,7 +37,7 @@ themselves are recorded in Release runs.
      - release run of ba97a55: SIGNOFF PASS with ``--release`` at all
        three levels, 31, 32 and 32 passed (``runs/release.rst``)
    * - 2.0
-     - the commit that adds the release run's record and figures to
+     - 6f94683, which adds the release run's record and figures to
        9b8b545
      - the 1,100 MHz speed grade, level ``mizzen_prq_1100``: release 1.0's
        RTL, bench, ports and pin order, synthesized and laid out again at

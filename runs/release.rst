@@ -34,8 +34,8 @@ in Mizzen-PRQ releases.
      - release run of ba97a55, SIGNOFF PASS with ``--release`` at all three
        levels (31, 32 and 32 passed)
    * - 2.0
-     - the commit that adds this record and the README's figures to 9b8b545
-       (named in the README)
+     - 6f94683, which adds this record and the README's figures to
+       9b8b545
      - the 1,100 MHz grade, level ``mizzen_prq_1100``: release 1.0's RTL,
        ports and pin order laid out again at 909 ps with spare cells and
        the ECO stage of release 1.2 (run 50)
