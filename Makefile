@@ -498,16 +498,9 @@ grade-handoff-build:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) eco2-handoff-build
 
 # The rebuilt grade must be release 2.0 itself: its GDS (dates zeroed), SPEF and netlist hash as
-# release 2.0's manifest lists them
+# release 2.0's manifest lists them (release-2.0-check, with the targets of eco/eco.mk)
 RELEASE_2_0_MANIFEST ?= handoff/release-2.0/MANIFEST
 GRADE_CHECK_DIR := $(GRADE_BUILD)/release-check
-
-.PHONY: release-2.0-check release-2.0-check-fails
-release-2.0-check:
-	$(call release_check,2.0,$(GRADE_HANDOFF),$(RELEASE_2_0_MANIFEST),$(GRADE_CHECK_DIR))
-
-release-2.0-check-fails:
-	$(call release_check_fails,2.0,release-2.0-check,$(RELEASE_2_0_MANIFEST),$(GRADE_CHECK_DIR),RELEASE_2_0_MANIFEST)
 
 # Continuous integration, one target a step
 .PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early ci-grade-function \
@@ -559,6 +552,7 @@ ci-grade-early: $(MACRO_VIEWS)
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
 include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk
+$(eval $(call release_targets,2.0,$(GRADE_HANDOFF),RELEASE_2_0_MANIFEST,$(GRADE_CHECK_DIR)))
 
 # Murphi models of the protocol and the slot pipeline, outside CI
 .PHONY: model

@@ -191,11 +191,16 @@ define release_check_fails
 	fi
 endef
 
+# The targets release-VERSION-check and release-VERSION-check-fails of one release. Arguments: the
+# release, its built views, the variable that names its manifest and a scratch folder.
+define release_targets
+.PHONY: release-$(1)-check release-$(1)-check-fails
+release-$(1)-check:
+	$$(call release_check,$(1),$(2),$$($(3)),$(4))
+
+release-$(1)-check-fails:
+	$$(call release_check_fails,$(1),release-$(1)-check,$$($(3)),$(4),$(3))
+endef
+
 RELEASE_MANIFEST ?= handoff/release-1.0/MANIFEST
-
-.PHONY: release-1.0-check release-1.0-check-fails
-release-1.0-check:
-	$(call release_check,1.0,$(HANDOFF),$(RELEASE_MANIFEST),$(ECO_DIR))
-
-release-1.0-check-fails:
-	$(call release_check_fails,1.0,release-1.0-check,$(RELEASE_MANIFEST),$(ECO_DIR),RELEASE_MANIFEST)
+$(eval $(call release_targets,1.0,$(HANDOFF),RELEASE_MANIFEST,$(ECO_DIR)))

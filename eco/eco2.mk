@@ -140,20 +140,8 @@ eco2-signoff: eco2-handoff
 
 # The rebuilt start must be release 1.1 itself
 RELEASE_1_1_MANIFEST ?= handoff/release-1.1/MANIFEST
-
-.PHONY: release-1.1-check release-1.1-check-fails
-release-1.1-check:
-	$(call release_check,1.1,$(ECO_HANDOFF),$(RELEASE_1_1_MANIFEST),$(ECO2_DIR))
-
-release-1.1-check-fails:
-	$(call release_check_fails,1.1,release-1.1-check,$(RELEASE_1_1_MANIFEST),$(ECO2_DIR),RELEASE_1_1_MANIFEST)
+$(eval $(call release_targets,1.1,$(ECO_HANDOFF),RELEASE_1_1_MANIFEST,$(ECO2_DIR)))
 
 # The rebuilt release 1.2 must be release 1.2 itself, checked after its level's sign-off
 RELEASE_1_2_MANIFEST ?= handoff/release-1.2/MANIFEST
-
-.PHONY: release-1.2-check release-1.2-check-fails
-release-1.2-check:
-	$(call release_check,1.2,$(ECO2_HANDOFF),$(RELEASE_1_2_MANIFEST),$(ECO2_DIR))
-
-release-1.2-check-fails:
-	$(call release_check_fails,1.2,release-1.2-check,$(RELEASE_1_2_MANIFEST),$(ECO2_DIR),RELEASE_1_2_MANIFEST)
+$(eval $(call release_targets,1.2,$(ECO2_HANDOFF),RELEASE_1_2_MANIFEST,$(ECO2_DIR)))
