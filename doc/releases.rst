@@ -763,10 +763,10 @@ checked 259 distinct windows, 60% of the die, with no marker outside the
 rules that stock blocks break too; the last three draws added 6, 7 and 5
 windows, and the other 176 windows have not been checked
 (``runs/drc_windows.rst``, section Release 1.2 (run 41)). For release 2.0,
-run 50's release sign-off and the deck with ``--seed 2`` to ``--seed 4``
-checked 199 windows (46%) with no judged marker; the draws still added 55,
-36 and 21 windows, so the count has not stopped growing (section Release
-2.0 (run 50) of that record).
+run 50's release sign-off and the deck with ``--seed 2`` to ``--seed 12``
+checked 268 windows (62%) with no judged marker; the last five draws added
+6, 4, 4, 5 and 2 windows, and the other 167 windows have not been checked
+(section Release 2.0 (run 50) of that record).
 
 Changes since release 1.1
 -------------------------
@@ -902,9 +902,11 @@ weaknesses:
   probabilities, since sign-off's workload is simulated at TT only.
 * The DRC deck has checked 258 of the die's 435 windows of release 1.0,
   the default draw of 87 windows of release 1.1, and 259 windows of
-  release 1.2 (section DRC windows). On release 1.2 the count had not stopped growing:
-  the last three draws added 6, 7 and 5 windows, and no draw beyond
-  ``--seed 10`` was run.
+  release 1.2, and 268 windows of release 2.0 (section DRC windows). On
+  release 1.2 the last three draws added 6, 7 and 5 windows, and no draw
+  beyond ``--seed 10`` was run; on release 2.0 the last five of twelve
+  draws added 6, 4, 4, 5 and 2. No judged marker was found in any window;
+  the other windows have not been checked.
 * Releases 1.0 and 1.1 were signed off on the kit's SRAM views, which
   leave out the 40 ps internal clock latency; with it, release 1.1 misses
   hold at FF by up to 20.9 ps (run 40). Release 1.0, timed on the derived

@@ -182,7 +182,7 @@ beside other work::
   signoff run signoff/mizzen_prq_1100.toml --only drc --seed N -j 2 --out <folder>
 
   $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
-    build/signoff/mizzen_prq_1100 <seed 2 folder> <seed 3 folder> <seed 4 folder>
+    build/signoff/mizzen_prq_1100 <seed 2 folder> ... <seed 12 folder>
 
 Every draw passed, with no marker outside the rules that stock blocks break
 too. The die is release 1.0's, but the windows fall otherwise than on
@@ -216,8 +216,53 @@ releases 1.0 and 1.2, so the counts differ from theirs.
      - 21
      - 0
      - 87,045
+   * - ``--seed 5``
+     - 86
+     - 21
+     - 0
+     - 89,372
+   * - ``--seed 6``
+     - 87
+     - 14
+     - 0
+     - 85,712
+   * - ``--seed 7``
+     - 87
+     - 13
+     - 0
+     - 84,923
+   * - ``--seed 8``
+     - 87
+     - 6
+     - 0
+     - 87,740
+   * - ``--seed 9``
+     - 86
+     - 4
+     - 0
+     - 85,273
+   * - ``--seed 10``
+     - 87
+     - 4
+     - 0
+     - 86,987
+   * - ``--seed 11``
+     - 87
+     - 5
+     - 0
+     - 84,333
+   * - ``--seed 12``
+     - 86
+     - 2
+     - 0
+     - 84,167
 
-After four draws 199 of the 435 windows (46%) have been checked, and each
-draw still added windows (55, 36, 21), so the count has not stopped growing.
-A fifth draw (``--seed 5``) was running when the session's time ran out and
-is not counted. The other 236 windows have not been checked.
+Seed 5 ran at the end of the session of run 50; seeds 6 to 12 ran after the
+release run of 9b8b545 (run 51), seven at once at two threads each, on that
+run's rebuilt GDS, whose hash with the dates zeroed is release 2.0's. The
+release run's own sign-off of the grade drew the same 87 windows as run
+50's. After twelve draws 268 of the 435 windows (62%) have been checked with
+no judged marker. The last draws added 6, 4, 4, 5 and 2 windows, so the
+count has nearly stopped growing: the deck's draws seem to favour some
+windows, which was not looked into. The other 167 windows have not been
+checked.
