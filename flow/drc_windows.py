@@ -3,6 +3,7 @@
 import argparse
 import glob
 import os
+import re
 import statistics
 import sys
 
@@ -27,11 +28,40 @@ def window_centre(path):
     return statistics.median(xs), statistics.median(ys)
 
 
+def macro_boxes(def_path, lef_paths):
+    """Return the placed boxes (x0, y0, x1, y1 in um) of the layout's instances of the given macros."""
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as file:
+            text = file.read()
+        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE ([0-9.]+) BY ([0-9.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    with open(def_path) as file:
+        text = file.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("COMPONENTS")
+    section = text[start:text.index("END COMPONENTS", start)]
+    boxes = []
+    for line in section.splitlines():
+        found = re.match(r"\s*- \S+ (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if not found or found.group(1) not in sizes:
+            continue
+        master, x, y, orient = found.groups()
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / units, int(y) / units
+        boxes.append((x0, y0, x0 + width, y0 + height))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, help="die width and height in um")
     parser.add_argument("--windows", type=int, required=True, help="windows on the die, as the report gives")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/window*.gds")
+    parser.add_argument("--layout", help="the layout's DEF, to say which unchecked windows lie on macros")
+    parser.add_argument("--macro-lef", nargs="+", default=[], help="the macros' LEF files, with --layout")
     args = parser.parse_args()
 
     # Lay the windows out on a grid of the die's aspect
@@ -63,6 +93,42 @@ def main():
     share = 100.0 * len(seen) / args.windows
     print(f"drc windows: {len(seen)} of {args.windows} windows checked ({share:.0f}% of the die), "
           f"grid {columns} x {rows} of {pitch_x:.2f} x {pitch_y:.2f} um")
+    if not args.layout:
+        return 0
+
+    # Share of each window that the macros cover, and a map of the die: '#' checked, 'M' unchecked and
+    # over nine tenths macro, 'm' unchecked and partly macro, '.' unchecked with no macro
+    boxes = macro_boxes(args.layout, args.macro_lef)
+    if not boxes:
+        print(f"drc windows: FAIL no instance of the given macros in {args.layout}")
+        return 1
+
+    def covered(column, row):
+        x0, y0 = column * pitch_x, row * pitch_y
+        area = 0.0
+        for bx0, by0, bx1, by1 in boxes:
+            area += max(0.0, min(x0 + pitch_x, bx1) - max(x0, bx0)) * max(0.0, min(y0 + pitch_y, by1) - max(y0, by0))
+        return area / (pitch_x * pitch_y)
+
+    counts = {"M": 0, "m": 0, ".": 0}
+    touching = sum(1 for column, row in seen if covered(column, row) > 0)
+    lines = []
+    for row in reversed(range(rows)):
+        line = ""
+        for column in range(columns):
+            if (column, row) in seen:
+                line += "#"
+                continue
+            share = covered(column, row)
+            mark = "M" if share > 0.9 else "m" if share > 0 else "."
+            counts[mark] += 1
+            line += mark
+        lines.append(line)
+    print(f"drc windows: {len(boxes)} macros; of the {args.windows - len(seen)} unchecked windows "
+          f"{counts['M']} lie over nine tenths on macros, {counts['m']} partly, {counts['.']} on none; "
+          f"{touching} of the checked windows touch a macro")
+    for line in lines:
+        print(f"drc windows: map {line}")
     return 0
 
 

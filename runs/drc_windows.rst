@@ -263,6 +263,39 @@ run's rebuilt GDS, whose hash with the dates zeroed is release 2.0's. The
 release run's own sign-off of the grade drew the same 87 windows as run
 50's. After twelve draws 268 of the 435 windows (62%) have been checked with
 no judged marker. The last draws added 6, 4, 4, 5 and 2 windows, so the
-count has nearly stopped growing: the deck's draws seem to favour some
-windows, which was not looked into. The other 167 windows have not been
-checked.
+count has nearly stopped growing. With the layout's DEF and the SRAMs'
+LEF views the script tells where the unchecked windows lie::
+
+  $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
+    build/signoff/mizzen_prq_1100 <seed 2 folder> ... <seed 12 folder> \
+    --layout build/flow1100/results/asap7/mizzen_prq/eco/6_final.def \
+    --macro-lef /opt/orfs/flow/platforms/asap7/lef/fake*.lef
+
+  drc windows: 268 of 435 windows checked (62% of the die), grid 29 x 15 of 9.79 x 9.47 um
+  drc windows: 17 macros; of the 167 unchecked windows 57 lie over nine tenths on macros, 81 partly, 29 on none; 31 of the checked windows touch a macro
+  drc windows: map mmmmmmmmmmm#.#####..####mmmmm
+  drc windows: map mMmMMMmMMmm#.###########MMmMm
+  drc windows: map mMmMMMmMMmm#############MMmMm
+  drc windows: map mMmMMMmMMmm#####...#####MMmMm
+  drc windows: map mmmmmmmmmmm#####..#######mmmm
+  drc windows: map mMmMMMmMMmm#####.########MmMm
+  drc windows: map mMmMMMmMMmm#############mMmMm
+  drc windows: map mMmMMMmMm################MmMm
+  drc windows: map mMmMMMmMm###############mMmMm
+  drc windows: map ########m#########.##########
+  drc windows: map .###################.###.##..
+  drc windows: map .###########.##############..
+  drc windows: map .##########################.#
+  drc windows: map .##########################.#
+  drc windows: map #############.#..##########..
+
+The map's top row is the die's north edge: ``#`` is a checked window, ``M``
+an unchecked one over nine tenths on SRAMs, ``m`` one partly on them and
+``.`` one with no SRAM. None of the 57 windows that lie mostly on the SRAMs
+was drawn in twelve draws, and 138 of the 167 unchecked windows touch the
+two SRAM banks in the west and east; 29 lie in the standard-cell rows, most
+along the die's east and west edges. Why the draws miss the SRAM banks was
+not found; the SRAMs are black boxes to the deck, taken as their LEF pins.
+With a LEF list that holds no macro of the layout (the technology LEF
+alone) the script ends ``drc windows: FAIL no instance of the given macros``
+and exits 1, as it must.
