@@ -293,7 +293,7 @@ The map's top row is the die's north edge: ``#`` is a checked window, ``M``
 an unchecked one over nine tenths on SRAMs, ``m`` one partly on them and
 ``.`` one with no SRAM. None of the 57 windows that lie mostly on the SRAMs
 was drawn in twelve draws, and 138 of the 167 unchecked windows touch the
-two SRAM banks in the west and east; 29 lie in the standard-cell rows, most
+SRAM banks in the north-west and north-east; 29 lie in the standard-cell rows, most
 along the die's east and west edges. Why the draws miss the SRAM banks was
 not found; the SRAMs are black boxes to the deck, taken as their LEF pins.
 With a LEF list that holds no macro of the layout (the technology LEF
