@@ -1081,10 +1081,11 @@ Release 2.0 (1,100 MHz grade)
 Release 2.0 is the block at 1,100 MHz. Release 1.0's RTL is synthesized and
 laid out again with ``clk`` at 0.909 ns (Mizzen-PRQ specification, section
 1,100 MHz grade). Its function, ports, pin order, registers, resets and scan
-are release 1.0's, and so is every rule of this document. It is in progress
-and not signed off yet, so release 1.2 stays the release to integrate at
-900 MHz. Release 2.0 is a new layout with views of its own, so take all of
-its views together and mix none of them with an earlier release's.
+are release 1.0's, and so is every rule of this document. It is signed off
+(commit 6f94683, release run 51) and may be integrated where the IOMMU core
+runs at 1,100 MHz; release 1.2 stays the release to integrate at 900 MHz.
+Release 2.0 is a new layout with views of its own, so take all of its views
+together and mix none of them with an earlier release's.
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
