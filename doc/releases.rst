@@ -763,10 +763,11 @@ checked 259 distinct windows, 60% of the die, with no marker outside the
 rules that stock blocks break too; the last three draws added 6, 7 and 5
 windows, and the other 176 windows have not been checked
 (``runs/drc_windows.rst``, section Release 1.2 (run 41)). For release 2.0,
-run 50's release sign-off and the deck with ``--seed 2`` to ``--seed 12``
-checked 268 windows (62%) with no judged marker; the last five draws added
-6, 4, 4, 5 and 2 windows, and the other 167 windows have not been checked
-(section Release 2.0 (run 50) of that record).
+run 50's release sign-off and the deck with ``--seed 2`` to ``--seed 15``
+checked 275 windows (63%) with no judged marker; the last draws added 2 or 3
+windows each, and the other 160 windows have not been checked, 138 of them
+on or beside the SRAM banks, where no draw has reached the 57 windows that
+lie mostly on SRAMs (section Release 2.0 (run 50) of that record).
 
 Changes since release 1.1
 -------------------------
@@ -902,11 +903,12 @@ weaknesses:
   probabilities, since sign-off's workload is simulated at TT only.
 * The DRC deck has checked 258 of the die's 435 windows of release 1.0,
   the default draw of 87 windows of release 1.1, and 259 windows of
-  release 1.2, and 268 windows of release 2.0 (section DRC windows). On
+  release 1.2, and 275 windows of release 2.0 (section DRC windows). On
   release 1.2 the last three draws added 6, 7 and 5 windows, and no draw
-  beyond ``--seed 10`` was run; on release 2.0 the last five of twelve
-  draws added 6, 4, 4, 5 and 2. No judged marker was found in any window;
-  the other windows have not been checked.
+  beyond ``--seed 10`` was run; on release 2.0 the last four of fifteen
+  draws added 2, 2, 3 and 2, and none of them reached the 57 windows that
+  lie mostly on the SRAMs. No judged marker was found in any window; the
+  other windows have not been checked.
 * Releases 1.0 and 1.1 were signed off on the kit's SRAM views, which
   leave out the 40 ps internal clock latency; with it, release 1.1 misses
   hold at FF by up to 20.9 ps (run 40). Release 1.0, timed on the derived

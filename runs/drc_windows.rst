@@ -182,7 +182,7 @@ beside other work::
   signoff run signoff/mizzen_prq_1100.toml --only drc --seed N -j 2 --out <folder>
 
   $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
-    build/signoff/mizzen_prq_1100 <seed 2 folder> ... <seed 12 folder>
+    build/signoff/mizzen_prq_1100 <seed 2 folder> ... <seed 15 folder>
 
 Every draw passed, with no marker outside the rules that stock blocks break
 too. The die is release 1.0's, but the windows fall otherwise than on
@@ -256,24 +256,39 @@ releases 1.0 and 1.2, so the counts differ from theirs.
      - 2
      - 0
      - 84,167
+   * - ``--seed 13``
+     - 87
+     - 2
+     - 0
+     - 90,532
+   * - ``--seed 14``
+     - 87
+     - 3
+     - 0
+     - 88,382
+   * - ``--seed 15``
+     - 85
+     - 2
+     - 0
+     - 88,586
 
-Seed 5 ran at the end of the session of run 50; seeds 6 to 12 ran after the
-release run of 9b8b545 (run 51), seven at once at two threads each, on that
-run's rebuilt GDS, whose hash with the dates zeroed is release 2.0's. The
-release run's own sign-off of the grade drew the same 87 windows as run
-50's. After twelve draws 268 of the 435 windows (62%) have been checked with
-no judged marker. The last draws added 6, 4, 4, 5 and 2 windows, so the
-count has nearly stopped growing. With the layout's DEF and the SRAMs'
-LEF views the script tells where the unchecked windows lie::
+Seed 5 ran at the end of the session of run 50; seeds 6 to 15 ran after the
+release run of 9b8b545 (run 51), seven and then three at once at two threads
+each, on that run's rebuilt GDS, whose hash with the dates zeroed is release
+2.0's. The release run's own sign-off of the grade drew the same 87 windows
+as run 50's. After fifteen draws 275 of the 435 windows (63%) have been
+checked with no judged marker. The last draws added 6, 4, 4, 5, 2, 2, 3 and
+2 windows, so the count has nearly stopped growing. With the layout's DEF
+and the SRAMs' LEF views the script tells where the unchecked windows lie::
 
   $PYTHON_EXE flow/drc_windows.py --die 284.04 142.02 --windows 435 \
-    build/signoff/mizzen_prq_1100 <seed 2 folder> ... <seed 12 folder> \
+    build/signoff/mizzen_prq_1100 <seed 2 folder> ... <seed 15 folder> \
     --layout build/flow1100/results/asap7/mizzen_prq/eco/6_final.def \
     --macro-lef /opt/orfs/flow/platforms/asap7/lef/fake*.lef
 
-  drc windows: 268 of 435 windows checked (62% of the die), grid 29 x 15 of 9.79 x 9.47 um
-  drc windows: 17 macros; of the 167 unchecked windows 57 lie over nine tenths on macros, 81 partly, 29 on none; 31 of the checked windows touch a macro
-  drc windows: map mmmmmmmmmmm#.#####..####mmmmm
+  drc windows: 275 of 435 windows checked (63% of the die), grid 29 x 15 of 9.79 x 9.47 um
+  drc windows: 17 macros; of the 160 unchecked windows 57 lie over nine tenths on macros, 81 partly, 22 on none; 31 of the checked windows touch a macro
+  drc windows: map mmmmmmmmmmm#.######.####mmmmm
   drc windows: map mMmMMMmMMmm#.###########MMmMm
   drc windows: map mMmMMMmMMmm#############MMmMm
   drc windows: map mMmMMMmMMmm#####...#####MMmMm
@@ -282,19 +297,19 @@ LEF views the script tells where the unchecked windows lie::
   drc windows: map mMmMMMmMMmm#############mMmMm
   drc windows: map mMmMMMmMm################MmMm
   drc windows: map mMmMMMmMm###############mMmMm
-  drc windows: map ########m#########.##########
-  drc windows: map .###################.###.##..
-  drc windows: map .###########.##############..
+  drc windows: map ########m####################
+  drc windows: map .##########################..
+  drc windows: map .##########################..
   drc windows: map .##########################.#
   drc windows: map .##########################.#
-  drc windows: map #############.#..##########..
+  drc windows: map ################.##########..
 
 The map's top row is the die's north edge: ``#`` is a checked window, ``M``
 an unchecked one over nine tenths on SRAMs, ``m`` one partly on them and
 ``.`` one with no SRAM. None of the 57 windows that lie mostly on the SRAMs
-was drawn in twelve draws, and 138 of the 167 unchecked windows touch the
-SRAM banks in the north-west and north-east; 29 lie in the standard-cell rows, most
-along the die's east and west edges. Why the draws miss the SRAM banks was
+was drawn in fifteen draws, and 138 of the 160 unchecked windows touch the
+SRAM banks in the north-west and north-east; 22 lie in the standard-cell
+rows, most along the die's east and west edges. Why the draws miss the SRAM banks was
 not found; the SRAMs are black boxes to the deck, taken as their LEF pins.
 With a LEF list that holds no macro of the layout (the technology LEF
 alone) the script ends ``drc windows: FAIL no instance of the given macros``
