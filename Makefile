@@ -134,7 +134,8 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
 
 # Placement: a first placement for the scan chains, then timing-driven global placement. A layout with
 # spare cells places them after the first placement.
-SPARE_INPUTS := $(if $(filter 1,$(SPARE_CELLS)),flow/spare_cells.tcl flow/spare_list.tcl flow/spare_clusters.txt)
+SPARE_INPUTS := $(if $(filter 1,$(SPARE_CELLS)),flow/spare_cells.tcl flow/spare_list.tcl \
+  $(or $(SPARE_CLUSTERS),flow/spare_clusters.txt))
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed.tcl $(SPARE_INPUTS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -149,14 +150,14 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_done.tcl flow/pat
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_done.tcl flow/macro_clock.tcl \
-  flow/clock_report.tcl flow/path_groups.tcl flow/scan_reorder.tcl
+  flow/clock_report.tcl flow/path_groups.tcl flow/scan_reorder.tcl $(MACRO_TAP_TABLE)
 	$(ORFS) do-4_1_cts do-4_cts
 
 # Global route with timing repair on its parasitics
 global-route: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route_done.tcl flow/macro_clock.tcl \
-  flow/clock_report.tcl flow/path_groups.tcl
+  flow/clock_report.tcl flow/path_groups.tcl $(MACRO_TAP_TABLE)
 	$(ORFS) do-5_1_grt
 
 # Filler cells and detailed route
@@ -400,16 +401,17 @@ macro-timing: $(MACRO_VIEWS)
 # Failing setup cones of each path group, grouped by start and end bank with their cell count and
 # main cause, and the named paths of the timing budget, at SS in the functional mode
 CONE_DIR ?= $(BUILD)/cones
+CONE_NAMED ?= flow/named_paths.tcl
 
 .PHONY: cones cones-fails
 cones: $(MACRO_VIEWS)
-	@for needed in $(PATHS_SIGNOFF) $(PATHS_LAYOUT) $(PATHS_SPEF_SS); do \
+	@for needed in $(PATHS_SIGNOFF) $(PATHS_LAYOUT) $(filter-out placement,$(PATHS_SPEF_SS)); do \
 	  [ -e $$needed ] || { echo "cones: FAIL $$needed does not exist"; exit 1; }; \
 	done
 	rm -rf $(CONE_DIR)
 	mkdir -p $(CONE_DIR)
 	$(PATHS_ENV) LAYOUT=$(PATHS_LAYOUT) CONE_DIR=$(CONE_DIR) CONE_LIBS="$(call paths_libs,SS)" \
-	  CONE_SPEF=$(PATHS_SPEF_SS) CONE_SDC=$(FUNC_SDC) CONE_NAMED=flow/named_paths.tcl \
+	  CONE_SPEF=$(PATHS_SPEF_SS) CONE_SDC=$(FUNC_SDC) CONE_NAMED=$(CONE_NAMED) \
 	  $(PATHS_TIMER) flow/cone_report.tcl > $(CONE_DIR)/cones.log 2>&1 || { tail -5 $(CONE_DIR)/cones.log; \
 	  echo "cones: FAIL the report did not finish"; exit 1; }
 	@grep -q "^cones: done" $(CONE_DIR)/cones.log || { echo "cones: FAIL no verdict"; exit 1; }
@@ -551,7 +553,7 @@ ci-grade-early: $(MACRO_VIEWS)
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
-include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk
+include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/w32.mk
 $(eval $(call release_targets,2.0,$(GRADE_HANDOFF),RELEASE_2_0_MANIFEST,$(GRADE_CHECK_DIR)))
 
 # Murphi models of the protocol and the slot pipeline, outside CI
@@ -559,38 +561,47 @@ $(eval $(call release_targets,2.0,$(GRADE_HANDOFF),RELEASE_2_0_MANIFEST,$(GRADE_
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Sign-off from this checkout, all four levels. First the layouts: the chain of releases (release 1.0
+# Sign-off from this checkout, all five levels. First the layouts: the chain of releases (release 1.0
 # to GDS and hand-off views, the ECO of release 1.1 on it and the ECO of release 1.2 on that, at eight
-# threads, the count their manifests were made at) beside the 1,100 MHz grade (its layout, ECO and
-# views, in build/flow1100 at six threads). The macro views are derived once, before both start. No
+# threads, the count their manifests were made at) beside the other side: the 1,100 MHz grade (its
+# layout, ECO and views, in build/flow1100 at six threads), then the derivative with 32 walk entries
+# (likewise, in build/w32 at its own six). The macro views are derived once, before both start. No
 # sign-off starts until every detailed route is done, since two flat routes and sign-off sessions
-# together approach the machine's memory. Then the sign-offs: the chain's levels one after another
-# (each with the project's own checks and the check that its start is the release it must be) beside
-# the grade's. Each side writes its log to build/signoff-*.log.
-.PHONY: signoff signoff-layouts signoff-chain grade-signoff grade-own-checks own-checks
+# together approach the machine's memory. Then the sign-offs, at most two at once: the chain's levels
+# one after another (each with the project's own checks and the check that its start is the release
+# it must be) beside the grade's and then the derivative's. Each side writes its log to build/signoff-*.log.
+.PHONY: signoff signoff-layouts signoff-chain grade-signoff grade-own-checks own-checks signoff-other
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build
 
-signoff: $(MACRO_VIEWS)
+signoff: $(MACRO_VIEWS) $(W32_SOURCE)/rtl.done
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-layouts; \
 	echo "signoff: layouts done after $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory signoff-chain > $(SIGNOFF_LOGS)/signoff-chain.log 2>&1 & chain=$$!; \
-	$(MAKE) --no-print-directory grade-signoff > $(SIGNOFF_LOGS)/signoff-grade.log 2>&1 & grade=$$!; \
-	status=0; wait $$chain || status=1; wait $$grade || status=1; \
+	$(MAKE) --no-print-directory signoff-other > $(SIGNOFF_LOGS)/signoff-grade.log 2>&1 & other=$$!; \
+	status=0; wait $$chain || status=1; wait $$other || status=1; \
 	grep -h "^SIGNOFF\|FAIL" $(SIGNOFF_LOGS)/signoff-chain.log $(SIGNOFF_LOGS)/signoff-grade.log || true; \
-	echo "signoff: four levels in $$(( $$(date +%s) - start )) s"; \
+	echo "signoff: five levels in $$(( $$(date +%s) - start )) s"; \
 	[ $$status = 0 ] || { echo "signoff: FAIL see $(SIGNOFF_LOGS)/signoff-chain.log and signoff-grade.log"; exit 1; }
 
 signoff-layouts:
 	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory eco1-handoff && \
 	  $(MAKE) --no-print-directory eco2-handoff; } > $(SIGNOFF_LOGS)/layouts-chain.log 2>&1 & chain=$$!; \
-	{ $(MAKE) --no-print-directory grade-layout && $(MAKE) --no-print-directory grade-handoff-build; } \
+	{ $(MAKE) --no-print-directory grade-layout && $(MAKE) --no-print-directory grade-handoff-build && \
+	  $(MAKE) --no-print-directory w32-layout && $(MAKE) --no-print-directory w32-handoff-build; } \
 	  > $(SIGNOFF_LOGS)/layouts-grade.log 2>&1 & grade=$$!; \
 	status=0; wait $$chain || status=1; wait $$grade || status=1; \
 	[ $$status = 0 ] || { tail -5 $(SIGNOFF_LOGS)/layouts-chain.log $(SIGNOFF_LOGS)/layouts-grade.log; \
 	  echo "signoff: FAIL a layout was not built"; exit 1; }
+
+# The grade's sign-off, then the derivative's, each with its own checks and manifest check; both run
+# even if the first fails
+signoff-other:
+	status=0; $(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory w32-signoff || status=1; \
+	exit $$status
 
 signoff-chain:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \

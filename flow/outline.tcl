@@ -57,8 +57,37 @@ set core_right [expr {$width - $inset}]
 set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core}]
 puts [format "outline: die %.2f x %.2f um, core %.0f um2, %.1f%% utilization" $width $height $core $utilization]
 
+# Take the largest die within the area held for the block when the target needs a little more and
+# that die holds the cells within the utilization allowed
+if {[info exists ::env(OUTLINE_DIE_MAX)] && [info exists ::env(OUTLINE_UTILIZATION_MAX)] &&
+    $width * $height > $::env(OUTLINE_DIE_MAX)} {
+  set largest [expr {int(floor(sqrt($::env(OUTLINE_DIE_MAX) / $aspect) / $row_height))}]
+  while {$aspect * ($largest * $row_height) * ($largest * $row_height) > $::env(OUTLINE_DIE_MAX) + 0.05} {
+    incr largest -1
+  }
+  set fit_height [expr {$largest * $row_height}]
+  set fit_width [expr {$aspect * $fit_height}]
+  set fit_core [expr {($fit_width - 2 * $inset) * ($fit_height - 2 * $inset)}]
+  set fit_utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $fit_core}]
+  if {$fit_utilization <= $::env(OUTLINE_UTILIZATION_MAX)} {
+    set height $fit_height
+    set width $fit_width
+    set core $fit_core
+    set utilization $fit_utilization
+    set core_top [expr {$height - $inset}]
+    set core_right [expr {$width - $inset}]
+    puts [format "outline: the largest die within %s um2, %.2f x %.2f um, holds them at %.2f%% (at most %s%%)" \
+      $::env(OUTLINE_DIE_MAX) $width $height $utilization $::env(OUTLINE_UTILIZATION_MAX)]
+  } else {
+    puts [format "outline: FAIL the synthesized cells (%.1f um2), spares (%.1f um2) and macros need %.2f%% of the\
+      largest die within %s um2, over the %s%% allowed" $cell_area $spare_area $fit_utilization \
+      $::env(OUTLINE_DIE_MAX) $::env(OUTLINE_UTILIZATION_MAX)]
+    exit 1
+  }
+}
+
 # Stop before the floorplan when the synthesized cells need more than the area held for the block
-if {[info exists ::env(OUTLINE_DIE_MAX)] && $width * $height > $::env(OUTLINE_DIE_MAX)} {
+if {[info exists ::env(OUTLINE_DIE_MAX)] && $width * $height > $::env(OUTLINE_DIE_MAX) + 0.05} {
   puts [format "outline: FAIL the synthesized cells (%.1f um2), spares (%.1f um2) and macros need a die of %.0f um2 at\
     %s%%, over the %s um2 held for the block" $cell_area $spare_area [expr {$width * $height}] \
     $::env(OUTLINE_UTILIZATION) $::env(OUTLINE_DIE_MAX)]
