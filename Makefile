@@ -119,6 +119,36 @@ outline: $(NETLIST)
 	$(LAYOUT_ENV) NETLIST=$(NETLIST) OUTLINE_FILE=$(OUTLINE) \
 	  OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) $(PNR) flow/outline.tcl
 
+# A layout with OUTLINE_CHECK = 1 derives its outline again before the floorplan and stops when the
+# synthesized cells no longer fit the area held for it, or no longer give the committed outline
+OUTLINE_CHECK_DIR = $(BUILD)/outline_check
+
+.PHONY: outline-check outline-check-fails
+outline-check: $(NETLIST)
+	mkdir -p $(OUTLINE_CHECK_DIR)
+	@$(LAYOUT_ENV) NETLIST=$(NETLIST) OUTLINE_FILE=$(OUTLINE_CHECK_DIR)/outline.mk \
+	  OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) $(PNR) flow/outline.tcl > $(OUTLINE_CHECK_DIR)/outline.log 2>&1 || { \
+	  grep "^outline:" $(OUTLINE_CHECK_DIR)/outline.log; \
+	  echo "outline check: FAIL the synthesis does not fit the area held for the block; no floorplan"; exit 1; }
+	@grep "^outline:" $(OUTLINE_CHECK_DIR)/outline.log
+	@if diff <(grep "^export DIE_AREA\|^export CORE_AREA" $(OUTLINE)) \
+	  <(grep "^export DIE_AREA\|^export CORE_AREA" $(OUTLINE_CHECK_DIR)/outline.mk); then \
+	  echo "outline check: PASS the synthesis gives the committed outline $(notdir $(OUTLINE))"; \
+	else \
+	  echo "outline check: FAIL the synthesis gives another outline than $(notdir $(OUTLINE)); derive and commit it"; exit 1; \
+	fi
+
+# A die held to 40,000 um2 cannot take the derivative's synthesis
+outline-check-fails:
+	@if $(MAKE) --no-print-directory outline-check OUTLINE_DIE_MAX=40000 \
+	  OUTLINE_CHECK_DIR=$(BUILD)/outline_check_bad > $(BUILD)/outline_check_bad.log 2>&1; then \
+	  cat $(BUILD)/outline_check_bad.log; echo "outline-check-fails: the small die passed"; exit 1; \
+	fi
+	@grep "FAIL" $(BUILD)/outline_check_bad.log
+	@grep -q "outline check: FAIL the synthesis does not fit" $(BUILD)/outline_check_bad.log || { \
+	  echo "outline-check-fails: the small die failed, but not on its size"; exit 1; }
+	@echo "outline-check-fails: the small die stopped the floorplan, as it must"
+
 # Write the south edge pin order from the top's ports
 pin-order:
 	python3 flow/pin_order.py rtl/$(DESIGN_NAME).v flow/pin_order.txt
@@ -127,6 +157,7 @@ pin-order:
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
+	$(if $(filter 1,$(OUTLINE_CHECK)),$(MAKE) --no-print-directory outline-check)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc

@@ -16,6 +16,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export OUTLINE_DIE_MAX = 44910
 export OUTLINE_UTILIZATION_MAX = 52.5
 export OUTLINE_SPARE_AREA = 98.7
+export OUTLINE_CHECK = 1
 
 # Spare cells from the derivative's own cluster list
 export SPARE_CELLS = 1
