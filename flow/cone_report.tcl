@@ -88,10 +88,18 @@ foreach lib $::env(CONE_LIBS) {
   read_liberty $lib
 }
 source [file join [file dirname [info script]] read_layout.tcl]
-read_parasitics $::env(CONE_SPEF)
-set ::clock_tree_built 1
-source $::env(CONE_SDC)
-read_parasitics $::env(CONE_SPEF)
+
+# A placed layout has no SPEF yet: its wires are estimated as the flow estimates them, with ideal clocks
+if {$::env(CONE_SPEF) eq "placement"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(CONE_SDC)
+  estimate_parasitics -placement
+} else {
+  read_parasitics $::env(CONE_SPEF)
+  set ::clock_tree_built 1
+  source $::env(CONE_SDC)
+  read_parasitics $::env(CONE_SPEF)
+}
 define_path_groups
 set scratch $folder/scratch.rpt
 set cone_limit 20
