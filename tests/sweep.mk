@@ -8,6 +8,11 @@ SWEEP_JOBS ?= 6
 SWEEP_TIMEOUT ?= 300
 SWEEP_RTL ?= rtl
 
+# Monitors bound into the block, none by default. With the walk fill monitor (SWEEP_MONITORS=
+# tests/walk_fill_monitor.sv) every run must report its fill, and the table gives it.
+SWEEP_MONITORS ?=
+SWEEP_FILL ?= $(if $(filter %walk_fill_monitor.sv,$(SWEEP_MONITORS)),on,off)
+
 # Bench sources, clock period and timescale as sign-off reads them from design.json
 sweep_design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 SWEEP_RTL_FILES = $(notdir $(call sweep_design," ".join(d["files"])))
@@ -24,7 +29,7 @@ SWEEP_VERILATOR = verilator --binary --timing --timescale $(SWEEP_TIMESCALE) \
   --x-initial unique --x-assign unique --public-params --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module $(SWEEP_BENCH_TOP) -o bench
 
-.PHONY: sweep sweep-benches sweep-results sweep-table sweep-fails
+.PHONY: sweep sweep-benches sweep-results sweep-table sweep-fails sweep-monitor-fails
 
 sweep:
 	@start=$$(date +%s); \
@@ -67,7 +72,7 @@ $(SWEEP_DIR)/%/bench.done:
 	if [ "$$(grep -c "^  parameter WALK_ENTRIES = $*$$" $$dir/rtl/$(DESIGN_NAME).v)" != 1 ]; then \
 	  echo "WALK_ENTRIES could not be set in the RTL" > $$dir/bench.status; \
 	elif ! $(SWEEP_VERILATOR) -j $(SWEEP_BUILD_JOBS) -Mdir $$dir/obj $(addprefix -I,$(SWEEP_BENCH_INC)) \
-	  $(addprefix $$dir/rtl/,$(SWEEP_RTL_FILES)) $(SWEEP_BENCH_FILES) > $$dir/build.log 2>&1; then \
+	  $(addprefix $$dir/rtl/,$(SWEEP_RTL_FILES)) $(SWEEP_BENCH_FILES) $(SWEEP_MONITORS) > $$dir/build.log 2>&1; then \
 	  tail -5 $$dir/build.log; echo "the bench did not build" > $$dir/bench.status; \
 	else \
 	  built=$$(sed -n "s/.*__DOT__dut__DOT__\(u_[a-z_]*__DOT__\)*WALK_ENTRIES = 0x\([0-9A-Fa-f]*\)U;.*/\2/p" \
@@ -79,7 +84,8 @@ $(SWEEP_DIR)/%/bench.done:
 	touch $@
 
 # A run passes on exit 0 with BENCH PASS as its last verdict and no error line. A time-out, a crash
-# or a run with no verdict fails.
+# or a run with no verdict fails. With the fill monitor, a run also fails without its fill line or
+# when the monitor saw another size.
 $(SWEEP_DIR)/%.result:
 	@size=$(*D); name=$(*F); test=$${name%_*}; seed=$${name##*_}; \
 	bench=$(SWEEP_DIR)/$$size/obj/bench; log=$(SWEEP_DIR)/$$size/$$name.log; \
@@ -104,19 +110,42 @@ $(SWEEP_DIR)/%.result:
 	    else figures="exit $$status after $$last"; fi; \
 	  fi; \
 	fi; \
-	printf "%-4s %-8s %4s  %-4s %8s  %s\n" $$size $$test $$seed $$verdict "$$cycles" "$$figures" | tee $@
+	if [ $(SWEEP_FILL) = on ]; then \
+	  fill=$$(sed -n "s/^walk fill: most \([0-9]*\) of \([0-9]*\) entries, \([0-9]*\) walks at the walker$$/\1 \2 \3/p" \
+	    $$log 2>/dev/null | tail -1); \
+	  set -- $${fill:-- - -}; entries=$$1; seen=$$2; walks=$$3; \
+	  if [ $$verdict = PASS ] && [ -z "$$fill" ]; then \
+	    verdict=FAIL; entries=-; walks=-; \
+	    if grep -q "^walk fill:" $$log; then figures="walk fill line not understood"; \
+	    else figures="no walk fill line"; fi; \
+	  elif [ $$verdict = PASS ] && [ "$$seen" != $$size ]; then \
+	    verdict=FAIL; figures="the fill monitor saw $$seen walk entries"; \
+	  fi; \
+	  printf "%-4s %-8s %4s  %-4s %8s %7s %5s  %s\n" $$size $$test $$seed $$verdict "$$cycles" $$entries $$walks \
+	    "$$figures" | tee $@; \
+	else \
+	  printf "%-4s %-8s %4s  %-4s %8s  %s\n" $$size $$test $$seed $$verdict "$$cycles" "$$figures" | tee $@; \
+	fi
 
 # The table: every run, a summary per size and test, and the verdict. A missing result counts as a failure.
+# With the fill monitor, each run gives the most walk entries that it held at once and the most walks
+# that the walker held, and the summary the largest of each per size.
 sweep-table:
 	@echo "Bench seed sweep, written by make sweep"
 	@echo "RTL from $(SWEEP_RTL), WALK_ENTRIES $(SWEEP_SIZES), runs $(SWEEP_SEEDS)"
+	@[ $(SWEEP_FILL) = off ] || echo "Walk fill monitor on, bound from: $(or $(SWEEP_MONITORS),nothing)"
 	@for size in $(SWEEP_SIZES); do \
 	  status=$$(cat $(SWEEP_DIR)/$$size/bench.status 2>/dev/null || echo "not built"); \
 	  [ "$$status" != ok ] || status="built, and its model has WALK_ENTRIES $$size"; \
 	  echo "Bench at $$size walk entries: $$status"; \
 	done
 	@echo
+ifeq ($(SWEEP_FILL),on)
+	@printf "%-4s %-8s %4s  %-4s %8s %7s %5s  %s\n" size test seed run cycles entries walks \
+	  "the bench's figures, or the failure"
+else
 	@printf "%-4s %-8s %4s  %-4s %8s  %s\n" size test seed run cycles "the bench's figures, or the failure"
+endif
 	@cat $(wildcard $(sweep_results)) /dev/null | sort -k1,1n -k2,2 -k3,3n
 	@echo
 	@echo "Summary"
@@ -130,6 +159,19 @@ sweep-table:
 	    spread = n ? sprintf("%d, %d, %d", least[key], total[key] / n, most[key]) : "-"; \
 	    printf "%-4s %-8s %5d %7d %7d  %s\n", part[1], part[2], runs[key], n, runs[key] - n, spread } }' \
 	  | sort -k1,1n -k2,2
+ifeq ($(SWEEP_FILL),on)
+	@echo
+	@echo "Walk fill of the passed runs"
+	@printf "%-4s %-8s %12s  %-10s %10s  %s\n" size test "most entries" "first in" "most walks" "first in"
+	@cat $(wildcard $(sweep_results)) /dev/null | sort -k1,1n -k2,2 -k3,3n | awk '$$4 == "PASS" { \
+	    for (n = 0; n < 2; n++) { key = $$1 " " (n ? "all" : $$2); \
+	      if (!(key in entries) || $$6 > entries[key]) { entries[key] = $$6; entries_run[key] = $$2 " " $$3 }; \
+	      if (!(key in walks) || $$7 > walks[key]) { walks[key] = $$7; walks_run[key] = $$2 " " $$3 } } \
+	  } END { for (key in entries) { split(key, part, " "); \
+	    printf "%d %d %-4s %-8s %6d of %-3d  %-10s %10d  %s\n", part[1], part[2] == "all", part[1], part[2], \
+	      entries[key], part[1], entries_run[key], walks[key], walks_run[key] } }' \
+	  | sort -k1,1n -k2,2n -k4,4 | cut -d " " -f 3-
+endif
 	@expected=$(words $(sweep_results)); \
 	found=$$(cat $(wildcard $(sweep_results)) /dev/null | wc -l); \
 	failed=$$(cat $(wildcard $(sweep_results)) /dev/null | awk '$$4 != "PASS"' | wc -l); \
@@ -161,3 +203,20 @@ sweep-fails:
 	@[ "$$(grep -c "^16 *stalls .* FAIL .*walk response" $(SWEEP_FAULT_DIR)/sweep.txt)" = 4 ] || { \
 	  echo "sweep-fails: a run failed for another reason than the late walk response"; exit 1; }
 	@echo "sweep-fails: each run of the late walk response failed, and the sweep with them, as it must"
+
+# The walk fill expected of a bench built without the monitor: every run must fail for want of its line,
+# and the sweep with them
+SWEEP_MONITOR_FAULT_SEEDS := stalls:1-2 pages:1
+SWEEP_MONITOR_FAULT_DIR = $(SWEEP_DIR)/monitor_fails
+
+sweep-monitor-fails:
+	rm -rf $(SWEEP_MONITOR_FAULT_DIR)
+	@if $(MAKE) --no-print-directory sweep SWEEP_DIR=$(SWEEP_MONITOR_FAULT_DIR) SWEEP_MONITORS= SWEEP_FILL=on \
+	  SWEEP_SIZES=16 SWEEP_SEEDS="$(SWEEP_MONITOR_FAULT_SEEDS)"; then \
+	  echo "sweep-monitor-fails: the sweep without the monitor passed"; exit 1; \
+	fi
+	@grep -q "^sweep: FAIL 3 of 3 runs, 0 of them without a result" $(SWEEP_MONITOR_FAULT_DIR)/sweep.txt || { \
+	  echo "sweep-monitor-fails: the sweep failed, but not on each of its 3 runs"; exit 1; }
+	@[ "$$(grep -c "^16 .* FAIL .* - *- *no walk fill line$$" $(SWEEP_MONITOR_FAULT_DIR)/sweep.txt)" = 3 ] || { \
+	  echo "sweep-monitor-fails: a run failed for another reason than its missing walk fill line"; exit 1; }
+	@echo "sweep-monitor-fails: each run without the walk fill line failed, and the sweep with them, as it must"
