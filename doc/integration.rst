@@ -1252,6 +1252,47 @@ files as the other releases, and each is the grade's own:
        and the final netlist ``mizzen_prq.v``, with the commit of the
        layout
 
+Release 3.0: derivative with 32 walk entries
+--------------------------------------------
+
+Release 3.0 is a derivative of the block for root ports whose devices keep
+many distinct translations in flight. It is release 1.0's RTL with
+``WALK_ENTRIES`` at 32 (Mizzen-PRQ specification, section Walk table size),
+synthesized and laid out in a build of its own. Its ports, formats,
+registers, clocks and resets are release 1.0's, and so are the rules for the
+host bridge, the IOMMU core and software, with the walker limits below in
+addition.
+
+Walker limits
+~~~~~~~~~~~~~
+
+Every walk entry of the block has its own walk ID. An entry is taken by
+the miss that requests its walk and freed when the completion of the walk's
+last waiter is built. A walk request credit returns when the walker takes
+the request, not when it answers it, so the 8 credits of section Handshakes
+of Mizzen-PRQ interface do not bound the walks that the walker holds. Only
+the walk entries do. The walker of each root port must therefore handle
+these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - releases 1.0 to 2.0
+     - release 3.0
+   * - walk IDs on ``walk_req_data[5:0]``
+     - 0 to 15
+     - 0 to 31 (bit 4 toggles, bit 5 stays 0)
+   * - walks outstanding at once, per root port
+     - 16
+     - 32
+
+A walker that tracks 16 walks per port is overrun by release 3.0. The
+translate run of the bench holds all 32 entries busy with 32 walks at the
+walker at once (Mizzen-PRQ run record "Seed sweep of release 3.0"). With
+eight copies on the die, the IOMMU core can have 256 walks of the block
+outstanding.
+
 Open items
 ----------
 

@@ -7,8 +7,9 @@ devices behind the port into page table walks, returns one completion per
 request, files PRI page requests into per-guest queues in memory, and holds
 back any answer that an ATS invalidation in progress could make stale. The
 block is hardened once as the flat ASAP7 block ``mizzen_prq`` and the die
-carries eight instances. It runs at 900 MHz and holds about 50,000 cells and
-17 SRAM macros.
+carries eight instances. It runs at 900 MHz and holds about 63,000 cells at
+synthesis (about 74,000 in the derivative with 32 walk entries) and 17 SRAM
+macros.
 
 The ports, formats, registers and the outcome wherever two requests meet
 are given in Mizzen-PRQ interface. The units and the signals between them
@@ -141,8 +142,9 @@ Walk table size
 ~~~~~~~~~~~~~~~
 
 ``WALK_ENTRIES`` sets the number of walk entries and the depth of the walk
-request queue. It is 16 in the block as built and can range from 16 to 48.
-It moves the size of the walk match array more than any other parameter.
+request queue. It is 16 in the block as built and 32 in the derivative of
+release 3.0, and can range from 16 to 48. It moves the size of the walk
+match array more than any other parameter.
 
 The table gives the figures of commit b9e617f with only ``WALK_ENTRIES``
 changed. The request and completion intervals are the FIGURE lines of the
@@ -187,6 +189,26 @@ without the 17 macros.
      - 68,424
      - 21,262
      - 11,273.2
+   * - 32
+     - 2.000
+     - 2.000
+     - 1.706
+     - 12 of 12
+     - 74,045
+     - 23,606
+     - 12,166.5
+
+The row for 32 entries does not come from commit b9e617f. It is the
+derivative of release 3.0, which is release 1.0's RTL (clock gates in the
+RTL) with ``WALK_ENTRIES`` at 32. Its intervals and bench runs come from
+the derivative's own function sign-off, in which the bench has 12 runs
+(Mizzen-PRQ run record "Seed sweep of release 3.0"), and its cells, flops
+and area from the units report of the derivative's own synthesis. Against
+release 1.0 at 16 entries (62,857 cells at synthesis, 18,950 flops), the
+16 added entries cost 11,188 cells and 4,656 flops, about 2,800 cells and
+1,160 flops for every four. The derivative was sized beforehand at about
+73,000 cells, 23,600 flops and 12,100 um2. Synthesis gave 1.4% more cells,
+the expected flops and 0.5% more area.
 
 The workload run never has more than 13 walks in flight, so its figures do
 not depend on the size. The parked-rate part of the translate run keeps every
