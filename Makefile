@@ -166,7 +166,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_INPUTS)
 # Placement: a first placement for the scan chains, then timing-driven global placement. A layout with
 # spare cells places them after the first placement.
 SPARE_INPUTS := $(if $(filter 1,$(SPARE_CELLS)),flow/spare_cells.tcl flow/spare_list.tcl \
-  $(or $(SPARE_CLUSTERS),flow/spare_clusters.txt))
+  $(or $(SPARE_CLUSTERS),flow/spare_clusters.txt)) $(if $(filter 1,$(SPARE_RECENTRE)),flow/spare_recentre.tcl)
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/placed.tcl $(SPARE_INPUTS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 

@@ -18,9 +18,12 @@ export OUTLINE_UTILIZATION_MAX = 52.5
 export OUTLINE_SPARE_AREA = 98.7
 export OUTLINE_CHECK = 1
 
-# Spare cells from the derivative's own cluster list
+# Spare cells from the derivative's own cluster list. The clusters are placed after the first
+# placement and moved again to their units' shares after the timed one: left to the timed placement,
+# the scan chains drew three clusters 139 to 213 um from their units.
 export SPARE_CELLS = 1
 export SPARE_CLUSTERS = $(PROJECT_DIR)/flow/spare_clusters_w32.txt
+export SPARE_RECENTRE = 1
 
 # SRAM clock taps: a lead for each macro, set at SS. The request records lead by more than their
 # 40 ps of internal latency, since their read data into the walk table limits the derivative.

@@ -43,6 +43,11 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 puts "placed: $added input ports buffered after the port buffering"
 
+# Move the spare clusters to where their units stand after the timed placement
+if {[info exists ::env(SPARE_RECENTRE)] && $::env(SPARE_RECENTRE) eq "1"} {
+  source [file join [file dirname [info script]] spare_recentre.tcl]
+}
+
 estimate_parasitics -placement
 
 # Report the worst paths at SS with scan flops, clock gates, derates and uncertainty in

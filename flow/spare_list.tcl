@@ -105,3 +105,41 @@ proc spare_flops_of {path mix} {
   }
   return $flops
 }
+
+# Cut a set of cell centres into equal shares, halving along the longer side each time
+proc shares {points count} {
+  if {$count == 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set low [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $low / $count}]
+  return [concat [shares [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [shares [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# Return the cell centre of a share nearest its mean, so that a cluster never lands on a macro
+proc share_centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set x [expr {$x / [llength $points]}]
+  set y [expr {$y / [llength $points]}]
+  set best [lindex $points 0]
+  set best_distance ""
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
