@@ -16,6 +16,9 @@ ECO2_REPAIR_MARGIN := 10
 ECO2_HOLD_MARGIN ?= 14
 ECO2_ROUTED_MARGIN ?= 12
 ECO2_CHECK_BOUND ?= 30
+# With a margin here, a cell input that the routed checks watch is held to its raised margin, not to
+# its slack in the release (the derivative)
+ECO2_WATCHED_MARGIN ?=
 # Setup guard band of the flow's timer (see eco/eco.mk)
 ECO2_SETUP_TARGET ?= 90
 # The delay cell: the hold buffer of the release, in its RVT flavour
@@ -55,7 +58,7 @@ $(ECO2_DIR)/lists/insert.txt: $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef
 	rm -rf $(ECO2_DIR)/lists
 	mkdir -p $(ECO2_DIR)/lists
 	ECO_LISTS=$(ECO2_DIR)/lists ECO_SESSION_TARGET=eco2-session ECO2_SETUP_TARGET=$(ECO2_SETUP_TARGET) \
-	  ECO2_REPAIR_MARGIN=$(ECO2_REPAIR_MARGIN) \
+	  ECO2_REPAIR_MARGIN=$(ECO2_REPAIR_MARGIN) ECO2_WATCHED_MARGIN=$(ECO2_WATCHED_MARGIN) \
 	  MAKE="$(MAKE)" bash eco/eco2_lists.sh
 
 # Put the delay cells into the release database, place them and route the changed nets

@@ -8,6 +8,12 @@ source eco/sessions.sh
 # Rounds: time the four sessions with the cells listed so far, and give each endpoint that is still
 # short the cells its deficit needs, at the smallest delay that one cell gave at FF (at least 1)
 insert=$lists/insert.round
+
+# A layout may hold the cells' inputs that the routed checks watch to their raised margins
+watched=
+if [ -n "${ECO2_WATCHED_MARGIN:-}" ]; then
+  watched="--hold-margin $ECO2_WATCHED_MARGIN"
+fi
 : > "$insert"
 for round in $(seq 1 8); do
   folder=$lists/round$round
@@ -28,7 +34,7 @@ for round in $(seq 1 8); do
   done
   # Endpoints short of their target: SRAM inputs and cells that the ECO made worse (eco/eco2_more.py)
   python3 eco/eco2_more.py --insert "$insert" --delay 1 --out "$folder/pending.txt" \
-    --base "$lists"/round1/short_*.txt --repair-margin "$ECO2_REPAIR_MARGIN" "$folder"/short_*.txt \
+    --base "$lists"/round1/short_*.txt --repair-margin "$ECO2_REPAIR_MARGIN" $watched "$folder"/short_*.txt \
     > "$folder/pending.log" 2>&1 || true
   if grep -q "none is short of its target" "$folder/pending.log"; then
     cp "$insert" "$lists/insert.txt.new"
@@ -38,7 +44,7 @@ for round in $(seq 1 8); do
   fi
   delay=$(awk '/^delay_min/ && $2 != "-" {print $2}' "$folder/summary_func_FF.txt")
   python3 eco/eco2_more.py --insert "$insert" --delay "${delay:-8}" --out "$folder/insert.txt" \
-    --base "$lists"/round1/short_*.txt --repair-margin "$ECO2_REPAIR_MARGIN" "$folder"/short_*.txt
+    --base "$lists"/round1/short_*.txt --repair-margin "$ECO2_REPAIR_MARGIN" $watched "$folder"/short_*.txt
   insert=$folder/insert.txt
 done
 echo "eco: FAIL hold endpoints were still short after 8 rounds"

@@ -15,6 +15,9 @@ def main():
     parser.add_argument("--base", nargs="+", required=True,
                         help="the first round's lists, which time the release as it is")
     parser.add_argument("--repair-margin", type=float, required=True)
+    parser.add_argument("--hold-margin", type=float,
+                        help="with it, a cell's input whose margin the routed checks raised above this one "
+                             "takes that margin, not the release's slack")
     parser.add_argument("short", nargs="+", help="the sessions' lists of short endpoints")
     args = parser.parse_args()
 
@@ -55,7 +58,8 @@ def main():
     for path, endpoint, slack, margin, kind in rows(args.short):
         key = (session_of(path), endpoint)
         target = margin
-        if kind == "cell" and key in base and base[key] >= args.repair_margin:
+        watched = args.hold_margin is not None and margin > args.hold_margin
+        if kind == "cell" and key in base and base[key] >= args.repair_margin and not watched:
             target = min(margin, base[key] - 0.05)
         if slack < target:
             deficit[endpoint] = max(deficit.get(endpoint, 0.0), target - slack)
