@@ -62,9 +62,11 @@ w32-%: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 # setup held at the flow's 60 ps, and its hand-off views come from the result. The delay cells for the
 # queue store's inputs find rows only below the macro tiers, up to 86 um from their pins, and their
 # routed delay strays: at the stage's 14 ps, four rounds still left such pins under 12 ps, with 16 to
-# 20.5 ps chosen for them. The cells are chosen to 18 ps here.
+# 20.5 ps chosen for them. The cells are chosen to 18 ps here. A scan input that the ECO left at 11.6 ps
+# (11.75 ps before it) is held to the margin that the routed checks raise for it, since its slack in
+# the release, which caps the target of such an input, lies above the estimate.
 W32_ECO_VARS := ECO2_BASE=$(W32_BUILD)/results/asap7/$(DESIGN_NAME)/base ECO2_NAME=eco ECO2_SETUP_TARGET=60 \
-  ECO2_BUFFER=BUFx2_ASAP7_75t_L ECO2_HOLD_MARGIN=18
+  ECO2_BUFFER=BUFx2_ASAP7_75t_L ECO2_HOLD_MARGIN=18 ECO2_WATCHED_MARGIN=18
 W32_RESULTS := $(W32_BUILD)/results/asap7/$(DESIGN_NAME)/eco
 W32_HANDOFF := $(W32_BUILD)/handoff-eco
 W32_PLACED := $(W32_BUILD)/results/asap7/$(DESIGN_NAME)/base/3_3_place_gp.def
@@ -126,3 +128,18 @@ ci-w32-early: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory $(W32_VARS) $(W32_PLACED)
 	signoff run signoff/$(DESIGN_NAME)_w32.toml --early $(W32_PLACED) -j $(W32_THREADS) \
 	  --out build/signoff/ci-w32-early
+
+# Each interface's first and last pin in release 3.0's abstract against release 1.0's, for the
+# integration notes; an abstract without pins must fail
+.PHONY: w32-pin-offsets w32-pin-offsets-fails
+W32_PIN_OFFSETS = python3 flow/pin_offsets.py --order flow/pin_order.txt handoff/release-1.0/$(DESIGN_NAME).lef
+
+w32-pin-offsets:
+	$(W32_PIN_OFFSETS) handoff/release-3.0/$(DESIGN_NAME).lef
+
+w32-pin-offsets-fails:
+	@if $(W32_PIN_OFFSETS) tests/cases/floorplan_bad.def > build/w32_pin_offsets_bad.log 2>&1; then \
+	  echo "w32-pin-offsets-fails: a layout without an abstract's pins passed"; exit 1; \
+	fi
+	@grep "pin offsets: FAIL" build/w32_pin_offsets_bad.log
+	@echo "w32-pin-offsets-fails: the bad abstract was refused, as it must be"
