@@ -75,3 +75,22 @@ mizzen_prq_eco2,setup_slack_ns,0.09115
 mizzen_prq_eco2,synth_cells,62857
 mizzen_prq_eco2,timed_endpoints,80453
 mizzen_prq_eco2,wire_length_um,656942
+mizzen_prq_w32,bench_completion_interval_cycles,2
+mizzen_prq_w32,bench_cycles,15951
+mizzen_prq_w32,bench_page_request_interval_cycles,2
+mizzen_prq_w32,bench_page_response_interval_cycles,2
+mizzen_prq_w32,bench_parked_completion_interval_cycles,1.706
+mizzen_prq_w32,bench_request_interval_cycles,2
+mizzen_prq_w32,cell_area_um2,15469.8
+mizzen_prq_w32,core_area_um2,42828.5
+mizzen_prq_w32,die_area_um2,44748.4
+mizzen_prq_w32,excepted_endpoints,348
+mizzen_prq_w32,exceptions,20
+mizzen_prq_w32,hold_slack_ns,0.009349
+mizzen_prq_w32,max_delays_ns,15.111
+mizzen_prq_w32,period_ns,1.111
+mizzen_prq_w32,power_mw,86.2756
+mizzen_prq_w32,setup_slack_ns,0.162786
+mizzen_prq_w32,synth_cells,74045
+mizzen_prq_w32,timed_endpoints,99387
+mizzen_prq_w32,wire_length_um,806000
