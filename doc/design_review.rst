@@ -10,7 +10,10 @@ contract again. Row 19 was found by reading release 1.1's timing against
 the clock plan. Rows 20 to 26 were found when the plan of the 1,100 MHz
 grade was read against the requirements, release 1.0's recorded paths,
 clock report and constraints, the kit's macro views and the grade's draft
-limits (Mizzen-PRQ specification, section 1,100 MHz grade). Bench runs are named as in the testbench, and ``make model``
+limits (Mizzen-PRQ specification, section 1,100 MHz grade). Rows 27 to 31
+were found when the plan of the derivative with 32 walk entries (release
+3.0) was read against the size table, the integration notes, the RTL, the
+bench and the recorded paths. Bench runs are named as in the testbench, and ``make model``
 runs the two Murphi models described in Mizzen-PRQ specification, section
 Model checking.
 
@@ -314,3 +317,76 @@ Model checking.
        placement and thresholds.
      - the grade's clock report with its tap table, run 50;
        the path report by SRAM group, run 50
+   * - 27
+     - The integration notes place the eight copies on the die's 50 um
+       bump grid, one copy in each 300 um. A derivative die of 301.32 x
+       150.66 um, which the size table's trend needed at 52%, is 1.32 um
+       too wide for that slot, so eight copies would take 2,800 um of the
+       IOMMU core's edge instead of 2,400 um. The wider core also puts the
+       sixth VSS bump column (x 282.16 um) on a VSS strap, which the
+       block's bump list leaves out, and widens the VDD strip east of the
+       last VDD column from about 22 to about 37 um.
+     - medium
+     - The die is held to 44,910 um2 (299.70 x 149.85 um). The outline step
+       takes the smallest 2:1 die at 52%, or the largest within that area
+       up to 52.5%, and the floorplan stops with a message when the
+       synthesis needs more (``make outline-check``, shown failing by
+       ``outline-check-fails``). The derivative synthesized 12,166.5 um2
+       and got 299.16 x 149.58 um at 52.0%. Its own bump list feeds the
+       sixth VSS column, and sign-off's drop check reads it.
+     - the outline check before run 54's floorplan; the limits' die area
+       goal and sign-off's drop check with the derivative's bumps, run 54
+   * - 28
+     - The request record's read data into the walk table (the retry
+       compare) lost 60 ps from 16 to 24 entries. At 32 each key bit goes
+       from 49 to 65 loads, and the path was expected between +35 and
+       +66 ps against the 55 ps guard band of the SRAM groups, with
+       release 2.0's flow repairing setup to 50 ps only.
+     - medium
+     - The path is named from the first placement (+71.0 ps with ideal
+       clocks, the worst SRAM path; the key compare into the same register
+       had +61.4 ps). The records' taps lead by 70 ps in the table (52.3 ps
+       after routing), the walk table sits against the records' read pins,
+       and setup is repaired to 60 ps. After the clock tree the path had
+       +179.5 ps, and no group of the routed layout is under 145 ps in the
+       flow's timing.
+     - the cone report of run 52's first placement; sign-off's slack by
+       group, run 54
+   * - 29
+     - At 32 entries the walker gets walk IDs up to 31 and up to 32
+       outstanding walks of one port, because a credit returns when the
+       walker takes a request. The integration notes named no walk limit or
+       ID range, so a walker that tracks 16 walks per port is overrun.
+     - medium
+     - The derivative's integration notes give walk IDs 0 to 31 on
+       ``walk_req_data[5:0]`` and 32 outstanding walks per port as limits
+       that the walker must meet.
+     - the integration notes, section Release 3.0; the bench's
+       ``test=translate`` at 32 entries, which holds 32 walks in flight
+   * - 30
+     - The seed sweep runs only stalls, random and pages, and the bench
+       prints walks in flight only in the workload run and the translate
+       run's full-table case, so a sweep record could not give the walks in
+       flight or the parked-rate interval.
+     - low
+     - The sweep binds a walk fill monitor of the project's own
+       (``SWEEP_MONITORS=tests/walk_fill_monitor.sv``), and a run without
+       its line fails (``sweep-monitor-fails``). The translate and workload
+       runs at 32 give the parked-rate interval (1.706 cycles) and the walks
+       in flight (32 and 13).
+     - the sweep at 32 entries, 288 of 288 runs passed, all 32 entries
+       filled and at most 19 walks at the walker (Seed sweep of release
+       3.0)
+   * - 31
+     - The spare-cell list held 33 clusters from release 1.0's synthesis,
+       6 in the walk match. At 32 entries the walk match grows to about
+       19,900 cells, so the fixed list gave it one cluster for about 3,300
+       cells against the rule's 2,500.
+     - low
+     - The clusters are listed again from the derivative's synthesis by the
+       same rule (``flow/spare_clusters.py``): 37 clusters, 9 in the walk
+       match for 22,214 cells. After the timed placement each cluster is
+       moved to its unit's share, since the scan chains had drawn three
+       clusters 139 to 213 um away.
+     - the spare drift table of run 54's routed layout (largest drift
+       12.7 um)

@@ -13,8 +13,10 @@ Runs behind the figures
 -----------------------
 
 Figures measured on a layout stand only in the tables whose titles end in
-"figures", and each row names the run that gave it. Two runs are quoted:
-run 32 for release 1.0, and run 37 for release 1.1 in section Release 1.1.
+"figures", and each row names the run that gave it. The runs quoted most
+are run 32 for release 1.0 and run 37 for release 1.1 in section Release
+1.1. Sections Release 1.2, Release 2.0 and Release 3.0 name their own runs
+(41, 50 and 54).
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,13 @@ run 32 for release 1.0, and run 37 for release 1.1 in section Release 1.1.
        same layout again from a clean clone.
      - signed off: the release run of commit 7035d5f ended SIGNOFF PASS
        with the release bars at both levels (release 1.1)
+   * - run 54
+     - Run 54 in Layout runs: the derivative with 32 walk entries, laid out
+       in ``build/w32`` by ``make w32-layout`` from commit 19d9856, with its
+       views built by ``make w32-handoff-build``, judged by the sign-off
+       configuration of level ``mizzen_prq_w32``
+     - signed off: its sign-off run ended SIGNOFF PASS (31 passed), and
+       the five-level release run is recorded in Release runs (release 3.0)
 
 The hand-off views in ``handoff/release-1.0`` are those of run 32, so their
 clock report and Liberty models give the same figures as the tables below
@@ -1262,6 +1271,148 @@ synthesized and laid out in a build of its own. Its ports, formats,
 registers, clocks and resets are release 1.0's, and so are the rules for the
 host bridge, the IOMMU core and software, with the walker limits below in
 addition.
+
+Release 3.0 is a new layout with views of its own
+(``handoff/release-3.0``), in a larger outline with the pins at new
+positions, so take all of its views together and mix none of them with an
+earlier release's.
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The outline is 299.16 x 149.58 um (44,748 um2), derived from the
+derivative's own synthesis at 52% starting utilization. It is 15.12 um wider
+and 7.56 um taller than release 1.0's and still fits one copy in each 300 um
+of the die's 50 um bump grid, so the eight copies keep their 2,400 um of
+the IOMMU core's edge and the bump sites of section Power grid. Place each
+copy as in section Placement: unrotated, with its south edge against the
+IOMMU core.
+
+The pins keep release 1.0's order, edge and layers (M3 and M5) and are
+spread by the same rule over the longer edge, so each interface moves east
+by the offsets below. The table comes from ``make w32-pin-offsets``, which
+compares release 3.0's abstract with release 1.0's. Take each pin's exact
+position from ``handoff/release-3.0/mizzen_prq.lef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface, west to east
+     - pins
+     - first pin, x (um)
+     - last pin, x (um)
+     - offset of the first pin against release 1.0 (um)
+     - offset of the last pin against release 1.0 (um)
+   * - memory write
+     - 349
+     - 2.097
+     - 76.437
+     - 0.000
+     - +3.816
+   * - register
+     - 77
+     - 76.668
+     - 92.892
+     - +3.840
+     - +4.656
+   * - scan
+     - 33
+     - 93.105
+     - 99.909
+     - +4.680
+     - +5.004
+   * - command
+     - 139
+     - 100.140
+     - 129.612
+     - +5.040
+     - +6.528
+   * - clocks and resets
+     - 4
+     - 129.825
+     - 130.476
+     - +6.552
+     - +6.576
+   * - RX
+     - 262
+     - 130.689
+     - 186.444
+     - +6.588
+     - +9.456
+   * - walker request
+     - 130
+     - 186.633
+     - 214.188
+     - +9.468
+     - +10.848
+   * - walker response
+     - 130
+     - 214.389
+     - 241.932
+     - +10.872
+     - +12.288
+   * - TX
+     - 258
+     - 242.181
+     - 297.036
+     - +12.312
+     - +15.120
+
+Bumps and power
+~~~~~~~~~~~~~~~
+
+The power grid is release 1.0's, stretched over the larger core, and the
+bump sites stay on the same 50 um grid. On the wider core the sixth VSS bump
+column (x 282.16 um) lands on a VSS strap of the block and feeds it, so the
+derivative has 54 VDD and 54 VSS feed points against 54 and 45 in release
+1.0. The VDD strip east of the last VDD column (x 260.36 um) is 36.6 um wide
+against 21.5 um in release 1.0.
+
+Sign-off of run 54 gives one copy 86.28 mW at TT with the workload, 2.2 mW
+more than release 1.2, and a worst static drop of 1.79% on VDD (12.5 mV, at
+the fence's store) and 1.54% on VSS (10.8 mV), against the block's limit of
+3% per rail. In the widened VDD strip the worst drop is 7.6 mV (1.09%), at
+the request records. Both rest on the abstract SRAM models and are
+estimates, and the drop outside the block comes on top of them, as in
+section Power grid.
+
+Clocks, port budgets and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are release 1.0's (``clk`` at 900 MHz, ``reg_clk`` at 250 MHz,
+both at 100 MHz in scan shift), and so are the port budgets of section Port
+budgets: 445 ps of your part on RX and TX, 555 ps on the walker and command
+ports, 500 ps on the memory write port and 2,000 ps on the register port,
+with 3.0 ns in and out in scan shift. Balance the top again for this
+release, from its own clock report and Liberty models: its insertion delay
+at the registers is its own.
+
+Inside the block each SRAM clock pin leads the flops that exchange data
+with it by a lead set at SS from a table: 70 ps for the request records,
+80 ps for the queue store, 55 ps for the other stores and 45 ps for the
+open-group table. The clock report lists the table and the leads as built.
+
+The 16 scan chains keep their ports and the rules of section Scan: chains
+0 to 14 on ``clk`` and chain 15 on ``reg_clk``, none crossing a domain. With
+the 4,656 added flops and the 74 spare flops, the ``clk`` chains are a
+quarter longer than release 1.0's, so a full shift takes a quarter more
+tester cycles:
+
+.. list-table:: Release 3.0 scan figures, from the scan stitch of run 54
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 14
+     - ``clk``
+     - 1,573 (chains 13 and 14: 1,574)
+   * - 15
+     - ``reg_clk``
+     - 83
+   * - all 16
+     - --
+     - 23,680 in all, 74 of them spare flops
 
 Walker limits
 ~~~~~~~~~~~~~

@@ -3,8 +3,9 @@ Mizzen-PRQ releases
 
 Mizzen-PRQ is released as the routed layout of the block ``mizzen_prq``
 with its hand-off views. A release is named by its commit, because tags do
-not reach the main branch. Release 1.2 at 900 MHz and release 2.0, the
-1,100 MHz speed grade, are the releases to integrate. The release runs
+not reach the main branch. Release 1.2 at 900 MHz, release 2.0, the
+1,100 MHz speed grade, and release 3.0, the derivative with 32 walk entries,
+are the releases to integrate. The release runs
 themselves are recorded in Release runs.
 
 .. list-table::
@@ -44,6 +45,13 @@ themselves are recorded in Release runs.
        909 ps with spare cells and an ECO stage (run 50)
      - release run of 9b8b545 (run 51): SIGNOFF PASS with ``--release`` at
        all four levels, 31, 32, 32 and 32 passed (``runs/release.rst``)
+   * - 3.0
+     - layout of 19d9856 (run 54); the release run is run 55
+     - the derivative with 32 walk entries, level ``mizzen_prq_w32``: a
+       copy of release 1.0's RTL with ``WALK_ENTRIES`` at 32, laid out at
+       900 MHz in a larger outline with the grade's flow (run 54)
+     - sign-off run of run 54: SIGNOFF PASS, 31 passed; the five-level
+       release run 55 in ``runs/release.rst``
 
 Releases 1.0 and 1.1 were signed off with the kit's timing views of the
 SRAM macros, which leave out the macros' 40 ps internal clock latency: they
@@ -169,6 +177,117 @@ each figure:
      - SIGNOFF PASS with ``--release`` at commit ba97a55, all three
        levels (31, 32 and 32 passed)
      - signed off
+
+Release 3.0
+-----------
+
+Release 3.0 is the derivative with 32 walk entries, level
+``mizzen_prq_w32``, for root ports whose devices keep many distinct
+translations in flight. Its RTL is the copy that ``make w32-rtl`` makes from
+``rtl/`` with one patch (``w32/walk_entries_32.patch``) that sets the top's
+``WALK_ENTRIES`` default to 32; the bench is release 1.0's, unchanged. It
+keeps the block's clock (900 MHz), ports, pin order, clock and mode names,
+memories and port budgets, and is synthesized and laid out in ``build/w32``
+at six threads (``make w32-layout``), with its own hand-off views in
+``handoff/release-3.0``. The run records *Seed sweep of release 3.0* and
+*Runs 52 to 54* give how it was built. Its layout is run 54, from commit
+19d9856.
+
+.. image:: layout_w32.png
+   :width: 640
+
+The picture is run 54's routed layout (``make w32-picture``), with the cells
+coloured by unit and the macros labelled as in the README. The walk match
+fills the centre column against the request records and the waiter links,
+and the walker interface lies along the south edge under it, by the walker
+pins.
+
+Level ``mizzen_prq_w32`` is signed off: its sign-off run on run 54 (with
+``--record``) ended SIGNOFF PASS with 31 checks passed (antenna and levels
+not applicable, record written), rebuilt, frozen (ports and pin order of
+release 1.0), goals and faults included, and the project's own checks passed
+(four-state run, scan shift of 16 chains and 23,680 flops with the 74 spare
+flops, cells check, clock check with the tap table), as did ``make
+release-3.0-check`` and its ``-fails`` target. Sign-off's figures: setup
++162.8 ps, hold +9.3 ps (FF), power 86.28 mW at TT with the workload
+(2.35 mW leakage, 72.91 mW of it the SRAMs' stated figures), static drop
+VDD 1.79% and VSS 1.54%, 15,470 um2 of cells, 806 mm of wire, die
+44,748 um2.
+
+* Synthesis at 1,111 ps with the derived SRAM views: 74,045 cells, 23,606
+  flops, 12,166.5 um2 (plan: about 73,000, 23,600 and 12,100). The walk
+  match grew from 13,566 to 22,214 cells and the walker interface from
+  2,918 to 5,234.
+* The smallest 2:1 die at 52.0%: 299.16 x 149.58 um, one row under the
+  largest that keeps one copy in each 300 um of the bump grid (299.70 x
+  149.85 um, 44,910 um2). The floorplan stops if the synthesis needs more
+  than 52.5% of that die (``make outline-check``).
+* 37 spare-cell clusters from the derivative's synthesis (851 cells,
+  98.7 um2), moved to their units' shares after the timed placement.
+* SRAM taps from a table at SS: request records 70 ps, queue store 80 ps,
+  other stores and links 55 ps, open-group table 45 ps; up to four delay
+  buffers a tap.
+* Setup repaired to 60 ps, hold to 10 ps; 0.6% of cells SLVT.
+* Release 1.2's ECO stage on the routed database, delay cells chosen to
+  18 ps and watched inputs held to their raised margins: 60 delay cells
+  before 46 pins, routed hold 10.0 ps on the flow's timing.
+* Bench at 32 entries: all twelve runs pass, request and completion
+  intervals 2.000, parked-rate interval 1.706 cycles, 32 walks in flight in
+  the translate run; the sweep at 32 passed 288 of 288 runs.
+
+Sign-off's timing by path group (``make w32-paths`` on the sign-off
+database and parasitics of run 54, ``runs/paths_run54.rst``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS
+     - hold at FF
+     - hold at SS
+   * - input to register
+     - +171.4
+     - +10.8
+     - +33.6
+   * - register to register
+     - +162.8
+     - +11.9
+     - +37.3
+   * - register to output
+     - +239.7
+     - +39.6
+     - +82.9
+   * - SRAM read data to register
+     - +168.2 (records into the walk table's append gate)
+     - +190.8
+     - +166.2
+   * - register to SRAM inputs
+     - +171.6 (open-group table)
+     - +12.8
+     - +96.7
+   * - SRAM to SRAM
+     - +329.4
+     - +289.4
+     - +417.1
+   * - scan in, shift, out
+     - +549.9, +696.6, +931.0
+     - +34.0, +9.3, +35.2
+     - +76.0, +28.7, +77.7
+
+Every SRAM group keeps more than the 55 ps guard band: the lowest is the
+request records' read data into the walk table, +168.2 ps, which the plan
+had expected between +35 and +66 ps. At the first placement, with ideal
+clocks, the same path had +71.0 ps; the records' taps and the later clock
+of the walk table's flops give the rest.
+
+The clock report (``handoff/release-3.0/mizzen_prq_clock.rpt``) gives
+``clk`` skew of 79.9 ps at SS and 33.7 ps at FF with the SRAMs' latency
+counted, insertion up to 321.0 and 198.6 ps, flop groups within 25.1 and
+17.4 ps, and every tap within the check's 25 ps of its table (-23.9 to
++17.9 ps). Sign-off's own skew figure, registers only, is 31.2 ps. The skew
+at SS lies at its limit because the queue store tap of
+``g_pair[2].g_word[0]`` leads 97.9 ps against the table's 80; the records
+lead by 52.3 ps against 70.
 
 Release 2.0
 -----------
@@ -865,6 +984,25 @@ Open items
 
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
+
+* Release 3.0: the ``clk`` skew at SS is 79.9 ps against the 80 ps limit,
+  from one queue store tap that leads 17.9 ps more than its table after
+  detailed routing. The taps were not retuned after routing.
+* Release 3.0: the spare clusters sit within 12.7 um of their places, but
+  14 units keep cells more than 40 um from a cluster of their own, most in
+  ``u_complete`` (57% of its cells) and ``u_ingress`` (59%), whose cells
+  lie in two or more places (``runs/spare_drift_release_3.0.rst``). More
+  clusters than the rule gives were not tried.
+* Release 3.0: three mutants survive in the derivative's function sign-off
+  (28 of 30 drawn and 19 of 20 control mutants caught): the fence's
+  ``~cpl_valid``, as at 16 entries, bit 49 of the walk match's pop key, and
+  the fence's ``side_valid_q`` stuck at 1. The bench is locked, so no better test was
+  added.
+* Release 3.0: the DRC deck checked only the windows of its sign-off run's
+  draw; further seeds were not run yet.
+* Release 3.0: the ECO stage for the derivative chooses delay cells to
+  18 ps, against 14 ps for releases 1.2 and 2.0, because the delay cells of
+  the queue store's upper tier find rows only below the macro tiers.
 
 * The grade's taps are tuned on global routes, and detailed routing moves
   them: the tap check allows 25 ps against the table, and run 49's queue

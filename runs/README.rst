@@ -12,7 +12,9 @@ decap and taps. Runs 35 to 38 are ECOs on the layout of run 34
 overflow figure. Runs 43 and 44 time released layouts with the 1,100 MHz
 grade's constraints, and runs 45 to 50 are the grade's own layouts, whose
 overflow is 0 against the full track capacity (one to four gcell edges over
-the adjusted capacity, each with free tracks). Run 40 times release 1.1 again with the SRAMs' derived
+the adjusted capacity, each with free tracks). Runs 52 to 54 are the
+derivative with 32 walk entries, in ``build/w32``, with no overflow against
+the full capacity either. Run 40 times release 1.1 again with the SRAMs' derived
 views, and run 41 is the ECO of release 1.2 on it; their setup and hold are
 the ECO's own check on the flow's extraction, with the derived views, and
 their skew was not taken on the flow's timing (the clock report gives 45.7
@@ -654,6 +656,47 @@ and 35.7 ps for run 41).
      - 3,966, 2.6 % (grade)
      - Release run of commit 9b8b545: releases 1.0 to 1.2 as run 42 built
        them, and the grade as run 50 built it
+   * - 52
+     - derivative with 32 walk entries: final report, ECO stage failed at 14
+       and at 18 ps
+     - +190.8 ps
+     - 0
+     - +2.0 ps before the ECO
+     - 60.1 / 30.3 ps
+     - 0
+     - 0
+     - 86,990
+     - 15,514.8
+     - 4,602, 2.5 %
+     - Runs 52 to 54: the first layouts of the derivative with 32 walk
+       entries
+   * - 53
+     - derivative: queue store tap led by 80 ps; ECO stage
+     - +158.7 ps
+     - 0
+     - +10.0 ps
+     - 71.1 / 25.1 ps
+     - 0
+     - 0
+     - 86,865
+     - 15,404.3
+     - 4,474, 2.4 %
+     - Runs 52 to 54: the first layouts of the derivative with 32 walk
+       entries
+   * - 54
+     - derivative: spare clusters moved after the timed placement, ECO with
+       watched margins; GDS, hand-off views (release 3.0)
+     - +145.8 ps
+     - 0
+     - +10.0 ps
+     - 72.9 / 32.9 ps
+     - 0
+     - 0
+     - 87,351
+     - 15,449.6
+     - 4,765, 2.5 %
+     - Runs 52 to 54: the first layouts of the derivative with 32 walk
+       entries
 
 Sign-off runs
 -------------
@@ -805,6 +848,13 @@ a dash marks a figure that was not kept.
      - 24.0 ps
      - none; 32 passed, rebuilt, frozen, goals, faults and record
        included; own checks passed
+   * - 54 (level ``mizzen_prq_w32``, with ``--record``)
+     - PASS
+     - +162.8 ps
+     - +9.3 ps (FF)
+     - 31.2 ps
+     - none; 31 passed, rebuilt, frozen, goals and faults included, record
+       written; own checks and ``release-3.0-check`` passed
    * - 51 (release run of commit 9b8b545, four levels, with ``--release``)
      - PASS
      - +58.3 ps (grade)
