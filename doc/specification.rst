@@ -1950,6 +1950,120 @@ and touches no SRAM pin, so moving the drain gains nothing and SLVT on its
 cone is the fix. The section Limiting paths gives an RTL change for that
 path, which the grade does not take while the RTL stays frozen.
 
+Derivative with 32 walk entries
+-------------------------------
+
+Release 3.0 is a derivative of the block for root ports whose devices keep
+many distinct translations in flight, signed off as the level
+``mizzen_prq_w32``. ``rtl/`` stays release 1.0's. ``make w32-rtl`` copies it
+to ``build/w32/source/rtl`` and applies one patch
+(``w32/walk_entries_32.patch``) that sets the top's ``WALK_ENTRIES``
+default from 16 to 32, and it refuses a patch that does not apply, that
+leaves the top at another size or that changes any other line. The bench
+sets no parameter, so the locked bench, coverage, mutants, synthesis and
+equivalence of the level all read that copy. The clock (900 MHz), ports,
+pin order, clock and mode names, memories, port budgets, cycle counts and
+targets are the block's. No port or register field changes, since walk IDs,
+the free index and the walker queue's pointers and count are 6 bits wide.
+What the walker sees changes (Mizzen-PRQ integration notes, section Release
+3.0).
+
+The derivative builds in ``build/w32`` at six threads (``make
+w32-TARGET``), with the flow of the 1,100 MHz grade at the block's clock:
+spare cells, an SRAM tap table, SLVT on the critical cones and release
+1.2's ECO stage on the routed database. Its size at synthesis is the row
+for 32 entries in section Walk table size.
+
+Outline and bumps
+~~~~~~~~~~~~~~~~~
+
+The outline is derived as in section Floorplan, from the derivative's own
+synthesis: 12,166.5 um2 of cells, 98.7 um2 of spare cells (37 clusters) and
+9,996.3 um2 of macros need 42,810 um2 of core at 52%. The smallest 2:1 die
+that holds them is 299.16 x 149.58 um, with a core of 42,828 um2 used to
+52.0%. The die must also keep one copy in each 300 um of the die's 50 um
+bump grid, so that eight copies take 2,400 um of the IOMMU core's edge as
+before. The largest 2:1 die in whole rows within 300 um is 299.70 x
+149.85 um (44,910 um2), and the limits hold the die to that area. The
+outline step takes the largest die within it when the smallest at 52% is
+larger and the cells fit at up to 52.5%. Above that, the derivative's
+floorplan stops with a message before it starts (``make outline-check``,
+which derives the outline again and compares it with the committed one).
+
+The macros keep their columns and tiers in the north 85 um. The extra
+height goes to the band of rows along the south edge (7.56 um more) and the
+extra width to the centre column (15.12 um more), which holds the walk match
+and the fence. The power grid is the block's, and the bump sites keep their
+50 um grid. On the wider core the sixth ``VSS`` column (x 282.16 um) lands
+on a ``VSS`` strap, so the derivative's bump list feeds it, and the ``VDD``
+strip east of the last ``VDD`` column widens from 21.5 to 36.6 um.
+Sign-off's static drop of run 54 is 1.79% on ``VDD`` and 1.54% on ``VSS``,
+and 1.09% in the widened strip.
+
+Pins
+~~~~
+
+The pins keep release 1.0's order, edge and layers and are spread by the
+block's rule over the longer edge, so every interface moves east: the
+memory write port's first pin by 0 um and the TX port's last by 15.12 um
+(``make w32-pin-offsets``, which the integration notes quote for each
+interface). The sign-off configuration holds the ports and the pin order
+against release 1.0's final layout by names, edge and sequence.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters are listed again from the derivative's synthesis by the
+block's rule, one for every started 2,500 cells of a unit
+(``flow/spare_clusters.py``): 37 clusters, 9 of them in the walk match for
+22,214 cells. Their gates are tied open as in release 2.0. Placed after the
+first global placement and stitched into the scan chains there, the
+walker interface's and the record allocator's clusters were drawn 139 to
+213 um away by the timed placement (run 53). The derivative therefore moves
+each cluster whole to the centre of its unit's share once the timed
+placement is done (``flow/spare_recentre.tcl``). On the routed layout of run
+54 no cluster lies more than 12.7 um from that place. Units spread over
+several places keep cells more than 40 um from a cluster of their own, as
+the drift table of run 54 gives.
+
+SRAM clock taps and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path that was expected to limit the derivative is the request record's
+read data into the walk table (the retry compare), whose key fans out to 65
+loads a bit at 32 entries. It was named from the first placement (+71.0 ps
+with ideal clocks, run 52), and it is closed by a lead of the records' taps
+beyond their 40 ps of latency, the walk table's place against the records'
+read pins, SLVT on its cone and setup repaired to 60 ps. The SRAM groups
+keep 55 ps of setup at SS in sign-off, since the macros' models are typical
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lead at SS (ps)
+     - reason
+   * - request records
+     - 70
+     - their read data into the walk table binds
+   * - queue store
+     - 80
+     - at 55 ps its write data inputs stayed short of hold at FF through
+       the ECO stage (run 52), and its inputs had setup to spare
+   * - waiter links, completion queue, fence store
+     - 55
+     - both sides with setup to spare
+   * - open-group table
+     - 45
+     - its input and read cones, as in the block
+
+The fixed loops stay as they are: the fence check and its table update close
+in one cycle, and a walk response reaches its first merged completion on TX
+in at most 7 cycles. Hold is repaired to the block's 10 ps at FF and SS in
+both modes, and the ECO stage chooses its delay cells to 18 ps, since the
+cells for the queue store's upper tier find rows only below the macro tiers.
+
 Changes from the reviewed plan
 ------------------------------
 
