@@ -300,7 +300,9 @@ Model checking.
        levels (SIGNOFF PASS, 31, 32, 32 and 32 passed) in 2 hours 20
        minutes, each release equal to its manifest; the memory logged once
        a minute peaked at 36,964 MiB used of 47 GiB, with the sign-offs of
-       ``mizzen_prq`` and ``mizzen_prq_1100`` side by side
+       ``mizzen_prq`` and ``mizzen_prq_1100`` side by side; run 55, the release run of commit be8c2f7, added the derivative in
+       ``build/w32`` after the grade and signed off all five levels in 2
+       hours 35 minutes, peaking at 41,740 MiB
    * - 26
      - A floor of 40 ps on every SRAM tap lead names no corner. Tree delays
        shrink at FF and the latency does not, so release 1.0 leads by about
@@ -335,7 +337,8 @@ Model checking.
        and got 299.16 x 149.58 um at 52.0%. Its own bump list feeds the
        sixth VSS column, and sign-off's drop check reads it.
      - the outline check before run 54's floorplan; the limits' die area
-       goal and sign-off's drop check with the derivative's bumps, run 54
+       goal and sign-off's drop check with the derivative's bumps, runs 54
+       and 55
    * - 28
      - The request record's read data into the walk table (the retry
        compare) lost 60 ps from 16 to 24 entries. At 32 each key bit goes

@@ -49,8 +49,9 @@ are run 32 for release 1.0 and run 37 for release 1.1 in section Release
        in ``build/w32`` by ``make w32-layout`` from commit 19d9856, with its
        views built by ``make w32-handoff-build``, judged by the sign-off
        configuration of level ``mizzen_prq_w32``
-     - signed off: its sign-off run ended SIGNOFF PASS (31 passed), and
-       the five-level release run is recorded in Release runs (release 3.0)
+     - signed off: the release run of commit be8c2f7 (run 55) built the
+       same layout again from a clean clone and ended SIGNOFF PASS with the
+       release bars at all five levels (release 3.0)
 
 The hand-off views in ``handoff/release-1.0`` are those of run 32, so their
 clock report and Liberty models give the same figures as the tables below

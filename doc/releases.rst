@@ -46,12 +46,13 @@ themselves are recorded in Release runs.
      - release run of 9b8b545 (run 51): SIGNOFF PASS with ``--release`` at
        all four levels, 31, 32, 32 and 32 passed (``runs/release.rst``)
    * - 3.0
-     - layout of 19d9856 (run 54); the release run is run 55
+     - the commit that adds release run 55's record to be8c2f7 (layout of
+       19d9856, run 54)
      - the derivative with 32 walk entries, level ``mizzen_prq_w32``: a
        copy of release 1.0's RTL with ``WALK_ENTRIES`` at 32, laid out at
        900 MHz in a larger outline with the grade's flow (run 54)
-     - sign-off run of run 54: SIGNOFF PASS, 31 passed; the five-level
-       release run 55 in ``runs/release.rst``
+     - release run of be8c2f7 (run 55): SIGNOFF PASS with ``--release`` at
+       all five levels, 31, 32, 32, 32 and 32 passed (``runs/release.rst``)
 
 Releases 1.0 and 1.1 were signed off with the kit's timing views of the
 SRAM macros, which leave out the macros' 40 ps internal clock latency: they
@@ -208,7 +209,14 @@ not applicable, record written), rebuilt, frozen (ports and pin order of
 release 1.0), goals and faults included, and the project's own checks passed
 (four-state run, scan shift of 16 chains and 23,680 flops with the 74 spare
 flops, cells check, clock check with the tap table), as did ``make
-release-3.0-check`` and its ``-fails`` target. Sign-off's figures: setup
+release-3.0-check`` and its ``-fails`` target. Release 3.0's release run is run 55: ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` in a clean clone of commit be8c2f7 built the five
+levels (the derivative after the grade, at six threads, beside the chain)
+and signed them off in 2 hours 35 minutes, with at most 41,740 MiB of memory
+in use. ``mizzen_prq_w32`` ended SIGNOFF PASS with 32 checks passed, its own
+checks and ``make release-3.0-check`` passed, its views, GDS (dates zeroed),
+SPEF and netlist equal run 54's, and its 111 sign-off figures equal those
+below but for the simulator's run time. Sign-off's figures: setup
 +162.8 ps, hold +9.3 ps (FF), power 86.28 mW at TT with the workload
 (2.35 mW leakage, 72.91 mW of it the SRAMs' stated figures), static drop
 VDD 1.79% and VSS 1.54%, 15,470 um2 of cells, 806 mm of wire, die
@@ -998,8 +1006,9 @@ weaknesses:
   ``~cpl_valid``, as at 16 entries, bit 49 of the walk match's pop key, and
   the fence's ``side_valid_q`` stuck at 1. The bench is locked, so no better test was
   added.
-* Release 3.0: the DRC deck checked only the windows of its sign-off run's
-  draw; further seeds were not run yet.
+* Release 3.0: the DRC deck has checked DRC_COUNT windows of the die's 450
+  (DRC_DRAWS draws, no judged marker), and the last draws still added
+  windows, so the two draws in a row without a new window were not reached.
 * Release 3.0: the ECO stage for the derivative chooses delay cells to
   18 ps, against 14 ps for releases 1.2 and 2.0, because the delay cells of
   the queue store's upper tier find rows only below the macro tiers.

@@ -697,6 +697,20 @@ and 35.7 ps for run 41).
      - 4,765, 2.5 %
      - Runs 52 to 54: the first layouts of the derivative with 32 walk
        entries
+   * - 55
+     - releases 1.0 to 3.0, GDS, hand-off views, release sign-off of all
+       five levels (release run of commit be8c2f7)
+     - +145.8 ps (derivative)
+     - 0
+     - +10.0 ps (derivative)
+     - 72.9 / 32.9 ps (derivative)
+     - 0
+     - 0
+     - 87,351 (derivative)
+     - 15,449.6 (derivative)
+     - 4,765, 2.5 % (derivative)
+     - Release run of commit be8c2f7: releases 1.0 to 2.0 as run 51 built
+       them, and the derivative as run 54 built it
 
 Sign-off runs
 -------------
@@ -848,13 +862,6 @@ a dash marks a figure that was not kept.
      - 24.0 ps
      - none; 32 passed, rebuilt, frozen, goals, faults and record
        included; own checks passed
-   * - 54 (level ``mizzen_prq_w32``, with ``--record``)
-     - PASS
-     - +162.8 ps
-     - +9.3 ps (FF)
-     - 31.2 ps
-     - none; 31 passed, rebuilt, frozen, goals and faults included, record
-       written; own checks and ``release-3.0-check`` passed
    * - 51 (release run of commit 9b8b545, four levels, with ``--release``)
      - PASS
      - +58.3 ps (grade)
@@ -863,3 +870,18 @@ a dash marks a figure that was not kept.
      - none at any level; releases 1.0, 1.1 and 1.2 again with 31, 32 and
        32 passed, the grade with 32, its figures equal to run 50's; own
        checks and the four manifest checks passed
+   * - 54 (level ``mizzen_prq_w32``, with ``--record``)
+     - PASS
+     - +162.8 ps
+     - +9.3 ps (FF)
+     - 31.2 ps
+     - none; 31 passed, rebuilt, frozen, goals and faults included, record
+       written; own checks and ``release-3.0-check`` passed
+   * - 55 (release run of commit be8c2f7, five levels, with ``--release``)
+     - PASS
+     - +162.8 ps (derivative)
+     - +9.3 ps (FF, derivative)
+     - 31.2 ps (derivative)
+     - none at any level; releases 1.0 to 2.0 again with 31, 32, 32 and 32
+       passed, the derivative with 32, its figures equal to run 54's; own
+       checks and the five manifest checks passed

@@ -41,6 +41,138 @@ in Mizzen-PRQ releases.
        the ECO stage of release 1.2 (run 50)
      - release run of 9b8b545 (run 51), SIGNOFF PASS with ``--release`` at
        all four levels (31, 32, 32 and 32 passed)
+   * - 3.0
+     - the commit that adds this record and the documents to be8c2f7 (no
+       file that the build reads changed after be8c2f7)
+     - the derivative with 32 walk entries, level ``mizzen_prq_w32``: a
+       copy of release 1.0's RTL with ``WALK_ENTRIES`` at 32, laid out at
+       900 MHz in a larger outline (run 54)
+     - release run of be8c2f7 (run 55), SIGNOFF PASS with ``--release`` at
+       all five levels (31, 32, 32, 32 and 32 passed)
+
+Release run of commit be8c2f7 (releases 1.0 to 3.0, run 55)
+------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
+be8c2f7, with ``build/`` linked to an empty folder under /var/cache, built
+and signed off all five levels with the release bars:
+
+* the chain, at eight threads: release 1.0 from RTL to GDS and its hand-off
+  views, the ECO of release 1.1 on it and the ECO of release 1.2 on that,
+  each with its views and frozen table;
+* beside it, at six threads, the 1,100 MHz grade in ``build/flow1100`` and
+  then the derivative with 32 walk entries in ``build/w32``: each one's
+  synthesis, layout, ECO stage and views;
+* then the chain's three sign-offs one after another, each followed by the
+  project's own checks and its manifest check, beside the grade's sign-off,
+  own checks and manifest check and then the derivative's.
+
+The machine's used memory was logged once a minute beside the run
+(``free -m``). The run started 1 hour 40 minutes into its working session,
+since the derivative's flow was first built and signed off in that session
+(runs 52 to 54), not within its first hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+     - time
+   * - layouts of the chain
+     - 05:42:20
+     - 05:52:23
+     - 10 min 3 s
+   * - layouts of the grade, then of the derivative
+     - 05:42:20
+     - 06:01:17
+     - 18 min 57 s (the derivative's from 05:51:10, 10 min 7 s)
+   * - sign-off of ``mizzen_prq``
+     - 06:01:17
+     - 06:35:26
+     - 34 min 9 s
+   * - own checks and manifest check of release 1.0
+     - 06:35:26
+     - 06:37:17
+     - 1 min 51 s
+   * - views and sign-off of ``mizzen_prq_eco1``, its own checks and the
+       manifest check of release 1.1
+     - 06:37:17
+     - 07:31:14
+     - 53 min 57 s (sign-off ended 07:28:17)
+   * - views and sign-off of ``mizzen_prq_eco2``, its own checks and the
+       manifest check of release 1.2
+     - 07:31:14
+     - 08:17:22
+     - 46 min 8 s (sign-off ended 08:15:39)
+   * - sign-off of ``mizzen_prq_1100``, its own checks and the manifest
+       check of release 2.0 (beside the chain)
+     - 06:01:17
+     - 06:46:14
+     - 44 min 57 s (sign-off 42 min 38 s)
+   * - sign-off of ``mizzen_prq_w32``, its own checks and the manifest
+       check of release 3.0 (beside the chain)
+     - 06:46:14
+     - 07:43:39
+     - 57 min 25 s (sign-off 55 min 9 s)
+   * - the whole run
+     - 05:42:20
+     - 08:17:22
+     - 2 h 35 min 2 s (``signoff: five levels in 9301 s``)
+
+Times are UTC, from the start and end stamps and from the files that each
+step wrote last. The peak of the memory log was 41,740 MiB used (6,589 MiB
+available of 47 GiB) at 06:50:21, when the sign-offs of ``mizzen_prq_eco1``
+and ``mizzen_prq_w32`` ran side by side; with ``mizzen_prq`` and
+``mizzen_prq_1100`` side by side it reached 41,637 MiB at 06:05:20. During
+the layouts it stayed under 11,500 MiB. The log counts the whole machine:
+it includes a path report and SRAM timing report of run 54 and an
+equivalence check that ran in another checkout from 05:44 to 06:00, and
+three DRC draws of release 3.0 from 07:47 on, none of them at the peaks. A
+minute's sampling can miss a shorter peak.
+
+The verdicts::
+
+  SIGNOFF PASS mizzen_prq: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS mizzen_prq_eco1: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS mizzen_prq_eco2: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS mizzen_prq_1100: 32 passed; not applicable: antenna, levels
+  SIGNOFF PASS mizzen_prq_w32: 32 passed; not applicable: antenna, levels
+  signoff: five levels in 9301 s
+
+Lines of the derivative's report for its main checks (the other checks
+passed too)::
+
+  PASS  rebuilt      7 of 7 items passed, 3 s
+  PASS  frozen       2 of 2 items passed, 244 s
+  PASS  equiv        6 of 6 items passed, 300 s
+  PASS  slack        36 of 36 items passed, 401 s
+  PASS  power        4 of 4 items passed, 1393 s
+  PASS  ir           2 of 2 items passed, 2254 s
+  PASS  gatesim      24 of 24 items passed, 2684 s
+  PASS  drc          3 of 3 items passed, 2854 s
+  PASS  mutants      2 of 2 items passed, 3077 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 231 s
+  PASS  record       21 of 21 items passed, 0 s
+
+The derivative's own checks and its manifest check (those of the other
+levels passed as in run 51, with the same figures)::
+
+  fourstate: PASS no unknown control output in 1450 core and 398 register cycles
+  scan shift: PASS 16 chains, 23680 flops (74 spare), 256 bits each
+  cells check: PASS utilization 59.7%, starting 52.0%, SLVT 0.6%, hold buffers 2.54%
+  clock check: PASS at slow, clk skew 80.0 insertion 321.0 ps, reg_clk skew 7.3 insertion 101.1 ps
+  clock check: PASS at fast, clk skew 33.7 insertion 198.6 ps, reg_clk skew 4.6 insertion 58.4 ps
+  release 3.0: PASS the rebuilt GDS, SPEF and netlist hash as handoff/release-3.0/MANIFEST lists them
+
+``make release-1.0-check`` to ``make release-2.0-check`` passed in the same
+run, each against its own manifest. The seven committed views of
+``handoff/release-3.0`` equal those that the run built (``cmp``, and
+sign-off's rebuilt check), and its GDS (dates zeroed), SPEF and netlist
+equal run 54's. The derivative's 111 sign-off figures equal those of run
+54's sign-off run, except the simulator's run time (25.9 s against
+23.4 s).
 
 Release run of commit 9b8b545 (releases 1.0 to 2.0, run 51)
 -----------------------------------------------------------
