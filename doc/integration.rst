@@ -1273,7 +1273,9 @@ registers, clocks and resets are release 1.0's, and so are the rules for the
 host bridge, the IOMMU core and software, with the walker limits below in
 addition.
 
-Release 3.0 is a new layout with views of its own
+It is signed off (commit 4e32bd8, release run 55) and may be integrated
+where a root port's devices keep more translations in flight than 16 walk
+entries serve. Release 3.0 is a new layout with views of its own
 (``handoff/release-3.0``), in a larger outline with the pins at new
 positions, so take all of its views together and mix none of them with an
 earlier release's.

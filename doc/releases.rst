@@ -46,7 +46,7 @@ themselves are recorded in Release runs.
      - release run of 9b8b545 (run 51): SIGNOFF PASS with ``--release`` at
        all four levels, 31, 32, 32 and 32 passed (``runs/release.rst``)
    * - 3.0
-     - the commit that adds release run 55's record to be8c2f7 (layout of
+     - 4e32bd8, which adds release run 55's record to be8c2f7 (layout of
        19d9856, run 54)
      - the derivative with 32 walk entries, level ``mizzen_prq_w32``: a
        copy of release 1.0's RTL with ``WALK_ENTRIES`` at 32, laid out at

@@ -42,7 +42,7 @@ in Mizzen-PRQ releases.
      - release run of 9b8b545 (run 51), SIGNOFF PASS with ``--release`` at
        all four levels (31, 32, 32 and 32 passed)
    * - 3.0
-     - the commit that adds this record and the documents to be8c2f7 (no
+     - 4e32bd8, which adds this record and the documents to be8c2f7 (no
        file that the build reads changed after be8c2f7)
      - the derivative with 32 walk entries, level ``mizzen_prq_w32``: a
        copy of release 1.0's RTL with ``WALK_ENTRIES`` at 32, laid out at
