@@ -1006,9 +1006,11 @@ weaknesses:
   ``~cpl_valid``, as at 16 entries, bit 49 of the walk match's pop key, and
   the fence's ``side_valid_q`` stuck at 1. The bench is locked, so no better test was
   added.
-* Release 3.0: the DRC deck has checked DRC_COUNT windows of the die's 450
-  (DRC_DRAWS draws, no judged marker), and the last draws still added
-  windows, so the two draws in a row without a new window were not reached.
+* Release 3.0: the DRC deck has checked 269 of the die's 450 windows in
+  seven draws, with no judged marker (``runs/drc_windows.rst``). The last
+  draws still added 18, 17 and 15 windows, so the two draws in a row
+  without a new window were not reached, and no window that lies mostly on
+  the SRAMs was drawn.
 * Release 3.0: the ECO stage for the derivative chooses delay cells to
   18 ps, against 14 ps for releases 1.2 and 2.0, because the delay cells of
   the queue store's upper tier find rows only below the macro tiers.
