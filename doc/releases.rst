@@ -1006,9 +1006,9 @@ weaknesses:
   ``~cpl_valid``, as at 16 entries, bit 49 of the walk match's pop key, and
   the fence's ``side_valid_q`` stuck at 1. The bench is locked, so no better test was
   added.
-* Release 3.0: the DRC deck has checked 269 of the die's 450 windows in
-  seven draws, with no judged marker (``runs/drc_windows.rst``). The last
-  draws still added 18, 17 and 15 windows, so the two draws in a row
+* Release 3.0: the DRC deck has checked 291 of the die's 450 windows in
+  thirteen draws, with no judged marker (``runs/drc_windows.rst``). The
+  last draws added 8, 2, 4, 5, 1 and 2 windows, so the two draws in a row
   without a new window were not reached, and no window that lies mostly on
   the SRAMs was drawn.
 * Release 3.0: the ECO stage for the derivative chooses delay cells to

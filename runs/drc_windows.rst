@@ -321,7 +321,7 @@ Release 3.0 (run 54)
 The derivative's GDS of run 54 (sha256 with the dates zeroed
 097d777994b3..., as in release 3.0's manifest and as release run 55 rebuilt
 it), drawn by its sign-off run and by the deck alone with further seeds,
-three at once at two threads each::
+three or six at once at two threads each::
 
   signoff run signoff/mizzen_prq_w32.toml --only drc --seed N -j 2 --out build/signoff/w32_drc_seedN \
     -D synthesis=build/w32/synth -D layout=build/w32/results/asap7/mizzen_prq/eco \
@@ -329,7 +329,7 @@ three at once at two threads each::
     -D views=build/flow/macro_views
 
   $PYTHON_EXE flow/drc_windows.py --die 299.16 149.58 --windows 450 \
-    build/signoff/mizzen_prq_w32 build/signoff/w32_drc_seed2 ... build/signoff/w32_drc_seed7
+    build/signoff/mizzen_prq_w32 build/signoff/w32_drc_seed2 ... build/signoff/w32_drc_seed13
 
 The larger die has 450 windows (30 columns by 15 rows of 9.97 um), and each
 draw checks 90 of them. Every draw passed, with no marker outside the rules
@@ -379,34 +379,65 @@ drew the same 90 windows as run 54's, with the same 102,853 stock markers.
      - 15
      - 0
      - 98,335
+   * - ``--seed 8``
+     - 90
+     - 8
+     - 0
+     - 103,630
+   * - ``--seed 9``
+     - 90
+     - 2
+     - 0
+     - 103,087
+   * - ``--seed 10``
+     - 90
+     - 4
+     - 0
+     - 104,598
+   * - ``--seed 11``
+     - 90
+     - 5
+     - 0
+     - 102,529
+   * - ``--seed 12``
+     - 89
+     - 1
+     - 0
+     - 99,504
+   * - ``--seed 13``
+     - 90
+     - 2
+     - 0
+     - 102,855
 
-After seven draws 269 of the 450 windows (60%) have been checked with no
-judged marker. The last draws still added 18, 17 and 15 windows, so the two
-draws in a row without a new window that this record aims at were not
-reached; at this rate that takes about ten more draws (seed 4 placed two
-windows, or one, on a grid cell that another of its windows had taken, so
-its count may be low). Seeds 2 to 4 ran beside the last sign-off of release
-run 55 and seeds 5 to 7 after it. With the layout's DEF and the SRAMs' LEF
-views::
+After thirteen draws 291 of the 450 windows (65%) have been checked with no
+judged marker. The last six draws added 8, 2, 4, 5, 1 and 2 windows, so
+the count has nearly stopped growing, but the two draws in a row without a
+new window that this record aims at were not reached. Seeds 2 to 4 ran
+beside the last sign-off of release run 55, seeds 5 to 7 after it and seeds
+8 to 13 after CI (seeds 4 and 12 placed two windows, or one, on a grid cell
+that another of their windows had taken, so their counts may be low). With
+the layout's DEF and the SRAMs' LEF views::
 
-  drc windows: 269 of 450 windows checked (60% of the die), grid 30 x 15 of 9.97 x 9.97 um
-  drc windows: 17 macros; of the 181 unchecked windows 43 lie over nine tenths on macros, 91 partly, 47 on none; 21 of the checked windows touch a macro
-  drc windows: map mmmmmmmmmmm#...###.######mmmmm
-  drc windows: map mmmMMMmMMmm#...####.##.##MMmmm
-  drc windows: map mmmMMMmMMmm#...#######.##MMmmm
-  drc windows: map mmmMMMmMMmm###.#.####.#.mMMmmm
+  drc windows: 291 of 450 windows checked (65% of the die), grid 30 x 15 of 9.97 x 9.97 um
+  drc windows: 17 macros; of the 159 unchecked windows 43 lie over nine tenths on macros, 91 partly, 25 on none; 21 of the checked windows touch a macro
+  drc windows: map mmmmmmmmmmm#...##########mmmmm
+  drc windows: map mmmMMMmMMmm#...##########MMmmm
+  drc windows: map mmmMMMmMMmm##..##########MMmmm
+  drc windows: map mmmMMMmMMmm###.#########mMMmmm
   drc windows: map mmmMMMmMmmm###############Mmmm
   drc windows: map mmmMMMmMMmm##############mMmmm
-  drc windows: map mmmMMMmMMmm############.##Mmmm
+  drc windows: map mmmMMMmMMmm###############Mmmm
   drc windows: map mmmMMMmM#m################Mmmm
-  drc windows: map mm#mm#m#########..#####.#mmmmm
-  drc windows: map ########.#####.####.#####.####
-  drc windows: map ..##################.#######..
-  drc windows: map .##########.################..
-  drc windows: map .####.###################.###.
-  drc windows: map .##############.#########.###.
-  drc windows: map #############.#.#.#########.#.
+  drc windows: map mm#mm#m##################mmmmm
+  drc windows: map ########.#####################
+  drc windows: map .###################.#######..
+  drc windows: map .###########################..
+  drc windows: map .########################.###.
+  drc windows: map .############################.
+  drc windows: map ###############.#.###########.
 
 As on release 2.0, no window that lies mostly on the SRAMs was drawn, and
-the SRAM banks in the north-west and north-east hold 134 of the 181
-unchecked windows.
+the SRAM banks in the north-west and north-east hold 134 of the 159
+unchecked windows; 25 lie in the standard-cell rows, most along the die's
+west and east edges and in the centre column's north end.
