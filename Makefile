@@ -584,7 +584,7 @@ ci-grade-early: $(MACRO_VIEWS)
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
-include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/w32.mk
+include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/w32.mk w32/bench.mk w32/taps.mk
 $(eval $(call release_targets,2.0,$(GRADE_HANDOFF),RELEASE_2_0_MANIFEST,$(GRADE_CHECK_DIR)))
 
 # Murphi models of the protocol and the slot pipeline, outside CI

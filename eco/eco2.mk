@@ -19,10 +19,15 @@ ECO2_CHECK_BOUND ?= 30
 # With a margin here, a cell input that the routed checks watch is held to its raised margin, not to
 # its slack in the release (the derivative)
 ECO2_WATCHED_MARGIN ?=
+# With a routed check of an earlier release, an SRAM input is held only to its slack there, up to the
+# margin: the stage then mends only the inputs whose hold a later change took (the tap ECO)
+ECO2_REFERENCE ?=
 # Setup guard band of the flow's timer (see eco/eco.mk)
 ECO2_SETUP_TARGET ?= 90
-# The delay cell: the hold buffer of the release, in its RVT flavour
+# The delay cell: the hold buffer of the release, in its RVT flavour, and the names the cells take.
+# A later stage on a layout that holds them names its own otherwise.
 ECO2_BUFFER ?= BUFx2_ASAP7_75t_R
+ECO2_PREFIX ?= hold_eco2
 # The timing views: the macros' derived views in place of the kit's (ECO2_MACRO_LIBS=kit times the
 # ECO on the kit's views, for sign-off's fault)
 ECO2_MACRO_LIBS ?= derived
@@ -34,7 +39,7 @@ ECO2_SESSION_LAYOUT = $(if $(filter command line,$(origin ECO_SESSION_LAYOUT)),$
 ECO2_ENV = $(LAYOUT_ENV) PROJECT_DIR=$(CURDIR) ECO_RVT_LEF=$(ECO_RVT_LEF) \
   LAYOUT=$(ECO2_SESSION_LAYOUT)/6_final.odb ECO_SPEF=$(ECO2_SESSION_LAYOUT)/6_final.spef \
   ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO_WATCH=$(ECO2_WATCH) ECO_CHECK_BOUND=$(ECO2_CHECK_BOUND) \
-  ECO_BUFFER=$(ECO2_BUFFER)
+  ECO_BUFFER=$(ECO2_BUFFER) ECO_PREFIX=$(ECO2_PREFIX)
 
 # Run one timing session; the lists and the routed check call it for each mode and corner
 .PHONY: eco2-session eco2-lists
@@ -59,12 +64,12 @@ $(ECO2_DIR)/lists/insert.txt: $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef
 	mkdir -p $(ECO2_DIR)/lists
 	ECO_LISTS=$(ECO2_DIR)/lists ECO_SESSION_TARGET=eco2-session ECO2_SETUP_TARGET=$(ECO2_SETUP_TARGET) \
 	  ECO2_REPAIR_MARGIN=$(ECO2_REPAIR_MARGIN) ECO2_WATCHED_MARGIN=$(ECO2_WATCHED_MARGIN) \
-	  MAKE="$(MAKE)" bash eco/eco2_lists.sh
+	  ECO2_REFERENCE=$(ECO2_REFERENCE) MAKE="$(MAKE)" bash eco/eco2_lists.sh
 
 # Put the delay cells into the release database, place them and route the changed nets
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_DIR)/lists/insert.txt eco/eco2_apply.tcl eco/eco2_common.tcl $(ECO2_BASE)/6_1_fill.sdc
 	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
-	$(LAYOUT_ENV) PROJECT_DIR=$(CURDIR) ECO_START=$(ECO2_BASE)/6_final.odb ECO_INSERT=$< ECO_BUFFER=$(ECO2_BUFFER) \
+	$(LAYOUT_ENV) PROJECT_DIR=$(CURDIR) ECO_START=$(ECO2_BASE)/6_final.odb ECO_INSERT=$< ECO_BUFFER=$(ECO2_BUFFER) ECO_PREFIX=$(ECO2_PREFIX) \
 	  ECO_LIBS="$(call eco2_libs,FF)" ECO_OUT=$(ECO2_RESULTS) ECO_REPORTS=$(ECO2_REPORTS) \
 	  FILL_CELLS="$(ECO_FILL_CELLS)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) \

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # Put in the delay cells, each at the pin it feeds
-lassign [insert_delays [read_list $::env(ECO_INSERT)] $::env(ECO_BUFFER) hold_eco2] changed cells pins
+lassign [insert_delays [read_list $::env(ECO_INSERT)] $::env(ECO_BUFFER) $::env(ECO_PREFIX)] changed cells pins
 puts "eco: [llength $cells] delay cells put in before [llength $pins] pins, [llength $changed] nets lose a load"
 
 # Legalize the new cells alone: the fillers go, every cell of the release is held where it is, and the

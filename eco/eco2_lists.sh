@@ -14,6 +14,10 @@ watched=
 if [ -n "${ECO2_WATCHED_MARGIN:-}" ]; then
   watched="--hold-margin $ECO2_WATCHED_MARGIN"
 fi
+# A later ECO may hold each SRAM input only to its slack in an earlier release (the tap ECO)
+if [ -n "${ECO2_REFERENCE:-}" ]; then
+  watched="$watched --reference $ECO2_REFERENCE"
+fi
 : > "$insert"
 for round in $(seq 1 8); do
   folder=$lists/round$round

@@ -18,6 +18,9 @@ def main():
     parser.add_argument("--hold-margin", type=float,
                         help="with it, a cell's input whose margin the routed checks raised above this one "
                              "takes that margin, not the release's slack")
+    parser.add_argument("--reference",
+                        help="a routed check of an earlier release (check_SESSION.txt): an SRAM input is held "
+                             "only to the slack that it had there, up to the margin")
     parser.add_argument("short", nargs="+", help="the sessions' lists of short endpoints")
     args = parser.parse_args()
 
@@ -51,6 +54,22 @@ def main():
     for path, endpoint, slack, margin, kind in rows(args.base):
         base[(session_of(path), endpoint)] = slack
 
+    # The earlier release's slack of each endpoint under its check's bound, by session
+    reference = {}
+    if args.reference:
+        for session in ("func_SS", "func_FF", "shift_SS", "shift_FF"):
+            path = os.path.join(args.reference, f"check_{session}.txt")
+            if not os.path.isfile(path):
+                sys.exit(f"eco: FAIL no check of {session} in {args.reference}")
+            with open(path) as file:
+                for line in file:
+                    if line.startswith("#") or not line.strip():
+                        continue
+                    fields = line.split()
+                    if len(fields) != 2:
+                        sys.exit(f"eco: FAIL unparsed line in {path}: {line.strip()}")
+                    reference[(session, fields[0])] = float(fields[1])
+
     # The worst deficit of each endpoint over the sessions. An SRAM input must reach the margin. A
     # cell's input that the release left between the repair margin and this one is kept where the
     # release had it: the ECO must not make it worse, and it was not short before.
@@ -61,6 +80,8 @@ def main():
         watched = args.hold_margin is not None and margin > args.hold_margin
         if kind == "cell" and key in base and base[key] >= args.repair_margin and not watched:
             target = min(margin, base[key] - 0.05)
+        if kind == "macro" and args.reference and key in reference and not watched:
+            target = min(margin, max(reference[key] - 0.05, args.repair_margin))
         if slack < target:
             deficit[endpoint] = max(deficit.get(endpoint, 0.0), target - slack)
 

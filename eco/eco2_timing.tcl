@@ -77,7 +77,7 @@ if {$task eq "check"} {
 }
 
 # Put in the delay cells listed so far
-lassign [insert_delays [read_list $::env(ECO_INSERT)] $::env(ECO_BUFFER) hold_eco2] changed cells pins
+lassign [insert_delays [read_list $::env(ECO_INSERT)] $::env(ECO_BUFFER) $::env(ECO_PREFIX)] changed cells pins
 puts "eco: [llength $cells] delay cells put in before [llength $pins] pins"
 
 # The delay of one cell at this corner, as the chains give it: the smallest, and the mean. A cell

@@ -36,11 +36,17 @@ set lead $::env(MACRO_CLOCK_LEAD)
 # by 25 ps; skew and insertion are judged as tightly as ever.
 set tap_table [expr {[info exists ::env(MACRO_TAP_TABLE)] && $::env(MACRO_TAP_TABLE) ne ""}]
 set tap_tolerance 25
+if {[info exists ::env(CLOCK_TAP_TOLERANCE)] && $::env(CLOCK_TAP_TOLERANCE) ne ""} {
+  set tap_tolerance $::env(CLOCK_TAP_TOLERANCE)
+}
 if {$tap_table} {
   source $::env(MACRO_TAP_TABLE)
   source [file join [file dirname [info script]] macro_clock.tcl]
 }
 set skew_max $::env(CLOCK_SKEW_MAX)
+if {$corner eq "slow" && [info exists ::env(CLOCK_SKEW_SLOW_MAX)] && $::env(CLOCK_SKEW_SLOW_MAX) ne ""} {
+  set skew_max $::env(CLOCK_SKEW_SLOW_MAX)
+}
 set insertion_max $::env(CLOCK_INSERTION_MAX)
 set faults 0
 

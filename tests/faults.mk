@@ -1,7 +1,7 @@
 # Deliberate faults that sign-off plants in a copy of the project, each in the final layout
 
 FAULT_LAYOUT ?= $(RESULTS)/6_final.odb
-LAYOUT_FAULTS := sram_clock_on_root slvt_swap scan_enable_tied
+LAYOUT_FAULTS := sram_clock_on_root slvt_swap scan_enable_tied tap_off_window
 
 .PHONY: $(addprefix fault-,$(LAYOUT_FAULTS))
 
