@@ -592,21 +592,23 @@ $(eval $(call release_targets,2.0,$(GRADE_HANDOFF),RELEASE_2_0_MANIFEST,$(GRADE_
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Sign-off from this checkout, all five levels. First the layouts: the chain of releases (release 1.0
+# Sign-off from this checkout, all six levels. First the layouts: the chain of releases (release 1.0
 # to GDS and hand-off views, the ECO of release 1.1 on it and the ECO of release 1.2 on that, at eight
 # threads, the count their manifests were made at) beside the other side: the 1,100 MHz grade (its
 # layout, ECO and views, in build/flow1100 at six threads), then the derivative with 32 walk entries
-# (likewise, in build/w32 at its own six). The macro views are derived once, before both start. No
-# sign-off starts until every detailed route is done, since two flat routes and sign-off sessions
+# (likewise, in build/w32 at its own six), then the tap ECO of release 3.1 on the derivative's routed
+# database. The macro views are derived once, before both start. No sign-off starts until every
+# detailed route is done, the tap ECO's rounds among them, since two flat routes and sign-off sessions
 # together approach the machine's memory. Then the sign-offs, at most two at once: the chain's levels
 # one after another (each with the project's own checks and the check that its start is the release
-# it must be) beside the grade's and then the derivative's. Each side writes its log to build/signoff-*.log.
+# it must be) beside the grade's, the derivative's and the tap ECO's, one after another, so that the
+# two derivative levels never run side by side. Each side writes its log to build/signoff-*.log.
 .PHONY: signoff signoff-layouts signoff-chain grade-signoff grade-own-checks own-checks signoff-other
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build
 
-signoff: $(MACRO_VIEWS) $(W32_SOURCE)/rtl.done
+signoff: $(MACRO_VIEWS) $(W32_SOURCE)/rtl.done $(W32_BENCH)/bench.done
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-layouts; \
 	echo "signoff: layouts done after $$(( $$(date +%s) - start )) s"; \
@@ -614,24 +616,26 @@ signoff: $(MACRO_VIEWS) $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory signoff-other > $(SIGNOFF_LOGS)/signoff-grade.log 2>&1 & other=$$!; \
 	status=0; wait $$chain || status=1; wait $$other || status=1; \
 	grep -h "^SIGNOFF\|FAIL" $(SIGNOFF_LOGS)/signoff-chain.log $(SIGNOFF_LOGS)/signoff-grade.log || true; \
-	echo "signoff: five levels in $$(( $$(date +%s) - start )) s"; \
+	echo "signoff: six levels in $$(( $$(date +%s) - start )) s"; \
 	[ $$status = 0 ] || { echo "signoff: FAIL see $(SIGNOFF_LOGS)/signoff-chain.log and signoff-grade.log"; exit 1; }
 
 signoff-layouts:
 	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory eco1-handoff && \
 	  $(MAKE) --no-print-directory eco2-handoff; } > $(SIGNOFF_LOGS)/layouts-chain.log 2>&1 & chain=$$!; \
 	{ $(MAKE) --no-print-directory grade-layout && $(MAKE) --no-print-directory grade-handoff-build && \
-	  $(MAKE) --no-print-directory w32-layout && $(MAKE) --no-print-directory w32-handoff-build; } \
+	  $(MAKE) --no-print-directory w32-layout && $(MAKE) --no-print-directory w32-handoff-build && \
+	  $(MAKE) --no-print-directory w32-taps && $(MAKE) --no-print-directory w32-taps-handoff-build; } \
 	  > $(SIGNOFF_LOGS)/layouts-grade.log 2>&1 & grade=$$!; \
 	status=0; wait $$chain || status=1; wait $$grade || status=1; \
 	[ $$status = 0 ] || { tail -5 $(SIGNOFF_LOGS)/layouts-chain.log $(SIGNOFF_LOGS)/layouts-grade.log; \
 	  echo "signoff: FAIL a layout was not built"; exit 1; }
 
-# The grade's sign-off, then the derivative's, each with its own checks and manifest check; both run
-# even if the first fails
+# The grade's sign-off, then the derivative's, then the tap ECO's, each with its own checks and
+# manifest check; each runs even if one before it fails
 signoff-other:
 	status=0; $(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory w32-signoff || status=1; \
+	$(MAKE) --no-print-directory w32-taps-signoff || status=1; \
 	exit $$status
 
 signoff-chain:
