@@ -6,6 +6,8 @@ import math
 import os
 import sys
 
+from hold_watch import SESSIONS, read_check
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -57,18 +59,9 @@ def main():
     # The earlier release's slack of each endpoint under its check's bound, by session
     reference = {}
     if args.reference:
-        for session in ("func_SS", "func_FF", "shift_SS", "shift_FF"):
-            path = os.path.join(args.reference, f"check_{session}.txt")
-            if not os.path.isfile(path):
-                sys.exit(f"eco: FAIL no check of {session} in {args.reference}")
-            with open(path) as file:
-                for line in file:
-                    if line.startswith("#") or not line.strip():
-                        continue
-                    fields = line.split()
-                    if len(fields) != 2:
-                        sys.exit(f"eco: FAIL unparsed line in {path}: {line.strip()}")
-                    reference[(session, fields[0])] = float(fields[1])
+        for session in SESSIONS:
+            for endpoint, slack in read_check(args.reference, session).items():
+                reference[(session, endpoint)] = slack
 
     # The worst deficit of each endpoint over the sessions. An SRAM input must reach the margin. A
     # cell's input that the release left between the repair margin and this one is kept where the
