@@ -24,23 +24,8 @@ foreach inst [$block getInsts] {
 lassign [insert_delays [read_list $::env(ECO_INSERT)] $::env(ECO_BUFFER) $::env(ECO_PREFIX)] changed cells pins
 puts "eco: [llength $cells] delay cells put in before [llength $pins] pins, [llength $changed] nets lose a load"
 
-# Legalize the new cells alone: the fillers go, every cell of the release is held where it is, and the
-# fillers come back in the gaps that are left
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# Legalize the new cells alone
+legalize_only $cells $::env(FILL_CELLS)
 
 # No cell of the release moved; report how far each new cell lies from its pin
 set moved 0

@@ -102,3 +102,28 @@ proc insert_delays {rows buffer_cell prefix} {
   }
   return [list [dict keys $changed] $cells [dict keys $counts]]
 }
+
+# Legalize only the named cells: the fillers go, every other placed cell is held where it is, and the
+# fillers come back in the gaps that are left
+proc legalize_only {names fill_cells} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set free {}
+  foreach name $names {
+    dict set free $name 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}

@@ -392,7 +392,7 @@ if {![dict size $changed_nets]} {
   exit 0
 }
 
-# Legalize the resized cells alone: the fillers go, every other cell is held where it is
+# Legalize the resized cells alone
 set moved_names {}
 foreach line [split [string trim [read [set in [open $out_dir/changes.txt]]]] \n] {
   if {[lindex $line 0] eq "resize"} {
@@ -400,23 +400,11 @@ foreach line [split [string trim [read [set in [open $out_dir/changes.txt]]]] \n
   }
 }
 close $in
-remove_fillers
 set before {}
-set held {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
-  if {[$inst getName] ni $moved_names && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+legalize_only $moved_names $::env(FILL_CELLS)
 foreach name $moved_names {
   set inst [$block findInst $name]
   if {[$inst getLocation] ne [dict get $before $name]} {
