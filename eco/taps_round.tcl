@@ -56,9 +56,12 @@ proc resize {name master} {
   set inst [[ord::get_db_block] findInst $name]
   set old [[$inst getMaster] getName]
   if {$old eq $master} return
+  set held [$inst isDoNotTouch]
   unset_dont_touch [get_cells $name]
   replace_cell [get_cells $name] $master
-  set_dont_touch [get_cells $name]
+  if {$held} {
+    set_dont_touch [get_cells $name]
+  }
   note resize $name $old $master [cell_nets $inst]
 }
 
@@ -66,10 +69,15 @@ proc resize {name master} {
 proc move_input {inst term net} {
   set iterm [$inst findITerm $term]
   set old [$iterm getNet]
+
+  # A tap buffer stays dont_touch; a spare gate stays free, or the tree builder stops at it
+  set held [$inst isDoNotTouch]
   unset_dont_touch [get_cells [$inst getName]]
   $iterm disconnect
   $iterm connect $net
-  set_dont_touch [get_cells [$inst getName]]
+  if {$held} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
   note input "[$inst getName]/$term" [$old getName] [$net getName] [list $old $net]
 
   # A buffer left driving nothing goes, with its net
@@ -270,9 +278,10 @@ foreach lead $leads {
   derates_off
   set original [list [[[$block findInst $feed_driver] getMaster] getName] [[[$block findInst $buffer] getMaster] getName]]
   set best [list [expr {abs($present - $aim)}] {*}$original $present]
+  set held [lmap name [list $feed_driver $buffer] { [$block findInst $name] isDoNotTouch }]
+  unset_dont_touch [get_cells [list $feed_driver $buffer]]
   foreach driver_size $sizes {
     foreach buffer_size $sizes {
-      unset_dont_touch [get_cells [list $feed_driver $buffer]]
       replace_cell [get_cells $feed_driver] $driver_size
       replace_cell [get_cells $buffer] $buffer_size
       set value [expr {$partner_mean - [late_arrival $pin slow]}]
@@ -284,7 +293,11 @@ foreach lead $leads {
   }
   replace_cell [get_cells $feed_driver] [lindex $original 0]
   replace_cell [get_cells $buffer] [lindex $original 1]
-  set_dont_touch [get_cells [list $feed_driver $buffer]]
+  foreach name [list $feed_driver $buffer] flag $held {
+    if {$flag} {
+      set_dont_touch [get_cells $name]
+    }
+  }
   derates_on
   lassign $best cost driver_size buffer_size estimate
 
@@ -351,6 +364,7 @@ dict for {gate values} $spare_late {
     expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/CLK"] : [continue]}}]
   set original [[$inst getMaster] getName]
   set best [list $latest $original]
+  set held [$inst isDoNotTouch]
   unset_dont_touch [get_cells $gate]
   foreach size {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL} {
     if {[$db findMaster $size] eq "NULL"} continue
@@ -361,7 +375,9 @@ dict for {gate values} $spare_late {
     }
   }
   replace_cell [get_cells $gate] $original
-  set_dont_touch [get_cells $gate]
+  if {$held} {
+    set_dont_touch [get_cells $gate]
+  }
   lassign $best value size
   if {$value <= $functional_late - 1.0} {
     resize $gate $size
