@@ -55,6 +55,54 @@ def macro_boxes(def_path, lef_paths):
     return boxes
 
 
+def macro_share(boxes, column, row, pitch_x, pitch_y):
+    """Return the share of a window that the macros cover."""
+    x0, y0 = column * pitch_x, row * pitch_y
+    area = 0.0
+    for bx0, by0, bx1, by1 in boxes:
+        area += max(0.0, min(x0 + pitch_x, bx1) - max(x0, bx0)) * max(0.0, min(y0 + pitch_y, by1) - max(y0, by0))
+    return area / (pitch_x * pitch_y)
+
+
+def net_routes(def_path):
+    """Return each net's routing text and its wire points (um), from a DEF's NETS section."""
+    with open(def_path) as file:
+        text = file.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    section = text[start:text.index("END NETS", start)]
+    routes = {}
+    for entry in section.split(";")[1:]:
+        found = re.match(r"\s*- (\S+)", entry)
+        if not found:
+            continue
+        routing = entry[entry.find("+ ROUTED"):] if "+ ROUTED" in entry else ""
+        routes[found.group(1)] = (routing, units)
+    return routes
+
+
+def changed_windows(start_def, final_def, pitch_x, pitch_y):
+    """Return the nets whose routing differs between two DEFs, and the windows their wires cross."""
+    start = net_routes(start_def)
+    final = net_routes(final_def)
+    nets = sorted(name for name, (routing, _) in final.items()
+                  if routing and (name not in start or start[name][0] != routing))
+    windows = set()
+    for name in nets:
+        routing, units = final[name]
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", routing):
+            points = []
+            last = [None, None]
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                last = [int(x) if x != "*" else last[0], int(y) if y != "*" else last[1]]
+                points.append(tuple(last))
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                for column in range(int(min(x0, x1) / units // pitch_x), int(max(x0, x1) / units // pitch_x) + 1):
+                    for row in range(int(min(y0, y1) / units // pitch_y), int(max(y0, y1) / units // pitch_y) + 1):
+                        windows.add((column, row))
+    return nets, windows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, help="die width and height in um")
@@ -62,6 +110,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/window*.gds")
     parser.add_argument("--layout", help="the layout's DEF, to say which unchecked windows lie on macros")
     parser.add_argument("--macro-lef", nargs="+", default=[], help="the macros' LEF files, with --layout")
+    parser.add_argument("--changed", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                        help="say which windows crossed by nets that an ECO rerouted were checked")
     args = parser.parse_args()
 
     # Lay the windows out on a grid of the die's aspect
@@ -93,6 +143,24 @@ def main():
     share = 100.0 * len(seen) / args.windows
     print(f"drc windows: {len(seen)} of {args.windows} windows checked ({share:.0f}% of the die), "
           f"grid {columns} x {rows} of {pitch_x:.2f} x {pitch_y:.2f} um")
+    if args.changed:
+        nets, windows = changed_windows(*args.changed, pitch_x, pitch_y)
+        if not nets:
+            print(f"drc windows: FAIL no net is routed differently in {args.changed[1]}")
+            return 1
+        missed = sorted(windows - seen)
+        print(f"drc windows: {len(nets)} nets rerouted, crossing {len(windows)} windows; "
+              f"{len(windows) - len(missed)} checked, {len(missed)} not")
+        boxes = macro_boxes(args.layout, args.macro_lef) if args.layout else []
+        over_macros = 0
+        for column, row in missed:
+            share = macro_share(boxes, column, row, pitch_x, pitch_y)
+            over_macros += share > 0.9
+            print(f"drc windows: not checked, window column {column} row {row} "
+                  f"(x {column * pitch_x:.1f} to {(column + 1) * pitch_x:.1f} um, y {row * pitch_y:.1f} to {(row + 1) * pitch_y:.1f} um)"
+                  + (f", {100 * share:.0f}% macro" if boxes else ""))
+        if boxes:
+            print(f"drc windows: {over_macros} of the {len(missed)} unchecked windows of rerouted nets lie over nine tenths on macros")
     if not args.layout:
         return 0
 
@@ -104,11 +172,7 @@ def main():
         return 1
 
     def covered(column, row):
-        x0, y0 = column * pitch_x, row * pitch_y
-        area = 0.0
-        for bx0, by0, bx1, by1 in boxes:
-            area += max(0.0, min(x0 + pitch_x, bx1) - max(x0, bx0)) * max(0.0, min(y0 + pitch_y, by1) - max(y0, by0))
-        return area / (pitch_x * pitch_y)
+        return macro_share(boxes, column, row, pitch_x, pitch_y)
 
     counts = {"M": 0, "m": 0, ".": 0}
     touching = sum(1 for column, row in seen if covered(column, row) > 0)
