@@ -13,7 +13,10 @@ clock report and constraints, the kit's macro views and the grade's draft
 limits (Mizzen-PRQ specification, section 1,100 MHz grade). Rows 27 to 31
 were found when the plan of the derivative with 32 walk entries (release
 3.0) was read against the size table, the integration notes, the RTL, the
-bench and the recorded paths. Bench runs are named as in the testbench, and ``make model``
+bench and the recorded paths. Rows 32 to 35 were found when the plan of the
+ECO on the derivative's SRAM clock taps (release 3.1) was read against the
+requirements and the plan, in the clock and hold arithmetic, the frozen
+table, the bench copy and the six-level release run. Bench runs are named as in the testbench, and ``make model``
 runs the two Murphi models described in Mizzen-PRQ specification, section
 Model checking.
 
@@ -393,3 +396,69 @@ Model checking.
        clusters 139 to 213 um away.
      - the spare drift table of run 54's routed layout (largest drift
        12.7 um)
+   * - 32
+     - A tap moved later takes hold from its macro's inputs. Taking the
+       queue store ``g_pair[2].g_word[0]`` from 97.9 to about 88 ps of lead
+       moves it about 10 ps at SS and 2.5 to 4.8 ps at FF, so an input that
+       release 3.0's ECO left near the 10 ps margin falls under it. The
+       plan's frozen exceptions named only clock buffers, but the clock tree
+       cannot be kept.
+     - low
+     - Release 1.2's delay-cell stage runs after the rounds and holds each
+       SRAM input to its slack in release 3.0, up to the 18 ps that it
+       chooses to (``ECO2_REFERENCE``). It added 21 cells before 17 pins:
+       12 SRAM inputs and 5 scan inputs in the walk match whose hold the
+       changed tree nets took. The frozen table is written by
+       ``eco/frozen_table.py`` from the rounds' lists of changes and the
+       delay list. It keeps ports, pins, pin order, outline, logic,
+       placement and the clock tree, with the 26 clock cells that the
+       rounds resized, moved, removed or fed from an earlier net under
+       ``except``.
+     - the hold check of run 56's routed layout (worst 10.0 ps at FF in the
+       flow's timing); the level's frozen and hold checks in sign-off, run
+       58
+   * - 33
+     - The plan timed only hold after moving taps. A request-record tap that
+       routing left 14 to 17.9 ps short of its lead and that is pulled 6 to
+       10 ps inside its window changes its read data's setup by as much,
+       and the retry compare, repaired to 60 ps, would land under the SRAM
+       groups' 55 ps.
+     - medium
+     - Each round times setup at SS and hold at FF and SS of every tap's
+       read data and inputs, aims a moved tap 3 ps to the side that its
+       tightest paths need, and stops with a report naming the tap where no
+       size or structure reaches its aim. Every tap of release 3.0 had its
+       input hold at FF as its tightest margin, so each moved tap aimed at
+       more lead. The records' read data went from +162.4 to +181.9 ps at
+       SS in the flow's timing.
+     - the rounds' tap tables of run 56 (before and after, by tap); the
+       SRAM groups in sign-off, run 58
+   * - 34
+     - With the window at 8 ps the queue store may end at 88 ps of lead, and
+       with the spare flops at 321.0 ps the skew is 70.0 ps, exactly the new
+       target. A spare flop hangs directly on its spare gate, so no branch
+       buffer brings it in. The plan also checked the taps before the
+       delay-cell stage's own route.
+     - medium
+     - The rounds exit only after a route, with every tap in its window and
+       the skew at SS at most 67 ps. A tap at the early end takes at most
+       4 ps more lead than its table (the queue stores aim at 82.5 ps). The
+       late spare gate takes its clock from the tree net one stage earlier.
+       The project's clock check judges the final layout with an 8 ps
+       window and 70 ps at SS, and is shown failing on a copy with one tap
+       15.5 ps off (``w32-taps-clock-fails``).
+     - the clock report of run 56 (skew 59.2 ps at SS, taps within 5.1 ps
+       of the table); the level's clock check in run 58
+   * - 35
+     - The ECO follows the derivative's layout, and if its rounds ran beside
+       two sign-offs (41,740 MiB in run 55) little memory would be left for
+       a two-corner timing session and an incremental route. The side that
+       holds the grade, the derivative and the ECO takes about 153 minutes
+       of sign-off against the chain's 131.
+     - medium
+     - ``make signoff`` builds the ECO in the layout phase, after the
+       derivative and before any sign-off starts, and signs off the three
+       levels of its side one after another, so that the two derivative
+       levels never run side by side. The expected run time is about
+       3 hours 15 minutes.
+     - the six-level release run, not yet run

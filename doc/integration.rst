@@ -1447,6 +1447,46 @@ walker at once (Mizzen-PRQ run record "Seed sweep of release 3.0"). With
 eight copies on the die, the IOMMU core can have 256 walks of the block
 outstanding.
 
+Release 3.1: derivative with its SRAM clock taps after routing
+--------------------------------------------------------------
+
+Release 3.1 is release 3.0 after an ECO on its routed database that brings
+the SRAM clock taps back to their table (level ``mizzen_prq_w32_eco``). It
+replaces release 3.0 as the derivative to integrate once its six-level
+release run has passed. Until then release 3.0 stays the signed-off
+derivative. The RTL, ports, formats, registers, clocks, resets and walker
+limits are release 3.0's, and so are the outline, the pins and their order,
+the bump list and the power grid.
+
+What changes for you against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - abstract (``mizzen_prq.lef``) and pin order
+     - none; equal to release 3.0's
+   * - Liberty at SS and FF
+     - the mean clock arrival at the registers, from which the port
+       budgets count, is 261.7 ps at SS and 160.5 ps at FF (release 3.0:
+       258.9 and 158.3 ps); arcs move by as much
+   * - SDC by mode
+     - the same budgets, taken from another reference register near the
+       new mean
+   * - clock report
+     - ``clk`` skew 59.2 ps at SS and 31.2 ps at FF (release 3.0: 80.0 and
+       33.7 ps), insertion up to 318.6 and 200.5 ps, every SRAM tap within
+       5.1 ps of its table
+   * - GDS, netlist, SPEF
+     - 21 delay cells more; 24 clock buffers resized, 5 moved and 1
+       removed, 4 clock inputs taken one stage earlier in the tree
+
+Balance the top again from release 3.1's own clock report and Liberty
+models, and take all of its views together from ``handoff/release-3.1``.
+Power (86.30 mW at TT with the workload) and static drop (1.79%) are
+release 3.0's within 0.03 mW and 0.01 points.
+
 Open items
 ----------
 

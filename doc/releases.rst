@@ -179,6 +179,113 @@ each figure:
        levels (31, 32 and 32 passed)
      - signed off
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 after an ECO on its routed database that brings
+the SRAM clock taps back to their table, level ``mizzen_prq_w32_eco``. Its
+RTL is the derivative's copy, unchanged. Its bench is a copy of release
+1.0's that ``make w32-bench`` makes with one patch
+(``w32/bench_survivors.patch``), which only adds: two phases at the end of
+the fence run catch the two mutants that survived at 32 entries (run record
+*Bench copy of release 3.1*). The ECO is ``make w32-taps`` in ``build/w32``
+at six threads, and its views are in ``handoff/release-3.1``. The run
+record *Runs 56 to 58* gives how it was built. It is not yet released: the
+six-level release run has not been run.
+
+.. image:: layout_w32_eco.png
+   :width: 640
+
+The picture is run 56's routed layout (``make w32-taps-picture``). The ECO
+moves no cell of the data paths, so it looks as release 3.0's.
+
+The ECO ran two rounds. Each timed every SRAM clock pin and the read data
+and inputs of each, edited the tap branches that lay more than 5 ps from
+their table (sizes of the feed wire's driver and the buffer beside the
+macro, or the tap fed one tree stage earlier where sizes could not give
+enough lead), routed the changed nets and extracted. The late spare gate
+took its clock one stage earlier. Release 1.2's delay-cell stage then put
+21 delay cells before 17 pins, holding each SRAM input to its slack in
+release 3.0.
+
+.. list-table:: Release 3.0 against release 3.1, clock report at SS and FF
+   :header-rows: 1
+
+   * - figure
+     - target of release 3.1
+     - release 3.0 (run 54)
+     - release 3.1 (run 56)
+   * - ``clk`` skew at SS, latency counted
+     - at most 70 ps
+     - 80.0 ps (241.1 to 321.0 ps)
+     - 59.2 ps (259.4 to 318.6 ps)
+   * - ``clk`` skew at FF
+     - at most 80 ps
+     - 33.7 ps
+     - 31.2 ps
+   * - taps against the table at SS
+     - within 8 ps
+     - -23.9 to +17.9 ps
+     - -5.1 to +3.1 ps
+   * - insertion at SS and FF
+     - at most 350 ps
+     - 321.0 and 198.6 ps
+     - 318.6 and 200.5 ps
+   * - flop groups' skew, SS and FF
+     - at most 80 ps
+     - 25.1 and 17.4 ps
+     - 26.3 and 17.1 ps
+   * - latest sink at SS
+     - --
+     - spare flop, 321.0 ps
+     - ``u_ingress/stage[90]``, 318.6 ps
+
+Sign-off's timing by path group, release 3.0 (run 54, ``runs/paths_run54.rst``)
+against release 3.1 (run 58, ``runs/paths_run58.rst``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS
+     - hold at FF
+     - hold at SS
+   * - input to register
+     - +171.4 / +170.1
+     - +10.8 / +10.8
+     - +33.6 / +32.4
+   * - register to register
+     - +162.8 / +162.4
+     - +11.9 / +10.7
+     - +37.3 / +35.7
+   * - register to output
+     - +239.7 / +242.4
+     - +39.6 / +40.0
+     - +82.9 / +85.5
+   * - SRAM read data to register
+     - +168.2 / +187.7
+     - +190.8 / +190.3
+     - +166.2 / +163.4
+   * - register to SRAM inputs
+     - +171.6 / +170.8
+     - +12.8 / +13.7
+     - +96.7 / +99.2
+   * - SRAM to SRAM
+     - +329.4 / +323.4
+     - +289.4 / +292.1
+     - +417.1 / +421.9
+   * - scan shift
+     - +696.6 / +694.2
+     - +9.3 / +9.3
+     - +28.7 / +28.7
+
+The request records now lead by 71.4 and 72.2 ps, so their read data into
+the walk table gains 19.5 ps of setup. Power at TT with the workload is
+86.30 mW against release 3.0's 86.28 mW, and the static drop stays at
+1.79%. Sign-off's frozen check passes with ports, pins, pin order, outline,
+logic, placement and the clock tree kept, and the 26 clock cells that the
+rounds changed listed as exceptions (6 of placement, 26 of the clock tree).
+
 Release 3.0
 -----------
 
@@ -993,9 +1100,37 @@ Open items
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
-* Release 3.0: the ``clk`` skew at SS is 79.9 ps against the 80 ps limit,
-  from one queue store tap that leads 17.9 ps more than its table after
-  detailed routing. The taps were not retuned after routing.
+* Release 3.1 is not released. Its level passed sign-off (run 58, without
+  ``--release``), but the six-level ``make signoff THREADS=8
+  SIGNOFF_ARGS=--release`` from a clean clone, with its times, job timeline
+  and memory log, has not been run: it takes about 3 hours 15 minutes and
+  did not fit after the ECO was built in the same working session. Until it
+  passes, release 3.0 is the derivative to integrate.
+* Release 3.1: the DRC deck checked 162 of the 237 windows that the ECO's
+  rerouted nets cross, in ten draws with no judged marker. Of the 75 left,
+  20 lie over nine tenths on the SRAMs and 50 partly, where the deck's draw
+  has never picked a window; five touch no macro (``runs/drc_windows.rst``).
+* Release 3.1: the taps are tuned and judged on the flow's extraction, where
+  they lie within -5.1 and +3.1 ps of the table. With sign-off's
+  parasitics the queue store ``g_pair[2].g_word[1]`` reads -8.1 ps, 0.1 ps
+  outside the window. That tap drifted from +1.2 ps without an edit of its
+  own, when another tap was hung on its tree net, and the rounds stop at the
+  8 ps window, not at the 5 ps at which they move a tap.
+* Release 3.1: re-feeding three taps from earlier tree nets loaded the
+  trunk nets, moved some flop groups up to 4.3 ps later and took the hold
+  of five scan inputs in the walk match to 2.0 to 9.7 ps at FF, which the
+  delay-cell stage mended. The ECO changed 141 nets, far more than the tap
+  branches.
+* Release 3.1: mutant 4 survives in the bench copy, as at 16 entries: an
+  invalidation accepted in the cycle of a completion check gives only port
+  traces that the interface allows. The new check that kills control
+  mutant 109 counts how many invalidations the block takes while TX is held
+  (8), a depth that comes from the units' buffering, not from a rule of the
+  interface, so it must change with that buffering.
+* Release 3.0: the ``clk`` skew at SS is 80.0 ps in its clock report against
+  the 80 ps limit, latency counted, from the queue store tap of
+  ``g_pair[2].g_word[0]``, which leads 17.9 ps more than its table after
+  detailed routing. Release 3.1 retunes the taps on the routed database.
 * Release 3.0: the spare clusters sit within 12.7 um of their places, but
   14 units keep cells more than 40 um from a cluster of their own, most in
   ``u_complete`` (57% of its cells) and ``u_ingress`` (59%), whose cells
@@ -1004,8 +1139,8 @@ weaknesses:
 * Release 3.0: three mutants survive in the derivative's function sign-off
   (28 of 30 drawn and 19 of 20 control mutants caught): the fence's
   ``~cpl_valid``, as at 16 entries, bit 49 of the walk match's pop key, and
-  the fence's ``side_valid_q`` stuck at 1. The bench is locked, so no better test was
-  added.
+  the fence's ``side_valid_q`` stuck at 1. The bench is locked; release
+  3.1's bench copy catches the last two.
 * Release 3.0: the DRC deck has checked 291 of the die's 450 windows in
   thirteen draws, with no judged marker (``runs/drc_windows.rst``). The
   last draws added 8, 2, 4, 5, 1 and 2 windows, so the two draws in a row
@@ -1014,6 +1149,9 @@ weaknesses:
 * Release 3.0: the ECO stage for the derivative chooses delay cells to
   18 ps, against 14 ps for releases 1.2 and 2.0, because the delay cells of
   the queue store's upper tier find rows only below the macro tiers.
+* The five-level release run (run 55) started 1 hour 40 minutes into its
+  working session, not within the first hour, since the derivative's flow
+  was first built and signed off in that session (runs 52 to 54).
 
 * The grade's taps are tuned on global routes, and detailed routing moves
   them: the tap check allows 25 ps against the table, and run 49's queue

@@ -2064,6 +2064,60 @@ in at most 7 cycles. Hold is repaired to the block's 10 ps at FF and SS in
 both modes, and the ECO stage chooses its delay cells to 18 ps, since the
 cells for the queue store's upper tier find rows only below the macro tiers.
 
+SRAM clock taps after routing (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps are tuned on global-route parasitics, and detailed routing moved
+release 3.0's by -23.9 to +17.9 ps. Its ``clk`` skew at SS, 80.0 ps in the
+clock report, was set at the early end by one queue store tap and at the
+late end by a spare flop. Release 3.1 is an ECO on release 3.0's routed
+database, signed off as the level ``mizzen_prq_w32_eco`` with the
+derivative's limits and RTL copy. Its clock targets are tighter than the
+block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target of release 3.1
+   * - ``clk`` skew, each SRAM clock pin's 40 ps of latency counted
+     - at most 70 ps at SS and 80 ps at FF
+   * - each SRAM clock tap's lead against the tap table, at SS
+     - within 8 ps
+   * - insertion delay, each macro and each flop group
+     - at most 350 ps at SS and FF
+
+Every other target of release 3.0 still holds, the SRAM groups' 55 ps of
+setup at SS among them.
+
+The ECO edits only the tap branches (tap buffer, delay buffers, feed wire
+and the buffer beside the macro) and the spare gates' clock inputs. The
+flop tree, its clock gates and the flops keep their cells and places. The
+ECO runs in rounds, each ending with an incremental route and extraction
+(``make w32-taps``):
+
+1. Every SRAM clock pin is timed at SS and FF against the tap table, and
+   the read data and inputs of each are timed for setup at SS and hold at
+   FF and SS.
+2. A tap more than 5 ps from its table is aimed 3 ps to the side that its
+   tightest paths need: more lead where read data setup or input hold has
+   the least margin, less where input setup or read data hold has. A tap at
+   the early end of the skew takes at most 4 ps more lead than its table.
+3. Sizes of the feed wire's driver and of the buffer beside the macro are
+   tried on the extracted wires. Where no size reaches the aim, a delay
+   buffer is taken out of the branch, or the tap buffer is fed from the
+   tree net one stage earlier, and the next round sizes the branch again.
+4. A spare gate whose flops set the late end of the skew gets a stronger
+   gate, or its clock from the tree net one stage earlier.
+5. The ECO ends when every tap is within 8 ps of its table, the skew at SS
+   is at most 67 ps and no SRAM group is under its setup margin. A round
+   that cannot reach a tap's aim stops with a report naming the tap.
+
+Release 1.2's ECO stage then adds delay cells before every input whose hold
+fell under the 18 ps that it chooses to, holding each SRAM input to no less
+than its slack in release 3.0. Mizzen-PRQ releases, section Release 3.1,
+gives the rounds and their figures.
+
 Changes from the reviewed plan
 ------------------------------
 

@@ -14,7 +14,8 @@ grade's constraints, and runs 45 to 50 are the grade's own layouts, whose
 overflow is 0 against the full track capacity (one to four gcell edges over
 the adjusted capacity, each with free tracks). Runs 52 to 54 are the
 derivative with 32 walk entries, in ``build/w32``, with no overflow against
-the full capacity either. Run 40 times release 1.1 again with the SRAMs' derived
+the full capacity either. Run 56 is the tap ECO on run 54's layout, which
+routes only the nets that changed. Run 40 times release 1.1 again with the SRAMs' derived
 views, and run 41 is the ECO of release 1.2 on it; their setup and hold are
 the ECO's own check on the flow's extraction, with the derived views, and
 their skew was not taken on the flow's timing (the clock report gives 45.7
@@ -711,6 +712,20 @@ and 35.7 ps for run 41).
      - 4,765, 2.5 % (derivative)
      - Release run of commit be8c2f7: releases 1.0 to 2.0 as run 51 built
        them, and the derivative as run 54 built it
+   * - 56
+     - tap ECO on release 3.0's routed database: two rounds of tap edits,
+       each routed and extracted, then delay cells; GDS, hand-off views
+       (release 3.1)
+     - +145.4 ps
+     - 0
+     - +10.0 ps
+     - 53.3 / 33.2 ps
+     - --
+     - 0
+     - 87,371
+     - 15,450.6
+     - 4,786, 2.5 %
+     - Runs 56 to 58: the tap ECO on the derivative (release 3.1)
 
 Sign-off runs
 -------------
@@ -885,3 +900,18 @@ a dash marks a figure that was not kept.
      - none at any level; releases 1.0 to 2.0 again with 31, 32, 32 and 32
        passed, the derivative with 32, its figures equal to run 54's; own
        checks and the five manifest checks passed
+   * - 57 (level ``mizzen_prq_w32_eco``, run 56's first build)
+     - FAIL
+     - +162.4 ps
+     - +9.3 ps (FF)
+     - 26.2 ps
+     - faults: the cells check failed without a fault, on a spare gate that
+       the tap rounds had left dont_touch; record: no row yet. 30 passed
+   * - 58 (level ``mizzen_prq_w32_eco``, commit ea833aa, with ``--record``)
+     - PASS
+     - +162.4 ps
+     - +9.3 ps (FF)
+     - 26.2 ps
+     - none; 31 passed, rebuilt, frozen (26 clock cells excepted), goals and
+       faults included, record written; own checks, ``release-3.0-check``
+       and ``release-3.1-check`` passed

@@ -441,3 +441,61 @@ As on release 2.0, no window that lies mostly on the SRAMs was drawn, and
 the SRAM banks in the north-west and north-east hold 134 of the 159
 unchecked windows; 25 lie in the standard-cell rows, most along the die's
 west and east edges and in the centre column's north end.
+
+Release 3.1
+-----------
+
+Release 3.1's GDS (run 56, hashed in ``handoff/release-3.1/MANIFEST``) was
+drawn by run 58's sign-off and by the deck alone with seeds 2 to 10, three
+at once at two threads each::
+
+  signoff run signoff/mizzen_prq_w32_eco.toml --only drc --seed N -j 2 --out build/signoff/w32eco_drc_seedN \
+    -D synthesis=build/w32/synth -D start=build/w32/results/asap7/mizzen_prq/eco \
+    -D layout=build/w32/results/asap7/mizzen_prq/taps -D handoff=build/w32/handoff-taps \
+    -D taps=build/w32/taps -D views=build/flow/macro_views
+
+The ECO's target here is the windows that hold a net it rerouted.
+``flow/drc_windows.py --changed`` takes the nets whose routing differs
+between release 3.0's final DEF and release 3.1's and lists the windows
+their wires cross. It fails when no net differs (given one DEF twice, it
+printed ``drc windows: FAIL no net is routed differently``)::
+
+  $PYTHON_EXE flow/drc_windows.py --die 299.16 149.58 --windows 450 \
+    build/signoff/mizzen_prq_w32_eco build/signoff/w32eco_drc_seed2 ... build/signoff/w32eco_drc_seed10 \
+    --changed build/w32/results/asap7/mizzen_prq/eco/6_final.def build/w32/results/asap7/mizzen_prq/taps/6_final.def \
+    --layout build/w32/results/asap7/mizzen_prq/taps/6_final.def --macro-lef ...
+
+Every draw passed, with no marker outside the rules that stock blocks break
+too (98,356 to 105,375 stock markers a draw).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - new windows
+     - markers judged
+   * - sign-off of run 58
+     - 90
+     - 90
+     - 0
+   * - ``--seed 2`` to ``--seed 10``
+     - 90 each (87 distinct for seed 4)
+     - 59, 43, 27, 18, 17, 15, 8, 2, 4
+     - 0
+
+::
+
+  drc windows: 283 of 450 windows checked (63% of the die), grid 30 x 15 of 9.97 x 9.97 um
+  drc windows: 140 nets rerouted, crossing 237 windows; 162 checked, 75 not
+  drc windows: 20 of the 75 unchecked windows of rerouted nets lie over nine tenths on macros
+
+The rerouted nets are many because the ECO changed the loads of the tree's
+trunk nets (``clknet_0_clk`` and ``clknet_1_1__f_clk``), which span the die,
+besides the tap branches, the spare gate's clock and the nets of the 21
+delay cells. Of the 75 windows of rerouted nets that no draw checked, 20
+lie over nine tenths on the SRAMs and 50 partly on them. The deck's draw
+has never picked a window mostly on a macro, and the last draws added 8, 2
+and 4 windows, so further seeds were not run. Five unchecked windows of
+rerouted nets touch no macro: columns 8, 18, 20, 22 and 23, rows 5, 14, 4,
+13 and 6.

@@ -54,8 +54,8 @@ Release run of commit be8c2f7 (releases 1.0 to 3.0, run 55)
 ------------------------------------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
-be8c2f7, with ``build/`` linked to an empty folder under /var/cache, built
-and signed off all five levels with the release bars:
+be8c2f7, with ``build/`` linked to an empty build folder outside the
+checkout, built and signed off all five levels with the release bars:
 
 * the chain, at eight threads: release 1.0 from RTL to GDS and its hand-off
   views, the ECO of release 1.1 on it and the ECO of release 1.2 on that,
@@ -178,8 +178,8 @@ Release run of commit 9b8b545 (releases 1.0 to 2.0, run 51)
 -----------------------------------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
-9b8b545, with ``build/`` linked to an empty folder under /var/cache, built
-and signed off all four levels with the release bars:
+9b8b545, with ``build/`` linked to an empty build folder outside the
+checkout, built and signed off all four levels with the release bars:
 
 * the chain, at eight threads: release 1.0 from RTL to GDS and its hand-off
   views, the ECO of release 1.1 on it and the ECO of release 1.2 on that,

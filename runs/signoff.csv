@@ -94,3 +94,22 @@ mizzen_prq_w32,setup_slack_ns,0.162786
 mizzen_prq_w32,synth_cells,74045
 mizzen_prq_w32,timed_endpoints,99387
 mizzen_prq_w32,wire_length_um,806000
+mizzen_prq_w32_eco,bench_completion_interval_cycles,2
+mizzen_prq_w32_eco,bench_cycles,15951
+mizzen_prq_w32_eco,bench_page_request_interval_cycles,2
+mizzen_prq_w32_eco,bench_page_response_interval_cycles,2
+mizzen_prq_w32_eco,bench_parked_completion_interval_cycles,1.706
+mizzen_prq_w32_eco,bench_request_interval_cycles,2
+mizzen_prq_w32_eco,cell_area_um2,15470.8
+mizzen_prq_w32_eco,core_area_um2,42828.5
+mizzen_prq_w32_eco,die_area_um2,44748.4
+mizzen_prq_w32_eco,excepted_endpoints,348
+mizzen_prq_w32_eco,exceptions,20
+mizzen_prq_w32_eco,hold_slack_ns,0.009349
+mizzen_prq_w32_eco,max_delays_ns,15.111
+mizzen_prq_w32_eco,period_ns,1.111
+mizzen_prq_w32_eco,power_mw,86.297
+mizzen_prq_w32_eco,setup_slack_ns,0.162406
+mizzen_prq_w32_eco,synth_cells,74045
+mizzen_prq_w32_eco,timed_endpoints,99387
+mizzen_prq_w32_eco,wire_length_um,806328
