@@ -9,23 +9,23 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build/flow
 
-# Design
+# Design: every level is built from the fixed copy of rtl/
 DESIGN_NAME := mizzen_prq
-RTL := $(sort $(wildcard rtl/*.v))
+include fixes/fixes.mk
+RTL := $(patsubst rtl/%,$(FIXED_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.v)))
 WRAPPERS := prq_sram_256x64 prq_sram_256x32 prq_sram_256x34 prq_rf_64x64 prq_clock_gate prq_sync \
   prq_reset_sync
 UNITS := $(filter-out $(DESIGN_NAME) $(WRAPPERS),$(basename $(notdir $(RTL))))
 
 # Functional constraints and layout settings; the 1,100 MHz grade gives its own
 FUNC_SDC ?= constraints/func.sdc
-FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG ?= flow/config_900.mk
 # Shell words that print the constraints of the mode in $$mode
 MODE_SDC_OF = if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/$$mode.sdc; fi
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
-include tools/tools.mk
 
 # Layout settings, shared with the flow and its checks
 include $(FLOW_CONFIG)
@@ -46,6 +46,11 @@ MACRO_VIEW_RUN = python3 flow/macro_views.py --latency-ps $(MACRO_LATENCY_PS)
 
 $(MACRO_VIEW_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_views.py
 	$(MACRO_VIEW_RUN) --clocks $(call macro_clocks,$*) --out $@ $<
+
+# Synthesis reads the derived views too
+SYNTH_MACRO_VIEWS ?= $(CURDIR)/$(MACRO_VIEW_DIR)
+SYNTH_MACRO_DEPS ?= $(MACRO_VIEWS)
+include tools/tools.mk
 
 .PHONY: macro-views macro-views-fails
 macro-views: $(MACRO_VIEWS)
@@ -247,7 +252,7 @@ handoff-build:
 VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc \
   $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_pin_order.txt $(DESIGN_NAME)_clock.rpt
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
-HANDOFF_COMMITTED ?= handoff/release-1.0
+HANDOFF_COMMITTED ?= handoff/release-1.3
 
 handoff-views:
 	cp $(addprefix $(HANDOFF)/,$(VIEWS) MANIFEST) $(HANDOFF_COMMITTED)/
@@ -508,7 +513,7 @@ flow-ci: place check-floorplan-fails
 GRADE_BUILD := build/flow1100
 GRADE_THREADS := 6
 GRADE_VARS := BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) FLOW_CONFIG=flow/config_1100.mk \
-  FUNC_SDC=constraints/func_1100.sdc HANDOFF_COMMITTED=handoff/release-2.0 SYNTH_EFFORT=high \
+  FUNC_SDC=constraints/func_1100.sdc HANDOFF_COMMITTED=handoff/release-2.1 SYNTH_EFFORT=high \
   SYNTH_MACRO_VIEWS=$(CURDIR)/$(MACRO_VIEW_DIR) SYNTH_MACRO_DEPS="$(MACRO_VIEWS)"
 
 grade-%: $(MACRO_VIEWS)
@@ -530,30 +535,41 @@ grade-layout: $(MACRO_VIEWS)
 grade-handoff-build:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) eco2-handoff-build
 
-# The rebuilt grade must be release 2.0 itself: its GDS (dates zeroed), SPEF and netlist hash as
-# release 2.0's manifest lists them (release-2.0-check, with the targets of eco/eco.mk)
-RELEASE_2_0_MANIFEST ?= handoff/release-2.0/MANIFEST
+# The rebuilt grade must be release 2.1 itself: its GDS (dates zeroed), SPEF and netlist hash as
+# release 2.1's manifest lists them (release-2.1-check, with the targets of eco/eco.mk)
+RELEASE_2_1_MANIFEST ?= handoff/release-2.1/MANIFEST
 GRADE_CHECK_DIR := $(GRADE_BUILD)/release-check
 
-# Continuous integration, one target a step
-.PHONY: ci ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early ci-grade-function \
-  ci-grade-flow ci-grade-equiv ci-grade-early
-ci: ci-function ci-function-eco1 ci-function-eco2 ci-flow ci-equiv ci-early ci-grade-function ci-grade-flow \
-  ci-grade-equiv ci-grade-early
+# The 900 MHz level, release 1.3: the same flow as the grade at the specification's clock, and the ECO
+# stage on its routed database for the SRAM inputs that routing leaves under the hold margin. Its
+# hand-off views come from the result. The ECOs of releases 1.1 and 1.2 (eco/eco.mk and the default
+# variables of eco/eco2.mk) belong to release 1.0's layout and no longer run.
+LEVEL_ECO_VARS := ECO2_BASE=$(RESULTS) ECO2_NAME=eco ECO2_SETUP_TARGET=60 ECO2_BUFFER=BUFx2_ASAP7_75t_L
+LEVEL_RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/eco
+LEVEL_HANDOFF := $(BUILD)/handoff-eco
 
-ci-function:
+.PHONY: layout layout-handoff-build layout-handoff-views
+layout: $(MACRO_VIEWS)
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory $(LEVEL_ECO_VARS) eco2
+
+layout-handoff-build:
+	$(MAKE) --no-print-directory $(LEVEL_ECO_VARS) eco2-handoff-build
+
+# Copy the built views into handoff/release-1.3
+layout-handoff-views:
+	$(MAKE) --no-print-directory $(LEVEL_ECO_VARS) HANDOFF=$(LEVEL_HANDOFF) handoff-views
+
+# The rebuilt level must be release 1.3 itself
+RELEASE_1_3_MANIFEST ?= handoff/release-1.3/MANIFEST
+
+# Continuous integration, one target a step
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-grade-function ci-grade-flow ci-grade-equiv ci-grade-early
+ci: ci-function ci-flow ci-equiv ci-early ci-grade-function ci-grade-flow ci-grade-equiv ci-grade-early
+
+ci-function: $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/ci-function
-
-# Release 1.1 keeps the RTL and bench of release 1.0
-ci-function-eco1:
-	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only lock,design,bench -j $(THREADS) \
-	  --out build/signoff/ci-function-eco1
-
-# Release 1.2 keeps them too: its lock and design items (the bench is the one just run)
-ci-function-eco2: $(MACRO_VIEWS)
-	signoff run signoff/$(DESIGN_NAME)_eco2.toml --only lock,design -j $(THREADS) \
-	  --out build/signoff/ci-function-eco2
 
 ci-flow: flow-ci
 
@@ -567,7 +583,7 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 # equivalence of that netlist, and its early sign-off
 GRADE_PLACED := $(GRADE_BUILD)/results/asap7/$(DESIGN_NAME)/base/3_3_place_gp.def
 
-ci-grade-function: $(MACRO_VIEWS)
+ci-grade-function: $(MACRO_VIEWS) $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done
 	signoff run signoff/$(DESIGN_NAME)_1100.toml --only lock,design -j $(THREADS) \
 	  --out build/signoff/ci-grade-function
 
@@ -585,76 +601,80 @@ ci-grade-early: $(MACRO_VIEWS)
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
 include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/w32.mk w32/bench.mk w32/taps.mk
-$(eval $(call release_targets,2.0,$(GRADE_HANDOFF),RELEASE_2_0_MANIFEST,$(GRADE_CHECK_DIR)))
+$(eval $(call release_targets,2.1,$(GRADE_HANDOFF),RELEASE_2_1_MANIFEST,$(GRADE_CHECK_DIR)))
+$(eval $(call release_targets,1.3,$(LEVEL_HANDOFF),RELEASE_1_3_MANIFEST,$(BUILD)/release-check))
 
 # Murphi models of the protocol and the slot pipeline, outside CI
 .PHONY: model
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Sign-off from this checkout, all six levels. First the layouts: the chain of releases (release 1.0
-# to GDS and hand-off views, the ECO of release 1.1 on it and the ECO of release 1.2 on that, at eight
-# threads, the count their manifests were made at) beside the other side: the 1,100 MHz grade (its
-# layout, ECO and views, in build/flow1100 at six threads), then the derivative with 32 walk entries
-# (likewise, in build/w32 at its own six), then the tap ECO of release 3.1 on the derivative's routed
-# database. The macro views are derived once, before both start. No sign-off starts until every
-# detailed route is done, the tap ECO's rounds among them, since two flat routes and sign-off sessions
-# together approach the machine's memory. Then the sign-offs, at most two at once: the chain's levels
-# one after another (each with the project's own checks and the check that its start is the release
-# it must be) beside the grade's, the derivative's and the tap ECO's, one after another, so that the
-# two derivative levels never run side by side. Each side writes its log to build/signoff-*.log.
-.PHONY: signoff signoff-layouts signoff-chain grade-signoff grade-own-checks own-checks signoff-other
+# Sign-off from this checkout, four levels. First the layouts, on two sides: the 900 MHz level (its
+# layout, ECO stage and views, at eight threads) and then the 1,100 MHz grade (likewise, in
+# build/flow1100 at six threads); beside them the derivative with 32 walk entries (in build/w32 at its
+# own six) and then the tap ECO on the derivative's routed database. Each level keeps the thread count
+# that its manifest was made at. The macro views are derived once, before both start. No sign-off
+# starts until every detailed route is done, the tap ECO's rounds among them, since two flat routes
+# and sign-off sessions together approach the machine's memory. Then the sign-offs, at most two at
+# once: the 900 MHz level's and then the grade's (each with the project's own checks and the check
+# that the layout is the release it must be), beside the derivative's and then the tap ECO's, so that
+# the two derivative levels never run side by side. Each side writes its log to build/signoff-*.log.
+.PHONY: signoff signoff-layouts signoff-level grade-signoff grade-own-checks own-checks signoff-other signoff-first
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build
 
-signoff: $(MACRO_VIEWS) $(W32_SOURCE)/rtl.done $(W32_BENCH)/bench.done
+signoff: $(MACRO_VIEWS) $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done $(W32_SOURCE)/rtl.done \
+  $(W32_BENCH)/bench.done
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-layouts; \
 	echo "signoff: layouts done after $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory signoff-chain > $(SIGNOFF_LOGS)/signoff-chain.log 2>&1 & chain=$$!; \
-	$(MAKE) --no-print-directory signoff-other > $(SIGNOFF_LOGS)/signoff-grade.log 2>&1 & other=$$!; \
-	status=0; wait $$chain || status=1; wait $$other || status=1; \
-	grep -h "^SIGNOFF\|FAIL" $(SIGNOFF_LOGS)/signoff-chain.log $(SIGNOFF_LOGS)/signoff-grade.log || true; \
-	echo "signoff: six levels in $$(( $$(date +%s) - start )) s"; \
-	[ $$status = 0 ] || { echo "signoff: FAIL see $(SIGNOFF_LOGS)/signoff-chain.log and signoff-grade.log"; exit 1; }
+	$(MAKE) --no-print-directory signoff-first > $(SIGNOFF_LOGS)/signoff-first.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-other > $(SIGNOFF_LOGS)/signoff-other.log 2>&1 & other=$$!; \
+	status=0; wait $$first || status=1; wait $$other || status=1; \
+	grep -h "^SIGNOFF\|FAIL" $(SIGNOFF_LOGS)/signoff-first.log $(SIGNOFF_LOGS)/signoff-other.log || true; \
+	echo "signoff: four levels in $$(( $$(date +%s) - start )) s"; \
+	[ $$status = 0 ] || { echo "signoff: FAIL see $(SIGNOFF_LOGS)/signoff-first.log and signoff-other.log"; exit 1; }
 
 signoff-layouts:
-	{ $(MAKE) --no-print-directory handoff && $(MAKE) --no-print-directory eco1-handoff && \
-	  $(MAKE) --no-print-directory eco2-handoff; } > $(SIGNOFF_LOGS)/layouts-chain.log 2>&1 & chain=$$!; \
-	{ $(MAKE) --no-print-directory grade-layout && $(MAKE) --no-print-directory grade-handoff-build && \
-	  $(MAKE) --no-print-directory w32-layout && $(MAKE) --no-print-directory w32-handoff-build && \
+	{ $(MAKE) --no-print-directory layout && $(MAKE) --no-print-directory layout-handoff-build && \
+	  $(MAKE) --no-print-directory grade-layout && $(MAKE) --no-print-directory grade-handoff-build; } \
+	  > $(SIGNOFF_LOGS)/layouts-first.log 2>&1 & first=$$!; \
+	{ $(MAKE) --no-print-directory w32-layout && $(MAKE) --no-print-directory w32-handoff-build && \
 	  $(MAKE) --no-print-directory w32-taps && $(MAKE) --no-print-directory w32-taps-handoff-build; } \
-	  > $(SIGNOFF_LOGS)/layouts-grade.log 2>&1 & grade=$$!; \
-	status=0; wait $$chain || status=1; wait $$grade || status=1; \
-	[ $$status = 0 ] || { tail -5 $(SIGNOFF_LOGS)/layouts-chain.log $(SIGNOFF_LOGS)/layouts-grade.log; \
+	  > $(SIGNOFF_LOGS)/layouts-other.log 2>&1 & other=$$!; \
+	status=0; wait $$first || status=1; wait $$other || status=1; \
+	[ $$status = 0 ] || { tail -5 $(SIGNOFF_LOGS)/layouts-first.log $(SIGNOFF_LOGS)/layouts-other.log; \
 	  echo "signoff: FAIL a layout was not built"; exit 1; }
 
-# The grade's sign-off, then the derivative's, then the tap ECO's, each with its own checks and
-# manifest check; each runs even if one before it fails
+# The 900 MHz level's sign-off, then the grade's, each with its own checks and manifest check; the
+# grade's runs even if the first fails
+signoff-first:
+	status=0; $(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	exit $$status
+
+# The derivative's sign-off, then the tap ECO's, each with its own checks and manifest check
 signoff-other:
-	status=0; $(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory w32-signoff || status=1; \
+	status=0; $(MAKE) --no-print-directory w32-signoff || status=1; \
 	$(MAKE) --no-print-directory w32-taps-signoff || status=1; \
 	exit $$status
 
-signoff-chain:
+signoff-level:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \
-	  -D synthesis=$(SYNTH_DIR) -D layout=$(RESULTS) -D handoff=$(HANDOFF) $(SIGNOFF_ARGS)
+	  -D synthesis=$(SYNTH_DIR) -D layout=$(LEVEL_RESULTS) -D handoff=$(LEVEL_HANDOFF) \
+	  -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory release-1.0-check
-	$(MAKE) --no-print-directory eco1-signoff
-	$(MAKE) --no-print-directory eco2-signoff
-	$(MAKE) --no-print-directory release-1.2-check
+	$(MAKE) --no-print-directory release-1.3-check
 
 # The grade's sign-off and own checks, on its layout after the ECO stage; its frozen start is the
-# release 1.0 layout that the chain builds
+# 900 MHz level's layout before its ECO stage
 grade-signoff:
 	signoff run signoff/$(DESIGN_NAME)_1100.toml -j $(GRADE_THREADS) --out build/signoff/$(DESIGN_NAME)_1100 \
 	  -D synthesis=$(GRADE_BUILD)/synth -D layout=$(GRADE_RESULTS) -D handoff=$(GRADE_HANDOFF) \
 	  -D start=$(RESULTS) -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory grade-own-checks
-	$(MAKE) --no-print-directory release-2.0-check
+	$(MAKE) --no-print-directory release-2.1-check
 
 grade-own-checks:
 	$(MAKE) --no-print-directory $(GRADE_VARS) fourstate
@@ -664,13 +684,13 @@ grade-own-checks:
 	$(MAKE) --no-print-directory $(GRADE_VARS) clock-check CLOCK_LAYOUT=$(GRADE_RESULTS)/6_final.odb \
 	  CLOCK_SPEF=$(GRADE_RESULTS)/6_final.spef
 
-# Copy the grade's built views into handoff/release-2.0
+# Copy the grade's built views into handoff/release-2.1
 grade-handoff-views:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) HANDOFF=$(GRADE_HANDOFF) handoff-views
 
 own-checks:
 	$(MAKE) --no-print-directory fourstate
-	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory cells-check CELLS_LAYOUT=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory clock-check CLOCK_LAYOUT=$(RESULTS)/6_final.odb \
-	  CLOCK_SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(LEVEL_RESULTS)/6_final.odb SCAN_DIR=$(BUILD)/scan-eco
+	$(MAKE) --no-print-directory cells-check CELLS_LAYOUT=$(LEVEL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-check CLOCK_LAYOUT=$(LEVEL_RESULTS)/6_final.odb \
+	  CLOCK_SPEF=$(LEVEL_RESULTS)/6_final.spef

@@ -1,28 +1,28 @@
 {
   "top": "mizzen_prq",
   "files": [
-    "rtl/prq_clock_gate.v",
-    "rtl/prq_cmd.v",
-    "rtl/prq_complete.v",
-    "rtl/prq_cpl_queue.v",
-    "rtl/prq_drain.v",
-    "rtl/prq_egress.v",
-    "rtl/prq_fence.v",
-    "rtl/prq_group_tracker.v",
-    "rtl/prq_ingress.v",
-    "rtl/prq_queue_store.v",
-    "rtl/prq_record_alloc.v",
-    "rtl/prq_reg_bridge.v",
-    "rtl/prq_regs.v",
-    "rtl/prq_reset_sync.v",
-    "rtl/prq_rf_64x64.v",
-    "rtl/prq_sram_256x32.v",
-    "rtl/prq_sram_256x34.v",
-    "rtl/prq_sram_256x64.v",
-    "rtl/prq_sync.v",
-    "rtl/prq_walk_match.v",
-    "rtl/prq_walker_if.v",
-    "rtl/mizzen_prq.v"
+    "build/fixed/source/rtl/prq_clock_gate.v",
+    "build/fixed/source/rtl/prq_cmd.v",
+    "build/fixed/source/rtl/prq_complete.v",
+    "build/fixed/source/rtl/prq_cpl_queue.v",
+    "build/fixed/source/rtl/prq_drain.v",
+    "build/fixed/source/rtl/prq_egress.v",
+    "build/fixed/source/rtl/prq_fence.v",
+    "build/fixed/source/rtl/prq_group_tracker.v",
+    "build/fixed/source/rtl/prq_ingress.v",
+    "build/fixed/source/rtl/prq_queue_store.v",
+    "build/fixed/source/rtl/prq_record_alloc.v",
+    "build/fixed/source/rtl/prq_reg_bridge.v",
+    "build/fixed/source/rtl/prq_regs.v",
+    "build/fixed/source/rtl/prq_reset_sync.v",
+    "build/fixed/source/rtl/prq_rf_64x64.v",
+    "build/fixed/source/rtl/prq_sram_256x32.v",
+    "build/fixed/source/rtl/prq_sram_256x34.v",
+    "build/fixed/source/rtl/prq_sram_256x64.v",
+    "build/fixed/source/rtl/prq_sync.v",
+    "build/fixed/source/rtl/prq_walk_match.v",
+    "build/fixed/source/rtl/prq_walker_if.v",
+    "build/fixed/source/rtl/mizzen_prq.v"
   ],
   "inc": [],
   "clocks": [
@@ -52,16 +52,16 @@
   "bench": {
     "top": "mizzen_prq_tb",
     "files": [
-      "tb/sram/fakeram_256x64.v",
-      "tb/sram/fakeram7_256x32.v",
-      "tb/sram/fakeram7_256x34.v",
-      "tb/sram/fakeregfile_64x64.v",
-      "tb/cells/ICGx2_ASAP7_75t_L.v",
+      "build/fixed/bench/tb/sram/fakeram_256x64.v",
+      "build/fixed/bench/tb/sram/fakeram7_256x32.v",
+      "build/fixed/bench/tb/sram/fakeram7_256x34.v",
+      "build/fixed/bench/tb/sram/fakeregfile_64x64.v",
+      "build/fixed/bench/tb/cells/ICGx2_ASAP7_75t_L.v",
       "model/prq_model.sv",
-      "tb/mizzen_prq_tb.sv"
+      "build/fixed/bench/tb/mizzen_prq_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/fixed/bench/tb"
     ],
     "data": [],
     "seconds": 20,
@@ -91,7 +91,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_900.mk",
     "sdc": [
       "constraints/func.sdc",
       "constraints/shift.sdc"

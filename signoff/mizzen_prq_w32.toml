@@ -2,9 +2,9 @@ include = ["signoff/mizzen_prq_w32.limits.toml", "signoff/mizzen_prq.logic.toml"
   "signoff/mizzen_prq_w32.bumps.toml"]
 design = "design_w32.json"
 
-# The derivative with 32 walk entries: a copy of the RTL whose top sets WALK_ENTRIES to 32, with the
-# bench of release 1.0, synthesized and laid out in a build folder of its own, and its routed database
-# after the ECO stage that mends its last hold misses
+# The derivative with 32 walk entries: a copy of the fixed RTL whose top sets WALK_ENTRIES to 32, with
+# the derivative's copy of the fixed bench, synthesized and laid out in a build folder of its own, and
+# its routed database after the ECO stage that mends its last hold misses
 [vars]
 synthesis = "build/w32/synth"
 layout = "build/w32/results/asap7/mizzen_prq/eco"
@@ -44,33 +44,33 @@ name = "fakeregfile_64x64"
 model = ["tb/sram/fakeregfile_64x64.v"]
 lib = { slow = "$views/fakeregfile_64x64.lib", typical = "$views/fakeregfile_64x64.lib", fast = "$views/fakeregfile_64x64.lib" }
 
-# Hand-off views of release 3.0 kept in the repository, each equal to the one just built
+# Hand-off views of release 3.2 kept in the repository, each equal to the one just built
 [[rebuilt]]
-committed = "handoff/release-3.0/mizzen_prq.lef"
+committed = "handoff/release-3.2/mizzen_prq.lef"
 built = "$handoff/mizzen_prq.lef"
 
 [[rebuilt]]
-committed = "handoff/release-3.0/mizzen_prq_ss.lib"
+committed = "handoff/release-3.2/mizzen_prq_ss.lib"
 built = "$handoff/mizzen_prq_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release-3.0/mizzen_prq_ff.lib"
+committed = "handoff/release-3.2/mizzen_prq_ff.lib"
 built = "$handoff/mizzen_prq_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/release-3.0/mizzen_prq_func.sdc"
+committed = "handoff/release-3.2/mizzen_prq_func.sdc"
 built = "$handoff/mizzen_prq_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-3.0/mizzen_prq_shift.sdc"
+committed = "handoff/release-3.2/mizzen_prq_shift.sdc"
 built = "$handoff/mizzen_prq_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-3.0/mizzen_prq_pin_order.txt"
+committed = "handoff/release-3.2/mizzen_prq_pin_order.txt"
 built = "$handoff/mizzen_prq_pin_order.txt"
 
 [[rebuilt]]
-committed = "handoff/release-3.0/mizzen_prq_clock.rpt"
+committed = "handoff/release-3.2/mizzen_prq_clock.rpt"
 built = "$handoff/mizzen_prq_clock.rpt"
 
 # Faults of the project's own checks on the derivative: an SRAM clock pin moved to the tree's root

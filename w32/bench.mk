@@ -1,21 +1,20 @@
-# Bench copy of release 3.1
+# Bench copy of the derivative
 
-# Bench copy: tb/ with the tests of one patch, which may only add lines
+# Bench copy: the fixed bench with the tests of one more patch, which may only add lines to tb/
 W32_BENCH_PATCH ?= w32/bench_survivors.patch
 W32_BENCH ?= build/w32/bench
-W32_BENCH_FILES := $(sort $(shell find tb -type f))
 
 .PHONY: w32-bench w32-bench-fails
 w32-bench: $(W32_BENCH)/bench.done
 
 # Refuse a patch that does not apply exactly, and one that removes or changes a line of the bench
-$(W32_BENCH)/bench.done: $(W32_BENCH_FILES) $(W32_BENCH_PATCH)
+$(W32_BENCH)/bench.done: $(FIXED_BENCH)/bench.done $(W32_BENCH_PATCH)
 	rm -rf $(W32_BENCH)
 	mkdir -p $(W32_BENCH)
-	cp -r tb $(W32_BENCH)/tb
+	cp -r $(FIXED_BENCH)/tb $(W32_BENCH)/tb
 	@patch -s -N -p1 -F0 --no-backup-if-mismatch -d $(W32_BENCH) -r - < $(W32_BENCH_PATCH) \
 	  > $(W32_BENCH)/patch.log 2>&1 || { \
-	  cat $(W32_BENCH)/patch.log; echo "w32 bench: FAIL $(W32_BENCH_PATCH) does not apply to tb/"; exit 1; }
+	  cat $(W32_BENCH)/patch.log; echo "w32 bench: FAIL $(W32_BENCH_PATCH) does not apply to the fixed bench"; exit 1; }
 	@diff -r tb $(W32_BENCH)/tb > $(W32_BENCH)/bench.diff || [ $$? = 1 ] || { \
 	  echo "w32 bench: FAIL tb/ and $(W32_BENCH)/tb could not be compared"; exit 1; }; \
 	removed=$$(grep -c -e '^<' -e '^Only in tb' $(W32_BENCH)/bench.diff || true); \

@@ -1,6 +1,6 @@
-# Derivative with 32 walk entries (release 3.0)
+# Derivative with 32 walk entries
 
-# RTL copy: rtl/ with the top's WALK_ENTRIES default set by one patch
+# RTL copy: the fixed RTL with the top's WALK_ENTRIES default set by one patch
 W32_ENTRIES := 32
 W32_PATCH ?= w32/walk_entries_32.patch
 W32_SOURCE ?= build/w32/source
@@ -11,22 +11,23 @@ W32_TOP = $(W32_SOURCE)/rtl/$(DESIGN_NAME).v
 w32-rtl: $(W32_SOURCE)/rtl.done
 
 # Refuse a patch that does not apply, that leaves the top at another size, or that changes any other line
-$(W32_SOURCE)/rtl.done: $(sort $(wildcard rtl/*.v)) $(W32_PATCH)
+$(W32_SOURCE)/rtl.done: $(FIXED_SOURCE)/rtl.done $(W32_PATCH)
 	rm -rf $(W32_SOURCE)
 	mkdir -p $(W32_SOURCE)/rtl
-	cp rtl/*.v $(W32_SOURCE)/rtl/
+	cp $(FIXED_SOURCE)/rtl/*.v $(W32_SOURCE)/rtl/
 	@patch -s -N -p1 -d $(W32_SOURCE) -r - < $(W32_PATCH) > $(W32_SOURCE)/patch.log 2>&1 || { \
-	  cat $(W32_SOURCE)/patch.log; echo "w32 rtl: FAIL $(W32_PATCH) does not apply to rtl/"; exit 1; }
+	  cat $(W32_SOURCE)/patch.log; echo "w32 rtl: FAIL $(W32_PATCH) does not apply to the fixed RTL"; exit 1; }
 	@sizes=$$(sed -n 's/^ *parameter WALK_ENTRIES = \([0-9]*\).*$$/\1/p' $(W32_TOP) | tr '\n' ' '); \
 	[ "$$sizes" = "$(W32_ENTRIES) " ] || { \
 	  echo "w32 rtl: FAIL the top's WALK_ENTRIES default is '$$sizes', not $(W32_ENTRIES)"; exit 1; }
-	@changed=$$(diff rtl/$(DESIGN_NAME).v $(W32_TOP) | grep -c '^[<>]' || true); \
+	@changed=$$(diff $(FIXED_SOURCE)/rtl/$(DESIGN_NAME).v $(W32_TOP) | grep -c '^[<>]' || true); \
 	[ "$$changed" = 2 ] || { echo "w32 rtl: FAIL the patch changes $$changed lines of the top, not one"; exit 1; }
-	@for file in rtl/*.v; do \
-	  [ $$file = rtl/$(DESIGN_NAME).v ] || cmp -s $$file $(W32_SOURCE)/$$file || { \
-	    echo "w32 rtl: FAIL the patch changes $$file"; exit 1; }; \
+	@for file in $(FIXED_SOURCE)/rtl/*.v; do \
+	  name=$$(basename $$file); \
+	  [ $$name = $(DESIGN_NAME).v ] || cmp -s $$file $(W32_SOURCE)/rtl/$$name || { \
+	    echo "w32 rtl: FAIL the patch changes rtl/$$name"; exit 1; }; \
 	done
-	@echo "w32 rtl: $(W32_SOURCE)/rtl is rtl/ with WALK_ENTRIES $(W32_ENTRIES) in the top"
+	@echo "w32 rtl: $(W32_SOURCE)/rtl is the fixed RTL with WALK_ENTRIES $(W32_ENTRIES) in the top"
 	touch $@
 
 # Three bad patches: stale context, another size, and a second changed line
@@ -52,7 +53,7 @@ w32-rtl-fails:
 W32_BUILD := build/w32
 W32_THREADS := 6
 W32_VARS = BUILD=$(W32_BUILD) THREADS=$(W32_THREADS) FLOW_CONFIG=flow/config_w32.mk RTL="$(W32_RTL)" \
-  HANDOFF_COMMITTED=handoff/release-3.0 SYNTH_MACRO_VIEWS=$(CURDIR)/$(MACRO_VIEW_DIR) \
+  HANDOFF_COMMITTED=handoff/release-3.2 SYNTH_MACRO_VIEWS=$(CURDIR)/$(MACRO_VIEW_DIR) \
   SYNTH_MACRO_DEPS="$(MACRO_VIEWS)"
 
 w32-%: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
@@ -79,18 +80,18 @@ w32-layout: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 w32-handoff-build: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) $(W32_ECO_VARS) eco2-handoff-build
 
-# Copy the built views into handoff/release-3.0
+# Copy the built views into handoff/release-3.2
 w32-handoff-views:
 	$(MAKE) --no-print-directory $(W32_VARS) $(W32_ECO_VARS) HANDOFF=$(W32_HANDOFF) handoff-views
 
-# Sign-off and own checks on the layout after the ECO stage; its frozen start is the release 1.0
-# layout that the chain builds
+# Sign-off and own checks on the layout after the ECO stage; its frozen start is the 900 MHz
+# level's layout before its ECO stage
 w32-signoff: $(W32_SOURCE)/rtl.done
 	signoff run signoff/$(DESIGN_NAME)_w32.toml -j $(W32_THREADS) --out build/signoff/$(DESIGN_NAME)_w32 \
 	  -D synthesis=$(W32_BUILD)/synth -D layout=$(W32_RESULTS) -D handoff=$(W32_HANDOFF) \
 	  -D start=$(RESULTS) -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory w32-own-checks
-	$(MAKE) --no-print-directory release-3.0-check
+	$(MAKE) --no-print-directory release-3.2-check
 
 w32-own-checks: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) fourstate
@@ -104,10 +105,10 @@ w32-picture: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) picture-layout LAYOUT_PICTURE=doc/layout_w32.png \
 	  PICTURE_DEF=$(W32_RESULTS)/6_final.def
 
-# The rebuilt derivative must be release 3.0 itself: its GDS (dates zeroed), SPEF and netlist hash as
-# release 3.0's manifest lists them
-RELEASE_3_0_MANIFEST ?= handoff/release-3.0/MANIFEST
-$(eval $(call release_targets,3.0,$(W32_HANDOFF),RELEASE_3_0_MANIFEST,$(W32_BUILD)/release-check))
+# The rebuilt derivative must be release 3.2 itself: its GDS (dates zeroed), SPEF and netlist hash as
+# release 3.2's manifest lists them
+RELEASE_3_2_MANIFEST ?= handoff/release-3.2/MANIFEST
+$(eval $(call release_targets,3.2,$(W32_HANDOFF),RELEASE_3_2_MANIFEST,$(W32_BUILD)/release-check))
 
 # Continuous integration: lock and design items and the bench on the RTL copy, the flow through global
 # placement with the flow's checks, equivalence of that netlist with the copy, and the early sign-off
@@ -129,13 +130,13 @@ ci-w32-early: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 	signoff run signoff/$(DESIGN_NAME)_w32.toml --early $(W32_PLACED) -j $(W32_THREADS) \
 	  --out build/signoff/ci-w32-early
 
-# Each interface's first and last pin in release 3.0's abstract against release 1.0's, for the
+# Each interface's first and last pin in release 3.2's abstract against release 1.3's, for the
 # integration notes; an abstract without pins must fail
 .PHONY: w32-pin-offsets w32-pin-offsets-fails
-W32_PIN_OFFSETS = python3 flow/pin_offsets.py --order flow/pin_order.txt handoff/release-1.0/$(DESIGN_NAME).lef
+W32_PIN_OFFSETS = python3 flow/pin_offsets.py --order flow/pin_order.txt handoff/release-1.3/$(DESIGN_NAME).lef
 
 w32-pin-offsets:
-	$(W32_PIN_OFFSETS) handoff/release-3.0/$(DESIGN_NAME).lef
+	$(W32_PIN_OFFSETS) handoff/release-3.2/$(DESIGN_NAME).lef
 
 w32-pin-offsets-fails:
 	@if $(W32_PIN_OFFSETS) tests/cases/floorplan_bad.def > build/w32_pin_offsets_bad.log 2>&1; then \
