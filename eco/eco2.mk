@@ -38,7 +38,8 @@ ECO2_WATCH := $(ECO2_DIR)/watch.txt
 ECO2_SESSION_LAYOUT = $(if $(filter command line,$(origin ECO_SESSION_LAYOUT)),$(ECO_SESSION_LAYOUT),$(ECO2_BASE))
 ECO2_ENV = $(LAYOUT_ENV) PROJECT_DIR=$(CURDIR) ECO_RVT_LEF=$(ECO_RVT_LEF) \
   LAYOUT=$(ECO2_SESSION_LAYOUT)/6_final.odb ECO_SPEF=$(ECO2_SESSION_LAYOUT)/6_final.spef \
-  ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO_WATCH=$(ECO2_WATCH) ECO_CHECK_BOUND=$(ECO2_CHECK_BOUND) \
+  ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO_REPAIR_MARGIN=$(ECO2_REPAIR_MARGIN) ECO_WATCH=$(ECO2_WATCH) \
+  ECO_CHECK_BOUND=$(ECO2_CHECK_BOUND) \
   ECO_BUFFER=$(ECO2_BUFFER) ECO_PREFIX=$(ECO2_PREFIX)
 
 # Run one timing session; the lists and the routed check call it for each mode and corner

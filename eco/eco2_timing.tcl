@@ -122,7 +122,15 @@ dict for {endpoint slack} [failing_endpoints min $bound] {
     set margin [dict get $watch $endpoint]
   }
   if {$slack >= $margin} continue
+
+  # Keep a port to the flow's repair margin: the stage's larger margin covers the stray of its own
+  # delay cells, and no delay cell goes before a port
   if {[string first / $endpoint] < 0} {
+    if {$slack >= $::env(ECO_REPAIR_MARGIN)} {
+      puts [format "eco: port %s at %.2f ps, within the flow's %s ps and left as it is" $endpoint $slack \
+        $::env(ECO_REPAIR_MARGIN)]
+      continue
+    }
     puts "eco: FAIL hold at the port $endpoint, which no delay cell can mend"
     exit 1
   }
