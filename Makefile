@@ -608,7 +608,7 @@ ci-grade-early: $(MACRO_VIEWS)
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
-include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/w32.mk w32/bench.mk w32/taps.mk
+include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/w32.mk w32/bench.mk
 $(eval $(call release_targets,2.1,$(GRADE_HANDOFF),RELEASE_2_1_MANIFEST,$(GRADE_CHECK_DIR)))
 $(eval $(call release_targets,1.3,$(LEVEL_HANDOFF),RELEASE_1_3_MANIFEST,$(BUILD)/release-check))
 
@@ -617,16 +617,16 @@ $(eval $(call release_targets,1.3,$(LEVEL_HANDOFF),RELEASE_1_3_MANIFEST,$(BUILD)
 model:
 	$(MAKE) --no-print-directory -C model model
 
-# Sign-off from this checkout, four levels. First the layouts, on two sides: the 900 MHz level (its
+# Sign-off from this checkout, three levels. First the layouts, on two sides: the 900 MHz level (its
 # layout, ECO stage and views, at eight threads) and then the 1,100 MHz grade (likewise, in
-# build/flow1100 at six threads); beside them the derivative with 32 walk entries (in build/w32 at its
-# own six) and then the tap ECO on the derivative's routed database. Each level keeps the thread count
-# that its manifest was made at. The macro views are derived once, before both start. No sign-off
-# starts until every detailed route is done, the tap ECO's rounds among them, since two flat routes
-# and sign-off sessions together approach the machine's memory. Then the sign-offs, at most two at
-# once: the 900 MHz level's and then the grade's (each with the project's own checks and the check
-# that the layout is the release it must be), beside the derivative's and then the tap ECO's, so that
-# the two derivative levels never run side by side. Each side writes its log to build/signoff-*.log.
+# build/flow1100 at six threads), beside the derivative with 32 walk entries (in build/w32 at its own
+# six). Each level keeps the thread count that its manifest was made at. The macro views are derived
+# once, before both start. No sign-off starts until every detailed route is done, since two flat
+# routes and sign-off sessions together approach the machine's memory. Then the sign-offs, at most two
+# at once: the 900 MHz level's and then the grade's (each with the project's own checks and the check
+# that the layout is the release it must be), beside the derivative's. Each side writes its log to
+# build/signoff-*.log. The tap ECO of release 3.1 (w32/taps.mk) belongs to release 3.0's layout and no
+# longer runs.
 .PHONY: signoff signoff-layouts signoff-level grade-signoff grade-own-checks own-checks signoff-other signoff-first
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -641,15 +641,14 @@ signoff: $(MACRO_VIEWS) $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done $(W32
 	$(MAKE) --no-print-directory signoff-other > $(SIGNOFF_LOGS)/signoff-other.log 2>&1 & other=$$!; \
 	status=0; wait $$first || status=1; wait $$other || status=1; \
 	grep -h "^SIGNOFF\|FAIL" $(SIGNOFF_LOGS)/signoff-first.log $(SIGNOFF_LOGS)/signoff-other.log || true; \
-	echo "signoff: four levels in $$(( $$(date +%s) - start )) s"; \
+	echo "signoff: three levels in $$(( $$(date +%s) - start )) s"; \
 	[ $$status = 0 ] || { echo "signoff: FAIL see $(SIGNOFF_LOGS)/signoff-first.log and signoff-other.log"; exit 1; }
 
 signoff-layouts:
 	{ $(MAKE) --no-print-directory layout && $(MAKE) --no-print-directory layout-handoff-build && \
 	  $(MAKE) --no-print-directory grade-layout && $(MAKE) --no-print-directory grade-handoff-build; } \
 	  > $(SIGNOFF_LOGS)/layouts-first.log 2>&1 & first=$$!; \
-	{ $(MAKE) --no-print-directory w32-layout && $(MAKE) --no-print-directory w32-handoff-build && \
-	  $(MAKE) --no-print-directory w32-taps && $(MAKE) --no-print-directory w32-taps-handoff-build; } \
+	{ $(MAKE) --no-print-directory w32-layout && $(MAKE) --no-print-directory w32-handoff-build; } \
 	  > $(SIGNOFF_LOGS)/layouts-other.log 2>&1 & other=$$!; \
 	status=0; wait $$first || status=1; wait $$other || status=1; \
 	[ $$status = 0 ] || { tail -5 $(SIGNOFF_LOGS)/layouts-first.log $(SIGNOFF_LOGS)/layouts-other.log; \
@@ -662,11 +661,9 @@ signoff-first:
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
-# The derivative's sign-off, then the tap ECO's, each with its own checks and manifest check
+# The derivative's sign-off, with its own checks and manifest check
 signoff-other:
-	status=0; $(MAKE) --no-print-directory w32-signoff || status=1; \
-	$(MAKE) --no-print-directory w32-taps-signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory w32-signoff
 
 signoff-level:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out build/signoff/$(DESIGN_NAME) \

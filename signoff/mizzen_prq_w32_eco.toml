@@ -1,9 +1,10 @@
 include = ["signoff/mizzen_prq_w32_eco.limits.toml", "signoff/mizzen_prq.logic.toml", "signoff/mizzen_prq.common.toml",
   "signoff/mizzen_prq_w32.bumps.toml", "signoff/mizzen_prq_w32_eco.frozen.toml"]
-design = "design_w32.json"
+design = "design_w32_eco.json"
 
-# Release 3.3: release 3.2's routed database (start) after the ECO that brings the SRAM clock taps
-# back to their table (layout). The RTL and bench are the derivative's copies.
+# Release 3.1: release 3.0's routed database (start) after the ECO that brings the SRAM clock taps
+# back to their table (layout). The RTL is the derivative's copy; the bench is a copy of release
+# 1.0's with added checks.
 [vars]
 synthesis = "build/w32/synth"
 start = "build/w32/results/asap7/mizzen_prq/eco"
@@ -37,7 +38,7 @@ name = "fakeregfile_64x64"
 model = ["tb/sram/fakeregfile_64x64.v"]
 lib = { slow = "$views/fakeregfile_64x64.lib", typical = "$views/fakeregfile_64x64.lib", fast = "$views/fakeregfile_64x64.lib" }
 
-# Changes against release 3.2, recorded
+# Changes against release 3.0, recorded
 [[goal]]
 figure = "cells_added"
 
@@ -53,34 +54,34 @@ figure = "cells_moved"
 [[goal]]
 figure = "nets_rerouted"
 
-# Hand-off views of release 3.3 kept in the repository, and the frozen table, each equal to the one
+# Hand-off views of release 3.1 kept in the repository, and the frozen table, each equal to the one
 # just built
 [[rebuilt]]
-committed = "handoff/release-3.3/mizzen_prq.lef"
+committed = "handoff/release-3.1/mizzen_prq.lef"
 built = "$handoff/mizzen_prq.lef"
 
 [[rebuilt]]
-committed = "handoff/release-3.3/mizzen_prq_ss.lib"
+committed = "handoff/release-3.1/mizzen_prq_ss.lib"
 built = "$handoff/mizzen_prq_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release-3.3/mizzen_prq_ff.lib"
+committed = "handoff/release-3.1/mizzen_prq_ff.lib"
 built = "$handoff/mizzen_prq_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/release-3.3/mizzen_prq_func.sdc"
+committed = "handoff/release-3.1/mizzen_prq_func.sdc"
 built = "$handoff/mizzen_prq_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-3.3/mizzen_prq_shift.sdc"
+committed = "handoff/release-3.1/mizzen_prq_shift.sdc"
 built = "$handoff/mizzen_prq_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-3.3/mizzen_prq_pin_order.txt"
+committed = "handoff/release-3.1/mizzen_prq_pin_order.txt"
 built = "$handoff/mizzen_prq_pin_order.txt"
 
 [[rebuilt]]
-committed = "handoff/release-3.3/mizzen_prq_clock.rpt"
+committed = "handoff/release-3.1/mizzen_prq_clock.rpt"
 built = "$handoff/mizzen_prq_clock.rpt"
 
 [[rebuilt]]

@@ -1,6 +1,6 @@
-# Release 3.3: the SRAM clock taps of the derivative after routing
+# Release 3.1: the SRAM clock taps of the derivative after routing
 
-# Start: release 3.2's routed database after its hold stage. Each round writes a layout variant of
+# Start: release 3.0's routed database after its hold stage. Each round writes a layout variant of
 # its own (taps_r1, taps_r2, ...); the last is copied to taps_routed, and release 1.2's delay-cell
 # stage makes the level's layout (taps) from it.
 TAPS_BASE := $(W32_RESULTS)
@@ -26,7 +26,7 @@ TAPS_ROUNDS := 4
 # The level's clock check: the same tree limits at FF, 70 ps of skew at SS, and the 8 ps window
 TAPS_CLOCK_VARS := CLOCK_SKEW_SLOW_MAX=70 CLOCK_TAP_TOLERANCE=$(TAPS_WINDOW)
 
-# The delay-cell stage of release 1.2, holding each SRAM input to its slack in release 3.2
+# The delay-cell stage of release 1.2, holding each SRAM input to its slack in release 3.0
 TAPS_ECO2_VARS := ECO2_BASE=$(TAPS_ROUTED) ECO2_NAME=taps ECO2_SETUP_TARGET=60 ECO2_BUFFER=BUFx2_ASAP7_75t_L \
   ECO2_PREFIX=hold_taps ECO2_HOLD_MARGIN=18 ECO2_WATCHED_MARGIN=18 ECO2_REFERENCE=$(W32_BUILD)/eco/check_eco
 
@@ -72,7 +72,7 @@ w32-taps-rounds: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 	MAKE="$(MAKE) --no-print-directory" TAPS_PREFIX=w32- TAPS_DIR=$(TAPS_DIR) TAPS_BASE=$(TAPS_BASE) \
 	  TAPS_LAYOUTS=$(TAPS_LAYOUTS) TAPS_ROUNDS=$(TAPS_ROUNDS) bash eco/taps_run.sh
 
-# The tap table of a routed layout; release 3.2 with sign-off's parasitics unless told
+# The tap table of a routed layout; release 3.0 with sign-off's parasitics unless told
 TAPS_MEASURE_SIGNOFF ?= build/signoff/$(DESIGN_NAME)_w32/parasitics
 w32-taps-measure: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 	$(MAKE) --no-print-directory $(W32_VARS) taps-session TAPS_TASK=measure TAPS_OUT=$(TAPS_DIR)/measure \
@@ -91,7 +91,7 @@ w32-taps-frozen: $(TAPS_FROZEN)
 	cp $< signoff/$(notdir $<)
 	git status --short signoff
 
-# Hand-off views of release 3.3, built as release 3.2's are, with the level's clock limits in the
+# Hand-off views of release 3.1, built as release 3.0's are, with the level's clock limits in the
 # clock report
 .PHONY: w32-taps-handoff-build w32-taps-handoff-views w32-taps-own-checks w32-taps-signoff w32-taps-picture
 w32-taps-handoff-build: $(W32_SOURCE)/rtl.done
@@ -100,7 +100,7 @@ w32-taps-handoff-build: $(W32_SOURCE)/rtl.done
 
 w32-taps-handoff-views:
 	$(MAKE) --no-print-directory $(W32_VARS) $(TAPS_ECO2_VARS) HANDOFF=$(TAPS_HANDOFF) \
-	  HANDOFF_COMMITTED=handoff/release-3.3 handoff-views
+	  HANDOFF_COMMITTED=handoff/release-3.1 handoff-views
 
 # The project's own checks on the level's layout
 w32-taps-own-checks: $(W32_SOURCE)/rtl.done
@@ -111,21 +111,21 @@ w32-taps-own-checks: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) $(TAPS_CLOCK_VARS) clock-check CLOCK_LAYOUT=$(TAPS_RESULTS)/6_final.odb \
 	  CLOCK_SPEF=$(TAPS_RESULTS)/6_final.spef
 
-# Sign-off of the level, after the check that its start is release 3.2 itself
+# Sign-off of the level, after the check that its start is release 3.0 itself
 w32-taps-signoff: $(W32_SOURCE)/rtl.done $(W32_BENCH)/bench.done
-	$(MAKE) --no-print-directory release-3.2-check
+	$(MAKE) --no-print-directory release-3.0-check
 	signoff run signoff/$(DESIGN_NAME)_w32_eco.toml -j $(W32_THREADS) --out build/signoff/$(DESIGN_NAME)_w32_eco \
 	  -D synthesis=$(W32_BUILD)/synth -D start=$(TAPS_BASE) -D layout=$(TAPS_RESULTS) -D handoff=$(TAPS_HANDOFF) \
 	  -D taps=$(TAPS_ECO_DIR) -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory w32-taps-own-checks
-	$(MAKE) --no-print-directory release-3.3-check
+	$(MAKE) --no-print-directory release-3.1-check
 
 w32-taps-picture: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) picture-layout LAYOUT_PICTURE=doc/layout_w32_eco.png \
 	  PICTURE_DEF=$(TAPS_RESULTS)/6_final.def
 
 # The level's clock check must fail on a layout with one tap outside its window: a copy of the final
-# layout with one queue store's macro buffer made weaker, which release 3.2's 25 ps still allows
+# layout with one queue store's macro buffer made weaker, which release 3.0's 25 ps still allows
 TAPS_FAULT_DIR := $(W32_BUILD)/taps_fault
 .PHONY: w32-taps-clock-fails
 w32-taps-clock-fails: $(W32_SOURCE)/rtl.done
@@ -140,14 +140,14 @@ w32-taps-clock-fails: $(W32_SOURCE)/rtl.done
 	@grep "FAIL.*tap table gives" $(TAPS_FAULT_DIR)/check.log || { \
 	  cat $(TAPS_FAULT_DIR)/check.log; echo "w32-taps-clock-fails: the check failed, but not on the tap"; exit 1; }
 	@if ! $(MAKE) --no-print-directory w32-clock-check CLOCK_CORNERS=slow CLOCK_LAYOUT=$(TAPS_FAULT_DIR)/6_final.odb \
-	  CLOCK_SPEF=$(TAPS_FAULT_DIR)/6_final.spef > $(TAPS_FAULT_DIR)/check_release_3.2.log 2>&1; then \
-	  echo "w32-taps-clock-fails: note, release 3.2's limits fail the copy too"; \
+	  CLOCK_SPEF=$(TAPS_FAULT_DIR)/6_final.spef > $(TAPS_FAULT_DIR)/check_release_3.0.log 2>&1; then \
+	  echo "w32-taps-clock-fails: note, release 3.0's limits fail the copy too"; \
 	fi
 	@echo "w32-taps-clock-fails: the tap outside its window was found, as it must be"
 
-# The rebuilt level must be release 3.3 itself
-RELEASE_3_3_MANIFEST ?= handoff/release-3.3/MANIFEST
-$(eval $(call release_targets,3.3,$(TAPS_HANDOFF),RELEASE_3_3_MANIFEST,$(W32_BUILD)/release-check-3.3))
+# The rebuilt level must be release 3.1 itself
+RELEASE_3_1_MANIFEST ?= handoff/release-3.1/MANIFEST
+$(eval $(call release_targets,3.1,$(TAPS_HANDOFF),RELEASE_3_1_MANIFEST,$(W32_BUILD)/release-check-3.1))
 
 # Continuous integration: lock and design items, and the bench, coverage and mutants on the copies,
 # then the early sign-off of the derivative's placed layout

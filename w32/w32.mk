@@ -110,14 +110,14 @@ w32-picture: $(W32_SOURCE)/rtl.done
 RELEASE_3_2_MANIFEST ?= handoff/release-3.2/MANIFEST
 $(eval $(call release_targets,3.2,$(W32_HANDOFF),RELEASE_3_2_MANIFEST,$(W32_BUILD)/release-check))
 
-# Continuous integration: lock and design items on the RTL and bench copies (the tap ECO's level runs
-# the same bench), the flow through global placement with the flow's checks, equivalence of that
-# netlist with the copy, and the early sign-off
+# Continuous integration: lock and design items, and the bench, coverage and mutants on the RTL and
+# bench copies, the flow through global placement with the flow's checks, equivalence of that netlist
+# with the copy, and the early sign-off
 .PHONY: ci-w32 ci-w32-function ci-w32-flow ci-w32-equiv ci-w32-early
 ci-w32: ci-w32-function ci-w32-flow ci-w32-equiv ci-w32-early
 
 ci-w32-function: $(W32_SOURCE)/rtl.done $(W32_BENCH)/bench.done $(MACRO_VIEWS)
-	signoff run signoff/$(DESIGN_NAME)_w32.toml --only lock,design -j $(W32_THREADS) \
+	signoff run signoff/$(DESIGN_NAME)_w32.toml --only lock,design,bench,coverage,mutants -j $(W32_THREADS) \
 	  --out build/signoff/ci-w32-function
 
 ci-w32-flow: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
