@@ -69,13 +69,13 @@
       "+test=workload",
       "+test=translate",
       "+test=fence",
-      "+test=marked_walk",
+      "+test=marked_walk +then=icpl_rate",
       "+test=pages",
       "+test=pages +seed=4",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset +then=core_reset_sweep",
+      "+test=reg_reset +then=reg_reset_sweep",
       "+test=regs",
-      "+test=stalls +seed=13",
+      "+test=stalls +seed=13 +then=reset_sweeps +then_period_ns=3.0",
       "+test=random +seed=1",
       "+test=random +seed=14"
     ],

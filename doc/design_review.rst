@@ -16,9 +16,11 @@ were found when the plan of the derivative with 32 walk entries (release
 bench and the recorded paths. Rows 32 to 35 were found when the plan of the
 ECO on the derivative's SRAM clock taps (release 3.1) was read against the
 requirements and the plan, in the clock and hold arithmetic, the frozen
-table, the bench copy and the six-level release run. Bench runs are named as in the testbench, and ``make model``
-runs the two Murphi models described in Mizzen-PRQ specification, section
-Model checking.
+table, the bench copy and the six-level release run. Row 36 was shown on
+the released RTL by a simulation of short core resets at every point of a
+register access. Bench runs are named as in the testbench, and ``make
+model`` runs the two Murphi models described in Mizzen-PRQ specification,
+section Model checking.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +107,8 @@ Model checking.
        ignored, so the master hangs, or served twice, so a write repeats.
      - medium
      - The register master shares ``reg_rst_n``. After the reset the front
-       end takes no request until the core side of the crossing is idle.
+       end takes no request until its restart handshake with the core side
+       has ended (row 36).
      - reg_reset
    * - 10
      - The completion store takes half a write and half a read per cycle and
@@ -122,10 +125,22 @@ Model checking.
      - stalls, workload
    * - 11
      - Invalidation completions took request slots, so a workload with them
-       measured a request interval above 2.0 cycles.
+       measured a request interval above 2.0 cycles. Taking them without a
+       slot left two causes in the RTL: ``rx_ready`` was registered from the
+       count of a two-beat skid buffer, and the stage looked only at the two
+       oldest beats. With an invalidation completion offered in every second
+       cycle, one request slot in three stayed empty.
      - medium
-     - Invalidation completions take no request slot and touch no memory.
-     - workload
+     - Invalidation completions and beats of unknown kind bypass the request
+       buffer. Each reaches the fence, or ``RX_UNKNOWN``, in the cycle after
+       its RX transfer, and touches no memory. The buffer holds four
+       requests. With invalidation completions offered in a quarter of the
+       cycles at random, a run of them can still outlast the four buffered
+       requests, and one slot in 600 stays empty (open).
+     - workload; icpl_rate, with invalidation completions in every second
+       cycle in each phase (passes); icpl_rate_random, in a quarter of the
+       cycles at random (fails at 2.003 cycles per request, a listed miss
+       outside sign-off's twelve runs)
    * - 12
      - The two register files have separate read and write clocks, so there
        are 19 SRAM clock pins, not 17. A pin balanced like a flop loses
@@ -462,3 +477,24 @@ Model checking.
        levels never run side by side. The expected run time is about
        3 hours 15 minutes.
      - the six-level release run, not yet run
+   * - 36
+     - A core reset during a register acknowledgement made the next read
+       return another access's data. With ``rst_n`` low for four cycles as
+       ``reg_ack`` rose for a read, the core side performed that read again
+       after the reset, and a read of ``ID`` issued at once returned the
+       repeated read's data, 0x00000000. The core side could not tell the
+       request level of an acknowledged access from a new one. After its
+       own reset the front end relied on the core side ending an access
+       within one ``reg_clk`` cycle, which fails with ``clk`` at 333 MHz.
+     - high
+     - The crossing uses toggles. The core side keeps its done toggle and
+       its synchronizers through a core reset, so an access that it has
+       performed is never performed again. A register reset starts a
+       restart handshake, and the front end takes no request until it has
+       ended. The rules hold at any ratio of the two clocks (Mizzen-PRQ
+       specification, section Clocking and resets).
+     - core_reset_sweep and reg_reset_sweep, with ``rst_n`` low for two to
+       four ``clk`` cycles and ``reg_rst_n`` low for two to four ``reg_clk``
+       cycles at every point of a register access, then a read of ``ID`` and
+       a write with its read-back; reset_sweeps with ``clk`` at 3.0 ns;
+       reg_reset

@@ -12,11 +12,19 @@ interface, and the block itself in Mizzen-PRQ specification.
 Runs behind the figures
 -----------------------
 
-Figures measured on a layout stand only in the tables whose titles end in
-"figures", and each row names the run that gave it. The runs quoted most
-are run 32 for release 1.0 and run 37 for release 1.1 in section Release
-1.1. Sections Release 1.2, Release 2.0 and Release 3.0 name their own runs
-(41, 50 and 54).
+The releases to integrate are 1.3 at 900 MHz, 2.1 at 1,100 MHz and 3.2, the
+derivative with 32 walk entries. Each is a new layout of the RTL with the
+fixes of the register crossing and the RX ingress, and all three come from
+run 59. Section Releases 1.3, 2.1 and 3.2: the fixed RTL gives their
+figures, each with its source, run 59 or a committed view. They are not yet
+signed off. Their sign-off runs (60 to 62) are under way, and each figure
+that only sign-off gives stands as a marked placeholder until they end.
+
+The sections from Placement to Scan give the rules that hold for every
+release. Placement gives release 1.3's outline, and the tables of figures in
+the other sections are release 1.0's, from run 32, each row naming its run.
+The sections of releases 1.1 to 3.1 name their own runs (37, 41, 50, 54 and
+56 to 58) and stay as the record of releases that are replaced.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +32,15 @@ are run 32 for release 1.0 and run 37 for release 1.1 in section Release
    * - run
      - what it is
      - state
+   * - run 59
+     - Run 59 in Layout runs: the three layouts of commit c3bf428, built
+       from the fixed RTL. ``make layout`` gives level ``mizzen_prq``
+       (release 1.3), ``make grade-layout`` level ``mizzen_prq_1100``
+       (release 2.1) and ``make w32-layout`` level ``mizzen_prq_w32``
+       (release 3.2), each with its ECO stage, and the views come from
+       each level's hand-off build.
+     - not yet signed off: [[SIGNOFF: verdict of runs 60 to 62, one per
+       level, with the checks passed]]
    * - run 32
      - Run 32 in Layout runs: the layout of commit 5cd80c6 (clock gates in
        the RTL, 16 walk entries), built by ``make handoff`` and judged by a
@@ -60,10 +77,12 @@ outside section Release 1.1.
 Placement
 ---------
 
-The outline is 284.04 x 142.02 um. Place every copy unrotated (R0), with
-its south edge against the IOMMU core. All 1,382 signal pins sit on that
-edge, and their order from west to east follows the IOMMU core's bit order
-(section Pins). A mirrored copy would reverse that order along the edge.
+The outline of release 1.3 is 285.12 x 142.56 um, and release 2.1 has the
+same abstract (section Releases 1.3, 2.1 and 3.2: the fixed RTL, which also
+gives release 3.2's). Place every copy unrotated (R0), with its south edge
+against the IOMMU core. All 1,382 signal pins sit on that edge, and their
+order from west to east follows the IOMMU core's bit order (section Pins).
+A mirrored copy would reverse that order along the edge.
 
 The abstract view obstructs every layer from M1 to M9 over the whole
 outline. Route nothing across the block, and reach each pin from outside
@@ -91,10 +110,11 @@ Clocks
      - the register front end and scan chain 15
 
 ``clk`` and ``reg_clk`` are asynchronous to each other, and you need no
-phase relation between them in either mode. The only paths between them
-are the register handshake crossing inside the block, which passes the
-request and acknowledge levels through two-flop synchronizers and the
-address and data as held words.
+phase relation or frequency ratio between them in either mode (Mizzen-PRQ
+interface, section Resets). The only paths between them are the register
+handshake crossing inside the block, which passes its toggles and restart
+levels through two-flop synchronizers and the address and data as held
+words.
 
 Every port budget counts from the mean clock arrival at the block's own
 registers on the clock of that port (section Port budgets). Your clock tree
@@ -258,7 +278,8 @@ Resets
        ``mem_wr_valid`` are low
    * - ``reg_rst_n``
      - ``reg_clk``
-     - the register front end and its side of the crossing
+     - the register front end and its side of the crossing; the core side
+       of the crossing restarts with it
      - ``reg_ack`` is low
 
 Both resets are active low and may fall and rise at any time with respect
@@ -273,11 +294,13 @@ edges.
 
 At power-up, hold both resets low while both clocks run, then release them
 in either order. The specification sets no order between them. A register
-access that reaches the core side while ``rst_n`` is low waits and
-completes after the reset with the reset values, and after ``reg_rst_n``
-the front end takes no request until the core side of the crossing is idle.
-Until a reset has passed its synchronizer, the block's outputs on that
-clock are unknown. The IOMMU core shares ``rst_n`` and the register master
+access that the core side has performed before a core reset completes with
+its own result. One that reaches the core side during the reset, or that
+the reset cut before it completed, waits. After the reset, such a read
+returns the reset value and such a write is applied. After ``reg_rst_n``
+the front end takes no request until its restart handshake with the core
+side has ended (Mizzen-PRQ interface, section Resets). Until a reset has
+passed its synchronizer, the block's outputs on that clock are unknown. The IOMMU core shares ``rst_n`` and the register master
 shares ``reg_rst_n``, and each must ignore the block while its own reset is
 asserted. The host bridge must do the same while ``rst_n`` is low.
 
@@ -288,11 +311,15 @@ software.
 Port budgets
 ------------
 
-Every input is registered in its first stage inside the block and every
-output comes from a flop. The external delays below are your part of each
-path, counted from the mean clock arrival at the block's registers on the
-port's clock. The block keeps the rest of the period less 35 ps of setup
-uncertainty. The minimum external delay is 0 ps on every port: an input may
+Most inputs go straight to a flop inside the block and most outputs come
+straight from one. ``rx_valid``, ``tx_ready``, ``cmd_valid``,
+``mem_wr_ready`` and ``reg_req`` feed handshake logic and clock-gate
+enables before any flop, ``walk_rsp_valid`` drives a clock-gate enable
+directly, and ``rx_ready`` is its flop gated with the synchronized core
+reset. The figures below time these paths as they are. The external
+delays below are your part of each path, counted from the mean clock
+arrival at the block's registers on the port's clock. The block keeps the
+rest of the period less 35 ps of setup uncertainty. The minimum external delay is 0 ps on every port: an input may
 change from the mean clock arrival on, and an output need only hold its
 value up to that arrival.
 
@@ -624,13 +651,16 @@ south of it.
 The die's bump pattern must meet these points on every copy. A ``VSS`` bump
 sits 21.8 um east of each ``VDD`` bump rather than 25 um, because 25 um is
 four strap pitches and would land it on a ``VDD`` strap. The die's bump
-grid would put a sixth ``VSS`` column at x = 282.16 um, 1.88 um inside the
-east edge. The core ends at 281.88 um and the last ``VSS`` strap is centred
-at 275.985 um, so no ``VSS`` wire lies under that point, and a bump there
-does not feed this block. Sign-off counts the ``VSS`` drop with the five
-columns above. Place the eight copies at the same offset from the die's bump
-grid, so that their origins lie a multiple of 50 um apart in both directions
-(300 um for two copies side by side, since the outline is 284.04 um wide).
+grid would put a sixth ``VSS`` column at x = 282.16 um. In release 1.0's
+outline the core ends at 281.88 um and the last ``VSS`` strap is centred at
+275.985 um, so no ``VSS`` wire lies under that point, and a bump there does
+not feed the block. In the wider outlines of releases 1.3, 2.1 and 3.2 a
+``VSS`` strap lies under it (section Releases 1.3, 2.1 and 3.2: the fixed
+RTL). Sign-off counts the ``VSS`` drop of the 900 MHz level and the grade
+with the five columns above. Place the eight copies at the same offset from
+the die's bump grid, so that their origins lie a multiple of 50 um apart in
+both directions (300 um for two copies side by side, since no outline is
+wider than 300 um).
 
 The static drop limit of 3% per rail is this level's alone. Sign-off
 measures it with ideal supplies at the bumps above, so the drop in your bumps,
@@ -731,7 +761,8 @@ its senders' traffic against it. The senders must keep the limits.
        completion behind it can deadlock the fence (section Host bridge)
    * - 16 invalidations
      - IOMMU core
-     - the command transfer
+     - the command transfer, which can come many cycles before the fence
+       accepts the invalidation
      - the ``cmd_done_valid`` pulse that returns its tag on ``cmd_done_tag``
      - the next invalidation waits for a free fence entry at the command
        port, with every command behind it
@@ -759,11 +790,13 @@ The host bridge must keep these rules:
 
 * It follows PCIe ordering, so a posted TLP (a page request or an
   invalidation completion) is never stuck behind a translation request that
-  it holds back. The block accepts invalidation completions whatever the
-  state of its walks, records and fenced-response store. An invalidation
-  completion held in the host bridge behind a translation request that
-  cannot be forwarded, because the translation limit is reached, deadlocks
-  the block when the fence holds completions of those requests.
+  it holds back. The block takes invalidation completions beside its
+  request buffer, whatever the state of its walks, records and
+  fenced-response store, so they wait only while ``rx_ready`` is low. An
+  invalidation completion held in the host bridge behind a translation
+  request that cannot be forwarded, because the translation limit is
+  reached, deadlocks the block when the fence holds completions of those
+  requests.
 * It keeps the translation limit of section Outstanding limits. The block
   has one request record per outstanding translation request.
 * It holds ``rx_valid`` and the beat until ``rx_ready`` is high, and takes
@@ -786,8 +819,8 @@ writes. It must keep these rules:
   request, and returns one ``walk_req_credit`` pulse per request that it
   takes. The block starts with 8 walk request credits and the walker with 4
   walk response credits.
-* It takes every ``mem_wr_valid`` beat in order. An MSI write follows the
-  descriptor writes of its queue's turn.
+* It takes every ``mem_wr_valid`` beat in order. An MSI write is the next
+  write on the port after the last descriptor write of its queue's turn.
 
 The walker credits on both sides restart with ``rst_n``, which the IOMMU
 core shares, so no credit survives a core reset on one side only.
@@ -809,10 +842,9 @@ Register master and software
 ----------------------------
 
 The register master is reset by ``reg_rst_n`` together with the register
-front end. After a register reset the front end takes no request until the
-core side of the crossing is idle, so an access cut by the reset completes
-once on the core side and is not repeated. The master must not start an
-access while ``reg_rst_n`` is low.
+front end. An access that a register reset cuts is performed at most once
+and is never acknowledged (Mizzen-PRQ interface, section Resets). The
+master must not start an access while ``reg_rst_n`` is low.
 
 The registers are 32 bits wide. ``reg_addr`` carries byte address bits
 11:2 of a 4 KB space, and the registers lie from 0x000 to 0x7E4. Mizzen-PRQ
@@ -830,7 +862,8 @@ interface, section Registers, gives every field.
    * - 0x008 to 0x014
      - ``RX_UNKNOWN``, ``RSP_DROPPED``, ``CMD_UNKNOWN``, ``ITAG_UNKNOWN``
      - saturating counts of unknown RX beats, dropped page group responses,
-       unknown commands and unmatched ITAG bits
+       unknown commands and invalidation completions with an unmatched ITAG
+       bit
    * - 0x400 + 0x40 *q*
      - ``Q_BASE_LO``, ``Q_BASE_HI``, ``Q_SIZE``, ``Q_HEAD``, ``Q_TAIL``,
        ``Q_CONTROL``, ``Q_STATUS``, ``Q_MSI_ADDR_LO``, ``Q_MSI_ADDR_HI``,
@@ -856,12 +889,11 @@ Hand-off views
 --------------
 
 The ``handoff/`` folder of the repository holds the views of each release
-in a folder of its own: ``release-1.0`` for run 32 and ``release-1.1`` for
-run 37 (section Release 1.1). The files and their use are the same in both,
-and each ``MANIFEST`` names the commit whose layout the views come from.
-The rest of this section speaks of release 1.0, whose views are those of
-run 32. ``MANIFEST``
-names commit 2de50ed, from which that layout was built. Commit 5cd80c6,
+in a folder of its own, from ``release-1.0`` for run 32 to ``release-3.2``
+for run 59. The files and their use are the same in every folder, and each
+``MANIFEST`` names the commit whose layout the views come from. The rest of
+this section speaks of release 1.0, whose views are those of run 32.
+``MANIFEST`` names commit 2de50ed, from which that layout was built. Commit 5cd80c6,
 which added the views, changed nothing else but the specification and the
 manifest script, so the design and the flow are the same in both. The
 sign-off run of run 32 found each committed view equal to the one in the
@@ -896,8 +928,384 @@ with ``MANIFEST`` to tell that a copy belongs to these views. The timing
 models rest on SRAM models that have a typical view only, so every path
 that touches a macro is an estimate.
 
+Releases 1.3, 2.1 and 3.2: the fixed RTL
+----------------------------------------
+
+Releases 1.3, 2.1 and 3.2 are the releases to integrate. Release 1.3 runs
+at 900 MHz with 16 walk entries, release 2.1 is the 1,100 MHz grade, and
+release 3.2 is the derivative with 32 walk entries for root ports whose
+devices keep many translations in flight. They replace releases 1.2, 2.0
+and 3.0, which carry the two defects that the fixed RTL removes, and none of
+those three is to be integrated once the new ones are signed off. Each is a
+new layout (run 59, commit c3bf428) with views of its own, so take all of a
+release's views together and mix none of them with another release's.
+Functions, ports, formats, registers, clock and mode names and scan are as
+in the sections above. Release 3.2 keeps release 3.0's walker limits, walk
+IDs 0 to 31 and 32 walks outstanding per root port (section Release 3.0:
+derivative with 32 walk entries, Walker limits).
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL of every level is a copy of ``rtl/`` with two fixes, and their
+rules are given once, in Mizzen-PRQ interface. Mizzen-PRQ design review,
+rows 11 and 36, gives the failing cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - releases 1.2, 2.0 and 3.0
+     - releases 1.3, 2.1 and 3.2
+     - rule
+   * - core reset while a register access is acknowledged
+     - the core side can perform that access again after the reset, and
+       the next read returns its data
+     - an access performed before the reset is never performed again
+     - Mizzen-PRQ interface, section Resets
+   * - register reset
+     - the front end restarts once the core side looks idle, which relies
+       on ``clk`` being fast enough against ``reg_clk``
+     - the front end restarts after a handshake with the core side, at any
+       ratio of the two clocks, and an access that the reset cuts is never
+       acknowledged
+     - Mizzen-PRQ interface, section Resets
+   * - invalidation completions on RX
+     - share a two-beat buffer with the requests, so with one offered every
+       second cycle a third of the request slots stay empty
+     - pass beside a buffer of four requests, and ``rx_ready`` is high
+       while fewer than four requests wait
+     - Mizzen-PRQ interface, section Rate
+
+The physical views change too:
+
+* Releases 1.3 and 2.1 have a new outline and new pin positions, and
+  release 3.2 has release 3.0's (section Placement and pins below).
+* The insertion delay, the mean clock arrival from which the port budgets
+  count and the port arcs are each release's own, so balance the top again
+  for each (sections Clocks and Port budgets below).
+* ``reg_clk`` drives 88 flops, 2 of them spare, against 81 in release 1.0
+  (clock reports), so scan chain 15 holds 88 flops. The ``clk`` chains hold
+  1,274 or 1,275 flops in releases 1.3 and 2.1 and 1,585 or 1,586 in
+  release 3.2 (scan stitch of run 59).
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The outlines of releases 1.3 and 2.1 are derived again as the smallest 2:1
+die at 52% starting utilization of the level's synthesized cells, its spare
+cells and the 17 macros. Both come out 1.08 um wider and 0.54 um taller
+than release 1.0's. The derivative's synthesis sits in release 3.0's die at
+52.1%, within the 52.5% that its outline check allows, and release 3.2's
+abstract equals release 3.0's, pins and all.
+
+.. list-table:: Outline figures, from each release's abstract and the outline files of run 59's synthesis
+   :header-rows: 1
+
+   * - release
+     - outline (um)
+     - area (um2)
+     - cells at synthesis
+     - starting utilization
+     - source
+   * - 1.3
+     - 285.12 x 142.56
+     - 40,647
+     - 63,271
+     - 51.9%
+     - ``handoff/release-1.3/mizzen_prq.lef``, ``flow/outline.mk``
+   * - 2.1
+     - 285.12 x 142.56
+     - 40,647
+     - 63,405
+     - 52.0%
+     - ``handoff/release-2.1/mizzen_prq.lef``, ``flow/outline_1100.mk``
+   * - 3.2
+     - 299.16 x 149.58
+     - 44,748
+     - 74,398
+     - 52.1%
+     - ``handoff/release-3.2/mizzen_prq.lef``, ``flow/outline_w32.mk``
+
+The pins keep release 1.0's order, edge and layers and are spread by the
+rule of section Pins over the longer edge, so each interface moves east by
+the offsets below. ``python3 flow/pin_offsets.py --order
+flow/pin_order.txt`` gave them from release 1.0's abstract and each new
+one. Releases 1.3 and 2.1 have equal abstracts. Take each pin's exact
+position from the release's own LEF.
+
+.. list-table:: Pin offset figures against release 1.0, in um, from the committed abstracts
+   :header-rows: 1
+
+   * - interface, west to east
+     - pins
+     - 1.3 and 2.1, first pin
+     - 1.3 and 2.1, last pin
+     - 3.2, first pin
+     - 3.2, last pin
+   * - memory write
+     - 349
+     - 0.000
+     - +0.252
+     - 0.000
+     - +3.816
+   * - register
+     - 77
+     - +0.288
+     - +0.336
+     - +3.840
+     - +4.656
+   * - scan
+     - 33
+     - +0.324
+     - +0.360
+     - +4.680
+     - +5.004
+   * - command
+     - 139
+     - +0.384
+     - +0.480
+     - +5.040
+     - +6.528
+   * - clocks and resets
+     - 4
+     - +0.468
+     - +0.432
+     - +6.552
+     - +6.576
+   * - RX
+     - 262
+     - +0.468
+     - +0.672
+     - +6.588
+     - +9.456
+   * - walker request
+     - 130
+     - +0.684
+     - +0.768
+     - +9.468
+     - +10.848
+   * - walker response
+     - 130
+     - +0.792
+     - +0.912
+     - +10.872
+     - +12.288
+   * - TX
+     - 258
+     - +0.864
+     - +1.104
+     - +12.312
+     - +15.120
+
+Every outline leaves one copy in each 300 um of the die's 50 um bump grid,
+and the M9 straps keep the pitch and offsets of section Power grid. In
+releases 1.3 and 2.1 the straps run from y = 2.151 to 140.409 um, the core
+ends at x = 282.96 um, and a ``VSS`` strap is centred at x = 282.235 um
+(abstract), so the grid's sixth ``VSS`` column at x = 282.16 um lands on it
+and feeds the block, as in release 3.2. Sign-off's bump list of these two
+levels keeps the five ``VSS`` columns of section Power grid, so their drop
+figures leave that column out. Power and drop rest on the abstract SRAM
+models and are estimates.
+
+.. list-table:: Power figures, from sign-off's power and static drop checks
+   :header-rows: 1
+
+   * - release
+     - power at TT with the workload
+     - static drop on ``VDD`` and ``VSS``, limit 3%
+   * - 1.3
+     - [[SIGNOFF: power at TT, level mizzen_prq]]
+     - [[SIGNOFF: static drop VDD and VSS, level mizzen_prq]]
+   * - 2.1
+     - [[SIGNOFF: power at TT, level mizzen_prq_1100]]
+     - [[SIGNOFF: static drop VDD and VSS, level mizzen_prq_1100]]
+   * - 3.2
+     - [[SIGNOFF: power at TT, level mizzen_prq_w32]]
+     - [[SIGNOFF: static drop VDD and VSS, level mizzen_prq_w32]]
+
+Clocks
+~~~~~~
+
+``clk`` runs at 900 MHz in releases 1.3 and 3.2 and at 1,100 MHz (909 ps)
+in release 2.1. ``reg_clk`` runs at 250 MHz, and both run at 100 MHz in
+scan shift. Balance the block as section Clocks describes, at SS and at
+FF, from the release's own clock report and Liberty models.
+
+Inside the block each SRAM clock pin is led from a table set at SS, and
+there is nothing for you to do about the SRAMs. Releases 1.3 and 2.1 lead
+the request records by 70 ps, the completion and queue stores by 65 ps, the
+fenced-response store by 60 ps, the waiter links by 55 ps and the
+open-group table by 50 ps. Release 3.2 keeps release 3.0's table (request
+records 70 ps, queue store 80 ps, open-group table 45 ps, the others
+55 ps). Its request record taps lead by 47.0 and 48.1 ps, inside the 25 ps
+that the clock check allows, and its skew at SS stays at 62.5 ps, so no tap
+ECO follows it as release 3.1 followed release 3.0.
+
+.. list-table:: Clock figures, in ps without derates, SRAM pins counted with their 40 ps
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.1
+     - release 3.2
+     - source
+   * - ``clk`` sinks
+     - 19,055 flops, 64 spare flops, 19 SRAM clock pins
+     - 19,055 flops, 64 spare flops, 19 SRAM clock pins
+     - 23,711 flops, 72 spare flops, 19 SRAM clock pins
+     - clock report
+   * - ``clk`` skew at SS and FF, limit 80
+     - 51.4 and 28.7
+     - 56.3 and 31.8
+     - 62.5 and 32.0
+     - clock report
+   * - ``clk`` insertion at SS, earliest to latest, limit 350
+     - 241.8 to 293.2
+     - 247.8 to 304.0
+     - 235.0 to 297.4
+     - clock report
+   * - ``clk`` insertion at FF, earliest to latest
+     - 151.4 to 180.1
+     - 153.7 to 185.5
+     - 153.6 to 185.6
+     - clock report
+   * - largest skew within one flop group, SS
+     - 24.3
+     - 29.7
+     - 29.9
+     - clock report
+   * - SRAM taps against their table at SS
+     - -8.4 to +10.1
+     - -10.0 to +9.4
+     - -23.0 to +7.3
+     - clock report
+   * - ``reg_clk`` skew and insertion at SS
+     - 5.5 and 85.7
+     - 3.5 and 107.9
+     - 4.1 and 90.2
+     - clock report
+   * - ``reg_clk`` skew and insertion at FF
+     - 4.2 and 48.7
+     - 2.4 and 61.8
+     - 3.0 and 51.8
+     - clock report
+   * - mean ``clk`` arrival at SS and FF, from which the port budgets count
+     - 242.7 and 147.2
+     - 244.2 and 148.6
+     - 242.7 and 147.4
+     - first line of the Liberty models
+   * - mean ``reg_clk`` arrival at SS and FF
+     - 52.5 and 33.7
+     - 71.5 and 45.4
+     - 56.8 and 36.4
+     - first line of the Liberty models
+
+The clock report is ``mizzen_prq_clock.rpt`` in each release's folder. It
+gives every flop group and SRAM clock pin, and the tap table with each
+tap's lead.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are those of section Port budgets, in picoseconds, at
+both clocks: 445 ps on RX and TX, 555 ps on the walker and command ports,
+500 ps on the memory write port and 2,000 ps on the register port, with
+3.0 ns in and out in scan shift. After 35 ps of uncertainty the block
+keeps 631 ps on RX and TX, 521 ps on the walker and command ports and
+576 ps on the write port at 900 MHz, and 429, 319 and 374 ps at 1,100 MHz.
+The table gives the worst arc of each interface in the SS model and the
+margin left of the budget after it and the path outside the block (``make
+liberty-budget``, run by each level's hand-off build on its views, which
+equal the committed ones).
+
+.. list-table:: Port figures, worst arc and margin in ps at SS, from each release's Liberty model
+   :header-rows: 1
+
+   * - interface
+     - release 1.3: pin, arc, margin
+     - release 2.1: pin, arc, margin
+     - release 3.2: pin, arc, margin
+   * - RX in
+     - ``rx_data[1]``, 216.7, 171.6
+     - ``rx_data[2]``, 75.8, 109.0
+     - ``rx_data[2]``, 235.4, 152.9
+   * - RX out
+     - ``rx_ready``, 623.0, 250.7
+     - ``rx_ready``, 429.7, 243.5
+     - ``rx_ready``, 603.5, 270.2
+   * - TX in
+     - ``tx_ready``, 62.9, 325.4
+     - ``tx_ready``, 60.4, 124.4
+     - ``tx_ready``, 84.9, 303.4
+   * - TX out
+     - ``tx_valid``, 394.2, 479.5
+     - ``tx_valid``, 419.6, 253.6
+     - ``tx_data[51]``, 415.3, 458.4
+   * - walker in
+     - ``walk_rsp_data[49]``, -51.9, 330.2
+     - ``walk_rsp_data[11]``, -37.1, 111.9
+     - ``walk_rsp_valid``, -57.3, 335.6
+   * - walker out
+     - ``walk_req_data[31]``, 436.8, 326.9
+     - ``walk_req_data[11]``, 409.3, 153.9
+     - ``walk_rsp_credit``, 439.5, 324.2
+   * - command in
+     - ``cmd_data[11]``, 30.0, 248.3
+     - ``cmd_data[80]``, -25.0, 99.8
+     - ``cmd_data[63]``, -0.6, 278.9
+   * - command out
+     - ``cmd_ready``, 422.1, 341.6
+     - ``cmd_done_tag[2]``, 383.4, 179.8
+     - ``cmd_ready``, 391.5, 372.2
+   * - write port in
+     - ``mem_wr_ready``, 127.3, 206.0
+     - ``mem_wr_ready``, 21.1, 108.7
+     - ``mem_wr_ready``, 133.0, 200.3
+   * - write port out
+     - ``mem_wr_valid``, 536.9, 281.8
+     - ``mem_wr_strb[31]``, 429.4, 188.8
+     - ``mem_wr_valid``, 462.6, 356.1
+   * - register in
+     - ``reg_req``, 137.6, 1,774.9
+     - ``reg_req``, 119.5, 1,774.0
+     - ``reg_req``, 133.6, 1,774.6
+   * - register out
+     - ``reg_rdata[16]``, 205.4, 1,812.1
+     - ``reg_rdata[17]``, 280.3, 1,756.2
+     - ``reg_rdata[19]``, 190.4, 1,831.4
+
+Every interface is within its budget in both models. The least margin at
+SS is on RX in at 900 MHz (171.6 ps in release 1.3, 152.9 ps in release
+3.2) and on the command input in release 2.1 (99.8 ps). In the FF models
+the least margins are 362.9, 208.5 and 368.2 ps. The worst RX input is now
+an RX data bit, which steers the request buffer's count within its cycle
+(``rx_data[1]`` into ``u_ingress/count[2]`` in run 59's timing of release
+1.3). Sign-off's port timing stays the judge of the budgets: [[SIGNOFF:
+worst input and output setup and hold slack of each interface, levels
+mizzen_prq, mizzen_prq_1100 and mizzen_prq_w32]].
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are in ``handoff/release-1.3``, ``handoff/release-2.1`` and
+``handoff/release-3.2``, with the files of section Hand-off views. Each
+timing model is written with the SRAMs' 40 ps internal clock latency, the
+constraints time ``clk`` at the release's own period, and the pin order
+file equals release 1.0's. The ``MANIFEST`` of releases 1.3 and 3.2 names
+commit c3bf428. Release 2.1's names c4b085b, the commit checked out when
+its views were copied, and the commits after c3bf428 changed neither the
+design nor the grade's layout scripts. ``make release-1.3-check``, ``make
+release-2.1-check`` and ``make release-3.2-check`` compare a rebuilt GDS
+(dates zeroed), SPEF and netlist with the manifest, and each level's
+sign-off compares the committed views with the ones it built: [[SIGNOFF:
+rebuilt check and manifest check of each level]].
+
 Release 1.1
 -----------
+
+This section is the record of release 1.1, which release 1.3 replaces and
+which is not to be integrated.
 
 Release 1.1 is release 1.0 after an ECO that recovers power and area. It
 changes no function, pin or clock, and you can take its views in place of
@@ -1016,8 +1424,10 @@ Release 1.2).
 Release 1.2
 -----------
 
-Release 1.2 is the release to integrate. It is release 1.1 after an ECO
-that adds delay before the SRAM inputs whose hold failed once the SRAMs
+This section is the record of release 1.2, which release 1.3 replaces and
+which is not to be integrated once release 1.3 is signed off.
+
+Release 1.2 is release 1.1 after an ECO that adds delay before the SRAM inputs whose hold failed once the SRAMs
 were timed with their 40 ps internal clock latency. It changes no function,
 pin, clock or cell of release 1.1, and you can take its views in place of
 release 1.1's without changing the top's floorplan, clocks or constraints.
@@ -1088,12 +1498,13 @@ the smallest).
 Release 2.0 (1,100 MHz grade)
 -----------------------------
 
+This section is the record of release 2.0, which release 2.1 replaces and
+which is not to be integrated once release 2.1 is signed off.
+
 Release 2.0 is the block at 1,100 MHz. Release 1.0's RTL is synthesized and
 laid out again with ``clk`` at 0.909 ns (Mizzen-PRQ specification, section
 1,100 MHz grade). Its function, ports, pin order, registers, resets and scan
-are release 1.0's, and so is every rule of this document. It is signed off
-(commit 6f94683, release run 51) and may be integrated where the IOMMU core
-runs at 1,100 MHz; release 1.2 stays the release to integrate at 900 MHz.
+are release 1.0's. It was signed off (commit 6f94683, release run 51).
 Release 2.0 is a new layout with views of its own, so take all of its views
 together and mix none of them with an earlier release's.
 
@@ -1265,6 +1676,9 @@ files as the other releases, and each is the grade's own:
 Release 3.0: derivative with 32 walk entries
 --------------------------------------------
 
+This section is the record of release 3.0, which release 3.2 replaces and
+which is not to be integrated once release 3.2 is signed off.
+
 Release 3.0 is a derivative of the block for root ports whose devices keep
 many distinct translations in flight. It is release 1.0's RTL with
 ``WALK_ENTRIES`` at 32 (Mizzen-PRQ specification, section Walk table size),
@@ -1273,12 +1687,10 @@ registers, clocks and resets are release 1.0's, and so are the rules for the
 host bridge, the IOMMU core and software, with the walker limits below in
 addition.
 
-It is signed off (commit 4e32bd8, release run 55) and may be integrated
-where a root port's devices keep more translations in flight than 16 walk
-entries serve. Release 3.0 is a new layout with views of its own
-(``handoff/release-3.0``), in a larger outline with the pins at new
-positions, so take all of its views together and mix none of them with an
-earlier release's.
+It was signed off (commit 4e32bd8, release run 55). Release 3.0 is a new
+layout with views of its own (``handoff/release-3.0``), in a larger outline
+with the pins at new positions, so take all of its views together and mix
+none of them with an earlier release's.
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
@@ -1293,8 +1705,8 @@ IOMMU core.
 
 The pins keep release 1.0's order, edge and layers (M3 and M5) and are
 spread by the same rule over the longer edge, so each interface moves east
-by the offsets below. The table comes from ``make w32-pin-offsets``, which
-compares release 3.0's abstract with release 1.0's. Take each pin's exact
+by the offsets below. The table came from ``make w32-pin-offsets``, which
+then compared release 3.0's abstract with release 1.0's. Take each pin's exact
 position from ``handoff/release-3.0/mizzen_prq.lef``.
 
 .. list-table::
@@ -1450,11 +1862,13 @@ outstanding.
 Release 3.1: derivative with its SRAM clock taps after routing
 --------------------------------------------------------------
 
+This section is the record of release 3.1, which was never released and is
+not to be integrated, since release 3.2 replaces the layout that its ECO
+changed.
+
 Release 3.1 is release 3.0 after an ECO on its routed database that brings
-the SRAM clock taps back to their table (level ``mizzen_prq_w32_eco``). It
-replaces release 3.0 as the derivative to integrate once its six-level
-release run has passed. Until then release 3.0 stays the signed-off
-derivative. The RTL, ports, formats, registers, clocks, resets and walker
+the SRAM clock taps back to their table (level ``mizzen_prq_w32_eco``). Its
+ECO runs only at commit 286b517. The RTL, ports, formats, registers, clocks, resets and walker
 limits are release 3.0's, and so are the outline, the pins and their order,
 the bump list and the power grid.
 
@@ -1490,7 +1904,23 @@ release 3.0's within 0.03 mW and 0.01 points.
 Open items
 ----------
 
-The layout of run 32 is release 1.0, signed off by the release run of
+Releases 1.3, 2.1 and 3.2 are laid out (run 59) and not yet signed off, and
+these items concern them:
+
+* With invalidation completions offered in a quarter of the cycles at
+  random, the bench's rate run ``icpl_rate_random`` on the fixed RTL
+  measures about 2.003 cycles per request, one lost request slot in 600,
+  above the rate of one request every two cycles. A run of invalidation
+  completions can outlast the four buffered requests while ``rx_ready`` is
+  high one cycle in two (Mizzen-PRQ interface, section Rate). Mizzen-PRQ
+  releases, section Open items, says why the buffer stays at four.
+* The cell count at synthesis is 63,271 for release 1.3 (run 59), against
+  about 50,000 in the first estimate.
+* [[SIGNOFF: surviving mutants, DRC windows checked and any other item that
+  runs 60 to 62 leave open, each level]]
+
+The items below are the record of releases 1.0 to 1.2. The layout of run 32
+is release 1.0, signed off by the release run of
 commit 499a20f, which built it again with identical views. Release 1.1 is
 the layout of run 37 (section Release 1.1), and release 1.2 that of run 41
 (section Release 1.2). These items stay open for all three (Mizzen-PRQ

@@ -8,9 +8,15 @@ document gives what you see at each port: timing, formats, registers, what
 each reset does, and the outcome wherever two requests can meet on one
 address or resource.
 
-Every input is registered in its first stage and every output comes from a
-flop. All ports except the register port are on ``clk``. Bit 0 of every bus
-is its least significant bit.
+``rx_valid``, ``tx_ready``, ``cmd_valid``, ``mem_wr_ready`` and ``reg_req``
+feed handshake logic and clock-gate enables before any flop.
+``walk_rsp_valid`` drives a clock-gate enable directly, and ``cmd_data``
+passes a two-way select into its register. Every other input goes straight
+to a flop. ``rx_ready`` is its flop gated with the synchronized core reset,
+and ``tx_data`` bits 255:128 and ``walk_req_data`` bits 127:99 are tied to
+zero. Every other output comes straight from a flop. All ports except the
+register port are on ``clk``. Bit 0 of every bus is its least significant
+bit.
 
 Ports
 -----
@@ -243,7 +249,11 @@ Rate
 The block accepts one RX request every two cycles, sustained, and returns
 one translation completion every two cycles, sustained, when TX takes a beat
 every two cycles. Invalidation completions take no request slot and may
-arrive in any cycle. A walk response reaches TX as its first completion in
+arrive in any cycle. ``rx_ready`` is high while fewer than four requests
+wait in the block. While four wait, it is high one cycle in two, and an
+invalidation completion offered in such a cycle takes it. A run of
+invalidation completions that outlasts the four waiting requests therefore
+leaves request slots unused. A walk response reaches TX as its first completion in
 at most 7 cycles when nothing else contends: a response visible at the port
 in cycle *n* gives ``tx_valid`` with that completion by cycle *n* + 7, and
 by cycle *n* + 6 when the walk has one waiter. Walks with one waiter can
@@ -427,11 +437,12 @@ Bits 255:128 are zero.
      - --
      - --
 
-Unused fields are zero. Completion status: 0 successful (SC), 1 unsupported
-request (UR), 4 completer abort (CA). Page group response codes: 0 Success,
-1 Invalid Request, 15 Response Failure. A completion's W is 0 when the
-request had NW set, its execute bit is 0 unless execute was requested, and
-its privileged bit is 0 unless privileged mode was requested.
+Unused fields are zero. The completion status is 0, successful (SC), or 4,
+completer abort (CA). The block never sends 1 (UR). Page group response
+codes: 0 Success, 1 Invalid Request, 15 Response Failure. A completion's W
+is 0 when the request had NW set, its execute bit is 0 unless execute was
+requested, and its privileged bit is 0 unless privileged mode was
+requested.
 
 Walk request format
 -------------------
@@ -483,9 +494,11 @@ Walk response format
    * - 127:70
      - ignored
 
-Status 1 gives a successful completion with R and W at 0. Status 2 gives a
-completer abort. The translation applies to the aligned range of its size
-that holds the requested page.
+Status 1 gives a successful completion with page 0, size 12 and every
+permission bit at 0. Status 2 gives a completer abort with page, size and
+permission bits at 0. The fence checks both by the requested page alone.
+The translation applies to the aligned range of its size that holds the
+requested page.
 
 Command format
 --------------
@@ -666,15 +679,20 @@ space, the block writes its descriptors in arrival order, one or two per
 32-byte beat (strobes mark the written halves), then advances ``Q_TAIL``.
 Queues take turns in round-robin order. A queue waits while it is enabled,
 holds a descriptor and its ring has space. If queue *p* waits when a turn
-of queue *q* starts, *p* has a turn before *q* starts its next one. A turn
-ends when the queue is empty, its ring is full, it is disabled, or another
-queue waits after 8 beats. A queue reads its count of held descriptors,
-like its ring space, when a turn starts. After every turn that wrote a
-descriptor, and when MSI is enabled, the queue writes ``Q_MSI_DATA`` as a
-4-byte write to ``Q_MSI_ADDR``. The MSI write follows every descriptor
-write of that turn on the write port. Bytes outside the strobes carry no
-meaning. Ring space is read when a turn starts, so a new ``Q_HEAD`` takes
-effect at the next turn.
+of queue *q* starts, *p* has a turn before *q* starts its next one. When a
+turn starts, at most four beats of earlier turns, MSI writes among them,
+still wait for the write port. A queue reads its ring space when a turn
+starts, and the turn also writes descriptors that reach the queue while it
+runs. A turn ends when the queue is empty, the space read at its start is
+used, the queue is disabled, or another queue waits after 8 beats. A new
+``Q_HEAD`` therefore takes effect at the next turn.
+
+After every turn that wrote a descriptor, and when MSI is enabled, the
+queue writes ``Q_MSI_DATA`` as a 4-byte write to ``Q_MSI_ADDR``. The MSI
+write is the next write on the port after the last descriptor write of its
+turn. After the write that disables a queue is acknowledged, at most three
+descriptor beats that its turn had already issued, and that turn's MSI, can
+still be written. Bytes outside the strobes carry no meaning.
 
 Translation requests and completions
 ------------------------------------
@@ -692,9 +710,14 @@ matches each completion to its request by tag.
 Invalidations and the fence
 ---------------------------
 
-An invalidation from the command port takes a free fence entry, which holds
-its PASID, range and command tag, and is given the entry's number (0 to 15)
-as its ITAG. When it is accepted:
+The command input holds two commands. An invalidation is accepted when the
+fence takes it from there, in a cycle with a free entry, no completion or
+page group response under check, no held message to release, room in the
+fenced-response store and room in egress for its request. That can be
+many cycles after its transfer, and is always before its invalidation
+request leaves on TX. It takes the free fence entry, which holds its PASID,
+range and command tag, and is given the entry's number (0 to 15) as its
+ITAG. When it is accepted:
 
 1. Every walk in flight with the same PASID valid and PASID is marked,
    whatever its page. No later request joins a marked walk.
@@ -719,12 +742,13 @@ When the invalidation completion arrives, the entry is freed and
 ``cmd_done_valid`` pulses once with the invalidation's command tag.
 Completions of several ITAGs give one pulse each, one a cycle, lowest
 ITAG first among those not yet reported, so the order of pulses across
-beats is free. An ITAG bit that matches no pending entry is counted in
-``ITAG_UNKNOWN``.
+beats is free. An invalidation completion with any ITAG bit that matches no
+pending entry adds one to ``ITAG_UNKNOWN``.
 
-When the fenced-response store (64 messages) is full, the completion
-engine, the page group responses and the command input wait. RX never
-waits for a fenced slot.
+When the fenced-response store (64 messages) is full, the completion engine
+and the page group responses wait, and the fence takes no invalidation. The
+command port takes up to two commands and then holds ``cmd_ready`` low. RX
+never waits for a fenced slot.
 
 Page requests and groups
 ------------------------
@@ -742,12 +766,15 @@ again. A group that has lost a request is a lost group. Every
 later request of a lost group is dropped, and when its last request arrives
 the block itself answers the group with Success, so the device asks again.
 A group that finds its row in the open-group table taken by another group
-is a lost group too. The block tracks up to 8 lost groups that hold no row.
-While all 8 are in use, a further lost group is not tracked: its later
-requests are filed if they find a free row of their own, and when its last
-request arrives without a row the block answers it with Success. The
-answer of such a group waits in a free row of the table, which always
-exists while software keeps at most 256 page requests outstanding.
+is a lost group too. The row of a group is the guest (in bits 3:0) XOR
+requester ID bits 7:0 XOR requester ID bits 15:8 XOR group index bits 7:0,
+with group index bit 8 XORed into row bit 7. The block tracks up to 8 lost
+groups that hold no row. While all 8 are in use, a further lost group is
+not tracked: its later requests are filed if they find a free row of their
+own, and when its last request arrives without a row the block answers it
+with Success. The answer of such a group waits in a free row of the
+table, which always exists while software keeps at most 256 page requests
+outstanding.
 
 A page group response for a group that is not closed, or that does not
 exist, is dropped and counted in ``RSP_DROPPED``. A response for a lost
@@ -769,16 +796,24 @@ Resets
        passed its two-flop synchronizer, until the first cycle after the
        synchronized reset is released. A transfer in the two cycles before
        is discarded by the reset. Walk credits restart at their
-       reset values. A register access in flight waits and completes after
-       the reset with the reset values.
+       reset values. A register access that the core side has performed
+       before the reset completes with its own result and is not repeated.
+       One that reaches the core side during the reset, or that the reset
+       cut before it completed, waits and is performed once after the
+       reset. Such a read returns the reset value and such a write is
+       applied.
    * - ``reg_rst_n`` alone
-     - Resets the register front end. ``reg_ack`` is low during the reset.
-       After it, the front end takes no request until the core side of the
-       crossing is idle, so an access cut by the reset is finished once on
-       the core side and not repeated.
+     - Resets the register front end and restarts the core side of the
+       crossing. ``reg_ack`` is low during the reset. An access that the
+       reset cuts is performed at most once, only if the core side had
+       already started it, and is never acknowledged.
 
-The first request after either reset ends is accepted in the first cycle in
-which its port is ready.
+The first request after ``rst_n`` ends is accepted in the first cycle in
+which its port is ready. After ``reg_rst_n`` ends, the front end takes the
+first request once its restart handshake with the core side has ended, a
+few cycles of each clock after the release. The register crossing relies
+on no ratio between ``clk`` and ``reg_clk``, so these rules hold at any
+frequencies of the two clocks.
 
 Where requests meet
 -------------------

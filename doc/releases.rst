@@ -3,10 +3,12 @@ Mizzen-PRQ releases
 
 Mizzen-PRQ is released as the routed layout of the block ``mizzen_prq``
 with its hand-off views. A release is named by its commit, because tags do
-not reach the main branch. Release 1.2 at 900 MHz, release 2.0, the
-1,100 MHz speed grade, and release 3.0, the derivative with 32 walk entries,
-are the releases to integrate. The release runs
-themselves are recorded in Release runs.
+not reach the main branch. Release 1.3 at 900 MHz, release 2.1, the
+1,100 MHz speed grade, and release 3.2, the derivative with 32 walk entries,
+are the releases to integrate once they are signed off. They are laid out
+from the RTL with the fixes of the register crossing and the RX ingress,
+and they replace releases 1.2, 2.0 and 3.0 (section Releases 1.3, 2.1 and
+3.2). The release runs themselves are recorded in Release runs.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +55,19 @@ themselves are recorded in Release runs.
        900 MHz in a larger outline with the grade's flow (run 54)
      - release run of be8c2f7 (run 55): SIGNOFF PASS with ``--release`` at
        all five levels, 31, 32, 32, 32 and 32 passed (``runs/release.rst``)
+   * - 1.3
+     - c3bf428 (run 59)
+     - the fixed RTL at 900 MHz with 16 walk entries, level ``mizzen_prq``,
+       laid out with the grade's flow
+     - [[SIGNOFF: sign-off run and verdict of level mizzen_prq]]
+   * - 2.1
+     - c3bf428 (run 59)
+     - the fixed RTL as the 1,100 MHz grade, level ``mizzen_prq_1100``
+     - [[SIGNOFF: sign-off run and verdict of level mizzen_prq_1100]]
+   * - 3.2
+     - c3bf428 (run 59)
+     - the fixed RTL with 32 walk entries, level ``mizzen_prq_w32``
+     - [[SIGNOFF: sign-off run and verdict of level mizzen_prq_w32]]
 
 Releases 1.0 and 1.1 were signed off with the kit's timing views of the
 SRAM macros, which leave out the macros' 40 ps internal clock latency: they
@@ -63,18 +78,18 @@ hold at FF on 129 SRAM inputs, by up to 20.9 ps (run 40, section Release
 with, and both still pass them; neither is to be integrated. Release 1.2 is release 1.1
 with delay cells before those inputs, signed off with the derived views.
 
-``make signoff`` builds all three from a clean checkout. It rebuilds
-release 1.0 from the frozen RTL and scripts, signs it off as level
-``mizzen_prq``, checks that its GDS, SPEF and netlist hash as release 1.0's
-manifest lists them (``make release-1.0-check``), makes the first ECO
-(``make eco1``) and signs it off as level ``mizzen_prq_eco1``, checks that
-result against release 1.1's manifest (``make release-1.1-check``), and
-then makes the second ECO (``make eco2``) and signs it off as level
-``mizzen_prq_eco2``. The project's own checks run on all three layouts.
-Timing is sign-off's, with extracted parasitics and 5% derates (10% on the
-SRAMs), and power rests on the SRAMs' abstract models, so it is an
-estimate. Levels ``mizzen_prq`` and ``mizzen_prq_eco1`` time the SRAMs on
-the kit's views, level ``mizzen_prq_eco2`` on the derived views.
+``make signoff`` builds the three levels of releases 1.3, 2.1 and 3.2 from
+a clean checkout and signs each off with the project's own checks and the
+check that its GDS, SPEF and netlist hash as its manifest lists them
+(``make release-1.3-check``, ``release-2.1-check`` and
+``release-3.2-check``). Timing is sign-off's, with extracted parasitics and
+5% derates (10% on the SRAMs), on the SRAMs' derived views, and power rests
+on the SRAMs' abstract models, so it is an estimate. The levels of releases
+1.0 to 3.1 are built at commit 286b517, where ``make signoff`` builds and
+signs off all six of them. The ECO chain of releases 1.1 and 1.2 and the
+tap ECO of release 3.1 no longer run at later commits. The sections on
+those releases below are their record, and their figures name the runs and
+commits that gave them.
 
 Figures by release
 ------------------
@@ -179,6 +194,211 @@ each figure:
        levels (31, 32 and 32 passed)
      - signed off
 
+Releases 1.3, 2.1 and 3.2
+-------------------------
+
+Releases 1.3, 2.1 and 3.2 are new layouts of every level from the RTL with
+two fixes, and they replace releases 1.2, 2.0 and 3.0. ``rtl/`` stays
+release 1.0's, as the lock holds it. ``make fixed-rtl`` copies it and
+applies ``fixes/rtl_fixes.patch``, which changes the register bridge and
+the RX ingress only, and ``make fixed-bench`` adds the tests of the fixes to
+a copy of the bench.
+
+* The register crossing passes toggles, and a register reset starts a
+  restart handshake with the core side (specification, section Clocking and
+  resets, and interface, section Resets). An access performed before a core
+  reset is never performed again, and the rules hold at any ratio of the
+  two clocks.
+* The RX ingress takes invalidation completions beside a buffer of four
+  requests (interface, section Rate). They reach the fence in the cycle
+  after their RX transfer and never wait behind a request.
+
+The three layouts are run 59, from commit c3bf428. None is signed off yet:
+their sign-off runs 60 to 62 are under way, and the figures that only
+sign-off gives stand below as placeholders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - what it is
+     - level
+     - layout
+     - views
+   * - 1.3
+     - 900 MHz, 16 walk entries, laid out with the grade's flow: the SRAMs'
+       derived views from the first run, 33 spare-cell clusters, the
+       grade's SRAM tap table, and the ECO stage that puts delay cells
+       before the SRAM inputs that routing leaves under the hold margin.
+       It replaces release 1.2 (level ``mizzen_prq_eco2``).
+     - ``mizzen_prq``
+     - ``make layout`` in ``build/flow`` at eight threads, commit c3bf428
+     - ``handoff/release-1.3``
+   * - 2.1
+     - the 1,100 MHz grade. It replaces release 2.0.
+     - ``mizzen_prq_1100``
+     - ``make grade-layout`` in ``build/flow1100`` at six threads, commit
+       c3bf428
+     - ``handoff/release-2.1``
+   * - 3.2
+     - the derivative with 32 walk entries. It replaces release 3.0.
+     - ``mizzen_prq_w32``
+     - ``make w32-layout`` in ``build/w32`` at six threads, commit c3bf428
+     - ``handoff/release-3.2``
+
+Release 2.1's ``MANIFEST`` names commit c4b085b, which was checked out when
+its views were copied. The commits after c3bf428 changed neither the RTL
+nor the grade's layout scripts. Release 3.1, the tap ECO on release 3.0,
+was never released, and its ECO runs only at commit 286b517. Release 3.2
+needs no such ECO: its own clock report gives 62.5 ps of ``clk`` skew at
+SS.
+
+.. image:: layout.png
+   :width: 640
+
+.. image:: layout_1100.png
+   :width: 640
+
+.. image:: layout_w32.png
+   :width: 640
+
+The pictures are run 59's routed layouts of releases 1.3, 2.1 and 3.2
+(``make picture-layout``, ``make grade-picture`` and ``make w32-picture``),
+with the cells coloured by unit and the macros labelled as in the README.
+
+Figures of run 59 (the flow's final timing and reports after the ECO
+stage), of the committed views, and of sign-off once it ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.3
+     - release 2.1
+     - release 3.2
+     - source
+   * - cells at synthesis
+     - about 50,000
+     - 63,271, 10,061.3 um2
+     - 63,405, 10,098.2 um2
+     - 74,398, 12,230.9 um2
+     - outline files of run 59's synthesis
+   * - die
+     - at most 42,831 um2; 44,910 um2 for the derivative
+     - 285.12 x 142.56 um, 40,647 um2
+     - 285.12 x 142.56 um, 40,647 um2
+     - 299.16 x 149.58 um, 44,748 um2
+     - abstract
+   * - starting utilization
+     - 52%
+     - 51.9%
+     - 52.0%
+     - 52.1%
+     - outline files
+   * - worst setup at SS, flow
+     - 900 MHz (1,100 MHz for 2.1), repaired to 60 ps (50 ps for 2.1)
+     - +114.5 ps
+     - +60.2 ps
+     - +119.9 ps
+     - run 59
+   * - worst hold at FF, flow
+     - 10 ps repair margin
+     - +10.1 ps
+     - +10.0 ps
+     - +10.0 ps
+     - run 59
+   * - ECO stage
+     - --
+     - 163 delay cells before 144 pins
+     - 265 delay cells before 211 pins
+     - 114 delay cells before 81 pins
+     - run 59
+   * - cells placed and routed, standard cell area
+     - --
+     - 74,290, 12,739.8 um2
+     - 75,302, 12,879.7 um2
+     - 87,252, 15,489.7 um2
+     - run 59
+   * - SLVT cells
+     - at most 35%
+     - 1.1%
+     - 2.8%
+     - 0.5%
+     - run 59
+   * - hold buffers
+     - under 10% of cell area
+     - 4,420, 2.90%
+     - 4,736, 3.13%
+     - 4,492, 2.44%
+     - clock report
+   * - ``clk`` skew at SS and FF, SRAM latency counted
+     - 80 ps
+     - 51.4 and 28.7 ps
+     - 56.3 and 31.8 ps
+     - 62.5 and 32.0 ps
+     - clock report
+   * - ``clk`` insertion at SS and FF
+     - 350 ps
+     - 293.2 and 180.1 ps
+     - 304.0 and 185.5 ps
+     - 297.4 and 185.6 ps
+     - clock report
+   * - SRAM taps against their table at SS
+     - within 25 ps
+     - -8.4 to +10.1 ps
+     - -10.0 to +9.4 ps
+     - -23.0 to +7.3 ps
+     - clock report
+   * - ``reg_clk`` skew and insertion at SS
+     - 80 and 350 ps
+     - 5.5 and 85.7 ps
+     - 3.5 and 107.9 ps
+     - 4.1 and 90.2 ps
+     - clock report
+   * - least port margin at SS
+     - 0 ps or more
+     - 171.6 ps (RX in)
+     - 99.8 ps (command in)
+     - 152.9 ps (RX in)
+     - ``make liberty-budget`` on the views
+   * - worst setup at SS and hold at FF, sign-off
+     - no violation
+     - [[SIGNOFF: setup and hold WNS, level mizzen_prq]]
+     - [[SIGNOFF: setup and hold WNS, level mizzen_prq_1100]]
+     - [[SIGNOFF: setup and hold WNS, level mizzen_prq_w32]]
+     - runs 60 to 62
+   * - request and completion interval, workload run
+     - at most 2.0 cycles
+     - [[SIGNOFF: request and completion interval, level mizzen_prq]]
+     - [[SIGNOFF: request and completion interval, level mizzen_prq_1100]]
+     - [[SIGNOFF: request and completion interval, level mizzen_prq_w32]]
+     - runs 60 to 62
+   * - power at TT with the workload, static drop on VDD and VSS
+     - drop 3% per rail
+     - [[SIGNOFF: power and static drop, level mizzen_prq]]
+     - [[SIGNOFF: power and static drop, level mizzen_prq_1100]]
+     - [[SIGNOFF: power and static drop, level mizzen_prq_w32]]
+     - runs 60 to 62
+   * - sign-off
+     - SIGNOFF PASS
+     - [[SIGNOFF: verdict and checks passed, level mizzen_prq]]
+     - [[SIGNOFF: verdict and checks passed, level mizzen_prq_1100]]
+     - [[SIGNOFF: verdict and checks passed, level mizzen_prq_w32]]
+     - runs 60 to 62
+
+The flow's timing is the router's own on its extraction, which sign-off's
+timing judges. The SRAM taps follow a table set at SS: in releases 1.3 and
+2.1 the request records lead by 70 ps, the completion and queue stores by
+65 ps, the fenced-response store by 60 ps, the waiter links by 55 ps and the
+open-group table by 50 ps, and release 3.2 keeps release 3.0's table. Its
+request record taps lead by 47.0 and 48.1 ps against their 70 ps, the two
+largest errors of the three layouts. The outlines of releases 1.3 and 2.1
+are 1.08 um wider and 0.54 um taller than release 1.0's, so their pins move
+east by up to 1.104 um, and release 3.2's abstract equals release 3.0's.
+The integration notes (section Releases 1.3, 2.1 and 3.2: the fixed RTL)
+give the pin offsets, clock figures and port arcs of each.
+
 Release 3.1
 -----------
 
@@ -190,8 +410,9 @@ RTL is the derivative's copy, unchanged. Its bench is a copy of release
 the fence run catch the two mutants that survived at 32 entries (run record
 *Bench copy of release 3.1*). The ECO is ``make w32-taps`` in ``build/w32``
 at six threads, and its views are in ``handoff/release-3.1``. The run
-record *Runs 56 to 58* gives how it was built. It is not yet released: the
-six-level release run has not been run.
+record *Runs 56 to 58* gives how it was built. It was never released, since
+its six-level release run was not run before the fixed RTL replaced release
+3.0's layout, and its ECO runs only at commit 286b517.
 
 .. image:: layout_w32_eco.png
    :width: 640
@@ -301,14 +522,10 @@ at six threads (``make w32-layout``), with its own hand-off views in
 *Runs 52 to 54* give how it was built. Its layout is run 54, from commit
 19d9856.
 
-.. image:: layout_w32.png
-   :width: 640
-
-The picture is run 54's routed layout (``make w32-picture``), with the cells
-coloured by unit and the macros labelled as in the README. The walk match
-fills the centre column against the request records and the waiter links,
-and the walker interface lies along the south edge under it, by the walker
-pins.
+Run 54's picture was drawn over by run 59's (section Releases 1.3, 2.1 and
+3.2). In run 54 the walk match filled the centre column against the request
+records and the waiter links, and the walker interface lay along the south
+edge under it, by the walker pins.
 
 Level ``mizzen_prq_w32`` is signed off: its sign-off run on run 54 (with
 ``--record``) ended SIGNOFF PASS with 31 checks passed (antenna and levels
@@ -415,11 +632,8 @@ release 1.0, synthesized and laid out again in ``build/flow1100``
 its budgets and targets, and the run records *Runs 43 and 44*, *Runs 45 to
 47* and *Runs 48 to 50* give how they were met. Its layout is run 50.
 
-.. image:: layout_1100.png
-   :width: 640
-
-The picture is run 50's routed layout (``make grade-picture``), with the
-cells coloured by unit and the macros labelled as in the README.
+Run 50's picture was drawn over by run 59's (section Releases 1.3, 2.1 and
+3.2).
 
 Level ``mizzen_prq_1100`` is signed off: ``make grade-signoff
 SIGNOFF_ARGS=--release`` on run 50 ended SIGNOFF PASS with 32 checks passed
@@ -975,8 +1189,8 @@ their budgets, and two implant obstruction layers in the abstract.
 Hand-off views and records
 --------------------------
 
-The hand-off views of each release are in ``handoff/release-1.0``,
-``handoff/release-1.1`` and ``handoff/release-1.2``, with their README.
+The hand-off views of each release are in a folder of its own under
+``handoff/``, from ``release-1.0`` to ``release-3.2``, with their README.
 Each clock report gives insertion delay and skew for each flop group and
 each SRAM clock pin at SS and FF, and the hold-buffer share. The worst path of each path group, the
 hold buffers by path class and the clock runs of release 1.0 are recorded in
@@ -1094,18 +1308,43 @@ branches 99.7%), mutants (29 of 30, control 20 of 20), equivalence,
 gate-level simulation, the four-state run and scan shift pass on the
 current RTL.
 
+The two fixes of releases 1.3, 2.1 and 3.2 are not among these changes.
+``rtl/`` stays frozen, and ``make fixed-rtl`` applies them to a copy that
+every level reads (section Releases 1.3, 2.1 and 3.2).
+
 Open items
 ----------
 
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
-* Release 3.1 is not released. Its level passed sign-off (run 58, without
-  ``--release``), but the six-level ``make signoff THREADS=8
-  SIGNOFF_ARGS=--release`` from a clean clone, with its times, job timeline
-  and memory log, has not been run: it takes about 3 hours 15 minutes and
-  did not fit after the ECO was built in the same working session. Until it
-  passes, release 3.0 is the derivative to integrate.
+* Releases 1.3, 2.1 and 3.2 are not signed off. Their layouts (run 59) and
+  views are committed, and their sign-off runs 60 to 62 are under way.
+  [[SIGNOFF: verdict of runs 60 to 62 and every item that they leave open,
+  each level]]
+* With invalidation completions offered in a quarter of the cycles at
+  random, the random case of the rate test (``icpl_rate_random`` in the
+  bench copy) measures about 2.003 cycles per request on the fixed RTL, one
+  lost request slot in 600, above the rate of one request every two
+  cycles. A run of invalidation completions can outlast the four buffered
+  requests while ``rx_ready`` is high one cycle in two, and the slots that
+  RX then offers go to the invalidation completions. An eight-entry buffer
+  removed that loss in a queue model of the ingress, but it broke three
+  runs of the locked bench (``marked_walk``, ``pages`` and ``random`` with
+  ``+seed=1``), which rely on requests reaching the walk table and the
+  queues soon after RX. The buffer therefore stays at four (commit
+  c3bf428).
+* Releases 1.2, 2.0 and 3.0 carry both defects that the fixed RTL removes
+  (design review, rows 11 and 36). A core reset during a register
+  acknowledgement can perform a read again and return its data to the next
+  read, the register front end's restart relies on the ratio of the two
+  clocks, and an invalidation completion offered every second cycle leaves
+  a third of the request slots empty. They should not be integrated once
+  releases 1.3, 2.1 and 3.2 are signed off.
+* Release 3.1 was never released. Its level passed sign-off (run 58,
+  without ``--release``), but the six-level release run was not run before
+  the fixed RTL replaced release 3.0's layout. The items on releases 3.1
+  and 3.0 below are their record.
 * Release 3.1: the DRC deck checked 162 of the 237 windows that the ECO's
   rerouted nets cross, in ten draws with no judged marker. Of the 75 left,
   20 lie over nine tenths on the SRAMs and 50 partly, where the deck's draw
@@ -1130,7 +1369,8 @@ weaknesses:
 * Release 3.0: the ``clk`` skew at SS is 80.0 ps in its clock report against
   the 80 ps limit, latency counted, from the queue store tap of
   ``g_pair[2].g_word[0]``, which leads 17.9 ps more than its table after
-  detailed routing. Release 3.1 retunes the taps on the routed database.
+  detailed routing. Release 3.1 retuned the taps on the routed database, and
+  release 3.2's new layout gives 62.5 ps.
 * Release 3.0: the spare clusters sit within 12.7 um of their places, but
   14 units keep cells more than 40 um from a cluster of their own, most in
   ``u_complete`` (57% of its cells) and ``u_ingress`` (59%), whose cells
@@ -1200,8 +1440,8 @@ weaknesses:
   leave out the 40 ps internal clock latency; with it, release 1.1 misses
   hold at FF by up to 20.9 ps (run 40). Release 1.0, timed on the derived
   views with the grade's constraints (run 43), misses hold at FF by
-  32.2 ps on 262 SRAM inputs; hold does not depend on the period. Release 1.2 is the one to
-  integrate.
+  32.2 ps on 262 SRAM inputs; hold does not depend on the period. Neither
+  is to be integrated.
 * One SRAM input of release 1.2, write data bit 30 of
   ``u_queue_store/g_pair[2].g_word[0]``, has +9.2 ps of hold at FF in
   sign-off: it meets hold, and the 10 ps repair margin on the flow's timing

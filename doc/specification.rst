@@ -50,17 +50,20 @@ response arrives (section Timing budget).
 Invalidations
 ~~~~~~~~~~~~~
 
-An ATS invalidation arrives on the command port and takes one of 16 fence
-entries. From then on no request joins a walk of that PASID that was in
-flight when the invalidation was accepted. The invalidation request goes on
-TX behind every message that had passed the fence before it. Until the
-device's invalidation completion comes back on RX, the fence holds every
-completion of a later walk that overlaps the invalidated range, and every
-page group response of that PASID. Held messages are kept in the
-fenced-response store and leave in the order in which they were held. The
-completion of the invalidation frees the fence entry and returns the
-command tag on ``cmd_done_tag``. The exact rules are in Mizzen-PRQ
-interface, section Invalidations and the fence.
+An ATS invalidation arrives on the command port and waits in the command
+input until the fence accepts it into one of 16 fence entries, which can be
+many cycles after its transfer. From then on no request joins a walk of
+that PASID that was in flight when the invalidation was accepted. The
+invalidation request goes on TX behind every message that had passed the
+fence before it. Until the device's invalidation completion comes back on
+RX, the fence holds every completion of a later walk that overlaps the
+invalidated range, and every page group response of that PASID. Held
+messages are kept in the fenced-response store and leave in the order in
+which they were held. The invalidation completion passes the ingress beside
+its request buffer and reaches the fence in the cycle after its RX
+transfer. It frees the fence entry and returns the command tag on
+``cmd_done_tag``. The exact rules are in Mizzen-PRQ interface, section
+Invalidations and the fence.
 
 Completions of walks that were in flight when the invalidation was accepted
 are not held. The device issued those requests before it received the
@@ -93,8 +96,9 @@ them are listed in Units and internal interfaces, section Units.
      - does
      - holds
    * - ``prq_ingress``
-     - RX skid buffer of two beats, decode, record allocation, one request
-       per slot into phase A
+     - RX request buffer of four requests, decode, record allocation, one
+       request per slot into phase A; invalidation completions and beats of
+       unknown kind pass beside the buffer, one per cycle
      - flops
    * - ``prq_record_alloc``
      - free map of the 256 request records
@@ -286,16 +290,16 @@ so a freed entry always goes to the oldest parked request. In phase B, when
 an entry is free and no retry is under way, the record of the oldest parked
 request is read. In the next phase A the retry takes the lookup slot and RX
 waits one slot. After RX has waited three slots in a row, the next slot goes
-to RX, so that a long park list holds neither RX nor the beats behind a
-waiting request, invalidation completions among them, for more than three
-slots. A retry never parks again, because only lookups allocate and
+to RX, so that a long park list holds the requests from RX for no more than
+three slots. A retry never parks again, because only lookups allocate and
 the retry is the only lookup before it.
 
 At the RX port, while retries are all that holds RX, ``rx_ready`` is low
-for at most 7 cycles in a row. A request that loses its slot in cycle *n*
-is taken in cycle *n* + 6, and the skid buffer, which filled behind it,
-takes a beat again in cycle *n* + 8. With back-to-back retries RX then gets
-one slot in four.
+for at most 7 cycles in a row, once the request buffer has filled behind
+the waiting request. A request that loses its slot in cycle *n* is taken in
+cycle *n* + 6. With back-to-back retries RX then gets one slot in four.
+Invalidation completions wait only while ``rx_ready`` is low, never behind
+a request inside the block.
 
 The number of the oldest parked record is registered in every cycle for
 the phase B read. While the park list is empty, the register takes the
@@ -340,7 +344,8 @@ Memories
    * - open groups
      - 2 x ``fakeram7_256x34``
      - 256 x 68, group key and PASID, indexed by a hash of guest, requester
-       and group index
+       and group index (Mizzen-PRQ interface, section Page requests and
+       groups)
      - one access per page request in phase A, one read per page group
        response or one owed-answer write in phase B
    * - completion store
@@ -377,18 +382,33 @@ Clocking and resets
      - both driven by the tester
 
 Two modes are timed, functional and scan shift (``scan_en`` high). Setup
-uncertainty is 35 ps and hold uncertainty 10 ps in both. The register
-handshake crosses between the domains through two-flop synchronizers on the
-request and acknowledge levels, and the address and data cross as held
-words.
+uncertainty is 35 ps and hold uncertainty 10 ps in both.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register front end.
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. The slot phase is
-cleared by reset, so the first cycle after reset is phase A. What each
-reset discards, and which ports are held off during it, is given in
-Mizzen-PRQ interface, section Resets.
+synchronizer in its own domain. Every other flop that a reset clears has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+slot phase is cleared by reset, so the first cycle after reset is phase A.
+What each reset discards, and which ports are held off during it, is given
+in Mizzen-PRQ interface, section Resets.
+
+The register handshake crosses between the domains as two toggles, each
+through a two-flop synchronizer, and the address and data cross as held
+words. The front end flips its request toggle when it takes an access. The
+core side performs an access whenever its synchronized copy of the request
+toggle differs from its own done toggle, and then flips the done toggle.
+The front end raises ``reg_ack`` when its synchronized copy of the done
+toggle equals its request toggle. ``rst_n`` clears only the core side's
+busy flag and the access that it had issued. The done toggle and both
+core-side synchronizers keep their values through it, so an access
+performed before a core reset is never performed again.
+
+A register reset starts a restart handshake. The front end raises a restart
+level, and the core side, through a synchronizer, clears its done toggle,
+drops any access in progress and answers with an acknowledge level. The
+front end takes no request until it has seen that acknowledge rise and fall
+again. None of these rules depends on the ratio of the two clock
+frequencies.
 
 The ``clk`` tree drives 18,869 flops and 19 SRAM clock pins (the two
 register files have separate read and write clocks). Each SRAM clock pin
@@ -537,9 +557,9 @@ gated flop shifts in scan mode.
      - per side FIFO slot (push at that slot); beat register (beat taken);
        count of sent completions (completion taken)
    * - ``prq_ingress``
-     - 4
-     - per skid slot (push at that slot); staged request (stage load);
-       invalidation completion tags (invalidation completion)
+     - 6
+     - per request buffer slot (push at that slot); staged request (stage
+       load); invalidation completion tags (invalidation completion)
    * - ``prq_reg_bridge``
      - 3
      - held access on ``reg_clk`` (accept); read data on ``reg_clk``
@@ -689,10 +709,12 @@ outline is derived from the synthesized area instead. With
 ``WALK_ENTRIES`` at 24, synthesis gave 68,359 cells and 11,228 um2, and
 the outline frozen with the RTL was 292.68 x 146.34 um (42,831 um2, 51.8%
 starting utilization), which the specification keeps as the largest die.
-With ``WALK_ENTRIES`` at 16 and the clock gates in the RTL, synthesis gives
-62,857 cells and 9,996 um2, the core needs (9,996 + 9,996) / 0.52 = 38,447
-um2, and ``make outline`` sets the die to 284.04 x 142.02 um (40,339 um2)
-with the core 2.16 um inside it (51.9% starting utilization).
+With ``WALK_ENTRIES`` at 16, the clock gates in the RTL and the fixes of
+the register crossing and the RX ingress, synthesis gives 63,271 cells and
+10,061.3 um2. With the 88.0 um2 of spare cells the core needs (10,061.3 +
+88.0 + 9,996.3) / 0.52 = 38,741 um2, and ``make outline`` sets the die to
+285.12 x 142.56 um (40,646 um2) with the core 2.16 um inside it (51.9%
+starting utilization). The grade's synthesis gives the same die.
 
 All macros except the register files are 42 um tall, so two tiers of macros,
 1 um apart so that the router can reach the pins between them, take the
@@ -778,10 +800,13 @@ Timing budget
 Port budgets
 ~~~~~~~~~~~~
 
-Every input is registered in its first stage and every output comes from a
-flop, so the part of a port path inside the block is a single wire and one
-flop. The external delays are counted from the mean clock arrival at the
-registers.
+The part of most port paths inside the block is a single wire and one
+flop. ``rx_valid``, ``tx_ready``, ``cmd_valid``, ``mem_wr_ready`` and
+``reg_req`` feed handshake logic and clock-gate enables before any flop,
+``walk_rsp_valid`` drives a clock-gate enable directly, and ``rx_ready`` is
+its flop gated with the synchronized core reset. Sign-off times these
+paths as they are. The external delays are counted from the mean clock
+arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -1348,10 +1373,10 @@ that changes nothing is a deadlock. The model checks that:
 * every request completes and every held message leaves (no deadlock).
 
 The pipeline model leaves out the walk request queue and credits (the
-walker may answer any pending walk in any cycle), the ingress skid buffer
-(one register), the completion store and egress (the fence output is always
-taken), page requests, ranges (the fence matches by PASID), resets, and the
-7-cycle latency, which is counted in section Timing budget.
+walker may answer any pending walk in any cycle), the ingress request
+buffer (one register), the completion store and egress (the fence output is
+always taken), page requests, ranges (the fence matches by PASID), resets,
+and the 7-cycle latency, which is counted in section Timing budget.
 
 Results
 ~~~~~~~
@@ -1577,12 +1602,12 @@ path, so the block keeps what the shorter cycle leaves:
      - 1,965
 
 The walker and command ports leave the least, 319 ps for the wire from the
-pin and one flop. Two port paths hold more logic than that, and they are
-the ports at risk: ``mem_wr_ready`` reaches the enable of the drain's first
-clock gate through 6 cells, and ``rx_ready`` leaves the core reset
-synchronizer through 5 (run 32). In scan shift every port keeps 3.0 ns in
-and 3.0 ns out of the 10 ns period, which leaves 6,965 ps inside after the
-uncertainty.
+pin and one flop. Of the port paths that hold more logic than that
+(section Port budgets), two are at risk: ``mem_wr_ready`` reaches the
+enable of the drain's first clock gate through 6 cells, and ``rx_ready``
+leaves the core reset synchronizer through 5 (run 32). In scan shift every
+port keeps 3.0 ns in and 3.0 ns out of the 10 ns period, which leaves
+6,965 ps inside after the uncertainty.
 
 The register handshake crossing is bounded to one core period, 909 ps, in
 both directions. So are the core reset ``rst_n`` into its synchronizer and,
@@ -2143,8 +2168,8 @@ Changes from the reviewed plan
    * - After RX has waited three slots in a row for retries, the next slot
        goes to RX.
      - Gate-level simulation of the random run with random power-up values
-       failed: an invalidation completion waited behind a request that
-       retries held back while a long park list drained, and
+       failed: an invalidation completion waited at RX behind requests
+       that retries held back while a long park list drained, and
        ``cmd_done_valid`` came more than 40 cycles after it. The parked-rate
        run still measures 1.771 cycles per completion.
    * - A list of one waiter also pops in phase A, and a request that joins

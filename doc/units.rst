@@ -119,7 +119,11 @@ Ports are listed without ``clk``, ``rst``, ``phase`` and ``scan_en``.
 
 ``prq_ingress``
   ``rx_valid``, ``rx_ready``, ``rx_data[255:0]``, ``rx_guest[3:0]`` (top
-  ports), a two-beat skid buffer and decode.
+  ports), a request buffer of four requests and decode. ``rx_ready`` is
+  registered and is high while fewer than four requests wait, counted after
+  the cycle's stage. Invalidation completions and beats of unknown kind
+  never enter the buffer. Each gives its ``icpl_valid`` or ``rx_unknown``
+  pulse in the cycle after its RX transfer.
   Out: ``xreq_valid`` (pulse, phase A), ``xreq_key[92:0]``,
   ``xreq_attr[12:0]``, ``xreq_record[7:0]``; in: ``xreq_ready`` (the walk
   table takes a new request in this phase A; low when a retry has the slot).
@@ -276,8 +280,11 @@ Ports are listed without ``clk``, ``rst``, ``phase`` and ``scan_en``.
 
 ``prq_reg_bridge``
   ``reg_clk`` front end and the handshake crossing, with ``prq_sync`` on the
-  request level into ``clk`` and on the acknowledge level into ``reg_clk``.
-  Address and data cross as held words qualified by the synchronized levels.
+  request toggle and the restart level into ``clk``, and on the done toggle
+  and the restart acknowledge into ``reg_clk``. Address and data cross as
+  held words qualified by the synchronized toggles. A core reset leaves the
+  done toggle and the two synchronizers into ``clk`` as they are (Mizzen-PRQ
+  specification, section Clocking and resets).
   Its clock gates sit in both domains, and ``scan_en`` is their test enable
   in each.
 

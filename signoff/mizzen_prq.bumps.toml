@@ -1,10 +1,10 @@
-# Mizzen-PRQ bumps over the 284.04 um x 142.02 um die, shared by every release and the 1,100 MHz grade
+# Mizzen-PRQ bumps over the 16-entry die (285.12 um x 142.56 um), shared by release 1.3 and the 1,100 MHz grade
 
 # Bumps stand in rows 50 um apart, and each supply has a bump every 50 um along a row, so every 50 um
 # both ways. A VSS bump sits 21.8 um east of its VDD bump, on the nearest VSS strap, since the M9 straps
 # of the two nets alternate every 6.25 um. A bump's 16 um pad lands on one M9 strap of its net, fed at
-# three points along it. The bump column that would stand at x 282.16 lies 1.9 um inside the east edge,
-# beyond the last VSS strap (the core ends at 281.88), and does not feed this block.
+# three points along it. The bump column that would stand at x 282.16 is left out: on release 1.0's
+# narrower die it lay beyond the last VSS strap, and leaving it out keeps the drop figures conservative.
 [power]
 sources.VDD = [
   ["M9", 10.36, 19.0], ["M9", 10.36, 25.0], ["M9", 10.36, 31.0], ["M9", 10.36, 69.0],
