@@ -608,7 +608,7 @@ ci-grade-early: $(MACRO_VIEWS)
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
-include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/w32.mk w32/bench.mk
+include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/bench.mk w32/w32.mk
 $(eval $(call release_targets,2.1,$(GRADE_HANDOFF),RELEASE_2_1_MANIFEST,$(GRADE_CHECK_DIR)))
 $(eval $(call release_targets,1.3,$(LEVEL_HANDOFF),RELEASE_1_3_MANIFEST,$(BUILD)/release-check))
 

@@ -65,19 +65,23 @@ built = "$handoff/mizzen_prq_pin_order.txt"
 committed = "handoff/release-1.3/mizzen_prq_clock.rpt"
 built = "$handoff/mizzen_prq_clock.rpt"
 
-# Faults of the fixed architecture, each caught by the bench
+# Faults of the fixed architecture, each caught by the bench. Each patch goes into rtl/, and the fixed
+# copy that the level reads is made again from it.
 [[fault]]
 patch = "tests/faults/walk_response_stage.patch"
+build = "make fixed-rtl"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/fence_update_late.patch"
+build = "make fixed-rtl"
 fails = "bench"
 
 # Faults of the project's own checks, in the RTL, the final layout or its views
 [[fault]]
 name = "egress_no_reset"
 patch = "tests/faults/egress_no_reset.patch"
+build = "make fixed-rtl"
 command = "make fourstate"
 says = "unknown control outputs"
 

@@ -6,7 +6,7 @@ SWEEP_SIZES ?= 16 20 24
 SWEEP_SEEDS ?= stalls:1-128 random:1-128 pages:1-32
 SWEEP_JOBS ?= 6
 SWEEP_TIMEOUT ?= 300
-SWEEP_RTL ?= rtl
+SWEEP_RTL ?= $(FIXED_SOURCE)/rtl
 
 # Monitors bound into the block, none by default. With the walk fill monitor (SWEEP_MONITORS=
 # tests/walk_fill_monitor.sv) every run must report its fill, and the table gives it.
@@ -31,7 +31,7 @@ SWEEP_VERILATOR = verilator --binary --timing --timescale $(SWEEP_TIMESCALE) \
 
 .PHONY: sweep sweep-benches sweep-results sweep-table sweep-fails sweep-monitor-fails
 
-sweep:
+sweep: $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done
 	@start=$$(date +%s); \
 	mkdir -p $(SWEEP_DIR); \
 	rm -rf $(SWEEP_DIR)/sweep.txt $(addprefix $(SWEEP_DIR)/,$(SWEEP_SIZES)); \
@@ -189,7 +189,7 @@ SWEEP_FAULT := tests/faults/walk_response_stage.patch
 SWEEP_FAULT_SEEDS := stalls:1-4
 SWEEP_FAULT_DIR = $(SWEEP_DIR)/fails
 
-sweep-fails:
+sweep-fails: $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done
 	rm -rf $(SWEEP_FAULT_DIR)
 	mkdir -p $(SWEEP_FAULT_DIR)/source
 	cp -r $(SWEEP_RTL) $(SWEEP_FAULT_DIR)/source/rtl
