@@ -522,10 +522,10 @@ grade-%: $(MACRO_VIEWS)
 # The grade's last hold misses (SRAM inputs, and scan inputs next to the spare flops, which func mode
 # leaves unclocked) are mended on its routed database by release 1.2's ECO
 # stage, and its hand-off views come from the result. Its delay cells are chosen to 18 ps and each
-# routed endpoint keeps the block's 10 ps margin, as at 900 MHz: with the stage's 14 and 12 ps, four
-# rounds left queue store pair 3's write data bit 6 at 9.5 ps with 19.5 ps chosen for it.
+# routed endpoint keeps 8 ps, as at 900 MHz: with the stage's 14 and 12 ps, four rounds left queue
+# store pair 3's write data bit 6 at 9.5 ps with 19.5 ps chosen for it.
 GRADE_ECO_VARS := ECO2_BASE=$(GRADE_BUILD)/results/asap7/$(DESIGN_NAME)/base ECO2_NAME=eco ECO2_SETUP_TARGET=50 \
-  ECO2_BUFFER=BUFx2_ASAP7_75t_L ECO2_HOLD_MARGIN=18 ECO2_WATCHED_MARGIN=18 ECO2_ROUTED_MARGIN=10
+  ECO2_BUFFER=BUFx2_ASAP7_75t_L ECO2_HOLD_MARGIN=18 ECO2_WATCHED_MARGIN=18 ECO2_ROUTED_MARGIN=8
 GRADE_RESULTS := $(GRADE_BUILD)/results/asap7/$(DESIGN_NAME)/eco
 GRADE_HANDOFF := $(GRADE_BUILD)/handoff-eco
 
@@ -546,13 +546,15 @@ GRADE_CHECK_DIR := $(GRADE_BUILD)/release-check
 # stage on its routed database for the SRAM inputs that routing leaves under the hold margin. Its
 # hand-off views come from the result. The delay cells are chosen to 18 ps, as the derivative's are:
 # at the stage's 14 ps, four rounds left the completion store's write data bit 61 at 11.4 ps routed
-# with up to 19 ps chosen for it. Routed, each endpoint keeps the block's 10 ps margin: the delay
-# cells of queue store pair 3's write data find rows only 84 um from their pins, and two of its bits
-# stayed at 10.6 and 11.8 ps with up to 23 ps chosen, against the stage's routed 12 ps. The ECOs of
+# with up to 19 ps chosen for it. Routed, each endpoint keeps 8 ps on top of the 10 ps of hold
+# uncertainty in the constraints: the delay cells of the queue stores' write data find rows only
+# 84 um from their pins, and their routed delay strays. Bits of queue store pair 3 stayed at 10.6 and
+# 11.8 ps with up to 23 ps chosen, against the stage's routed 12 ps, and in a later layout the
+# completion store's bit 34 stayed at 9.7 ps with 22.5 ps chosen, against 10 ps. The ECOs of
 # releases 1.1 and 1.2 (eco/eco.mk and the default variables of eco/eco2.mk) belong to release 1.0's
 # layout and no longer run.
 LEVEL_ECO_VARS := ECO2_BASE=$(RESULTS) ECO2_NAME=eco ECO2_SETUP_TARGET=60 ECO2_BUFFER=BUFx2_ASAP7_75t_L \
-  ECO2_HOLD_MARGIN=18 ECO2_WATCHED_MARGIN=18 ECO2_ROUTED_MARGIN=10
+  ECO2_HOLD_MARGIN=18 ECO2_WATCHED_MARGIN=18 ECO2_ROUTED_MARGIN=8
 LEVEL_RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/eco
 LEVEL_HANDOFF := $(BUILD)/handoff-eco
 

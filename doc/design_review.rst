@@ -491,8 +491,12 @@ section Model checking.
        its synchronizers through a core reset, so an access that it has
        performed is never performed again. A register reset starts a
        restart handshake, and the front end takes no request until it has
-       ended. The rules hold at any ratio of the two clocks (Mizzen-PRQ
-       specification, section Clocking and resets).
+       ended. An access whose ``reg_req`` falls before its acknowledge is
+       dropped, since a master reset with ``reg_rst_n`` does that two
+       cycles before the synchronized reset arrives (found by the frozen
+       bench's reg_reset run at 1,100 MHz). The rules hold at any ratio of
+       the two clocks (Mizzen-PRQ specification, section Clocking and
+       resets).
      - core_reset_sweep and reg_reset_sweep, with ``rst_n`` low for two to
        four ``clk`` cycles and ``reg_rst_n`` low for two to four ``reg_clk``
        cycles at every point of a register access, then a read of ``ID`` and

@@ -806,14 +806,18 @@ Resets
      - Resets the register front end and restarts the core side of the
        crossing. ``reg_ack`` is low during the reset. An access that the
        reset cuts is performed at most once, only if the core side had
-       already started it, and is never acknowledged.
+       already started it, and is never acknowledged. An access whose
+       ``reg_req`` falls before ``reg_ack`` rises, as when the master is
+       reset with ``reg_rst_n``, is dropped the same way, and the next
+       access waits until the core side has finished it.
 
 The first request after ``rst_n`` ends is accepted in the first cycle in
 which its port is ready. After ``reg_rst_n`` ends, the front end takes the
 first request once its restart handshake with the core side has ended, a
 few cycles of each clock after the release. The register crossing relies
 on no ratio between ``clk`` and ``reg_clk``, so these rules hold at any
-frequencies of the two clocks.
+frequencies of the two clocks. The testbench checks them with ``clk`` at
+1.111 ns and at 3.0 ns against ``reg_clk`` at 4.0 ns.
 
 Where requests meet
 -------------------

@@ -407,8 +407,12 @@ A register reset starts a restart handshake. The front end raises a restart
 level, and the core side, through a synchronizer, clears its done toggle,
 drops any access in progress and answers with an acknowledge level. The
 front end takes no request until it has seen that acknowledge rise and fall
-again. None of these rules depends on the ratio of the two clock
-frequencies.
+again. The synchronized register reset reaches the front end two cycles
+after ``reg_rst_n`` falls, and a master that is reset with it can lower
+``reg_req`` and raise it for its next access in that time. The front end
+therefore drops an access whose ``reg_req`` falls before its acknowledge,
+and acknowledges only while ``reg_req`` is high. None of these rules
+depends on the ratio of the two clock frequencies.
 
 The ``clk`` tree drives 18,869 flops and 19 SRAM clock pins (the two
 register files have separate read and write clocks). Each SRAM clock pin
