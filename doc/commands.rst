@@ -2,17 +2,47 @@ Mizzen-PRQ build commands
 =========================
 
 Every view of the block is built by ``make`` from a clean checkout and the
-installed tools. Each level builds in a folder of its own under ``build/``:
-release 1.0 and its two ECOs in ``build/flow``, the 1,100 MHz grade in
-``build/flow1100``, and the derivative with 32 walk entries and its tap ECO
-in ``build/w32``. ``build/`` holds every result and is never committed. Make
-it a link to a cache folder if you want results kept outside the checkout.
+installed tools. Every level is built from a fixed copy of the RTL and a
+copy of the bench. Each level builds in a folder of its own under
+``build/``: the 900 MHz level (release 1.3) in ``build/flow``, the
+1,100 MHz grade (release 2.1) in ``build/flow1100``, and the derivative with
+32 walk entries (release 3.2) in ``build/w32``. ``build/`` holds every
+result and is never committed. Make it a link to a cache folder if you want
+results kept outside the checkout.
 
-``THREADS`` sets the thread count of release 1.0 and its ECOs (eight unless
-you give another). The grade and the derivative run at six threads, the
-counts at which their manifests were made. A target whose name ends in
+``THREADS`` sets the thread count of the 900 MHz level (eight unless you
+give another). The grade and the derivative run at six threads. These are
+the counts at which the manifests were made. A target whose name ends in
 ``-fails`` gives its check bad inputs, and passes only when the check
 rejects every one of them.
+
+RTL and bench copies
+--------------------
+
+``rtl/`` and ``tb/`` stay as the lock holds them. Synthesis, equivalence,
+the four-state run, the bench, coverage and mutants of every level read the
+copies below, which carry the fixes of the register crossing and the RX
+ingress and their tests. The derivative makes its own copies from them (see
+Derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - command
+     - does
+   * - ``make fixed-rtl``
+     - copies ``rtl/`` into ``build/fixed/source/rtl`` and applies
+       ``fixes/rtl_fixes.patch``, refused if the patch does not apply
+       exactly, leaves ``prq_ingress.v`` or ``prq_reg_bridge.v`` as it was,
+       or changes any other file; ``make fixed-rtl-fails`` shows it refusing
+       a stale patch and one that changes another unit
+   * - ``make fixed-bench``
+     - copies ``tb/`` into ``build/fixed/bench/tb`` and applies
+       ``fixes/bench_fixes.patch``, refused if the patch does not apply
+       exactly, removes or changes a line of the bench, or adds nothing;
+       ``make fixed-bench-fails`` shows it refusing a stale patch and one
+       that removes a line
 
 Function
 --------
@@ -30,10 +60,12 @@ Sign-off and own checks, and CI below).
      - the Murphi models of the message protocol and the slot pipeline,
        outside CI; it needs the ``rumur`` package
    * - ``make sweep``
-     - the bench's stalls, random and pages runs over many seeds at 16, 20
-       and 24 walk entries, one line per run and a table in
-       ``build/sweep/sweep.txt``; ``SWEEP_SIZES``, ``SWEEP_SEEDS`` (such as
-       ``stalls:1-8``) and ``SWEEP_JOBS`` make it shorter, and
+     - after ``make fixed-bench``, the bench copy's stalls, random and pages
+       runs over many seeds at 16, 20 and 24 walk entries, one line per run
+       and a table in ``build/sweep/sweep.txt``. It reads the RTL in
+       ``SWEEP_RTL``, which is ``rtl/`` unless you give the fixed copy
+       (``build/fixed/source/rtl``). ``SWEEP_SIZES``, ``SWEEP_SEEDS`` (such
+       as ``stalls:1-8``) and ``SWEEP_JOBS`` make it shorter, and
        ``make sweep-fails`` shows it failing on the late walk response of
        the faults
    * - ``make fourstate``
@@ -43,7 +75,7 @@ Sign-off and own checks, and CI below).
 Synthesis and layout
 --------------------
 
-These targets build release 1.0, the layout from which both ECOs start.
+These targets build the 900 MHz level, release 1.3, level ``mizzen_prq``.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +85,8 @@ These targets build release 1.0, the layout from which both ECOs start.
      - does
    * - ``make macro-views``
      - the SRAMs' timing views with their internal clock latency, derived
-       from the kit's into ``build/flow/macro_views``; every level from
-       release 1.2 on is timed with them, and ``make macro-views-fails``
+       from the kit's into ``build/flow/macro_views``, which the synthesis,
+       layout and sign-off of every level read; ``make macro-views-fails``
        shows the generator refusing bad views
    * - ``make synth``
      - synthesis with a table of cells, flops and area per unit
@@ -72,19 +104,30 @@ These targets build release 1.0, the layout from which both ECOs start.
      - floorplan, scan, power grid and global placement, with the flow and
        floorplan checks
    * - ``make equiv``
-     - proves the netlist of the global placement equal to the RTL; a proof
-       without an answer fails
-   * - ``make gds``
-     - the flow to the merged GDS: clock tree, routing, fill and the final
-       reports
-   * - ``make handoff``
-     - the hand-off views: GDS, abstract LEF, Liberty at SS and FF (a
-       session each), netlist, SPEF, SDC by mode, pin order and the clock
-       report, in ``build/flow/handoff``, followed by their checks
-   * - ``make handoff-views``
-     - after ``make handoff``: copies the committed views into
-       ``handoff/release-1.0`` and lists the GDS, SPEF and netlist in its
+     - proves the netlist of the global placement equal to the fixed RTL; a
+       proof without an answer fails
+   * - ``make final``
+     - the flow to the routed layout before the ECO stage: clock tree,
+       routing, fill, extraction and the final reports; ``make gds`` adds
+       its merged GDS
+   * - ``make layout``
+     - ``make final``, then the ECO stage on the routed database, which puts
+       delay cells before the SRAM inputs that routing leaves under the hold
+       margin, and the GDS, in ``build/flow/results/asap7/mizzen_prq/eco``
+   * - ``make layout-handoff-build``
+     - the hand-off views of that layout: GDS, abstract LEF, Liberty at SS
+       and FF (a session each), netlist, SPEF, SDC by mode, pin order and
+       the clock report, in ``build/flow/handoff-eco``, followed by their
+       checks
+   * - ``make layout-handoff-views``
+     - after ``make layout-handoff-build``: copies the committed views into
+       ``handoff/release-1.3`` and lists the GDS, SPEF and netlist in its
        ``MANIFEST``
+   * - ``make handoff``
+     - the same views of the layout before the ECO stage, in
+       ``build/flow/handoff``. Note that ``make handoff-views`` run alone
+       copies these into ``handoff/release-1.3``, so use
+       ``make layout-handoff-views`` for the release.
    * - ``make handoff-checks``
      - ``make lef-check`` (the abstract against the outline, ports, pin
        order and pin layers) and ``make liberty-budget`` (each interface's
@@ -93,12 +136,11 @@ These targets build release 1.0, the layout from which both ECOs start.
      - with ``make liberty-budget-fails``: bad abstracts and models that
        those checks must reject
 
-Releases and ECO levels
------------------------
+1,100 MHz grade
+---------------
 
-Release 1.1 is an ECO on release 1.0's layout, and release 1.2 an ECO on
-release 1.1's. Release 2.0, the 1,100 MHz grade, is a layout of its own.
-Each rebuilt release must hash as its manifest lists it.
+The grade (release 2.1, level ``mizzen_prq_1100``) is a layout of the same
+fixed RTL with ``clk`` at 909 ps.
 
 .. list-table::
    :header-rows: 1
@@ -106,39 +148,26 @@ Each rebuilt release must hash as its manifest lists it.
 
    * - command
      - does
-   * - ``make eco1``
-     - the release 1.1 ECO on the release 1.0 layout, to GDS, in
-       ``build/flow/results/asap7/mizzen_prq/eco1``; ``make eco1-handoff``
-       and ``make eco1-handoff-views`` make and copy its views,
-       ``make eco1-frozen`` its frozen table, and ``make eco1-signoff``
-       signs it off
-   * - ``make eco2``
-     - the release 1.2 ECO on the release 1.1 layout, to GDS, in
-       ``build/flow/results/asap7/mizzen_prq/eco2``; ``make eco2-handoff``,
-       ``make eco2-handoff-views``, ``make eco2-frozen`` and
-       ``make eco2-signoff`` as for release 1.1
    * - ``make grade-TARGET``
-     - any target of the main makefile for the 1,100 MHz grade, in
-       ``build/flow1100`` at six threads; ``make grade-layout`` builds its
-       layout with the ECO stage, ``make grade-handoff-build`` and
-       ``make grade-handoff-views`` its views, ``make grade-signoff`` signs
-       it off, ``make grade-picture`` draws ``doc/layout_1100.png``
-   * - ``make release-1.0-check``
-     - the hashes of the rebuilt release 1.0 GDS, SPEF and netlist against
-       ``handoff/release-1.0/MANIFEST``; ``make release-1.0-check-fails``
-       and ``make eco1-abstract-fails`` show those checks failing
-   * - ``make release-1.1-check``
-     - the hashes of the rebuilt release 1.1 against
-       ``handoff/release-1.1/MANIFEST``, and ``make release-1.2-check`` and
-       ``make release-2.0-check`` those of releases 1.2 and 2.0 against
-       theirs; each ``-fails`` target shows its check failing
+     - any target of the main makefile for the grade, in ``build/flow1100``
+       at six threads
+   * - ``make grade-layout``
+     - synthesis and layout to the final stage, then the ECO stage, as
+       ``make layout`` does for the 900 MHz level
+   * - ``make grade-handoff-build``
+     - the views of that layout in ``build/flow1100/handoff-eco``, with their
+       checks; ``make grade-handoff-views`` copies them into
+       ``handoff/release-2.1``
+   * - ``make grade-signoff``
+     - sign-off of the grade (see Sign-off and own checks)
 
 Derivative
 ----------
 
-The derivative with 32 walk entries (release 3.0, level ``mizzen_prq_w32``)
-is laid out from a copy of the RTL with ``WALK_ENTRIES`` at 32, which
-``make w32-rtl`` makes from ``rtl/`` with one patch.
+The derivative with 32 walk entries (release 3.2, level ``mizzen_prq_w32``)
+is laid out from a copy of the fixed RTL with ``WALK_ENTRIES`` at 32, and
+its bench, coverage and mutants read a copy of the fixed bench with more
+tests.
 
 .. list-table::
    :header-rows: 1
@@ -149,72 +178,62 @@ is laid out from a copy of the RTL with ``WALK_ENTRIES`` at 32, which
    * - ``make w32-TARGET``
      - any target of the main makefile for the derivative, in
        ``build/w32`` at six threads, from the RTL copy of ``make w32-rtl``
-       (``make w32-rtl-fails`` shows it refusing bad patches)
+   * - ``make w32-rtl``
+     - copies the fixed RTL into ``build/w32/source/rtl`` and applies
+       ``w32/walk_entries_32.patch``, refused if the patch does not apply,
+       sets another size or changes any other line;
+       ``make w32-rtl-fails`` shows the three refusals
+   * - ``make w32-bench``
+     - copies the fixed bench into ``build/w32/bench/tb`` and applies
+       ``w32/bench_survivors.patch``, refused if the patch does not apply
+       exactly or removes or changes a line of the bench;
+       ``make w32-bench-fails`` shows both refusals
    * - ``make w32-layout``
-     - synthesis and layout to the final stage, then release 1.2's
-       delay-cell stage on the routed database; ``make w32-handoff-build``,
-       ``make w32-handoff-views`` and ``make w32-signoff`` as for the grade
+     - synthesis and layout to the final stage, then the ECO stage, as
+       ``make layout`` does for the 900 MHz level
+   * - ``make w32-handoff-build``
+     - the views of that layout in ``build/w32/handoff-eco``, with their
+       checks; ``make w32-handoff-views`` copies them into
+       ``handoff/release-3.2``
+   * - ``make w32-signoff``
+     - sign-off of the derivative (see Sign-off and own checks)
    * - ``make w32-pin-offsets``
-     - each interface's first and last pin in release 3.0's abstract
-       against release 1.0's; ``make w32-pin-offsets-fails`` shows it
+     - each interface's first and last pin in release 3.2's abstract
+       against release 1.3's; ``make w32-pin-offsets-fails`` shows it
        refusing an abstract without pins
-   * - ``make release-3.0-check``
-     - the hashes of the rebuilt release 3.0 against
-       ``handoff/release-3.0/MANIFEST``; ``make release-3.0-check-fails``
-       shows it failing
 
-Tap ECO (release 3.1)
-~~~~~~~~~~~~~~~~~~~~~
+Releases
+--------
 
-Release 3.1 is an ECO on release 3.0's routed database, level
-``mizzen_prq_w32_eco``. It brings each SRAM clock tap of the derivative back
-within 8 ps of the tap table and reads a copy of the bench with better
-tests. Its RTL is the derivative's copy, unchanged.
+Each release is one level's layout after its ECO stage, and its views are
+in a folder of its own under ``handoff/`` (see Hand-off views). A rebuilt
+release must hash as its manifest lists it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 12 20 40 28
 
-   * - command
-     - does
-   * - ``make w32-bench``
-     - the level's bench: a copy of ``tb/`` with the patch
-       ``w32/bench_survivors.patch`` applied, refused if the patch does not
-       apply or removes or changes a line of the bench;
-       ``make w32-bench-fails`` shows both refusals
-   * - ``make w32-taps``
-     - the tap ECO on release 3.0's routed database, in rounds: time the
-       SRAM clock taps and the SRAM path groups, size, add or remove
-       buffers on each tap's own branch, route the changed nets and
-       extract. The rounds stop as soon as the layout meets every target,
-       and fail with the missed targets after four rounds or after a round
-       that changes nothing. Then the delay-cell stage for the SRAM inputs
-       whose hold fell, and the GDS. ``make w32-taps-rounds`` and ``make
-       w32-taps-hold`` run the two parts alone.
-   * - ``make w32-taps-measure``
-     - the tap table of a routed layout: arrival, lead and error of each
-       SRAM clock pin at SS and FF, and the worst setup and hold of its
-       read data and its inputs
-   * - ``make w32-taps-frozen``
-     - writes the level's frozen table from the ECO's list of changes
-   * - ``make w32-taps-handoff-build``
-     - release 3.1's hand-off views; ``make w32-taps-handoff-views`` copies
-       them into ``handoff/release-3.1``
-   * - ``make w32-taps-signoff``
-     - sign-off of the level, then its own checks and the manifest check
-   * - ``make w32-taps-own-checks``
-     - the four-state run, scan shift, the cells check and the clock check
-       with the level's limits (every tap within 8 ps of its table, skew at
-       most 70 ps at SS)
-   * - ``make w32-taps-picture``
-     - draws ``doc/layout_w32_eco.png`` from the level's routed layout
-   * - ``make w32-taps-clock-fails``
-     - shows the clock check failing on a layout with a tap outside its
-       window
-   * - ``make release-3.1-check``
-     - the hashes of the rebuilt release 3.1 against
-       ``handoff/release-3.1/MANIFEST``; ``make release-3.1-check-fails``
-       shows it failing
+   * - release
+     - level
+     - layout and views
+     - check
+   * - 1.3
+     - ``mizzen_prq``
+     - ``make layout``, ``make layout-handoff-build``
+     - ``make release-1.3-check``
+   * - 2.1
+     - ``mizzen_prq_1100``
+     - ``make grade-layout``, ``make grade-handoff-build``
+     - ``make release-2.1-check``
+   * - 3.2
+     - ``mizzen_prq_w32``
+     - ``make w32-layout``, ``make w32-handoff-build``
+     - ``make release-3.2-check``
+
+Each check hashes the rebuilt GDS (with its dates set to zero), SPEF and
+netlist and compares them with the release's ``MANIFEST``. Its ``-fails``
+target (``make release-1.3-check-fails`` and likewise) changes one digit of
+the SPEF's hash and shows the check failing.
 
 Sign-off and own checks
 -----------------------
@@ -230,29 +249,37 @@ not measure.
    * - command
      - does
    * - ``make signoff``
-     - all six levels. First the layouts: those of releases 1.0, 1.1 and
-       1.2 (eight threads) beside the grade's, then the derivative's and
-       then the tap ECO's (six threads each). Then, with no route left
-       running, each level's full sign-off run, own checks and manifest
-       check, the chain's levels one after another beside the grade's, the
-       derivative's and the tap ECO's. At most two sign-offs run at once,
-       and the derivative's two levels never side by side. Logs are in
+     - the three levels of releases 1.3, 2.1 and 3.2. First
+       ``make signoff-layouts`` builds the layouts and views on two sides:
+       the 900 MHz level's and then the grade's, beside the derivative's.
+       Then, with no route left running, ``make signoff-first`` and
+       ``make signoff-other`` run side by side, so at most two sign-offs run
+       at once. Logs are in ``build/layouts-*.log`` and
        ``build/signoff-*.log``. ``SIGNOFF_ARGS=--release`` makes a release
        run, and ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``.
+   * - ``make signoff-first``
+     - ``make signoff-level`` and then ``make grade-signoff``, which runs
+       even if the first fails; ``make signoff-other`` runs
+       ``make w32-signoff``
+   * - ``make signoff-level``
+     - the 900 MHz level's full sign-off run on its layout after the ECO
+       stage, then ``make own-checks`` and ``make release-1.3-check``;
+       ``make grade-signoff`` and ``make w32-signoff`` do the same for the
+       grade and the derivative, with their own checks and release checks
    * - ``make fourstate``
      - with ``make scan-shift``, ``make cells-check`` and
        ``make clock-check``: the project's own checks of what sign-off does
        not measure; each has a ``-fails`` target
    * - ``make own-checks``
-     - those four on release 1.0's layout; ``make eco1-own-checks``,
-       ``make eco2-own-checks``, ``make grade-own-checks`` and
-       ``make w32-own-checks`` on the other levels
+     - those four on the 900 MHz level's layout after its ECO stage;
+       ``make grade-own-checks`` and ``make w32-own-checks`` on the other
+       levels
 
 CI
 --
 
 ``.ci/run`` is the test command. It derives the SRAM views, runs the CI
-steps in two lanes side by side (the releases and the grade at eight
+steps in two lanes side by side (the 900 MHz level and the grade at eight
 threads, the derivative at six) and reports how many passed.
 
 .. list-table::
@@ -262,18 +289,16 @@ threads, the derivative at six) and reports how many passed.
    * - command
      - does
    * - ``make ci``
-     - bench, mutants and design checks, synthesis to global placement with
-       its checks, equivalence and the early sign-off, for release 1.0 and
-       the grade, one target a step (``ci-function``,
-       ``ci-function-eco1``, ``ci-function-eco2``, ``ci-flow``,
-       ``ci-equiv``, ``ci-early`` and the ``ci-grade-`` steps)
+     - lock and design items, bench, coverage and mutants on the fixed
+       copies, synthesis to global placement with its checks, equivalence
+       and the early sign-off of the 900 MHz level, and the same for the
+       grade without bench, coverage and mutants, one target a step
+       (``ci-function``, ``ci-flow``, ``ci-equiv``, ``ci-early`` and the
+       ``ci-grade-`` steps)
    * - ``make ci-w32``
-     - the same for the derivative on its RTL copy (``ci-w32-function``,
+     - the same for the derivative on its RTL and bench copies, bench,
+       coverage and mutants included (``ci-w32-function``,
        ``ci-w32-flow``, ``ci-w32-equiv``, ``ci-w32-early``)
-   * - ``make ci-w32-taps``
-     - the tap ECO level's steps: lock and design items, bench, coverage
-       and mutants on the RTL copy and the bench copy, and the early
-       sign-off
 
 Pictures and records
 --------------------
@@ -288,10 +313,10 @@ read sign-off's output folder of a signed-off level.
    * - command
      - does
    * - ``make picture``
-     - ``doc/layout.png``, the routed layout with its units and macros
-       named, and ``doc/placement.png``, the placement by unit;
-       ``make grade-picture`` and ``make w32-picture`` draw
-       ``doc/layout_1100.png`` and ``doc/layout_w32.png``
+     - ``doc/layout.png``, the 900 MHz level's layout after its ECO stage
+       with its units and macros named, and ``doc/placement.png``, its
+       placement by unit; ``make grade-picture`` and ``make w32-picture``
+       draw ``doc/layout_1100.png`` and ``doc/layout_w32.png``
    * - ``make paths``
      - the worst path of each path group in both modes, setup at SS and
        hold at FF and SS, on a signed-off layout (``PATHS_SIGNOFF``), in
@@ -314,3 +339,46 @@ read sign-off's output folder of a signed-off level.
    * - ``make hold-classes``
      - the hold buffers sorted by path class, with their hold slack in each
        mode at SS and FF; ``make hold-classes-fails`` shows it failing
+
+Releases 1.0 to 3.1 at commit 286b517
+-------------------------------------
+
+Releases 1.0 to 3.1 were laid out from ``rtl/`` as the lock holds it, and
+the targets below rebuild them only at commit 286b517, where
+``make signoff`` signs off all six of their levels. At later commits
+``eco/eco.mk`` and ``eco/eco2.mk`` still define the targets of releases 1.0
+to 1.2, because every level's ECO stage runs ``eco2`` with its own
+settings, but there they start from the fixed RTL's layout and rebuild none
+of those releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - command at 286b517
+     - does
+   * - ``make handoff-views``
+     - after ``make handoff``, release 1.0's views into
+       ``handoff/release-1.0``
+   * - ``make eco1``
+     - release 1.1's ECO on release 1.0's layout, with ``eco1-handoff``,
+       ``eco1-handoff-views``, ``eco1-frozen``, ``eco1-signoff``,
+       ``eco1-own-checks`` and ``eco1-abstract-fails``
+   * - ``make eco2``
+     - release 1.2's ECO on release 1.1's layout (its default settings),
+       with ``eco2-handoff``, ``eco2-handoff-views``, ``eco2-frozen``,
+       ``eco2-signoff`` and ``eco2-own-checks``
+   * - ``make w32-taps``
+     - release 3.1's tap ECO on release 3.0's routed database
+       (``w32/taps.mk``), with the ``w32-taps-`` targets ``rounds``,
+       ``hold``, ``measure``, ``frozen``, ``handoff-build``,
+       ``handoff-views``, ``signoff``, ``own-checks``, ``picture`` and
+       ``clock-fails``
+   * - ``make release-1.0-check``
+     - with ``release-1.1-check``, ``release-1.2-check``,
+       ``release-2.0-check``, ``release-3.0-check`` and
+       ``release-3.1-check`` and their ``-fails`` targets: the hashes of
+       those releases against their manifests
+   * - ``make ci-function-eco1``
+     - with ``ci-function-eco2`` and ``ci-w32-taps``: the CI steps of those
+       levels

@@ -15,9 +15,9 @@ Runs behind the figures
 The releases to integrate are 1.3 at 900 MHz, 2.1 at 1,100 MHz and 3.2, the
 derivative with 32 walk entries. Each is a new layout of the RTL with the
 fixes of the register crossing and the RX ingress, and all three come from
-run 59. Section Releases 1.3, 2.1 and 3.2: the fixed RTL gives their
-figures, each with its source, run 59 or a committed view. They are not yet
-signed off. Their sign-off runs (60 to 62) are under way, and each figure
+run 63. Section Releases 1.3, 2.1 and 3.2: the fixed RTL gives their
+figures, each with its source, run 63 or a committed view. They are not yet
+signed off. Their sign-off runs (64 to 66) are under way, and each figure
 that only sign-off gives stands as a marked placeholder until they end.
 
 The sections from Placement to Scan give the rules that hold for every
@@ -32,14 +32,16 @@ The sections of releases 1.1 to 3.1 name their own runs (37, 41, 50, 54 and
    * - run
      - what it is
      - state
-   * - run 59
-     - Run 59 in Layout runs: the three layouts of commit c3bf428, built
-       from the fixed RTL. ``make layout`` gives level ``mizzen_prq``
-       (release 1.3), ``make grade-layout`` level ``mizzen_prq_1100``
-       (release 2.1) and ``make w32-layout`` level ``mizzen_prq_w32``
-       (release 3.2), each with its ECO stage, and the views come from
-       each level's hand-off build.
-     - not yet signed off: [[SIGNOFF: verdict of runs 60 to 62, one per
+   * - run 63
+     - Run 63 in Layout runs: the three layouts of the fixed RTL of commit
+       73173f4. ``make layout`` gives level ``mizzen_prq`` (release 1.3),
+       ``make grade-layout`` level ``mizzen_prq_1100`` (release 2.1) and
+       ``make w32-layout`` level ``mizzen_prq_w32`` (release 3.2), each with
+       its ECO stage, and the views come from each level's hand-off build.
+       They replace the views of run 59, which were laid out before the
+       register front end was fixed to drop an access whose ``reg_req``
+       falls before its acknowledge.
+     - not yet signed off: [[SIGNOFF: verdict of runs 64 to 66, one per
        level, with the checks passed]]
    * - run 32
      - Run 32 in Layout runs: the layout of commit 5cd80c6 (clock gates in
@@ -77,10 +79,10 @@ outside section Release 1.1.
 Placement
 ---------
 
-The outline of release 1.3 is 285.12 x 142.56 um, and release 2.1 has the
-same abstract (section Releases 1.3, 2.1 and 3.2: the fixed RTL, which also
-gives release 3.2's). Place every copy unrotated (R0), with its south edge
-against the IOMMU core. All 1,382 signal pins sit on that edge, and their
+The outline of release 1.3 is 285.12 x 142.56 um, and release 2.1's is
+284.58 x 142.29 um (section Releases 1.3, 2.1 and 3.2: the fixed RTL, which
+also gives release 3.2's). Place every copy unrotated (R0), with its south
+edge against the IOMMU core. All 1,382 signal pins sit on that edge, and their
 order from west to east follows the IOMMU core's bit order (section Pins).
 A mirrored copy would reverse that order along the edge.
 
@@ -890,7 +892,7 @@ Hand-off views
 
 The ``handoff/`` folder of the repository holds the views of each release
 in a folder of its own, from ``release-1.0`` for run 32 to ``release-3.2``
-for run 59. The files and their use are the same in every folder, and each
+for run 63. The files and their use are the same in every folder, and each
 ``MANIFEST`` names the commit whose layout the views come from. The rest of
 this section speaks of release 1.0, whose views are those of run 32.
 ``MANIFEST`` names commit 2de50ed, from which that layout was built. Commit 5cd80c6,
@@ -937,8 +939,9 @@ release 3.2 is the derivative with 32 walk entries for root ports whose
 devices keep many translations in flight. They replace releases 1.2, 2.0
 and 3.0, which carry the two defects that the fixed RTL removes, and none of
 those three is to be integrated once the new ones are signed off. Each is a
-new layout (run 59, commit c3bf428) with views of its own, so take all of a
-release's views together and mix none of them with another release's.
+new layout (run 63, RTL of commit 73173f4) with views of its own, so take
+all of a release's views together and mix none of them with another
+release's.
 Functions, ports, formats, registers, clock and mode names and scan are as
 in the sections above. Release 3.2 keeps release 3.0's walker limits, walk
 IDs 0 to 31 and 32 walks outstanding per root port (section Release 3.0:
@@ -968,7 +971,8 @@ rows 11 and 36, gives the failing cases.
        on ``clk`` being fast enough against ``reg_clk``
      - the front end restarts after a handshake with the core side, at any
        ratio of the two clocks, and an access that the reset cuts is never
-       acknowledged
+       acknowledged, nor one whose ``reg_req`` falls before its
+       acknowledge
      - Mizzen-PRQ interface, section Resets
    * - invalidation completions on RX
      - share a two-beat buffer with the requests, so with one offered every
@@ -979,27 +983,29 @@ rows 11 and 36, gives the failing cases.
 
 The physical views change too:
 
-* Releases 1.3 and 2.1 have a new outline and new pin positions, and
-  release 3.2 has release 3.0's (section Placement and pins below).
+* Releases 1.3 and 2.1 each have an outline and pin positions of their
+  own, and release 3.2 has release 3.0's (section Placement and pins
+  below).
 * The insertion delay, the mean clock arrival from which the port budgets
   count and the port arcs are each release's own, so balance the top again
   for each (sections Clocks and Port budgets below).
 * ``reg_clk`` drives 88 flops, 2 of them spare, against 81 in release 1.0
   (clock reports), so scan chain 15 holds 88 flops. The ``clk`` chains hold
   1,274 or 1,275 flops in releases 1.3 and 2.1 and 1,585 or 1,586 in
-  release 3.2 (scan stitch of run 59).
+  release 3.2 (scan stitch of run 63).
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
 
 The outlines of releases 1.3 and 2.1 are derived again as the smallest 2:1
 die at 52% starting utilization of the level's synthesized cells, its spare
-cells and the 17 macros. Both come out 1.08 um wider and 0.54 um taller
-than release 1.0's. The derivative's synthesis sits in release 3.0's die at
-52.1%, within the 52.5% that its outline check allows, and release 3.2's
-abstract equals release 3.0's, pins and all.
+cells and the 17 macros. Release 1.3's comes out 1.08 um wider and 0.54 um
+taller than release 1.0's, and release 2.1's, from a smaller synthesis,
+0.54 um wider and 0.27 um taller. The derivative's synthesis sits in
+release 3.0's die at 52.1%, within the 52.5% that its outline check allows,
+and release 3.2's abstract equals release 3.0's, pins and all.
 
-.. list-table:: Outline figures, from each release's abstract and the outline files of run 59's synthesis
+.. list-table:: Outline figures, from each release's abstract and the outline files of run 63's synthesis
    :header-rows: 1
 
    * - release
@@ -1011,19 +1017,19 @@ abstract equals release 3.0's, pins and all.
    * - 1.3
      - 285.12 x 142.56
      - 40,647
-     - 63,271
+     - 63,235
      - 51.9%
      - ``handoff/release-1.3/mizzen_prq.lef``, ``flow/outline.mk``
    * - 2.1
-     - 285.12 x 142.56
-     - 40,647
-     - 63,405
-     - 52.0%
+     - 284.58 x 142.29
+     - 40,493
+     - 61,348
+     - 51.8%
      - ``handoff/release-2.1/mizzen_prq.lef``, ``flow/outline_1100.mk``
    * - 3.2
      - 299.16 x 149.58
      - 44,748
-     - 74,398
+     - 74,499
      - 52.1%
      - ``handoff/release-3.2/mizzen_prq.lef``, ``flow/outline_w32.mk``
 
@@ -1031,16 +1037,17 @@ The pins keep release 1.0's order, edge and layers and are spread by the
 rule of section Pins over the longer edge, so each interface moves east by
 the offsets below. ``python3 flow/pin_offsets.py --order
 flow/pin_order.txt`` gave them from release 1.0's abstract and each new
-one. Releases 1.3 and 2.1 have equal abstracts. Take each pin's exact
-position from the release's own LEF.
+one. Take each pin's exact position from the release's own LEF.
 
 .. list-table:: Pin offset figures against release 1.0, in um, from the committed abstracts
    :header-rows: 1
 
    * - interface, west to east
      - pins
-     - 1.3 and 2.1, first pin
-     - 1.3 and 2.1, last pin
+     - 1.3, first pin
+     - 1.3, last pin
+     - 2.1, first pin
+     - 2.1, last pin
      - 3.2, first pin
      - 3.2, last pin
    * - memory write
@@ -1048,65 +1055,84 @@ position from the release's own LEF.
      - 0.000
      - +0.252
      - 0.000
+     - +0.144
+     - 0.000
      - +3.816
    * - register
      - 77
      - +0.288
      - +0.336
+     - +0.144
+     - +0.144
      - +3.840
      - +4.656
    * - scan
      - 33
      - +0.324
      - +0.360
+     - +0.180
+     - +0.180
      - +4.680
      - +5.004
    * - command
      - 139
      - +0.384
      - +0.480
+     - +0.192
+     - +0.240
      - +5.040
      - +6.528
    * - clocks and resets
      - 4
      - +0.468
      - +0.432
+     - +0.252
+     - +0.240
      - +6.552
      - +6.576
    * - RX
      - 262
      - +0.468
      - +0.672
+     - +0.216
+     - +0.336
      - +6.588
      - +9.456
    * - walker request
      - 130
      - +0.684
      - +0.768
+     - +0.360
+     - +0.384
      - +9.468
      - +10.848
    * - walker response
      - 130
      - +0.792
      - +0.912
+     - +0.396
+     - +0.432
      - +10.872
      - +12.288
    * - TX
      - 258
      - +0.864
      - +1.104
+     - +0.432
+     - +0.576
      - +12.312
      - +15.120
 
 Every outline leaves one copy in each 300 um of the die's 50 um bump grid,
 and the M9 straps keep the pitch and offsets of section Power grid. In
-releases 1.3 and 2.1 the straps run from y = 2.151 to 140.409 um, the core
-ends at x = 282.96 um, and a ``VSS`` strap is centred at x = 282.235 um
-(abstract), so the grid's sixth ``VSS`` column at x = 282.16 um lands on it
-and feeds the block, as in release 3.2. Sign-off's bump list of these two
-levels keeps the five ``VSS`` columns of section Power grid, so their drop
-figures leave that column out. Power and drop rest on the abstract SRAM
-models and are estimates.
+release 1.3 the straps run from y = 2.151 to 140.409 um and the core ends
+at x = 282.96 um, and in release 2.1 they run to y = 140.139 um and the
+core ends at x = 282.42 um. In both a ``VSS`` strap is centred at
+x = 282.235 um (abstract), so the grid's sixth ``VSS`` column at
+x = 282.16 um lands on it and feeds the block, as in release 3.2.
+Sign-off's bump list of these two levels keeps the five ``VSS`` columns of
+section Power grid, so their drop figures leave that column out. Power and
+drop rest on the abstract SRAM models and are estimates.
 
 .. list-table:: Power figures, from sign-off's power and static drop checks
    :header-rows: 1
@@ -1138,9 +1164,12 @@ the request records by 70 ps, the completion and queue stores by 65 ps, the
 fenced-response store by 60 ps, the waiter links by 55 ps and the
 open-group table by 50 ps. Release 3.2 keeps release 3.0's table (request
 records 70 ps, queue store 80 ps, open-group table 45 ps, the others
-55 ps). Its request record taps lead by 47.0 and 48.1 ps, inside the 25 ps
-that the clock check allows, and its skew at SS stays at 62.5 ps, so no tap
-ECO follows it as release 3.1 followed release 3.0.
+55 ps). In release 2.1 the request record taps lead by 47.6 and 44.7 ps,
+and the low half lies 0.3 ps beyond the 25 ps that the clock check allows,
+so that check fails at SS (section Open items). Release 3.2's queue store
+taps of pair 0 lead by 57.0 and 56.1 ps, inside the 25 ps, and its skew at
+SS is 66.7 ps, so no tap ECO follows it as release 3.1 followed release
+3.0.
 
 .. list-table:: Clock figures, in ps without derates, SRAM pins counted with their 40 ps
    :header-rows: 1
@@ -1156,49 +1185,49 @@ ECO follows it as release 3.1 followed release 3.0.
      - 23,711 flops, 72 spare flops, 19 SRAM clock pins
      - clock report
    * - ``clk`` skew at SS and FF, limit 80
-     - 51.4 and 28.7
-     - 56.3 and 31.8
-     - 62.5 and 32.0
+     - 43.2 and 29.2
+     - 40.5 and 29.2
+     - 66.7 and 31.1
      - clock report
    * - ``clk`` insertion at SS, earliest to latest, limit 350
-     - 241.8 to 293.2
-     - 247.8 to 304.0
-     - 235.0 to 297.4
+     - 254.4 to 297.6
+     - 253.9 to 294.4
+     - 254.1 to 320.8
      - clock report
    * - ``clk`` insertion at FF, earliest to latest
-     - 151.4 to 180.1
-     - 153.7 to 185.5
-     - 153.6 to 185.6
+     - 157.5 to 186.7
+     - 154.4 to 183.7
+     - 160.9 to 192.0
      - clock report
    * - largest skew within one flop group, SS
-     - 24.3
-     - 29.7
-     - 29.9
+     - 20.7
+     - 24.9
+     - 31.1
      - clock report
-   * - SRAM taps against their table at SS
-     - -8.4 to +10.1
-     - -10.0 to +9.4
-     - -23.0 to +7.3
+   * - SRAM taps against their table at SS, limit 25
+     - -8.6 to +6.8
+     - -25.3 to +4.6, FAIL
+     - -23.9 to +10.3
      - clock report
    * - ``reg_clk`` skew and insertion at SS
-     - 5.5 and 85.7
-     - 3.5 and 107.9
-     - 4.1 and 90.2
+     - 2.8 and 115.2
+     - 3.2 and 86.4
+     - 2.8 and 88.6
      - clock report
    * - ``reg_clk`` skew and insertion at FF
-     - 4.2 and 48.7
-     - 2.4 and 61.8
-     - 3.0 and 51.8
+     - 2.8 and 66.6
+     - 3.2 and 48.9
+     - 2.3 and 50.5
      - clock report
    * - mean ``clk`` arrival at SS and FF, from which the port budgets count
-     - 242.7 and 147.2
-     - 244.2 and 148.6
-     - 242.7 and 147.4
+     - 244.5 and 150.3
+     - 240.6 and 146.6
+     - 256.5 and 156.2
      - first line of the Liberty models
    * - mean ``reg_clk`` arrival at SS and FF
-     - 52.5 and 33.7
-     - 71.5 and 45.4
-     - 56.8 and 36.4
+     - 85.9 and 53.0
+     - 53.0 and 33.7
+     - 53.8 and 35.0
      - first line of the Liberty models
 
 The clock report is ``mizzen_prq_clock.rpt`` in each release's folder. It
@@ -1227,61 +1256,63 @@ equal the committed ones).
      - release 2.1: pin, arc, margin
      - release 3.2: pin, arc, margin
    * - RX in
-     - ``rx_data[1]``, 216.7, 171.6
-     - ``rx_data[2]``, 75.8, 109.0
-     - ``rx_data[2]``, 235.4, 152.9
+     - ``rx_data[1]``, 195.4, 191.1
+     - ``rx_data[0]``, 89.3, 99.1
+     - ``rx_data[1]``, 202.9, 171.6
    * - RX out
-     - ``rx_ready``, 623.0, 250.7
-     - ``rx_ready``, 429.7, 243.5
-     - ``rx_ready``, 603.5, 270.2
+     - ``rx_ready``, 575.3, 300.2
+     - ``rx_ready``, 447.0, 222.6
+     - ``rx_ready``, 662.2, 225.3
    * - TX in
-     - ``tx_ready``, 62.9, 325.4
-     - ``tx_ready``, 60.4, 124.4
-     - ``tx_ready``, 84.9, 303.4
+     - ``tx_ready``, 74.9, 311.6
+     - ``tx_ready``, 72.9, 115.5
+     - ``tx_ready``, 72.9, 301.6
    * - TX out
-     - ``tx_valid``, 394.2, 479.5
-     - ``tx_valid``, 419.6, 253.6
-     - ``tx_data[51]``, 415.3, 458.4
+     - ``tx_data[15]``, 419.2, 456.3
+     - ``tx_data[1]``, 398.8, 270.8
+     - ``tx_valid``, 419.2, 468.3
    * - walker in
-     - ``walk_rsp_data[49]``, -51.9, 330.2
-     - ``walk_rsp_data[11]``, -37.1, 111.9
-     - ``walk_rsp_valid``, -57.3, 335.6
+     - ``walk_rsp_valid``, -61.9, 338.4
+     - ``walk_rsp_data[69]``, -48.8, 127.2
+     - ``walk_rsp_data[36]``, -70.0, 334.5
    * - walker out
-     - ``walk_req_data[31]``, 436.8, 326.9
-     - ``walk_req_data[11]``, 409.3, 153.9
-     - ``walk_rsp_credit``, 439.5, 324.2
+     - ``walk_req_data[81]``, 404.6, 360.9
+     - ``walk_req_data[39]``, 413.6, 146.0
+     - ``walk_req_data[39]``, 490.1, 287.4
    * - command in
-     - ``cmd_data[11]``, 30.0, 248.3
-     - ``cmd_data[80]``, -25.0, 99.8
-     - ``cmd_data[63]``, -0.6, 278.9
+     - ``cmd_data[19]``, 16.4, 260.1
+     - ``cmd_data[6]``, -11.8, 90.2
+     - ``cmd_data[68]``, -2.4, 266.9
    * - command out
-     - ``cmd_ready``, 422.1, 341.6
-     - ``cmd_done_tag[2]``, 383.4, 179.8
-     - ``cmd_ready``, 391.5, 372.2
+     - ``cmd_ready``, 391.3, 374.2
+     - ``cmd_done_tag[2]``, 380.4, 179.2
+     - ``cmd_done_tag[4]``, 402.2, 375.3
    * - write port in
-     - ``mem_wr_ready``, 127.3, 206.0
-     - ``mem_wr_ready``, 21.1, 108.7
-     - ``mem_wr_ready``, 133.0, 200.3
+     - ``mem_wr_ready``, 107.6, 223.9
+     - ``mem_wr_ready``, 39.5, 93.9
+     - ``mem_wr_ready``, 122.7, 196.8
    * - write port out
-     - ``mem_wr_valid``, 536.9, 281.8
-     - ``mem_wr_strb[31]``, 429.4, 188.8
-     - ``mem_wr_valid``, 462.6, 356.1
+     - ``mem_wr_data[173]``, 464.0, 356.5
+     - ``mem_wr_data[162]``, 434.6, 180.0
+     - ``mem_wr_valid``, 478.2, 354.3
    * - register in
-     - ``reg_req``, 137.6, 1,774.9
-     - ``reg_req``, 119.5, 1,774.0
-     - ``reg_req``, 133.6, 1,774.6
+     - ``reg_req``, 136.8, 1,742.3
+     - ``reg_req``, 166.1, 1,745.9
+     - ``reg_req``, 129.4, 1,781.8
    * - register out
-     - ``reg_rdata[16]``, 205.4, 1,812.1
-     - ``reg_rdata[17]``, 280.3, 1,756.2
-     - ``reg_rdata[19]``, 190.4, 1,831.4
+     - ``reg_rdata[19]``, 230.5, 1,820.4
+     - ``reg_rdata[18]``, 208.6, 1,809.4
+     - ``reg_rdata[15]``, 186.4, 1,832.4
 
 Every interface is within its budget in both models. The least margin at
-SS is on RX in at 900 MHz (171.6 ps in release 1.3, 152.9 ps in release
-3.2) and on the command input in release 2.1 (99.8 ps). In the FF models
-the least margins are 362.9, 208.5 and 368.2 ps. The worst RX input is now
-an RX data bit, which steers the request buffer's count within its cycle
-(``rx_data[1]`` into ``u_ingress/count[2]`` in run 59's timing of release
-1.3). Sign-off's port timing stays the judge of the budgets: [[SIGNOFF:
+SS is on RX in at 900 MHz (191.1 ps in release 1.3, 171.6 ps in release
+3.2) and on the command input in release 2.1 (90.2 ps). In the FF models
+the least margins are 373.0, 194.8 and 367.4 ps. The worst RX input is an
+RX data bit, which steers the request buffer's entry clock gates and count
+within its cycle (``rx_data[1]`` into the clock gate of ``u_ingress``
+entry 1, 3.4 ps ahead of ``count[2]``, in the router's timing of run 63's
+release 1.3 on its extraction). Sign-off's port timing stays the judge of
+the budgets: [[SIGNOFF:
 worst input and output setup and hold slack of each interface, levels
 mizzen_prq, mizzen_prq_1100 and mizzen_prq_w32]].
 
@@ -1291,14 +1322,16 @@ Hand-off views
 The views are in ``handoff/release-1.3``, ``handoff/release-2.1`` and
 ``handoff/release-3.2``, with the files of section Hand-off views. Each
 timing model is written with the SRAMs' 40 ps internal clock latency, the
-constraints time ``clk`` at the release's own period, and the pin order
-file equals release 1.0's. The ``MANIFEST`` of releases 1.3 and 3.2 names
-commit c3bf428. Release 2.1's names c4b085b, the commit checked out when
-its views were copied, and the commits after c3bf428 changed neither the
-design nor the grade's layout scripts. ``make release-1.3-check``, ``make
-release-2.1-check`` and ``make release-3.2-check`` compare a rebuilt GDS
-(dates zeroed), SPEF and netlist with the manifest, and each level's
-sign-off compares the committed views with the ones it built: [[SIGNOFF:
+constraints time ``clk`` at the release's own period, and the pin order file
+equals release 1.0's. Each ``MANIFEST`` names the commit checked out when
+its views were copied, 3c4a964 for release 1.3, 6cecf9d for release 2.1 and
+73173f4 for release 3.2. The commits after 73173f4 changed neither the
+design nor the layout scripts of these levels, except the routed check of
+the 16-entry levels' ECO stage, which both of those layouts ran with.
+``make release-1.3-check``, ``make release-2.1-check`` and ``make
+release-3.2-check`` compare a rebuilt GDS (dates zeroed), SPEF and netlist
+with the manifest, and each level's sign-off compares the committed views
+with the ones it built: [[SIGNOFF:
 rebuilt check and manifest check of each level]].
 
 Release 1.1
@@ -1904,7 +1937,7 @@ release 3.0's within 0.03 mW and 0.01 points.
 Open items
 ----------
 
-Releases 1.3, 2.1 and 3.2 are laid out (run 59) and not yet signed off, and
+Releases 1.3, 2.1 and 3.2 are laid out (run 63) and not yet signed off, and
 these items concern them:
 
 * With invalidation completions offered in a quarter of the cycles at
@@ -1914,10 +1947,17 @@ these items concern them:
   completions can outlast the four buffered requests while ``rx_ready`` is
   high one cycle in two (Mizzen-PRQ interface, section Rate). Mizzen-PRQ
   releases, section Open items, says why the buffer stays at four.
-* The cell count at synthesis is 63,271 for release 1.3 (run 59), against
+* The cell count at synthesis is 63,235 for release 1.3 (run 63), against
   about 50,000 in the first estimate.
+* Release 2.1 fails its own clock check at SS. The request records' low
+  half leads its partner flops by 44.7 ps against the table's 70 ps, 0.3 ps
+  beyond the check's 25 ps tolerance (clock report). Skew and insertion
+  are within their limits.
+* The ECO stage of releases 1.3 and 2.1 holds routed endpoints to 8 ps, not
+  to the 10 ps repair margin, and release 1.3 ends at +9.0 ps of hold at FF
+  on the flow's timing, after the constraints' 10 ps of hold uncertainty.
 * [[SIGNOFF: surviving mutants, DRC windows checked and any other item that
-  runs 60 to 62 leave open, each level]]
+  runs 64 to 66 leave open, each level]]
 
 The items below are the record of releases 1.0 to 1.2. The layout of run 32
 is release 1.0, signed off by the release run of

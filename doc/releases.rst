@@ -56,16 +56,16 @@ and they replace releases 1.2, 2.0 and 3.0 (section Releases 1.3, 2.1 and
      - release run of be8c2f7 (run 55): SIGNOFF PASS with ``--release`` at
        all five levels, 31, 32, 32, 32 and 32 passed (``runs/release.rst``)
    * - 1.3
-     - c3bf428 (run 59)
+     - 3c4a964 (run 63)
      - the fixed RTL at 900 MHz with 16 walk entries, level ``mizzen_prq``,
        laid out with the grade's flow
      - [[SIGNOFF: sign-off run and verdict of level mizzen_prq]]
    * - 2.1
-     - c3bf428 (run 59)
+     - 6cecf9d (run 63)
      - the fixed RTL as the 1,100 MHz grade, level ``mizzen_prq_1100``
      - [[SIGNOFF: sign-off run and verdict of level mizzen_prq_1100]]
    * - 3.2
-     - c3bf428 (run 59)
+     - 73173f4 (run 63)
      - the fixed RTL with 32 walk entries, level ``mizzen_prq_w32``
      - [[SIGNOFF: sign-off run and verdict of level mizzen_prq_w32]]
 
@@ -213,9 +213,17 @@ a copy of the bench.
   requests (interface, section Rate). They reach the fence in the cycle
   after their RX transfer and never wait behind a request.
 
-The three layouts are run 59, from commit c3bf428. None is signed off yet:
-their sign-off runs 60 to 62 are under way, and the figures that only
-sign-off gives stand below as placeholders.
+The three layouts are run 63, from the RTL of commit 73173f4, whose
+register front end also drops an access whose ``reg_req`` falls before its
+acknowledge. Run 59, the first layouts of commit c3bf428, is replaced: its
+sign-off run 60 (900 MHz) failed only on the faults item, whose patch
+faults went into ``rtl/`` while the level read the fixed copy, run 61
+(grade) failed on the frozen bench's ``reg_reset`` run at 909 ps, whose
+next read returned the cut read's data, and run 62 (derivative) passed but
+is superseded. None of run 63's layouts is signed
+off yet: their sign-off runs 64 (derivative), 65 (900 MHz) and 66 (grade)
+are under way, and the figures that only sign-off gives stand below as
+placeholders.
 
 .. list-table::
    :header-rows: 1
@@ -232,25 +240,31 @@ sign-off gives stand below as placeholders.
        before the SRAM inputs that routing leaves under the hold margin.
        It replaces release 1.2 (level ``mizzen_prq_eco2``).
      - ``mizzen_prq``
-     - ``make layout`` in ``build/flow`` at eight threads, commit c3bf428
+     - ``make layout`` in ``build/flow`` at eight threads, commit 3c4a964
      - ``handoff/release-1.3``
    * - 2.1
      - the 1,100 MHz grade. It replaces release 2.0.
      - ``mizzen_prq_1100``
      - ``make grade-layout`` in ``build/flow1100`` at six threads, commit
-       c3bf428
+       3c4a964
      - ``handoff/release-2.1``
    * - 3.2
      - the derivative with 32 walk entries. It replaces release 3.0.
      - ``mizzen_prq_w32``
-     - ``make w32-layout`` in ``build/w32`` at six threads, commit c3bf428
+     - ``make w32-layout`` in ``build/w32`` at six threads, commit 73173f4
      - ``handoff/release-3.2``
 
-Release 2.1's ``MANIFEST`` names commit c4b085b, which was checked out when
-its views were copied. The commits after c3bf428 changed neither the RTL
-nor the grade's layout scripts. Release 3.1, the tap ECO on release 3.0,
+The ECO stage of both 16-entry levels chooses its delay cells to 18 ps and
+holds each routed endpoint to 8 ps, on top of the constraints' 10 ps of
+hold uncertainty, because the delay cells of the queue and completion
+stores' write data stray when they are placed far from their pins. Each
+``MANIFEST`` names the commit that was checked out when its views were
+copied (3c4a964, 6cecf9d and 73173f4), and the views were committed in
+6cecf9d, 574e73e and 3c4a964. The commits after 73173f4 changed no RTL and
+no layout script of these levels except that routed check, which both
+16-entry layouts ran with. Release 3.1, the tap ECO on release 3.0,
 was never released, and its ECO runs only at commit 286b517. Release 3.2
-needs no such ECO: its own clock report gives 62.5 ps of ``clk`` skew at
+needs no such ECO: its own clock report gives 66.7 ps of ``clk`` skew at
 SS.
 
 .. image:: layout.png
@@ -262,11 +276,11 @@ SS.
 .. image:: layout_w32.png
    :width: 640
 
-The pictures are run 59's routed layouts of releases 1.3, 2.1 and 3.2
+The pictures are run 63's routed layouts of releases 1.3, 2.1 and 3.2
 (``make picture-layout``, ``make grade-picture`` and ``make w32-picture``),
 with the cells coloured by unit and the macros labelled as in the README.
 
-Figures of run 59 (the flow's final timing and reports after the ECO
+Figures of run 63 (the flow's final timing and reports after the ECO
 stage), of the committed views, and of sign-off once it ends:
 
 .. list-table::
@@ -280,124 +294,127 @@ stage), of the committed views, and of sign-off once it ends:
      - source
    * - cells at synthesis
      - about 50,000
-     - 63,271, 10,061.3 um2
-     - 63,405, 10,098.2 um2
-     - 74,398, 12,230.9 um2
-     - outline files of run 59's synthesis
+     - 63,235, 10,056.4 um2
+     - 61,348, 9,964.6 um2
+     - 74,499, 12,232.7 um2
+     - outline files of run 63's synthesis
    * - die
      - at most 42,831 um2; 44,910 um2 for the derivative
      - 285.12 x 142.56 um, 40,647 um2
-     - 285.12 x 142.56 um, 40,647 um2
+     - 284.58 x 142.29 um, 40,493 um2
      - 299.16 x 149.58 um, 44,748 um2
      - abstract
    * - starting utilization
      - 52%
      - 51.9%
-     - 52.0%
+     - 51.8%
      - 52.1%
      - outline files
    * - worst setup at SS, flow
      - 900 MHz (1,100 MHz for 2.1), repaired to 60 ps (50 ps for 2.1)
-     - +114.5 ps
-     - +60.2 ps
-     - +119.9 ps
-     - run 59
+     - +154.8 ps
+     - +56.6 ps
+     - +132.9 ps
+     - run 63
    * - worst hold at FF, flow
-     - 10 ps repair margin
+     - 10 ps repair margin, 8 ps routed for 1.3 and 2.1
+     - +9.0 ps
      - +10.1 ps
      - +10.0 ps
-     - +10.0 ps
-     - run 59
+     - run 63
    * - ECO stage
      - --
-     - 163 delay cells before 144 pins
-     - 265 delay cells before 211 pins
-     - 114 delay cells before 81 pins
-     - run 59
+     - 275 delay cells before 226 pins
+     - 69 delay cells before 59 pins
+     - 43 delay cells before 36 pins
+     - run 63
    * - cells placed and routed, standard cell area
      - --
-     - 74,290, 12,739.8 um2
-     - 75,302, 12,879.7 um2
-     - 87,252, 15,489.7 um2
-     - run 59
+     - 74,192, 12,740.3 um2
+     - 72,933, 12,696.9 um2
+     - 88,260, 15,576.2 um2
+     - run 63
    * - SLVT cells
      - at most 35%
-     - 1.1%
-     - 2.8%
-     - 0.5%
-     - run 59
+     - 0.4%
+     - 12.1%
+     - 0.6%
+     - run 63
    * - hold buffers
      - under 10% of cell area
-     - 4,420, 2.90%
-     - 4,736, 3.13%
-     - 4,492, 2.44%
+     - 4,218, 2.78%
+     - 4,031, 2.67%
+     - 5,672, 3.11%
      - clock report
    * - ``clk`` skew at SS and FF, SRAM latency counted
      - 80 ps
-     - 51.4 and 28.7 ps
-     - 56.3 and 31.8 ps
-     - 62.5 and 32.0 ps
+     - 43.2 and 29.2 ps
+     - 40.5 and 29.2 ps
+     - 66.7 and 31.1 ps
      - clock report
    * - ``clk`` insertion at SS and FF
      - 350 ps
-     - 293.2 and 180.1 ps
-     - 304.0 and 185.5 ps
-     - 297.4 and 185.6 ps
+     - 297.6 and 186.7 ps
+     - 294.4 and 183.7 ps
+     - 320.8 and 192.0 ps
      - clock report
    * - SRAM taps against their table at SS
      - within 25 ps
-     - -8.4 to +10.1 ps
-     - -10.0 to +9.4 ps
-     - -23.0 to +7.3 ps
+     - -8.6 to +6.8 ps
+     - -25.3 to +4.6 ps, FAIL
+     - -23.9 to +10.3 ps
      - clock report
    * - ``reg_clk`` skew and insertion at SS
      - 80 and 350 ps
-     - 5.5 and 85.7 ps
-     - 3.5 and 107.9 ps
-     - 4.1 and 90.2 ps
+     - 2.8 and 115.2 ps
+     - 3.2 and 86.4 ps
+     - 2.8 and 88.6 ps
      - clock report
    * - least port margin at SS
      - 0 ps or more
+     - 191.1 ps (RX in)
+     - 90.2 ps (command in)
      - 171.6 ps (RX in)
-     - 99.8 ps (command in)
-     - 152.9 ps (RX in)
      - ``make liberty-budget`` on the views
    * - worst setup at SS and hold at FF, sign-off
      - no violation
      - [[SIGNOFF: setup and hold WNS, level mizzen_prq]]
      - [[SIGNOFF: setup and hold WNS, level mizzen_prq_1100]]
      - [[SIGNOFF: setup and hold WNS, level mizzen_prq_w32]]
-     - runs 60 to 62
+     - runs 64 to 66
    * - request and completion interval, workload run
      - at most 2.0 cycles
      - [[SIGNOFF: request and completion interval, level mizzen_prq]]
      - [[SIGNOFF: request and completion interval, level mizzen_prq_1100]]
      - [[SIGNOFF: request and completion interval, level mizzen_prq_w32]]
-     - runs 60 to 62
+     - runs 64 to 66
    * - power at TT with the workload, static drop on VDD and VSS
      - drop 3% per rail
      - [[SIGNOFF: power and static drop, level mizzen_prq]]
      - [[SIGNOFF: power and static drop, level mizzen_prq_1100]]
      - [[SIGNOFF: power and static drop, level mizzen_prq_w32]]
-     - runs 60 to 62
+     - runs 64 to 66
    * - sign-off
      - SIGNOFF PASS
      - [[SIGNOFF: verdict and checks passed, level mizzen_prq]]
      - [[SIGNOFF: verdict and checks passed, level mizzen_prq_1100]]
      - [[SIGNOFF: verdict and checks passed, level mizzen_prq_w32]]
-     - runs 60 to 62
+     - runs 64 to 66
 
 The flow's timing is the router's own on its extraction, which sign-off's
 timing judges. The SRAM taps follow a table set at SS: in releases 1.3 and
 2.1 the request records lead by 70 ps, the completion and queue stores by
 65 ps, the fenced-response store by 60 ps, the waiter links by 55 ps and the
-open-group table by 50 ps, and release 3.2 keeps release 3.0's table. Its
-request record taps lead by 47.0 and 48.1 ps against their 70 ps, the two
-largest errors of the three layouts. The outlines of releases 1.3 and 2.1
-are 1.08 um wider and 0.54 um taller than release 1.0's, so their pins move
-east by up to 1.104 um, and release 3.2's abstract equals release 3.0's.
-The integration notes (section Releases 1.3, 2.1 and 3.2: the fixed RTL)
-give the pin offsets, clock figures and port arcs of each.
+open-group table by 50 ps, and release 3.2 keeps release 3.0's table. In
+release 2.1 the request record taps lead by 47.6 and 44.7 ps against their
+70 ps, and the low half lies 0.3 ps beyond the clock check's 25 ps, so the
+grade's own clock check fails at SS (section Open items). Release 3.2's
+largest errors are the queue store taps of pair 0, at 57.0 and 56.1 ps
+against 80 ps. Release 1.3's outline is 1.08 um wider and 0.54 um taller
+than release 1.0's, and release 2.1's 0.54 and 0.27 um, so their pins move
+east by up to 1.104 and 0.576 um. Release 3.2's abstract equals release
+3.0's. The integration notes (section Releases 1.3, 2.1 and 3.2: the fixed
+RTL) give the pin offsets, clock figures and port arcs of each.
 
 Release 3.1
 -----------
@@ -522,7 +539,7 @@ at six threads (``make w32-layout``), with its own hand-off views in
 *Runs 52 to 54* give how it was built. Its layout is run 54, from commit
 19d9856.
 
-Run 54's picture was drawn over by run 59's (section Releases 1.3, 2.1 and
+Run 54's picture was drawn over by run 63's (section Releases 1.3, 2.1 and
 3.2). In run 54 the walk match filled the centre column against the request
 records and the waiter links, and the walker interface lay along the south
 edge under it, by the walker pins.
@@ -632,7 +649,7 @@ release 1.0, synthesized and laid out again in ``build/flow1100``
 its budgets and targets, and the run records *Runs 43 and 44*, *Runs 45 to
 47* and *Runs 48 to 50* give how they were met. Its layout is run 50.
 
-Run 50's picture was drawn over by run 59's (section Releases 1.3, 2.1 and
+Run 50's picture was drawn over by run 63's (section Releases 1.3, 2.1 and
 3.2).
 
 Level ``mizzen_prq_1100`` is signed off: ``make grade-signoff
@@ -1318,10 +1335,19 @@ Open items
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
-* Releases 1.3, 2.1 and 3.2 are not signed off. Their layouts (run 59) and
-  views are committed, and their sign-off runs 60 to 62 are under way.
-  [[SIGNOFF: verdict of runs 60 to 62 and every item that they leave open,
+* Releases 1.3, 2.1 and 3.2 are not signed off. Their layouts (run 63) and
+  views are committed, and their sign-off runs 64 to 66 are under way.
+  [[SIGNOFF: verdict of runs 64 to 66 and every item that they leave open,
   each level]]
+* Release 2.1: the grade's own clock check fails at SS. The request
+  records' low half (``u_complete/u_record_low``) leads its partner flops
+  by 44.7 ps against the table's 70 ps, 0.3 ps beyond the check's 25 ps
+  tolerance, and the high half by 47.6 ps. The taps are tuned on global
+  routes, and no tap ECO was tried on this layout.
+* Releases 1.3 and 2.1: the ECO stage holds routed endpoints to 8 ps, not
+  to the 10 ps repair margin, so release 1.3 ends at +9.0 ps of hold at FF
+  on the flow's timing. Both figures come after the constraints' 10 ps of
+  hold uncertainty.
 * With invalidation completions offered in a quarter of the cycles at
   random, the random case of the rate test (``icpl_rate_random`` in the
   bench copy) measures about 2.003 cycles per request on the fixed RTL, one
@@ -1370,7 +1396,7 @@ weaknesses:
   the 80 ps limit, latency counted, from the queue store tap of
   ``g_pair[2].g_word[0]``, which leads 17.9 ps more than its table after
   detailed routing. Release 3.1 retuned the taps on the routed database, and
-  release 3.2's new layout gives 62.5 ps.
+  release 3.2's new layout gives 66.7 ps.
 * Release 3.0: the spare clusters sit within 12.7 um of their places, but
   14 units keep cells more than 40 um from a cluster of their own, most in
   ``u_complete`` (57% of its cells) and ``u_ingress`` (59%), whose cells

@@ -15,7 +15,9 @@ overflow is 0 against the full track capacity (one to four gcell edges over
 the adjusted capacity, each with free tracks). Runs 52 to 54 are the
 derivative with 32 walk entries, in ``build/w32``, with no overflow against
 the full capacity either. Run 56 is the tap ECO on run 54's layout, which
-routes only the nets that changed. Run 40 times release 1.1 again with the SRAMs' derived
+routes only the nets that changed. Run 59 lays out the three levels again
+from the fixed RTL, each with its ECO stage, and run 63 again after the
+crossing fix that run 61 called for; their skew is the clock report's. Run 40 times release 1.1 again with the SRAMs' derived
 views, and run 41 is the ECO of release 1.2 on it; their setup and hold are
 the ECO's own check on the flow's extraction, with the derived views, and
 their skew was not taken on the flow's timing (the clock report gives 45.7
@@ -726,6 +728,82 @@ and 35.7 ps for run 41).
      - 15,450.6
      - 4,786, 2.5 %
      - Runs 56 to 58: the tap ECO on the derivative (release 3.1)
+   * - 59 (900 MHz)
+     - fixed RTL, the grade's flow at 1,111 ps, ECO stage to 18 ps with
+       the routed check at 10 ps; GDS, hand-off views (release 1.3)
+     - +114.5 ps
+     - 0
+     - +10.1 ps
+     - 51.4 / 28.7 ps
+     - 0
+     - 0
+     - 74,290
+     - 12,739.8
+     - 4,420, 2.9 %
+     - Runs 59 to 66: the three levels laid out from the fixed RTL
+   * - 59 (grade)
+     - fixed RTL, 1,100 MHz, ECO stage as at 900 MHz; GDS, hand-off views
+       (release 2.1)
+     - +60.2 ps
+     - 0
+     - +10.0 ps
+     - 56.3 / 31.8 ps
+     - 0
+     - 0
+     - 75,302
+     - 12,879.7
+     - 4,736, 3.1 %
+     - Run 59
+   * - 59 (derivative)
+     - fixed RTL, 32 walk entries, ECO stage with watched margins; GDS,
+       hand-off views (release 3.2)
+     - +119.9 ps
+     - 0
+     - +10.0 ps
+     - 62.5 / 32.0 ps
+     - 0
+     - 0
+     - 87,252
+     - 15,489.7
+     - 4,492, 2.4 %
+     - Run 59
+   * - 63 (900 MHz)
+     - run 59's flow on the crossing that drops an abandoned access; ECO
+       routed check at 8 ps; GDS, hand-off views (release 1.3)
+     - +154.8 ps
+     - 0
+     - +9.0 ps
+     - 43.2 / 29.2 ps
+     - 0
+     - 0
+     - 74,192
+     - 12,740.3
+     - 4,218, 2.8 %
+     - Runs 59 to 66: the three levels laid out from the fixed RTL
+   * - 63 (grade)
+     - as at 900 MHz, 1,100 MHz; GDS, hand-off views (release 2.1)
+     - +56.6 ps
+     - 0
+     - +10.1 ps
+     - 40.5 / 29.2 ps
+     - 0
+     - 0
+     - 72,933
+     - 12,696.9
+     - 4,031, 2.7 %
+     - Runs 59 to 66
+   * - 63 (derivative)
+     - as run 59's derivative; GDS, hand-off views (release 3.2)
+     - +132.9 ps
+     - 0
+     - +10.0 ps
+     - 66.7 / 31.1 ps
+     - 0
+     - 0
+     - 88,260
+     - 15,576.2
+     - 5,672, 3.1 %
+     - Runs 59 to 66
 
 Sign-off runs
 -------------
@@ -915,3 +993,28 @@ a dash marks a figure that was not kept.
      - none; 31 passed, rebuilt, frozen (26 clock cells excepted), goals and
        faults included, record written; own checks, ``release-3.0-check``
        and ``release-3.1-check`` passed
+   * - 60 (run 59's 900 MHz layout, level ``mizzen_prq``, commit 4e7576f,
+       with ``--record``)
+     - FAIL
+     - +140.2 ps
+     - +7.6 ps (FF)
+     - 28.6 ps
+     - faults: the three patch faults went into ``rtl/`` and the level reads
+       the fixed copy, which nothing made again; 29 passed
+   * - 61 (run 59's grade layout, level ``mizzen_prq_1100``, commit 4e7576f,
+       with ``--record``)
+     - FAIL
+     - --
+     - --
+     - --
+     - bench and gatesim: the frozen bench's reg_reset run read the cut
+       read's data (0x0BAD000B) for the next read at 909 ps; mutants and
+       coverage could not run on that bench; the crossing was fixed again
+   * - 62 (run 59's derivative, level ``mizzen_prq_w32``, commit 4e7576f,
+       with ``--record``)
+     - PASS
+     - +122.0 ps
+     - +9.4 ps (FF)
+     - 32.1 ps
+     - none; 31 passed, record written, own checks and ``release-3.2-check``
+       passed; replaced by run 64 after the crossing fix of run 61

@@ -1,23 +1,25 @@
 name,figure,value
 mizzen_prq,bench_completion_interval_cycles,2
-mizzen_prq,bench_cycles,15951
+mizzen_prq,bench_cycles,15843
+mizzen_prq,bench_icpl_even_interval_cycles,2
+mizzen_prq,bench_icpl_odd_interval_cycles,2
 mizzen_prq,bench_page_request_interval_cycles,2
 mizzen_prq,bench_page_response_interval_cycles,2
-mizzen_prq,bench_parked_completion_interval_cycles,1.875
+mizzen_prq,bench_parked_completion_interval_cycles,1.873
 mizzen_prq,bench_request_interval_cycles,2
-mizzen_prq,cell_area_um2,12491.4
-mizzen_prq,core_area_um2,38517.4
-mizzen_prq,die_area_um2,40339.4
-mizzen_prq,excepted_endpoints,348
+mizzen_prq,cell_area_um2,12760.1
+mizzen_prq,core_area_um2,38817.8
+mizzen_prq,die_area_um2,40646.7
+mizzen_prq,excepted_endpoints,356
 mizzen_prq,exceptions,20
-mizzen_prq,hold_slack_ns,0.00776
+mizzen_prq,hold_slack_ns,0.00531
 mizzen_prq,max_delays_ns,15.111
 mizzen_prq,period_ns,1.111
-mizzen_prq,power_mw,84.4534
-mizzen_prq,setup_slack_ns,0.175894
-mizzen_prq,synth_cells,62857
-mizzen_prq,timed_endpoints,80453
-mizzen_prq,wire_length_um,651346
+mizzen_prq,power_mw,85.0663
+mizzen_prq,setup_slack_ns,0.158796
+mizzen_prq,synth_cells,63235
+mizzen_prq,timed_endpoints,81353
+mizzen_prq,wire_length_um,674962
 mizzen_prq_1100,bench_completion_interval_cycles,2
 mizzen_prq_1100,bench_cycles,16129
 mizzen_prq_1100,bench_page_request_interval_cycles,2
@@ -76,24 +78,26 @@ mizzen_prq_eco2,synth_cells,62857
 mizzen_prq_eco2,timed_endpoints,80453
 mizzen_prq_eco2,wire_length_um,656942
 mizzen_prq_w32,bench_completion_interval_cycles,2
-mizzen_prq_w32,bench_cycles,15951
+mizzen_prq_w32,bench_cycles,15843
+mizzen_prq_w32,bench_icpl_even_interval_cycles,2
+mizzen_prq_w32,bench_icpl_odd_interval_cycles,2
 mizzen_prq_w32,bench_page_request_interval_cycles,2
 mizzen_prq_w32,bench_page_response_interval_cycles,2
-mizzen_prq_w32,bench_parked_completion_interval_cycles,1.706
+mizzen_prq_w32,bench_parked_completion_interval_cycles,1.714
 mizzen_prq_w32,bench_request_interval_cycles,2
-mizzen_prq_w32,cell_area_um2,15469.8
+mizzen_prq_w32,cell_area_um2,15596.3
 mizzen_prq_w32,core_area_um2,42828.5
 mizzen_prq_w32,die_area_um2,44748.4
-mizzen_prq_w32,excepted_endpoints,348
+mizzen_prq_w32,excepted_endpoints,356
 mizzen_prq_w32,exceptions,20
-mizzen_prq_w32,hold_slack_ns,0.009349
+mizzen_prq_w32,hold_slack_ns,0.009514
 mizzen_prq_w32,max_delays_ns,15.111
 mizzen_prq_w32,period_ns,1.111
-mizzen_prq_w32,power_mw,86.2756
-mizzen_prq_w32,setup_slack_ns,0.162786
-mizzen_prq_w32,synth_cells,74045
-mizzen_prq_w32,timed_endpoints,99387
-mizzen_prq_w32,wire_length_um,806000
+mizzen_prq_w32,power_mw,86.1174
+mizzen_prq_w32,setup_slack_ns,0.140712
+mizzen_prq_w32,synth_cells,74499
+mizzen_prq_w32,timed_endpoints,100155
+mizzen_prq_w32,wire_length_um,796729
 mizzen_prq_w32_eco,bench_completion_interval_cycles,2
 mizzen_prq_w32_eco,bench_cycles,15951
 mizzen_prq_w32_eco,bench_page_request_interval_cycles,2
