@@ -41,8 +41,9 @@ The sections of releases 1.1 to 3.1 name their own runs (37, 41, 50, 54 and
        They replace the views of run 59, which were laid out before the
        register front end was fixed to drop an access whose ``reg_req``
        falls before its acknowledge.
-     - not yet signed off: [[SIGNOFF: verdict of runs 64 to 66, one per
-       level, with the checks passed]]
+     - not yet signed off: release 1.3 SIGNOFF PASS in run 65 (30 passed) and release 3.2
+       in run 64 (31 passed), both with ``--record``; release 2.1 failed in run 66 only
+       on its faults item, since its own clock check fails on one SRAM tap
    * - run 32
      - Run 32 in Layout runs: the layout of commit 5cd80c6 (clock gates in
        the RTL, 16 walk entries), built by ``make handoff`` and judged by a
@@ -1141,14 +1142,14 @@ drop rest on the abstract SRAM models and are estimates.
      - power at TT with the workload
      - static drop on ``VDD`` and ``VSS``, limit 3%
    * - 1.3
-     - [[SIGNOFF: power at TT, level mizzen_prq]]
-     - [[SIGNOFF: static drop VDD and VSS, level mizzen_prq]]
+     - 85.07 mW (estimate)
+     - VDD 1.77%, VSS 1.50%
    * - 2.1
-     - [[SIGNOFF: power at TT, level mizzen_prq_1100]]
-     - [[SIGNOFF: static drop VDD and VSS, level mizzen_prq_1100]]
+     - 98.00 mW (estimate)
+     - VDD 2.09%, VSS 1.77%
    * - 3.2
-     - [[SIGNOFF: power at TT, level mizzen_prq_w32]]
-     - [[SIGNOFF: static drop VDD and VSS, level mizzen_prq_w32]]
+     - 86.12 mW (estimate)
+     - VDD 1.79%, VSS 1.52%
 
 Clocks
 ~~~~~~
@@ -1312,9 +1313,7 @@ RX data bit, which steers the request buffer's entry clock gates and count
 within its cycle (``rx_data[1]`` into the clock gate of ``u_ingress``
 entry 1, 3.4 ps ahead of ``count[2]``, in the router's timing of run 63's
 release 1.3 on its extraction). Sign-off's port timing stays the judge of
-the budgets: [[SIGNOFF:
-worst input and output setup and hold slack of each interface, levels
-mizzen_prq, mizzen_prq_1100 and mizzen_prq_w32]].
+the budgets: its slack, constrained and sdc checks passed in runs 64 to 66.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1331,8 +1330,8 @@ the 16-entry levels' ECO stage, which both of those layouts ran with.
 ``make release-1.3-check``, ``make release-2.1-check`` and ``make
 release-3.2-check`` compare a rebuilt GDS (dates zeroed), SPEF and netlist
 with the manifest, and each level's sign-off compares the committed views
-with the ones it built: [[SIGNOFF:
-rebuilt check and manifest check of each level]].
+with the ones it built: the rebuilt check passed in runs 64 and 65, and ``release-1.3-check`` and
+``release-3.2-check`` passed after them; run 66 stopped before ``release-2.1-check``.
 
 Release 1.1
 -----------
@@ -1956,8 +1955,10 @@ these items concern them:
 * The ECO stage of releases 1.3 and 2.1 holds routed endpoints to 8 ps, not
   to the 10 ps repair margin, and release 1.3 ends at +9.0 ps of hold at FF
   on the flow's timing, after the constraints' 10 ps of hold uncertainty.
-* [[SIGNOFF: surviving mutants, DRC windows checked and any other item that
-  runs 64 to 66 leave open, each level]]
+* Runs 64 and 65: mutant 4 (the fence's invalidation ready) and a control
+  mutant of the restart handshake (the front end waiting for the restart
+  acknowledge to fall) survive at both sizes. DRC beyond sign-off's own draw
+  was not run on releases 1.3, 2.1 and 3.2.
 
 The items below are the record of releases 1.0 to 1.2. The layout of run 32
 is release 1.0, signed off by the release run of

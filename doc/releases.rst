@@ -59,15 +59,15 @@ and they replace releases 1.2, 2.0 and 3.0 (section Releases 1.3, 2.1 and
      - 3c4a964 (run 63)
      - the fixed RTL at 900 MHz with 16 walk entries, level ``mizzen_prq``,
        laid out with the grade's flow
-     - [[SIGNOFF: sign-off run and verdict of level mizzen_prq]]
+     - run 65: SIGNOFF PASS, 30 passed
    * - 2.1
      - 6cecf9d (run 63)
      - the fixed RTL as the 1,100 MHz grade, level ``mizzen_prq_1100``
-     - [[SIGNOFF: sign-off run and verdict of level mizzen_prq_1100]]
+     - run 66: SIGNOFF FAIL, 30 passed, failed: faults
    * - 3.2
      - 73173f4 (run 63)
      - the fixed RTL with 32 walk entries, level ``mizzen_prq_w32``
-     - [[SIGNOFF: sign-off run and verdict of level mizzen_prq_w32]]
+     - run 64: SIGNOFF PASS, 31 passed
 
 Releases 1.0 and 1.1 were signed off with the kit's timing views of the
 SRAM macros, which leave out the macros' 40 ps internal clock latency: they
@@ -378,27 +378,27 @@ stage), of the committed views, and of sign-off once it ends:
      - ``make liberty-budget`` on the views
    * - worst setup at SS and hold at FF, sign-off
      - no violation
-     - [[SIGNOFF: setup and hold WNS, level mizzen_prq]]
-     - [[SIGNOFF: setup and hold WNS, level mizzen_prq_1100]]
-     - [[SIGNOFF: setup and hold WNS, level mizzen_prq_w32]]
+     - +158.8 ps at SS, +5.3 ps at FF
+     - +59.2 ps at SS, +9.6 ps at FF
+     - +140.7 ps at SS, +9.5 ps at FF
      - runs 64 to 66
    * - request and completion interval, workload run
      - at most 2.0 cycles
-     - [[SIGNOFF: request and completion interval, level mizzen_prq]]
-     - [[SIGNOFF: request and completion interval, level mizzen_prq_1100]]
-     - [[SIGNOFF: request and completion interval, level mizzen_prq_w32]]
+     - 2.000 and 2.000 cycles
+     - 2.000 and 2.000 cycles
+     - 2.000 and 2.000 cycles
      - runs 64 to 66
    * - power at TT with the workload, static drop on VDD and VSS
      - drop 3% per rail
-     - [[SIGNOFF: power and static drop, level mizzen_prq]]
-     - [[SIGNOFF: power and static drop, level mizzen_prq_1100]]
-     - [[SIGNOFF: power and static drop, level mizzen_prq_w32]]
+     - 85.07 mW; VDD 1.77%, VSS 1.50%
+     - 98.00 mW; VDD 2.09%, VSS 1.77%
+     - 86.12 mW; VDD 1.79%, VSS 1.52%
      - runs 64 to 66
    * - sign-off
      - SIGNOFF PASS
-     - [[SIGNOFF: verdict and checks passed, level mizzen_prq]]
-     - [[SIGNOFF: verdict and checks passed, level mizzen_prq_1100]]
-     - [[SIGNOFF: verdict and checks passed, level mizzen_prq_w32]]
+     - run 65: SIGNOFF PASS, 30 passed
+     - run 66: SIGNOFF FAIL, 30 passed, failed: faults
+     - run 64: SIGNOFF PASS, 31 passed
      - runs 64 to 66
 
 The flow's timing is the router's own on its extraction, which sign-off's
@@ -1335,10 +1335,10 @@ Open items
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
-* Releases 1.3, 2.1 and 3.2 are not signed off. Their layouts (run 63) and
-  views are committed, and their sign-off runs 64 to 66 are under way.
-  [[SIGNOFF: verdict of runs 64 to 66 and every item that they leave open,
-  each level]]
+* Releases 1.3 and 3.2 are signed off by runs 65 and 64 (SIGNOFF PASS with
+  ``--record``, own checks and manifest checks passed), not by a release run
+  from a clean clone. Release 2.1 is not signed off: run 66 failed only on its faults item, because the grade's own clock check fails on the clean layout (next item). Mutant 4 and a control mutant of the restart
+  handshake survive at both sizes.
 * Release 2.1: the grade's own clock check fails at SS. The request
   records' low half (``u_complete/u_record_low``) leads its partner flops
   by 44.7 ps against the table's 70 ps, 0.3 ps beyond the check's 25 ps

@@ -1018,3 +1018,28 @@ a dash marks a figure that was not kept.
      - 32.1 ps
      - none; 31 passed, record written, own checks and ``release-3.2-check``
        passed; replaced by run 64 after the crossing fix of run 61
+   * - 64 (run 63's derivative, level ``mizzen_prq_w32``, commit 3c4a964,
+       with ``--record``)
+     - PASS
+     - +140.7 ps
+     - +9.5 ps (FF)
+     - 38.8 ps
+     - none; 31 passed, frozen ports and pin order unchanged, record
+       written; own checks and ``release-3.2-check`` passed
+   * - 65 (run 63's 900 MHz layout, level ``mizzen_prq``, commit 6cecf9d,
+       with ``--record``)
+     - PASS
+     - +158.8 ps
+     - +5.3 ps (FF)
+     - 27.7 ps
+     - none; 30 passed, faults 7 of 7, record written; own checks and
+       ``release-1.3-check`` passed
+   * - 66 (run 63's grade, level ``mizzen_prq_1100``, commit 574e73e, with
+       ``--record``)
+     - FAIL
+     - +59.2 ps
+     - +9.6 ps (FF)
+     - 26.9 ps
+     - faults: the clock-tap fault needs the grade's own clock check to pass
+       on the clean layout, which fails on one request-record tap (44.7 ps
+       against 70, tolerance 25); 30 passed, record written

@@ -118,7 +118,35 @@ met every target after two rounds; it no longer runs.
 Sign-off
 --------
 
-[[SIGNOFF]]
+Runs 64 to 66 signed off run 63's layouts with ``--record``:
+
+==========================  =================  =================  =================
+figure                      900 MHz, run 65    grade, run 66      derivative, run 64
+==========================  =================  =================  =================
+verdict                     PASS, 30 passed    FAIL, 30 passed    PASS, 31 passed
+setup at SS                 +158.8 ps          +59.2 ps           +140.7 ps
+hold at FF                  +5.3 ps            +9.6 ps            +9.5 ps
+power at TT (estimate)      85.07 mW           98.00 mW           86.12 mW
+static drop VDD / VSS       1.77 / 1.50%       2.09 / 1.77%       1.79 / 1.52%
+mutants caught              29 of 30, 19 of    as 900 MHz         29 of 30, 19 of
+                            20 control                            20 control
+own and manifest checks     passed             clock check FAIL   passed
+==========================  =================  =================  =================
+
+Run 66 failed only on its faults item::
+
+  ERROR faults       2 of 3 items passed, 220 s
+          error grade_sram_clock_on_root: the command fails without the fault
+
+The fault needs the grade's own clock check to pass on the clean layout,
+and it fails there on the request records' low tap (44.7 ps against 70,
+tolerance 25). Release 2.1 is not signed off.
+
+In every run mutant 4 (the fence's invalidation ready) and a control mutant
+of the restart handshake (``restart_seen`` never set) survive. The wait for
+the restart acknowledge to fall matters only when a register reset follows
+another before the core side has seen its end, and no bench run reaches
+that case.
 
 Not run
 -------

@@ -21,24 +21,26 @@ mizzen_prq,synth_cells,63235
 mizzen_prq,timed_endpoints,81353
 mizzen_prq,wire_length_um,674962
 mizzen_prq_1100,bench_completion_interval_cycles,2
-mizzen_prq_1100,bench_cycles,16129
+mizzen_prq_1100,bench_cycles,16028
+mizzen_prq_1100,bench_icpl_even_interval_cycles,2
+mizzen_prq_1100,bench_icpl_odd_interval_cycles,2
 mizzen_prq_1100,bench_page_request_interval_cycles,2
-mizzen_prq_1100,bench_page_response_interval_cycles,2.001
-mizzen_prq_1100,bench_parked_completion_interval_cycles,1.875
+mizzen_prq_1100,bench_page_response_interval_cycles,2
+mizzen_prq_1100,bench_parked_completion_interval_cycles,1.873
 mizzen_prq_1100,bench_request_interval_cycles,2
-mizzen_prq_1100,cell_area_um2,12639
-mizzen_prq_1100,core_area_um2,38517.4
-mizzen_prq_1100,die_area_um2,40339.4
-mizzen_prq_1100,excepted_endpoints,348
+mizzen_prq_1100,cell_area_um2,12716.8
+mizzen_prq_1100,core_area_um2,38667.5
+mizzen_prq_1100,die_area_um2,40492.9
+mizzen_prq_1100,excepted_endpoints,356
 mizzen_prq_1100,exceptions,20
-mizzen_prq_1100,hold_slack_ns,0.00895
+mizzen_prq_1100,hold_slack_ns,0.00958
 mizzen_prq_1100,max_delays_ns,14.909
 mizzen_prq_1100,period_ns,0.909
-mizzen_prq_1100,power_mw,97.943
-mizzen_prq_1100,setup_slack_ns,0.058322
-mizzen_prq_1100,synth_cells,61024
-mizzen_prq_1100,timed_endpoints,80585
-mizzen_prq_1100,wire_length_um,660307
+mizzen_prq_1100,power_mw,98.004
+mizzen_prq_1100,setup_slack_ns,0.059153
+mizzen_prq_1100,synth_cells,61348
+mizzen_prq_1100,timed_endpoints,81353
+mizzen_prq_1100,wire_length_um,657803
 mizzen_prq_eco1,bench_completion_interval_cycles,2
 mizzen_prq_eco1,bench_cycles,15951
 mizzen_prq_eco1,bench_page_request_interval_cycles,2
