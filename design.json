@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=translate",
-      "+test=fence",
+      "+test=fence +then=reg_reset_pairs +then_period_ns=40.0",
       "+test=marked_walk +then=icpl_rate",
       "+test=pages",
       "+test=pages +seed=4",

@@ -501,4 +501,6 @@ section Model checking.
        four ``clk`` cycles and ``reg_rst_n`` low for two to four ``reg_clk``
        cycles at every point of a register access, then a read of ``ID`` and
        a write with its read-back; reset_sweeps with ``clk`` at 3.0 ns;
+       reg_reset_pairs, two register resets at every gap until the access
+       between them is acknowledged, with ``clk`` at 40 ns;
        reg_reset

@@ -817,7 +817,8 @@ first request once its restart handshake with the core side has ended, a
 few cycles of each clock after the release. The register crossing relies
 on no ratio between ``clk`` and ``reg_clk``, so these rules hold at any
 frequencies of the two clocks. The testbench checks them with ``clk`` at
-1.111 ns and at 3.0 ns against ``reg_clk`` at 4.0 ns.
+1.111 ns and at 3.0 ns against ``reg_clk`` at 4.0 ns, and two register
+resets in a row with ``clk`` at 40 ns.
 
 Where requests meet
 -------------------
