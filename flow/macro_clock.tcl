@@ -187,6 +187,11 @@ proc tune_macro_clocks {file estimate} {
   if {[info exists ::env(MACRO_TAP_DELAYS)] && $::env(MACRO_TAP_DELAYS) ne ""} {
     set most_delays $::env(MACRO_TAP_DELAYS)
   }
+  # Taps that one tree net may feed
+  set most_taps 4
+  if {[info exists ::env(MACRO_TAP_FANOUT)] && $::env(MACRO_TAP_FANOUT) ne ""} {
+    set most_taps $::env(MACRO_TAP_FANOUT)
+  }
 
   # A layout may give each SRAM its own lead, and the corners it is set at, in a tap table
   set leads {}
@@ -298,7 +303,7 @@ proc tune_macro_clocks {file estimate} {
       }
     }
 
-    # Try the nets that promise the targets best, leaving out those that already feed four taps, and
+    # Try the nets that promise the targets best, leaving out those that already feed most_taps, and
     # keep the best of them and the present one. A shorter wire is worth 1 ps in 10 um, since the
     # delay of a long one after detailed routing strays most from the estimate.
     dict incr taps [$present getName] -1
@@ -321,7 +326,7 @@ proc tune_macro_clocks {file estimate} {
       foreach option [lsort -real -index 0 $options] {
         lassign $option - net distance delays
         if {$net eq $present && $delays == $present_delays} continue
-        if {$net ne $present && [dict exists $taps [$net getName]] && [dict get $taps [$net getName]] >= 4} continue
+        if {$net ne $present && [dict exists $taps [$net getName]] && [dict get $taps [$net getName]] >= $most_taps} continue
         move_buffer_input $input $net $estimate [expr {$movable ? [dict get $places [$net getName]] : $here}] $delays
         set measured [dict create]
         foreach corner $corners {
