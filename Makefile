@@ -574,14 +574,19 @@ layout-handoff-views:
 RELEASE_1_3_MANIFEST ?= handoff/release-1.3/MANIFEST
 
 # Continuous integration, one target a step
-.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-grade-function ci-grade-flow ci-grade-equiv ci-grade-early
-ci: ci-function ci-flow ci-equiv ci-early ci-grade-function ci-grade-flow ci-grade-equiv ci-grade-early
+.PHONY: ci ci-function ci-flow ci-crossing ci-equiv ci-early ci-grade-function ci-grade-flow ci-grade-equiv ci-grade-early
+ci: ci-function ci-flow ci-crossing ci-equiv ci-early ci-grade-function ci-grade-flow ci-grade-equiv ci-grade-early
 
 ci-function: $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/ci-function
 
 ci-flow: flow-ci
+
+# The register crossing's random probe, and its failure on the frozen RTL's crossing
+ci-crossing: $(FIXED_SOURCE)/rtl.done
+	$(MAKE) --no-print-directory crossing-probe
+	$(MAKE) --no-print-directory crossing-probe-fails
 
 ci-equiv: equiv
 
@@ -609,7 +614,7 @@ ci-grade-early: $(MACRO_VIEWS)
 	  --out build/signoff/ci-grade-early
 
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
-include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk
+include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk tools/crossing.mk
 include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/bench.mk w32/w32.mk
 $(eval $(call release_targets,2.1,$(GRADE_HANDOFF),RELEASE_2_1_MANIFEST,$(GRADE_CHECK_DIR)))
 $(eval $(call release_targets,1.3,$(LEVEL_HANDOFF),RELEASE_1_3_MANIFEST,$(BUILD)/release-check))

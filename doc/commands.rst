@@ -71,6 +71,13 @@ Sign-off and own checks, and CI below).
    * - ``make fourstate``
      - the short four-state simulation, in which no control output may be
        unknown after reset (also under Sign-off and own checks)
+   * - ``make crossing-probe``
+     - after ``make fixed-rtl``, the register crossing alone under random
+       register and core resets: 240 runs with ``clk`` from 0.5 to 4.0 ns
+       against ``reg_clk`` at 4.0 ns, each of which must pass;
+       ``CROSSING_PERIODS`` and ``CROSSING_SEEDS`` change the sweep, and
+       ``make crossing-probe-fails`` shows it failing on the frozen RTL's
+       crossing
 
 Synthesis and layout
 --------------------
@@ -278,8 +285,8 @@ not measure.
 CI
 --
 
-``.ci/run`` is the test command. It derives the SRAM views, runs the CI
-steps in two lanes side by side (the 900 MHz level and the grade at eight
+``.ci/run`` is the test command. It derives the SRAM views and makes the
+fixed RTL and bench copies, runs the CI steps in two lanes side by side (the 900 MHz level and the grade at eight
 threads, the derivative at six) and reports how many passed.
 
 .. list-table::
@@ -299,6 +306,9 @@ threads, the derivative at six) and reports how many passed.
      - the same for the derivative on its RTL and bench copies, bench,
        coverage and mutants included (``ci-w32-function``,
        ``ci-w32-flow``, ``ci-w32-equiv``, ``ci-w32-early``)
+   * - ``make ci-crossing``
+     - ``make crossing-probe`` and ``make crossing-probe-fails``, last in
+       the derivative's lane
 
 Pictures and records
 --------------------

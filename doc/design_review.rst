@@ -494,13 +494,17 @@ section Model checking.
        ended. An access whose ``reg_req`` falls before its acknowledge is
        dropped, since a master reset with ``reg_rst_n`` does that two
        cycles before the synchronized reset arrives (found by the frozen
-       bench's reg_reset run at 1,100 MHz). The rules hold at any ratio of
-       the two clocks (Mizzen-PRQ specification, section Clocking and
-       resets).
+       bench's reg_reset run at 1,100 MHz). The rules hold while ``clk``
+       runs at least as fast as ``reg_clk``; a random probe of the crossing
+       alone returned another access's data with ``clk`` at 20 ns and
+       slower (Mizzen-PRQ specification, section Clocking and resets).
      - core_reset_sweep and reg_reset_sweep, with ``rst_n`` low for two to
        four ``clk`` cycles and ``reg_rst_n`` low for two to four ``reg_clk``
        cycles at every point of a register access, then a read of ``ID`` and
        a write with its read-back; reset_sweeps with ``clk`` at 3.0 ns;
        reg_reset_pairs, two register resets at every gap until the access
-       between them is acknowledged, with ``clk`` at 40 ns;
+       between them is acknowledged, with ``clk`` at 40 ns, beyond the
+       limit, where the front end's wait for the restart acknowledge to
+       fall decides the outcome; make crossing-probe, the crossing alone
+       with random resets and ``clk`` from 0.5 to 4.0 ns;
        reg_reset

@@ -113,8 +113,9 @@ Clocks
      - the register front end and scan chain 15
 
 ``clk`` and ``reg_clk`` are asynchronous to each other, and you need no
-phase relation or frequency ratio between them in either mode (Mizzen-PRQ
-interface, section Resets). The only paths between them are the register
+phase relation between them in either mode. In functional mode ``clk`` must
+run at least as fast as ``reg_clk``, or the register rules of a reset no
+longer hold (Mizzen-PRQ interface, section Resets). The only paths between them are the register
 handshake crossing inside the block, which passes its toggles and restart
 levels through two-flop synchronizers and the address and data as held
 words.
@@ -970,10 +971,10 @@ rows 11 and 36, gives the failing cases.
    * - register reset
      - the front end restarts once the core side looks idle, which relies
        on ``clk`` being fast enough against ``reg_clk``
-     - the front end restarts after a handshake with the core side, at any
-       ratio of the two clocks, and an access that the reset cuts is never
-       acknowledged, nor one whose ``reg_req`` falls before its
-       acknowledge
+     - the front end restarts after a handshake with the core side, while
+       ``clk`` is at least as fast as ``reg_clk``, and an access that the
+       reset cuts is never acknowledged, nor one whose ``reg_req`` falls
+       before its acknowledge
      - Mizzen-PRQ interface, section Resets
    * - invalidation completions on RX
      - share a two-beat buffer with the requests, so with one offered every

@@ -814,11 +814,24 @@ Resets
 The first request after ``rst_n`` ends is accepted in the first cycle in
 which its port is ready. After ``reg_rst_n`` ends, the front end takes the
 first request once its restart handshake with the core side has ended, a
-few cycles of each clock after the release. The register crossing relies
-on no ratio between ``clk`` and ``reg_clk``, so these rules hold at any
-frequencies of the two clocks. The testbench checks them with ``clk`` at
-1.111 ns and at 3.0 ns against ``reg_clk`` at 4.0 ns, and two register
-resets in a row with ``clk`` at 40 ns.
+few cycles of each clock after the release.
+
+These rules hold while ``clk`` runs at least as fast as ``reg_clk``. After
+the front end ends a restart, the core side lowers its restart acknowledge
+within four ``clk`` cycles (three through its synchronizer, one in its
+register). A register reset that starts at once holds the front end for two
+``reg_clk`` cycles and two more in its synchronizer, and the acknowledge's
+synchronizer samples it in the fifth cycle. Four ``clk`` cycles fit in five
+``reg_clk`` cycles, with one cycle to spare for a synchronizer that settles
+late, while ``clk`` is at least as fast as ``reg_clk``. A slower ``clk`` can
+leave the acknowledge of the ended restart high when the front end reads
+it, and the front end then takes a request while the core side is still in
+the restart that the new reset started. The rated clocks (``clk`` at 1.111
+or 0.909 ns against ``reg_clk`` at 4.0 ns) leave a ratio of 3.6 or 4.4. The
+testbench checks these rules with ``clk`` at 1.111 ns and 3.0 ns, and a
+random probe of the crossing alone (``make crossing-probe``) with ``clk``
+from 0.5 to 4.0 ns. Beyond the limit, with ``clk`` at 20 ns and slower, the
+probe has returned another access's data.
 
 Where requests meet
 -------------------

@@ -207,8 +207,9 @@ a copy of the bench.
 * The register crossing passes toggles, and a register reset starts a
   restart handshake with the core side (specification, section Clocking and
   resets, and interface, section Resets). An access performed before a core
-  reset is never performed again, and the rules hold at any ratio of the
-  two clocks.
+  reset is never performed again, and the rules hold while ``clk`` runs at
+  least as fast as ``reg_clk`` (the old front end relied on a ratio of
+  three).
 * The RX ingress takes invalidation completions beside a buffer of four
   requests (interface, section Rate). They reach the fence in the cycle
   after their RX transfer and never wait behind a request.

@@ -411,8 +411,12 @@ again. The synchronized register reset reaches the front end two cycles
 after ``reg_rst_n`` falls, and a master that is reset with it can lower
 ``reg_req`` and raise it for its next access in that time. The front end
 therefore drops an access whose ``reg_req`` falls before its acknowledge,
-and acknowledges only while ``reg_req`` is high. None of these rules
-depends on the ratio of the two clock frequencies.
+and acknowledges only while ``reg_req`` is high. These rules hold while
+``clk`` runs at least as fast as ``reg_clk``: a register reset that starts
+as a restart ends must find the core side's acknowledge of that restart
+already low, and the core side lowers it within four ``clk`` cycles while
+the front end reads it again only in the fifth ``reg_clk`` cycle (Mizzen-PRQ
+interface, section Resets).
 
 The ``clk`` tree drives 18,869 flops and 19 SRAM clock pins (the two
 register files have separate read and write clocks). Each SRAM clock pin
