@@ -1166,9 +1166,8 @@ the request records by 70 ps, the completion and queue stores by 65 ps, the
 fenced-response store by 60 ps, the waiter links by 55 ps and the
 open-group table by 50 ps. Release 3.2 keeps release 3.0's table (request
 records 70 ps, queue store 80 ps, open-group table 45 ps, the others
-55 ps). In release 2.1 the request record taps lead by 47.6 and 44.7 ps,
-and the low half lies 0.3 ps beyond the 25 ps that the clock check allows,
-so that check fails at SS (section Open items). Release 3.2's queue store
+55 ps). Release 2.1 lets one tree net feed six taps instead of four, and
+its request record taps lead by 73.2 and 71.7 ps. Release 3.2's queue store
 taps of pair 0 lead by 57.0 and 56.1 ps, inside the 25 ps, and its skew at
 SS is 66.7 ps, so no tap ECO follows it as release 3.1 followed release
 3.0.
@@ -1188,42 +1187,42 @@ SS is 66.7 ps, so no tap ECO follows it as release 3.1 followed release
      - clock report
    * - ``clk`` skew at SS and FF, limit 80
      - 43.2 and 29.2
-     - 40.5 and 29.2
+     - 48.2 and 29.9
      - 66.7 and 31.1
      - clock report
    * - ``clk`` insertion at SS, earliest to latest, limit 350
      - 254.4 to 297.6
-     - 253.9 to 294.4
+     - 250.1 to 298.3
      - 254.1 to 320.8
      - clock report
    * - ``clk`` insertion at FF, earliest to latest
      - 157.5 to 186.7
-     - 154.4 to 183.7
+     - 155.7 to 185.6
      - 160.9 to 192.0
      - clock report
    * - largest skew within one flop group, SS
      - 20.7
-     - 24.9
+     - 23.6
      - 31.1
      - clock report
    * - SRAM taps against their table at SS, limit 25
      - -8.6 to +6.8
-     - -25.3 to +4.6, FAIL
+     - -12.2 to +8.7
      - -23.9 to +10.3
      - clock report
    * - ``reg_clk`` skew and insertion at SS
      - 2.8 and 115.2
-     - 3.2 and 86.4
+     - 3.4 and 85.7
      - 2.8 and 88.6
      - clock report
    * - ``reg_clk`` skew and insertion at FF
      - 2.8 and 66.6
-     - 3.2 and 48.9
+     - 3.4 and 48.6
      - 2.3 and 50.5
      - clock report
    * - mean ``clk`` arrival at SS and FF, from which the port budgets count
      - 244.5 and 150.3
-     - 240.6 and 146.6
+     - 244.6 and 149.0
      - 256.5 and 156.2
      - first line of the Liberty models
    * - mean ``reg_clk`` arrival at SS and FF
@@ -1259,57 +1258,57 @@ equal the committed ones).
      - release 3.2: pin, arc, margin
    * - RX in
      - ``rx_data[1]``, 195.4, 191.1
-     - ``rx_data[0]``, 89.3, 99.1
+     - ``rx_data[0]``, 80.6, 103.8
      - ``rx_data[1]``, 202.9, 171.6
    * - RX out
      - ``rx_ready``, 575.3, 300.2
-     - ``rx_ready``, 447.0, 222.6
+     - ``rx_ready``, 444.5, 229.1
      - ``rx_ready``, 662.2, 225.3
    * - TX in
      - ``tx_ready``, 74.9, 311.6
-     - ``tx_ready``, 72.9, 115.5
+     - ``tx_ready``, 48.6, 135.8
      - ``tx_ready``, 72.9, 301.6
    * - TX out
      - ``tx_data[15]``, 419.2, 456.3
-     - ``tx_data[1]``, 398.8, 270.8
+     - ``tx_data[25]``, 400.4, 273.2
      - ``tx_valid``, 419.2, 468.3
    * - walker in
      - ``walk_rsp_valid``, -61.9, 338.4
-     - ``walk_rsp_data[69]``, -48.8, 127.2
+     - ``walk_req_credit``, -58.1, 132.5
      - ``walk_rsp_data[36]``, -70.0, 334.5
    * - walker out
      - ``walk_req_data[81]``, 404.6, 360.9
-     - ``walk_req_data[39]``, 413.6, 146.0
+     - ``walk_req_data[39]``, 417.0, 146.6
      - ``walk_req_data[39]``, 490.1, 287.4
    * - command in
      - ``cmd_data[19]``, 16.4, 260.1
-     - ``cmd_data[6]``, -11.8, 90.2
+     - ``cmd_data[2]``, -14.9, 89.3
      - ``cmd_data[68]``, -2.4, 266.9
    * - command out
      - ``cmd_ready``, 391.3, 374.2
-     - ``cmd_done_tag[2]``, 380.4, 179.2
+     - ``cmd_done_tag[1]``, 382.8, 180.8
      - ``cmd_done_tag[4]``, 402.2, 375.3
    * - write port in
      - ``mem_wr_ready``, 107.6, 223.9
-     - ``mem_wr_ready``, 39.5, 93.9
+     - ``mem_wr_ready``, 32.7, 96.7
      - ``mem_wr_ready``, 122.7, 196.8
    * - write port out
      - ``mem_wr_data[173]``, 464.0, 356.5
-     - ``mem_wr_data[162]``, 434.6, 180.0
+     - ``mem_wr_data[169]``, 440.6, 178.0
      - ``mem_wr_valid``, 478.2, 354.3
    * - register in
      - ``reg_req``, 136.8, 1,742.3
-     - ``reg_req``, 166.1, 1,745.9
+     - ``reg_req``, 167.3, 1,744.7
      - ``reg_req``, 129.4, 1,781.8
    * - register out
      - ``reg_rdata[19]``, 230.5, 1,820.4
-     - ``reg_rdata[18]``, 208.6, 1,809.4
+     - ``reg_rdata[29]``, 207.6, 1,810.4
      - ``reg_rdata[15]``, 186.4, 1,832.4
 
 Every interface is within its budget in both models. The least margin at
 SS is on RX in at 900 MHz (191.1 ps in release 1.3, 171.6 ps in release
-3.2) and on the command input in release 2.1 (90.2 ps). In the FF models
-the least margins are 373.0, 194.8 and 367.4 ps. The worst RX input is an
+3.2) and on the command input in release 2.1 (89.3 ps). In the FF models
+the least margins are 373.0, 198.6 and 367.4 ps. The worst RX input is an
 RX data bit, which steers the request buffer's entry clock gates and count
 within its cycle (``rx_data[1]`` into the clock gate of ``u_ingress``
 entry 1, 3.4 ps ahead of ``count[2]``, in the router's timing of run 63's
@@ -1324,7 +1323,7 @@ The views are in ``handoff/release-1.3``, ``handoff/release-2.1`` and
 timing model is written with the SRAMs' 40 ps internal clock latency, the
 constraints time ``clk`` at the release's own period, and the pin order file
 equals release 1.0's. Each ``MANIFEST`` names the commit checked out when
-its views were copied, 3c4a964 for release 1.3, 6cecf9d for release 2.1 and
+its views were copied, 3c4a964 for release 1.3, b27c6c5 for release 2.1 and
 73173f4 for release 3.2. The commits after 73173f4 changed neither the
 design nor the layout scripts of these levels, except the routed check of
 the 16-entry levels' ECO stage, which both of those layouts ran with.

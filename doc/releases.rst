@@ -277,12 +277,13 @@ SS.
 .. image:: layout_w32.png
    :width: 640
 
-The pictures are run 63's routed layouts of releases 1.3, 2.1 and 3.2
-(``make picture-layout``, ``make grade-picture`` and ``make w32-picture``),
-with the cells coloured by unit and the macros labelled as in the README.
+The pictures are the routed layouts of releases 1.3 and 3.2 from run 63
+and of release 2.1 from run 67 (``make picture-layout``, ``make
+grade-picture`` and ``make w32-picture``), with the cells coloured by unit
+and the macros labelled as in the README.
 
-Figures of run 63 (the flow's final timing and reports after the ECO
-stage), of the committed views, and of sign-off once it ends:
+Figures of runs 63 and 67 (the flow's final timing and reports after the
+ECO stage), of the committed views, and of sign-off once it ends:
 
 .. list-table::
    :header-rows: 1
@@ -314,67 +315,67 @@ stage), of the committed views, and of sign-off once it ends:
    * - worst setup at SS, flow
      - 900 MHz (1,100 MHz for 2.1), repaired to 60 ps (50 ps for 2.1)
      - +154.8 ps
-     - +56.6 ps
+     - +55.4 ps
      - +132.9 ps
-     - run 63
+     - runs 63 and 67
    * - worst hold at FF, flow
      - 10 ps repair margin, 8 ps routed for 1.3 and 2.1
      - +9.0 ps
-     - +10.1 ps
+     - +8.6 ps
      - +10.0 ps
-     - run 63
+     - runs 63 and 67
    * - ECO stage
      - --
      - 275 delay cells before 226 pins
-     - 69 delay cells before 59 pins
+     - 98 delay cells before 84 pins
      - 43 delay cells before 36 pins
-     - run 63
+     - runs 63 and 67
    * - cells placed and routed, standard cell area
      - --
      - 74,192, 12,740.3 um2
-     - 72,933, 12,696.9 um2
+     - 73,573, 12,756.1 um2
      - 88,260, 15,576.2 um2
-     - run 63
+     - runs 63 and 67
    * - SLVT cells
      - at most 35%
      - 0.4%
-     - 12.1%
+     - 11.7%
      - 0.6%
-     - run 63
+     - runs 63 and 67
    * - hold buffers
      - under 10% of cell area
      - 4,218, 2.78%
-     - 4,031, 2.67%
+     - 4,677, 3.09%
      - 5,672, 3.11%
      - clock report
    * - ``clk`` skew at SS and FF, SRAM latency counted
      - 80 ps
      - 43.2 and 29.2 ps
-     - 40.5 and 29.2 ps
+     - 48.2 and 29.9 ps
      - 66.7 and 31.1 ps
      - clock report
    * - ``clk`` insertion at SS and FF
      - 350 ps
      - 297.6 and 186.7 ps
-     - 294.4 and 183.7 ps
+     - 298.3 and 185.6 ps
      - 320.8 and 192.0 ps
      - clock report
    * - SRAM taps against their table at SS
      - within 25 ps
      - -8.6 to +6.8 ps
-     - -25.3 to +4.6 ps, FAIL
+     - -12.2 to +8.7 ps
      - -23.9 to +10.3 ps
      - clock report
    * - ``reg_clk`` skew and insertion at SS
      - 80 and 350 ps
      - 2.8 and 115.2 ps
-     - 3.2 and 86.4 ps
+     - 3.4 and 85.7 ps
      - 2.8 and 88.6 ps
      - clock report
    * - least port margin at SS
      - 0 ps or more
      - 191.1 ps (RX in)
-     - 90.2 ps (command in)
+     - 89.3 ps (command in)
      - 171.6 ps (RX in)
      - ``make liberty-budget`` on the views
    * - worst setup at SS and hold at FF, sign-off
@@ -407,9 +408,10 @@ timing judges. The SRAM taps follow a table set at SS: in releases 1.3 and
 2.1 the request records lead by 70 ps, the completion and queue stores by
 65 ps, the fenced-response store by 60 ps, the waiter links by 55 ps and the
 open-group table by 50 ps, and release 3.2 keeps release 3.0's table. In
-release 2.1 the request record taps lead by 47.6 and 44.7 ps against their
-70 ps, and the low half lies 0.3 ps beyond the clock check's 25 ps, so the
-grade's own clock check fails at SS (section Open items). Release 3.2's
+release 2.1 one tree net feeds up to six taps instead of four: in run 63,
+with four, the request records came last to a tree whose root and level-2
+nets were full and led by 47.6 and 44.7 ps; in run 67 they lead by 73.2 and
+71.7 ps. Release 3.2's
 largest errors are the queue store taps of pair 0, at 57.0 and 56.1 ps
 against 80 ps. Release 1.3's outline is 1.08 um wider and 0.54 um taller
 than release 1.0's, and release 2.1's 0.54 and 0.27 um, so their pins move

@@ -17,7 +17,8 @@ derivative with 32 walk entries, in ``build/w32``, with no overflow against
 the full capacity either. Run 56 is the tap ECO on run 54's layout, which
 routes only the nets that changed. Run 59 lays out the three levels again
 from the fixed RTL, each with its ECO stage, and run 63 again after the
-crossing fix that run 61 called for; their skew is the clock report's. Run 40 times release 1.1 again with the SRAMs' derived
+crossing fix that run 61 called for; their skew is the clock report's Run 67 lays out the grade again with up to six
+SRAM clock taps on one tree net. Run 40 times release 1.1 again with the SRAMs' derived
 views, and run 41 is the ECO of release 1.2 on it; their setup and hold are
 the ECO's own check on the flow's extraction, with the derived views, and
 their skew was not taken on the flow's timing (the clock report gives 45.7
@@ -804,6 +805,20 @@ and 35.7 ps for run 41).
      - 15,576.2
      - 5,672, 3.1 %
      - Runs 59 to 66
+   * - 67 (grade)
+     - run 63's grade flow with up to six SRAM clock taps on a tree net;
+       ECO routed check met in round 1; GDS, hand-off views (release 2.1)
+     - +55.4 ps
+     - 0
+     - +8.6 ps
+     - 48.2 / 29.9 ps
+     - 0
+     - 0
+     - 73,573
+     - 12,756.1
+     - 4,677, 3.1 %
+     - Runs 67 and 68: the grade's SRAM clock taps, and the crossing's clock
+       limit
 
 Sign-off runs
 -------------
@@ -1043,3 +1058,11 @@ a dash marks a figure that was not kept.
      - faults: the clock-tap fault needs the grade's own clock check to pass
        on the clean layout, which fails on one request-record tap (44.7 ps
        against 70, tolerance 25); 30 passed, record written
+   * - 68 (run 67's grade, level ``mizzen_prq_1100``, commit ad3c73d, with
+       ``--record``)
+     - PASS
+     - +56.1 ps
+     - +6.1 ps (FF)
+     - 28.4 ps
+     - none; 31 passed, faults 3 of 3, record written; own checks and
+       ``release-2.1-check`` passed
