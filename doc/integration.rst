@@ -41,9 +41,9 @@ The sections of releases 1.1 to 3.1 name their own runs (37, 41, 50, 54 and
        They replace the views of run 59, which were laid out before the
        register front end was fixed to drop an access whose ``reg_req``
        falls before its acknowledge.
-     - not yet signed off: release 1.3 SIGNOFF PASS in run 65 (30 passed) and release 3.2
-       in run 64 (31 passed), both with ``--record``; release 2.1 failed in run 66 only
-       on its faults item, since its own clock check fails on one SRAM tap
+     - signed off by the release run 69 (SIGNOFF PASS with ``--release``:
+       31, 32 and 32 passed); release 2.1 is run 67's layout, with up to six
+       SRAM clock taps on one tree net
    * - run 32
      - Run 32 in Layout runs: the layout of commit 5cd80c6 (clock gates in
        the RTL, 16 walk entries), built by ``make handoff`` and judged by a
@@ -1146,7 +1146,7 @@ drop rest on the abstract SRAM models and are estimates.
      - 85.07 mW (estimate)
      - VDD 1.77%, VSS 1.50%
    * - 2.1
-     - 98.00 mW (estimate)
+     - 98.04 mW (estimate)
      - VDD 2.09%, VSS 1.77%
    * - 3.2
      - 86.12 mW (estimate)
@@ -1313,7 +1313,8 @@ RX data bit, which steers the request buffer's entry clock gates and count
 within its cycle (``rx_data[1]`` into the clock gate of ``u_ingress``
 entry 1, 3.4 ps ahead of ``count[2]``, in the router's timing of run 63's
 release 1.3 on its extraction). Sign-off's port timing stays the judge of
-the budgets: its slack, constrained and sdc checks passed in runs 64 to 66.
+the budgets: its slack, constrained and sdc checks passed in runs 64, 65, 68
+and 69.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1325,13 +1326,15 @@ constraints time ``clk`` at the release's own period, and the pin order file
 equals release 1.0's. Each ``MANIFEST`` names the commit checked out when
 its views were copied, 3c4a964 for release 1.3, b27c6c5 for release 2.1 and
 73173f4 for release 3.2. The commits after 73173f4 changed neither the
-design nor the layout scripts of these levels, except the routed check of
-the 16-entry levels' ECO stage, which both of those layouts ran with.
+design nor the layout scripts of releases 1.3 and 3.2, except the routed
+check of the 16-entry levels' ECO stage, which release 1.3's layout ran
+with, and the grade's tap setting of commit b27c6c5, which only release 2.1
+reads.
 ``make release-1.3-check``, ``make release-2.1-check`` and ``make
 release-3.2-check`` compare a rebuilt GDS (dates zeroed), SPEF and netlist
 with the manifest, and each level's sign-off compares the committed views
-with the ones it built: the rebuilt check passed in runs 64 and 65, and ``release-1.3-check`` and
-``release-3.2-check`` passed after them; run 66 stopped before ``release-2.1-check``.
+with the ones it built: the rebuilt check and the three manifest checks
+passed in the release run 69.
 
 Release 1.1
 -----------
@@ -1948,17 +1951,18 @@ these items concern them:
   releases, section Open items, says why the buffer stays at four.
 * The cell count at synthesis is 63,235 for release 1.3 (run 63), against
   about 50,000 in the first estimate.
-* Release 2.1 fails its own clock check at SS. The request records' low
-  half leads its partner flops by 44.7 ps against the table's 70 ps, 0.3 ps
-  beyond the check's 25 ps tolerance (clock report). Skew and insertion
-  are within their limits.
+* The register rules of a reset hold while ``clk`` runs at least as fast
+  as ``reg_clk`` (section Clocks). A random probe of the crossing alone
+  returned another access's data with ``clk`` at 20 ns and slower.
 * The ECO stage of releases 1.3 and 2.1 holds routed endpoints to 8 ps, not
   to the 10 ps repair margin, and release 1.3 ends at +9.0 ps of hold at FF
   on the flow's timing, after the constraints' 10 ps of hold uncertainty.
-* Runs 64 and 65: mutant 4 (the fence's invalidation ready) and a control
-  mutant of the restart handshake (the front end waiting for the restart
-  acknowledge to fall) survive at both sizes. DRC beyond sign-off's own draw
-  was not run on releases 1.3, 2.1 and 3.2.
+* Mutant 4 (the fence's invalidation ready) survives at both sizes. The
+  control mutant of the restart handshake (the front end not waiting for
+  the restart acknowledge to fall) is caught by the bench run
+  ``reg_reset_pairs``, which runs with ``clk`` at 40 ns, beyond the limit
+  above. DRC beyond sign-off's own draw was not run on releases 1.3, 2.1
+  and 3.2.
 
 The items below are the record of releases 1.0 to 1.2. The layout of run 32
 is release 1.0, signed off by the release run of

@@ -59,15 +59,19 @@ and they replace releases 1.2, 2.0 and 3.0 (section Releases 1.3, 2.1 and
      - 3c4a964 (run 63)
      - the fixed RTL at 900 MHz with 16 walk entries, level ``mizzen_prq``,
        laid out with the grade's flow
-     - run 65: SIGNOFF PASS, 30 passed
+     - release run of 613fc67 (run 69): SIGNOFF PASS with ``--release``,
+       31 passed (``runs/release.rst``)
    * - 2.1
-     - 6cecf9d (run 63)
-     - the fixed RTL as the 1,100 MHz grade, level ``mizzen_prq_1100``
-     - run 66: SIGNOFF FAIL, 30 passed, failed: faults
+     - b27c6c5 (run 67)
+     - the fixed RTL as the 1,100 MHz grade, level ``mizzen_prq_1100``,
+       with up to six SRAM clock taps on one tree net
+     - release run of 613fc67 (run 69): SIGNOFF PASS with ``--release``,
+       32 passed
    * - 3.2
      - 73173f4 (run 63)
      - the fixed RTL with 32 walk entries, level ``mizzen_prq_w32``
-     - run 64: SIGNOFF PASS, 31 passed
+     - release run of 613fc67 (run 69): SIGNOFF PASS with ``--release``,
+       32 passed
 
 Releases 1.0 and 1.1 were signed off with the kit's timing views of the
 SRAM macros, which leave out the macros' 40 ps internal clock latency: they
@@ -381,27 +385,27 @@ ECO stage), of the committed views, and of sign-off once it ends:
    * - worst setup at SS and hold at FF, sign-off
      - no violation
      - +158.8 ps at SS, +5.3 ps at FF
-     - +59.2 ps at SS, +9.6 ps at FF
+     - +56.1 ps at SS, +6.1 ps at FF
      - +140.7 ps at SS, +9.5 ps at FF
-     - runs 64 to 66
+     - runs 64, 65, 68 and 69
    * - request and completion interval, workload run
      - at most 2.0 cycles
      - 2.000 and 2.000 cycles
      - 2.000 and 2.000 cycles
      - 2.000 and 2.000 cycles
-     - runs 64 to 66
+     - runs 64, 65, 68 and 69
    * - power at TT with the workload, static drop on VDD and VSS
      - drop 3% per rail
      - 85.07 mW; VDD 1.77%, VSS 1.50%
-     - 98.00 mW; VDD 2.09%, VSS 1.77%
+     - 98.04 mW; VDD 2.09%, VSS 1.77%
      - 86.12 mW; VDD 1.79%, VSS 1.52%
-     - runs 64 to 66
+     - runs 64, 65, 68 and 69
    * - sign-off
      - SIGNOFF PASS
-     - run 65: SIGNOFF PASS, 30 passed
-     - run 66: SIGNOFF FAIL, 30 passed, failed: faults
-     - run 64: SIGNOFF PASS, 31 passed
-     - runs 64 to 66
+     - run 69 (release run): SIGNOFF PASS, 31 passed
+     - run 69 (release run): SIGNOFF PASS, 32 passed
+     - run 69 (release run): SIGNOFF PASS, 32 passed
+     - runs 64, 65, 68 and 69
 
 The flow's timing is the router's own on its extraction, which sign-off's
 timing judges. The SRAM taps follow a table set at SS: in releases 1.3 and
@@ -1338,15 +1342,20 @@ Open items
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
-* Releases 1.3 and 3.2 are signed off by runs 65 and 64 (SIGNOFF PASS with
-  ``--record``, own checks and manifest checks passed), not by a release run
-  from a clean clone. Release 2.1 is not signed off: run 66 failed only on its faults item, because the grade's own clock check fails on the clean layout (next item). Mutant 4 and a control mutant of the restart
-  handshake survive at both sizes.
-* Release 2.1: the grade's own clock check fails at SS. The request
-  records' low half (``u_complete/u_record_low``) leads its partner flops
-  by 44.7 ps against the table's 70 ps, 0.3 ps beyond the check's 25 ps
-  tolerance, and the high half by 47.6 ps. The taps are tuned on global
-  routes, and no tap ECO was tried on this layout.
+* Releases 1.3, 2.1 and 3.2 are signed off by the release run 69 (SIGNOFF
+  PASS with ``--release`` at each level, own checks and manifest checks
+  passed; ``runs/release.rst``). Its clone had built the layouts at commit
+  ad3c73d before it moved to 613fc67, whose later commits change no layout
+  input, so the run did not start from an empty build folder. Mutant 4
+  survives at both sizes; the control mutant of the restart handshake is
+  caught only with ``clk`` at 40 ns, beyond the crossing's clock limit.
+* The register crossing's rules of a reset hold while ``clk`` runs at
+  least as fast as ``reg_clk`` (interface, section Resets). With ``clk`` at
+  20 ns and slower, 20 of 300 runs of a random probe of the crossing alone
+  returned another access's data: a register reset that starts as a
+  restart ends can read that restart's acknowledge still high. The rated
+  clocks leave a ratio of 3.6 and 4.4. Holding the core side one cycle
+  longer did not remove the fault (run record of runs 67 and 68).
 * Releases 1.3 and 2.1: the ECO stage holds routed endpoints to 8 ps, not
   to the 10 ps repair margin, so release 1.3 ends at +9.0 ps of hold at FF
   on the flow's timing. Both figures come after the constraints' 10 ps of

@@ -1066,3 +1066,12 @@ a dash marks a figure that was not kept.
      - 28.4 ps
      - none; 31 passed, faults 3 of 3, record written; own checks and
        ``release-2.1-check`` passed
+   * - 69 (release run of commit 613fc67: runs 63, 67 and 63 at levels
+       ``mizzen_prq``, ``mizzen_prq_1100`` and ``mizzen_prq_w32``, with
+       ``--release``)
+     - PASS
+     - +158.8 / +56.1 / +140.7 ps
+     - +5.3 / +6.1 / +9.5 ps (FF)
+     - 27.7 / 28.4 / 38.8 ps
+     - none; 31, 32 and 32 passed, record within 2% at each level, own
+       checks and the three manifest checks passed (``runs/release.rst``)

@@ -49,6 +49,60 @@ in Mizzen-PRQ releases.
        900 MHz in a larger outline (run 54)
      - release run of be8c2f7 (run 55), SIGNOFF PASS with ``--release`` at
        all five levels (31, 32, 32, 32 and 32 passed)
+   * - 1.3, 2.1 and 3.2
+     - 613fc67 and the commit that adds this record and the README's
+       figures (no file that the build reads changed after 613fc67)
+     - the three levels from the fixed RTL: releases 1.3 and 3.2 are run
+       63's layouts, release 2.1 is run 67's
+     - release run of 613fc67 (run 69), SIGNOFF PASS with ``--release`` at
+       all three levels (31, 32 and 32 passed)
+
+Release run of commit 613fc67 (releases 1.3, 2.1 and 3.2, run 69)
+------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clone of commit 613fc67, with
+``build/`` a folder of its own inside the clone, signed off the three
+levels with the release bars. The build folder did not start empty: the
+layouts were built in the same clone at commit ad3c73d (``make layout``,
+``grade-layout``, ``w32-layout`` and their hand-off builds, from 06:51 to
+07:20 UTC), and the clone was then moved to 613fc67, whose commits between
+change no file that a layout stage reads (documents, the record, the bench
+copy's comment and the crossing probe). ``make signoff`` found every layout
+up to date, built the three hand-off folders again and ran:
+
+* the 900 MHz level's sign-off, its own checks and ``release-1.3-check``,
+  then the grade's sign-off, its own checks and ``release-2.1-check``;
+* beside them, the derivative's sign-off, its own checks and
+  ``release-3.2-check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup at SS, hold at FF
+     - sign-off ended
+   * - ``mizzen_prq`` (release 1.3)
+     - SIGNOFF PASS, 31 passed; frozen, antenna and levels not applicable
+     - +158.8 ps, +5.3 ps
+     - 08:25 UTC
+   * - ``mizzen_prq_1100`` (release 2.1)
+     - SIGNOFF PASS, 32 passed; antenna and levels not applicable
+     - +56.1 ps, +6.1 ps
+     - 09:10 UTC
+   * - ``mizzen_prq_w32`` (release 3.2)
+     - SIGNOFF PASS, 32 passed; antenna and levels not applicable
+     - +140.7 ps, +9.5 ps
+     - 08:36 UTC
+
+The whole run took 4,963 s (``signoff: three levels in 4963 s``, from
+07:49 UTC). The record item passed at each level (23 of 23 figures within
+2% of ``runs/signoff.csv``), and the main figures equal those of runs 65,
+68 and 64. Each level's own checks (four-state run, scan shift, cells and
+clock checks) and its manifest check passed: the rebuilt GDS (dates
+zeroed), SPEF and netlist hash as each release's ``MANIFEST`` lists them.
+Mutants: 29 of 30 drawn and 20 of 20 control mutants caught at every
+level; mutant 4 of the fence survives.
 
 Release run of commit be8c2f7 (releases 1.0 to 3.0, run 55)
 ------------------------------------------------------------
