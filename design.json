@@ -74,7 +74,7 @@
       "+test=pages +seed=4",
       "+test=core_reset +then=core_reset_sweep",
       "+test=reg_reset +then=reg_reset_sweep",
-      "+test=regs",
+      "+test=regs +then=reg_reset_clear",
       "+test=stalls +seed=13 +then=reset_sweeps +then_period_ns=3.0",
       "+test=random +seed=1",
       "+test=random +seed=14"

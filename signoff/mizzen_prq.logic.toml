@@ -84,20 +84,20 @@ to = ["u_reg_reset.stage1"]
 modes = ["func"]
 reason = "the register reset is asynchronous at the port and passes a two-flop synchronizer"
 
-# Register handshake toggles and the restart after a register reset
+# Register handshake levels and the restart after a register reset
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request_toggle", "u_reg_bridge.done_toggle", "u_reg_bridge.restart", "u_reg_bridge.restart_ack"]
-reason = "two-phase handshake and the four-phase restart after a register reset: each toggle and level crosses through a two-flop synchronizer"
+from = ["u_reg_bridge.request_level", "u_reg_bridge.done_level", "u_reg_bridge.restart", "u_reg_bridge.restart_ack"]
+reason = "four-phase handshakes of the access and of the restart after a register reset: each level crosses through a two-flop synchronizer"
 
 # Words held stable through the handshake
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.held_addr", "u_reg_bridge.held_write", "u_reg_bridge.held_wdata"]
-reason = "the master's request is held from the request toggle until the done toggle returns, and the core captures it only after the synchronized request toggle changes"
+reason = "the master's request is held from the rise of the request level until the done level has returned to zero, and the core captures it only after the synchronized request level rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.creg_rdata"]
 to = ["u_reg_bridge.reg_rdata"]
-reason = "read data is held in the core domain from the done toggle until the next access starts, which waits for a new request toggle, and the register side captures it only after the synchronized done toggle changes"
+reason = "read data is held in the core domain from the rise of the done level until the next access starts, which waits for a new request level, and the register side captures it only after the synchronized done level rises"

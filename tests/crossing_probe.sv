@@ -1,9 +1,11 @@
 // Random probe of the register crossing alone (prq_reg_bridge), at one clk period against reg_clk at
 // 4.0 ns. A four-phase master reads and writes eight words of a register file that answers one cycle
-// after each request. Register resets of two to six reg_clk cycles, and core resets of two to five clk
+// after each request. Both resets start high. Register resets of two to six reg_clk cycles, and core resets of two to five clk
 // cycles, come at random. A write that a register reset cuts may or may not be applied; every
 // acknowledged read must return a value that its word may hold, and reg_ack may rise only for a raised
-// request. The probe prints one line, "crossing probe: PASS" or "crossing probe: FAIL", with its counts.
+// request. Each access carries its number in address bits 9:3, and the core side may perform an access only
+// once, in the order raised, with the address and data raised; once more only after a core reset. The probe prints one line, "crossing probe:
+// PASS" or "crossing probe: FAIL", with its counts.
 `timescale 1ns/1ps
 module crossing_probe;
   real tc = 3.0;
@@ -15,7 +17,7 @@ module crossing_probe;
 
   reg        clk = 1'b0;
   reg        reg_clk = 1'b0;
-  reg        rst = 1'b0;
+  reg        rst = 1'b1;
   reg        reg_rst = 1'b1;
   reg        reg_req = 1'b0;
   reg        reg_write = 1'b0;
@@ -71,8 +73,42 @@ module crossing_probe;
 
   initial forever #(tr / 2.0) reg_clk = ~reg_clk;
 
+  // Accesses raised by the master, by number, and the last one performed
+  int          raised = 0;
+  int          performed = 0;
+  int          repeats = 0;
+  bit          core_reset_since = 0;
+  bit          raised_write [int];
+  logic [31:0] raised_wdata [int];
+  logic [2:0]  raised_word [int];
+
   // Register file
   always @(posedge clk) begin
+    if (creg_req) begin : performed_check
+      int number;
+      // The first access after the last performed one whose number has these low bits
+      number = performed + 1;
+      while (number <= raised && 7'(number) != creg_addr[9:3])
+        number++;
+      // A core reset since the last one lets that one be performed again, once, after the reset
+      if (number > raised && core_reset_since && performed > 0 && 7'(performed) == creg_addr[9:3])
+        number = performed;
+      if (number > raised) begin
+        repeats++;
+        fail($sformatf("the core side performed access %0d (mod 128) again or out of order; the last performed is %0d of %0d raised",
+                       creg_addr[9:3], performed, raised));
+      end else begin
+        if (creg_write !== raised_write[number] || creg_addr[2:0] !== raised_word[number] ||
+            (creg_write && creg_wdata !== raised_wdata[number]))
+          fail($sformatf("access %0d reached the core side as %0s of word %0d with %h, raised as %0s of word %0d with %h",
+                         number, creg_write ? "a write" : "a read", creg_addr[2:0], creg_wdata,
+                         raised_write[number] ? "a write" : "a read", raised_word[number], raised_wdata[number]));
+        performed = number;
+      end
+      core_reset_since = 0;
+    end
+    if (rst)
+      core_reset_since = 1;
     creg_ack <= rst ? 1'b0 : creg_req;
     if (creg_req) begin
       creg_rdata <= words[creg_addr[2:0]];
@@ -82,7 +118,8 @@ module crossing_probe;
   end
 
   // Core resets
-  int core_left = 0;
+  // Power-up: both resets
+  int core_left = 4;
   int core_resets = 0;
   always @(posedge clk) begin
     if (core_left > 0) begin
@@ -137,11 +174,21 @@ module crossing_probe;
       reg_req <= 1'b0;
     end else begin
       case (state)
-        0: if (!reg_ack) begin
+        0: if (!reg_ack) begin : raise
+          bit          write;
+          logic [2:0]  word;
+          logic [31:0] wdata;
+          write = 1'($urandom % 2);
+          word = 3'($urandom % 8);
+          wdata = {8'hA0 + 8'(n % 64), 24'($urandom)};
+          raised++;
+          raised_write[raised] = write;
+          raised_word[raised] = word;
+          raised_wdata[raised] = wdata;
           reg_req <= 1'b1;
-          reg_write <= 1'($urandom % 2);
-          reg_addr <= 10'($urandom % 8);
-          reg_wdata <= {8'hA0 + 8'(n % 64), 24'($urandom)};
+          reg_write <= write;
+          reg_addr <= {7'(raised), word};
+          reg_wdata <= wdata;
           state = 1;
         end
         1: if (reg_ack) begin
@@ -152,7 +199,7 @@ module crossing_probe;
               if (may[reg_addr[2:0]][i] == reg_rdata)
                 ok = 1;
             if (!ok)
-              fail($sformatf("a read of word %0d returned %h, which it may not hold (%p)", reg_addr, reg_rdata,
+              fail($sformatf("a read of word %0d returned %h, which it may not hold (%p)", reg_addr[2:0], reg_rdata,
                              may[reg_addr[2:0]]));
             may[reg_addr[2:0]].delete();
             may[reg_addr[2:0]].push_back(reg_rdata);
@@ -169,8 +216,9 @@ module crossing_probe;
       endcase
     end
     if (n == cycles) begin
-      $display("crossing probe: %0s clk %0.3f ns, seed %0d: %0d accesses acknowledged, %0d register resets, %0d core resets, %0d writes cut, %0d errors",
-               (errors == 0 && acked > 0) ? "PASS" : "FAIL", tc, seed, acked, resets, core_resets, cut, errors);
+      $display("crossing probe: %0s clk %0.3f ns, seed %0d: %0d accesses acknowledged, %0d register resets, %0d core resets, %0d writes cut, %0d performed again, %0d errors",
+               (errors == 0 && acked > 0) ? "PASS" : "FAIL", tc, seed, acked, resets, core_resets, cut, repeats,
+               errors);
       $finish;
     end
   end
