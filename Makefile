@@ -252,7 +252,7 @@ handoff-build:
 VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_ss.lib $(DESIGN_NAME)_ff.lib $(DESIGN_NAME)_func.sdc \
   $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME)_pin_order.txt $(DESIGN_NAME)_clock.rpt
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
-HANDOFF_COMMITTED ?= handoff/release-1.3
+HANDOFF_COMMITTED ?= handoff/release-1.4
 
 handoff-views:
 	cp $(addprefix $(HANDOFF)/,$(VIEWS) MANIFEST) $(HANDOFF_COMMITTED)/
@@ -513,7 +513,7 @@ flow-ci: place check-floorplan-fails
 GRADE_BUILD := build/flow1100
 GRADE_THREADS := 6
 GRADE_VARS := BUILD=$(GRADE_BUILD) THREADS=$(GRADE_THREADS) FLOW_CONFIG=flow/config_1100.mk \
-  FUNC_SDC=constraints/func_1100.sdc HANDOFF_COMMITTED=handoff/release-2.1 SYNTH_EFFORT=high \
+  FUNC_SDC=constraints/func_1100.sdc HANDOFF_COMMITTED=handoff/release-2.2 SYNTH_EFFORT=high \
   SYNTH_MACRO_VIEWS=$(CURDIR)/$(MACRO_VIEW_DIR) SYNTH_MACRO_DEPS="$(MACRO_VIEWS)"
 
 grade-%: $(MACRO_VIEWS)
@@ -537,12 +537,12 @@ grade-layout: $(MACRO_VIEWS)
 grade-handoff-build:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) eco2-handoff-build
 
-# The rebuilt grade must be release 2.1 itself: its GDS (dates zeroed), SPEF and netlist hash as
-# release 2.1's manifest lists them (release-2.1-check, with the targets of eco/eco.mk)
-RELEASE_2_1_MANIFEST ?= handoff/release-2.1/MANIFEST
+# The rebuilt grade must be release 2.2 itself: its GDS (dates zeroed), SPEF and netlist hash as
+# release 2.2's manifest lists them (release-2.2-check, with the targets of eco/eco.mk)
+RELEASE_2_2_MANIFEST ?= handoff/release-2.2/MANIFEST
 GRADE_CHECK_DIR := $(GRADE_BUILD)/release-check
 
-# The 900 MHz level, release 1.3: the same flow as the grade at the specification's clock, and the ECO
+# The 900 MHz level, release 1.4: the same flow as the grade at the specification's clock, and the ECO
 # stage on its routed database for the SRAM inputs that routing leaves under the hold margin. Its
 # hand-off views come from the result. The delay cells are chosen to 18 ps, as the derivative's are:
 # at the stage's 14 ps, four rounds left the completion store's write data bit 61 at 11.4 ps routed
@@ -566,12 +566,12 @@ layout: $(MACRO_VIEWS)
 layout-handoff-build:
 	$(MAKE) --no-print-directory $(LEVEL_ECO_VARS) eco2-handoff-build
 
-# Copy the built views into handoff/release-1.3
+# Copy the built views into handoff/release-1.4
 layout-handoff-views:
 	$(MAKE) --no-print-directory $(LEVEL_ECO_VARS) HANDOFF=$(LEVEL_HANDOFF) handoff-views
 
-# The rebuilt level must be release 1.3 itself
-RELEASE_1_3_MANIFEST ?= handoff/release-1.3/MANIFEST
+# The rebuilt level must be release 1.4 itself
+RELEASE_1_4_MANIFEST ?= handoff/release-1.4/MANIFEST
 
 # Continuous integration, one target a step
 .PHONY: ci ci-function ci-flow ci-crossing ci-equiv ci-early ci-grade-function ci-grade-flow ci-grade-equiv ci-grade-early
@@ -583,10 +583,13 @@ ci-function: $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done
 
 ci-flow: flow-ci
 
-# The register crossing's random probe, and its failure on the frozen RTL's crossing
-ci-crossing: $(FIXED_SOURCE)/rtl.done
+# The register crossing's random probe and the bench's register runs with the synchronizer model, and
+# their failures on the crossings before the fix
+ci-crossing: $(FIXED_SOURCE)/rtl.done $(FIXED_BENCH)/bench.done
 	$(MAKE) --no-print-directory crossing-probe
 	$(MAKE) --no-print-directory crossing-probe-fails
+	$(MAKE) --no-print-directory crossing-bench
+	$(MAKE) --no-print-directory crossing-bench-fails
 
 ci-equiv: equiv
 
@@ -616,8 +619,8 @@ ci-grade-early: $(MACRO_VIEWS)
 # Own checks: equivalence, scan shift, the four-state run, cells and the clock tree
 include tests/checks.mk tests/faults.mk tools/equiv.mk tools/fourstate.mk tools/crossing.mk
 include tests/power.mk tests/sweep.mk eco/eco.mk eco/eco2.mk w32/bench.mk w32/w32.mk
-$(eval $(call release_targets,2.1,$(GRADE_HANDOFF),RELEASE_2_1_MANIFEST,$(GRADE_CHECK_DIR)))
-$(eval $(call release_targets,1.3,$(LEVEL_HANDOFF),RELEASE_1_3_MANIFEST,$(BUILD)/release-check))
+$(eval $(call release_targets,2.2,$(GRADE_HANDOFF),RELEASE_2_2_MANIFEST,$(GRADE_CHECK_DIR)))
+$(eval $(call release_targets,1.4,$(LEVEL_HANDOFF),RELEASE_1_4_MANIFEST,$(BUILD)/release-check))
 
 # Murphi models of the protocol and the slot pipeline, outside CI
 .PHONY: model
@@ -677,7 +680,7 @@ signoff-level:
 	  -D synthesis=$(SYNTH_DIR) -D layout=$(LEVEL_RESULTS) -D handoff=$(LEVEL_HANDOFF) \
 	  -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory release-1.3-check
+	$(MAKE) --no-print-directory release-1.4-check
 
 # The grade's sign-off and own checks, on its layout after the ECO stage; its frozen start is the
 # 900 MHz level's layout before its ECO stage
@@ -686,7 +689,7 @@ grade-signoff:
 	  -D synthesis=$(GRADE_BUILD)/synth -D layout=$(GRADE_RESULTS) -D handoff=$(GRADE_HANDOFF) \
 	  -D start=$(RESULTS) -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory grade-own-checks
-	$(MAKE) --no-print-directory release-2.1-check
+	$(MAKE) --no-print-directory release-2.2-check
 
 grade-own-checks:
 	$(MAKE) --no-print-directory $(GRADE_VARS) fourstate
@@ -696,7 +699,7 @@ grade-own-checks:
 	$(MAKE) --no-print-directory $(GRADE_VARS) clock-check CLOCK_LAYOUT=$(GRADE_RESULTS)/6_final.odb \
 	  CLOCK_SPEF=$(GRADE_RESULTS)/6_final.spef
 
-# Copy the grade's built views into handoff/release-2.1
+# Copy the grade's built views into handoff/release-2.2
 grade-handoff-views:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_ECO_VARS) HANDOFF=$(GRADE_HANDOFF) handoff-views
 

@@ -38,31 +38,31 @@ lib = { slow = "$views/fakeregfile_64x64.lib", typical = "$views/fakeregfile_64x
 # Hand-off views kept in the repository, each equal to the one that make handoff built
 
 [[rebuilt]]
-committed = "handoff/release-1.3/mizzen_prq.lef"
+committed = "handoff/release-1.4/mizzen_prq.lef"
 built = "$handoff/mizzen_prq.lef"
 
 [[rebuilt]]
-committed = "handoff/release-1.3/mizzen_prq_ss.lib"
+committed = "handoff/release-1.4/mizzen_prq_ss.lib"
 built = "$handoff/mizzen_prq_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.3/mizzen_prq_ff.lib"
+committed = "handoff/release-1.4/mizzen_prq_ff.lib"
 built = "$handoff/mizzen_prq_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.3/mizzen_prq_func.sdc"
+committed = "handoff/release-1.4/mizzen_prq_func.sdc"
 built = "$handoff/mizzen_prq_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.3/mizzen_prq_shift.sdc"
+committed = "handoff/release-1.4/mizzen_prq_shift.sdc"
 built = "$handoff/mizzen_prq_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.3/mizzen_prq_pin_order.txt"
+committed = "handoff/release-1.4/mizzen_prq_pin_order.txt"
 built = "$handoff/mizzen_prq_pin_order.txt"
 
 [[rebuilt]]
-committed = "handoff/release-1.3/mizzen_prq_clock.rpt"
+committed = "handoff/release-1.4/mizzen_prq_clock.rpt"
 built = "$handoff/mizzen_prq_clock.rpt"
 
 # Faults of the fixed architecture, each caught by the bench. Each patch goes into rtl/, and the fixed

@@ -44,33 +44,33 @@ name = "fakeregfile_64x64"
 model = ["tb/sram/fakeregfile_64x64.v"]
 lib = { slow = "$views/fakeregfile_64x64.lib", typical = "$views/fakeregfile_64x64.lib", fast = "$views/fakeregfile_64x64.lib" }
 
-# Hand-off views of release 3.2 kept in the repository, each equal to the one just built
+# Hand-off views of release 3.3 kept in the repository, each equal to the one just built
 [[rebuilt]]
-committed = "handoff/release-3.2/mizzen_prq.lef"
+committed = "handoff/release-3.3/mizzen_prq.lef"
 built = "$handoff/mizzen_prq.lef"
 
 [[rebuilt]]
-committed = "handoff/release-3.2/mizzen_prq_ss.lib"
+committed = "handoff/release-3.3/mizzen_prq_ss.lib"
 built = "$handoff/mizzen_prq_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release-3.2/mizzen_prq_ff.lib"
+committed = "handoff/release-3.3/mizzen_prq_ff.lib"
 built = "$handoff/mizzen_prq_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/release-3.2/mizzen_prq_func.sdc"
+committed = "handoff/release-3.3/mizzen_prq_func.sdc"
 built = "$handoff/mizzen_prq_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-3.2/mizzen_prq_shift.sdc"
+committed = "handoff/release-3.3/mizzen_prq_shift.sdc"
 built = "$handoff/mizzen_prq_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-3.2/mizzen_prq_pin_order.txt"
+committed = "handoff/release-3.3/mizzen_prq_pin_order.txt"
 built = "$handoff/mizzen_prq_pin_order.txt"
 
 [[rebuilt]]
-committed = "handoff/release-3.2/mizzen_prq_clock.rpt"
+committed = "handoff/release-3.3/mizzen_prq_clock.rpt"
 built = "$handoff/mizzen_prq_clock.rpt"
 
 # Faults of the project's own checks on the derivative: an SRAM clock pin moved to the tree's root

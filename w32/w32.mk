@@ -53,7 +53,7 @@ w32-rtl-fails:
 W32_BUILD := build/w32
 W32_THREADS := 6
 W32_VARS = BUILD=$(W32_BUILD) THREADS=$(W32_THREADS) FLOW_CONFIG=flow/config_w32.mk RTL="$(W32_RTL)" \
-  HANDOFF_COMMITTED=handoff/release-3.2 SYNTH_MACRO_VIEWS=$(CURDIR)/$(MACRO_VIEW_DIR) \
+  HANDOFF_COMMITTED=handoff/release-3.3 SYNTH_MACRO_VIEWS=$(CURDIR)/$(MACRO_VIEW_DIR) \
   SYNTH_MACRO_DEPS="$(MACRO_VIEWS)"
 
 w32-%: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
@@ -80,7 +80,7 @@ w32-layout: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 w32-handoff-build: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) $(W32_ECO_VARS) eco2-handoff-build
 
-# Copy the built views into handoff/release-3.2
+# Copy the built views into handoff/release-3.3
 w32-handoff-views:
 	$(MAKE) --no-print-directory $(W32_VARS) $(W32_ECO_VARS) HANDOFF=$(W32_HANDOFF) handoff-views
 
@@ -91,7 +91,7 @@ w32-signoff: $(W32_SOURCE)/rtl.done
 	  -D synthesis=$(W32_BUILD)/synth -D layout=$(W32_RESULTS) -D handoff=$(W32_HANDOFF) \
 	  -D start=$(RESULTS) -D views=$(MACRO_VIEW_DIR) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory w32-own-checks
-	$(MAKE) --no-print-directory release-3.2-check
+	$(MAKE) --no-print-directory release-3.3-check
 
 w32-own-checks: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) fourstate
@@ -105,10 +105,10 @@ w32-picture: $(W32_SOURCE)/rtl.done
 	$(MAKE) --no-print-directory $(W32_VARS) picture-layout LAYOUT_PICTURE=doc/layout_w32.png \
 	  PICTURE_DEF=$(W32_RESULTS)/6_final.def
 
-# The rebuilt derivative must be release 3.2 itself: its GDS (dates zeroed), SPEF and netlist hash as
-# release 3.2's manifest lists them
-RELEASE_3_2_MANIFEST ?= handoff/release-3.2/MANIFEST
-$(eval $(call release_targets,3.2,$(W32_HANDOFF),RELEASE_3_2_MANIFEST,$(W32_BUILD)/release-check))
+# The rebuilt derivative must be release 3.3 itself: its GDS (dates zeroed), SPEF and netlist hash as
+# release 3.3's manifest lists them
+RELEASE_3_3_MANIFEST ?= handoff/release-3.3/MANIFEST
+$(eval $(call release_targets,3.3,$(W32_HANDOFF),RELEASE_3_3_MANIFEST,$(W32_BUILD)/release-check))
 
 # Continuous integration: lock and design items, and the bench, coverage and mutants on the RTL and
 # bench copies, the flow through global placement with the flow's checks, equivalence of that netlist
@@ -131,13 +131,13 @@ ci-w32-early: $(W32_SOURCE)/rtl.done $(MACRO_VIEWS)
 	signoff run signoff/$(DESIGN_NAME)_w32.toml --early $(W32_PLACED) -j $(W32_THREADS) \
 	  --out build/signoff/ci-w32-early
 
-# Each interface's first and last pin in release 3.2's abstract against release 1.3's, for the
+# Each interface's first and last pin in release 3.3's abstract against release 1.4's, for the
 # integration notes; an abstract without pins must fail
 .PHONY: w32-pin-offsets w32-pin-offsets-fails
-W32_PIN_OFFSETS = python3 flow/pin_offsets.py --order flow/pin_order.txt handoff/release-1.3/$(DESIGN_NAME).lef
+W32_PIN_OFFSETS = python3 flow/pin_offsets.py --order flow/pin_order.txt handoff/release-1.4/$(DESIGN_NAME).lef
 
 w32-pin-offsets:
-	$(W32_PIN_OFFSETS) handoff/release-3.2/$(DESIGN_NAME).lef
+	$(W32_PIN_OFFSETS) handoff/release-3.3/$(DESIGN_NAME).lef
 
 w32-pin-offsets-fails:
 	@if $(W32_PIN_OFFSETS) tests/cases/floorplan_bad.def > build/w32_pin_offsets_bad.log 2>&1; then \
