@@ -14,11 +14,10 @@ Runs behind the figures
 
 The releases to integrate are 1.3 at 900 MHz, 2.1 at 1,100 MHz and 3.2, the
 derivative with 32 walk entries. Each is a new layout of the RTL with the
-fixes of the register crossing and the RX ingress, and all three come from
-run 63. Section Releases 1.3, 2.1 and 3.2: the fixed RTL gives their
-figures, each with its source, run 63 or a committed view. They are not yet
-signed off. Their sign-off runs (64 to 66) are under way, and each figure
-that only sign-off gives stands as a marked placeholder until they end.
+fixes of the register crossing and the RX ingress. Releases 1.3 and 3.2
+come from run 63 and release 2.1 from run 67, and all three are signed off
+by the release run 69. Section Releases 1.3, 2.1 and 3.2: the fixed RTL
+gives their figures, each with its source run or a committed view.
 
 The sections from Placement to Scan give the rules that hold for every
 release. Placement gives release 1.3's outline, and the tables of figures in
@@ -316,9 +315,9 @@ Port budgets
 ------------
 
 Most inputs go straight to a flop inside the block and most outputs come
-straight from one. ``rx_valid``, ``tx_ready``, ``cmd_valid``,
-``mem_wr_ready`` and ``reg_req`` feed handshake logic and clock-gate
-enables before any flop, ``walk_rsp_valid`` drives a clock-gate enable
+straight from one. ``rx_valid``, ``rx_data`` bits 3:0, ``tx_ready``,
+``cmd_valid``, ``mem_wr_ready`` and ``reg_req`` feed handshake logic and
+clock-gate enables before any flop, ``walk_rsp_valid`` drives a clock-gate enable
 directly, and ``rx_ready`` is its flop gated with the synchronized core
 reset. The figures below time these paths as they are. The external
 delays below are your part of each path, counted from the mean clock
@@ -1939,15 +1938,16 @@ release 3.0's within 0.03 mW and 0.01 points.
 Open items
 ----------
 
-Releases 1.3, 2.1 and 3.2 are laid out (run 63) and not yet signed off, and
-these items concern them:
+These items concern releases 1.3, 2.1 and 3.2 (runs 63 and 67, signed off
+by the release run 69):
 
 * With invalidation completions offered in a quarter of the cycles at
   random, the bench's rate run ``icpl_rate_random`` on the fixed RTL
   measures about 2.003 cycles per request, one lost request slot in 600,
   above the rate of one request every two cycles. A run of invalidation
   completions can outlast the four buffered requests while ``rx_ready`` is
-  high one cycle in two (Mizzen-PRQ interface, section Rate). Mizzen-PRQ
+  high only in the cycle after one of them leaves the buffer (Mizzen-PRQ
+  interface, section Rate). Mizzen-PRQ
   releases, section Open items, says why the buffer stays at four.
 * The cell count at synthesis is 63,235 for release 1.3 (run 63), against
   about 50,000 in the first estimate.

@@ -8,8 +8,9 @@ document gives what you see at each port: timing, formats, registers, what
 each reset does, and the outcome wherever two requests can meet on one
 address or resource.
 
-``rx_valid``, ``tx_ready``, ``cmd_valid``, ``mem_wr_ready`` and ``reg_req``
-feed handshake logic and clock-gate enables before any flop.
+``rx_valid``, ``rx_data`` bits 3:0, ``tx_ready``, ``cmd_valid``,
+``mem_wr_ready`` and ``reg_req`` feed handshake logic and clock-gate enables
+before any flop.
 ``walk_rsp_valid`` drives a clock-gate enable directly, and ``cmd_data``
 passes a two-way select into its register. Every other input goes straight
 to a flop. ``rx_ready`` is its flop gated with the synchronized core reset,
@@ -250,8 +251,9 @@ The block accepts one RX request every two cycles, sustained, and returns
 one translation completion every two cycles, sustained, when TX takes a beat
 every two cycles. Invalidation completions take no request slot and may
 arrive in any cycle. ``rx_ready`` is high while fewer than four requests
-wait in the block. While four wait, it is high one cycle in two, and an
-invalidation completion offered in such a cycle takes it. A run of
+wait in the block. While four wait, it is high only in the cycle after one
+of them leaves the buffer, and an invalidation completion offered in that
+cycle takes it. A run of
 invalidation completions that outlasts the four waiting requests therefore
 leaves request slots unused. A walk response reaches TX as its first completion in
 at most 7 cycles when nothing else contends: a response visible at the port

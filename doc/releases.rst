@@ -225,10 +225,8 @@ sign-off run 60 (900 MHz) failed only on the faults item, whose patch
 faults went into ``rtl/`` while the level read the fixed copy, run 61
 (grade) failed on the frozen bench's ``reg_reset`` run at 909 ps, whose
 next read returned the cut read's data, and run 62 (derivative) passed but
-is superseded. None of run 63's layouts is signed
-off yet: their sign-off runs 64 (derivative), 65 (900 MHz) and 66 (grade)
-are under way, and the figures that only sign-off gives stand below as
-placeholders.
+is superseded. Releases 1.3 and 3.2 are run 63's layouts and release 2.1
+is run 67's, and all three are signed off by the release run 69.
 
 .. list-table::
    :header-rows: 1
@@ -1365,7 +1363,8 @@ weaknesses:
   bench copy) measures about 2.003 cycles per request on the fixed RTL, one
   lost request slot in 600, above the rate of one request every two
   cycles. A run of invalidation completions can outlast the four buffered
-  requests while ``rx_ready`` is high one cycle in two, and the slots that
+  requests while ``rx_ready`` is high only in the cycle after one of them
+  leaves the buffer, and the slots that
   RX then offers go to the invalidation completions. An eight-entry buffer
   removed that loss in a queue model of the ingress, but it broke three
   runs of the locked bench (``marked_walk``, ``pages`` and ``random`` with

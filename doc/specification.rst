@@ -809,8 +809,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 The part of most port paths inside the block is a single wire and one
-flop. ``rx_valid``, ``tx_ready``, ``cmd_valid``, ``mem_wr_ready`` and
-``reg_req`` feed handshake logic and clock-gate enables before any flop,
+flop. ``rx_valid``, ``rx_data`` bits 3:0, ``tx_ready``, ``cmd_valid``,
+``mem_wr_ready`` and ``reg_req`` feed handshake logic and clock-gate enables
+before any flop,
 ``walk_rsp_valid`` drives a clock-gate enable directly, and ``rx_ready`` is
 its flop gated with the synchronized core reset. Sign-off times these
 paths as they are. The external delays are counted from the mean clock
