@@ -7,19 +7,19 @@ mizzen_prq,bench_page_request_interval_cycles,2
 mizzen_prq,bench_page_response_interval_cycles,2
 mizzen_prq,bench_parked_completion_interval_cycles,1.873
 mizzen_prq,bench_request_interval_cycles,2
-mizzen_prq,cell_area_um2,12760.1
+mizzen_prq,cell_area_um2,12735.5
 mizzen_prq,core_area_um2,38817.8
 mizzen_prq,die_area_um2,40646.7
 mizzen_prq,excepted_endpoints,356
 mizzen_prq,exceptions,20
-mizzen_prq,hold_slack_ns,0.00531
+mizzen_prq,hold_slack_ns,0.00726
 mizzen_prq,max_delays_ns,15.111
 mizzen_prq,period_ns,1.111
-mizzen_prq,power_mw,85.0663
-mizzen_prq,setup_slack_ns,0.158796
-mizzen_prq,synth_cells,63235
+mizzen_prq,power_mw,85.0765
+mizzen_prq,setup_slack_ns,0.141421
+mizzen_prq,synth_cells,63293
 mizzen_prq,timed_endpoints,81353
-mizzen_prq,wire_length_um,674962
+mizzen_prq,wire_length_um,680009
 mizzen_prq_1100,bench_completion_interval_cycles,2
 mizzen_prq_1100,bench_cycles,16028
 mizzen_prq_1100,bench_icpl_even_interval_cycles,2
@@ -87,19 +87,19 @@ mizzen_prq_w32,bench_page_request_interval_cycles,2
 mizzen_prq_w32,bench_page_response_interval_cycles,2
 mizzen_prq_w32,bench_parked_completion_interval_cycles,1.714
 mizzen_prq_w32,bench_request_interval_cycles,2
-mizzen_prq_w32,cell_area_um2,15596.3
+mizzen_prq_w32,cell_area_um2,15565.9
 mizzen_prq_w32,core_area_um2,42828.5
 mizzen_prq_w32,die_area_um2,44748.4
 mizzen_prq_w32,excepted_endpoints,356
 mizzen_prq_w32,exceptions,20
-mizzen_prq_w32,hold_slack_ns,0.009514
+mizzen_prq_w32,hold_slack_ns,0.009418
 mizzen_prq_w32,max_delays_ns,15.111
 mizzen_prq_w32,period_ns,1.111
-mizzen_prq_w32,power_mw,86.1174
-mizzen_prq_w32,setup_slack_ns,0.140712
-mizzen_prq_w32,synth_cells,74499
+mizzen_prq_w32,power_mw,86.6182
+mizzen_prq_w32,setup_slack_ns,0.132537
+mizzen_prq_w32,synth_cells,74298
 mizzen_prq_w32,timed_endpoints,100155
-mizzen_prq_w32,wire_length_um,796729
+mizzen_prq_w32,wire_length_um,818518
 mizzen_prq_w32_eco,bench_completion_interval_cycles,2
 mizzen_prq_w32_eco,bench_cycles,15951
 mizzen_prq_w32_eco,bench_page_request_interval_cycles,2
