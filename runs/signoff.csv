@@ -28,19 +28,19 @@ mizzen_prq_1100,bench_page_request_interval_cycles,2
 mizzen_prq_1100,bench_page_response_interval_cycles,2
 mizzen_prq_1100,bench_parked_completion_interval_cycles,1.873
 mizzen_prq_1100,bench_request_interval_cycles,2
-mizzen_prq_1100,cell_area_um2,12775.9
+mizzen_prq_1100,cell_area_um2,12744.9
 mizzen_prq_1100,core_area_um2,38667.5
 mizzen_prq_1100,die_area_um2,40492.9
 mizzen_prq_1100,excepted_endpoints,356
 mizzen_prq_1100,exceptions,20
-mizzen_prq_1100,hold_slack_ns,0.006118
+mizzen_prq_1100,hold_slack_ns,0.006784
 mizzen_prq_1100,max_delays_ns,14.909
 mizzen_prq_1100,period_ns,0.909
-mizzen_prq_1100,power_mw,98.0372
-mizzen_prq_1100,setup_slack_ns,0.0561
-mizzen_prq_1100,synth_cells,61348
+mizzen_prq_1100,power_mw,98.2278
+mizzen_prq_1100,setup_slack_ns,0.071514
+mizzen_prq_1100,synth_cells,61320
 mizzen_prq_1100,timed_endpoints,81353
-mizzen_prq_1100,wire_length_um,659148
+mizzen_prq_1100,wire_length_um,675914
 mizzen_prq_eco1,bench_completion_interval_cycles,2
 mizzen_prq_eco1,bench_cycles,15951
 mizzen_prq_eco1,bench_page_request_interval_cycles,2
