@@ -4,9 +4,9 @@ Mizzen-PRQ build commands
 Every view of the block is built by ``make`` from a clean checkout and the
 installed tools. Every level is built from a fixed copy of the RTL and a
 copy of the bench. Each level builds in a folder of its own under
-``build/``: the 900 MHz level (release 1.3) in ``build/flow``, the
-1,100 MHz grade (release 2.1) in ``build/flow1100``, and the derivative with
-32 walk entries (release 3.2) in ``build/w32``. ``build/`` holds every
+``build/``: the 900 MHz level (release 1.4) in ``build/flow``, the
+1,100 MHz grade (release 2.2) in ``build/flow1100``, and the derivative with
+32 walk entries (release 3.3) in ``build/w32``. ``build/`` holds every
 result and is never committed. Make it a link to a cache folder if you want
 results kept outside the checkout.
 
@@ -75,14 +75,25 @@ Sign-off and own checks, and CI below).
      - after ``make fixed-rtl``, the register crossing alone under random
        register and core resets: 240 runs with ``clk`` from 0.5 to 4.0 ns
        against ``reg_clk`` at 4.0 ns, each of which must pass;
-       ``CROSSING_PERIODS`` and ``CROSSING_SEEDS`` change the sweep, and
-       ``make crossing-probe-fails`` shows it failing on the frozen RTL's
+       once with the synchronizer wrapper as written and once with
+       ``tests/prq_sync_random.v``, which passes each change after two or
+       three edges at random. ``CROSSING_PERIODS`` and ``CROSSING_SEEDS``
+       change the sweep. ``make crossing-probe-fails`` shows it failing on
+       the frozen RTL's crossing, and with the random synchronizer on the
+       previous fix's crossing (``tests/cases/rtl_fixes_toggles.patch``)
+   * - ``make crossing-bench``
+     - after ``make fixed-rtl`` and ``make fixed-bench``, the bench's
+       register runs (``reg_reset_clear`` with four seeds, ``regs``,
+       ``reg_reset``, ``core_reset`` and ``stalls`` with their sweeps) on the
+       whole block with the random synchronizer, and ``reg_reset_clear`` at
+       32 walk entries; ``make crossing-bench-fails`` shows
+       ``reg_reset_clear`` losing the overflow bit on the previous fix's
        crossing
 
 Synthesis and layout
 --------------------
 
-These targets build the 900 MHz level, release 1.3, level ``mizzen_prq``.
+These targets build the 900 MHz level, release 1.4, level ``mizzen_prq``.
 
 .. list-table::
    :header-rows: 1
@@ -128,12 +139,12 @@ These targets build the 900 MHz level, release 1.3, level ``mizzen_prq``.
        checks
    * - ``make layout-handoff-views``
      - after ``make layout-handoff-build``: copies the committed views into
-       ``handoff/release-1.3`` and lists the GDS, SPEF and netlist in its
+       ``handoff/release-1.4`` and lists the GDS, SPEF and netlist in its
        ``MANIFEST``
    * - ``make handoff``
      - the same views of the layout before the ECO stage, in
        ``build/flow/handoff``. Note that ``make handoff-views`` run alone
-       copies these into ``handoff/release-1.3``, so use
+       copies these into ``handoff/release-1.4``, so use
        ``make layout-handoff-views`` for the release.
    * - ``make handoff-checks``
      - ``make lef-check`` (the abstract against the outline, ports, pin
@@ -146,7 +157,7 @@ These targets build the 900 MHz level, release 1.3, level ``mizzen_prq``.
 1,100 MHz grade
 ---------------
 
-The grade (release 2.1, level ``mizzen_prq_1100``) is a layout of the same
+The grade (release 2.2, level ``mizzen_prq_1100``) is a layout of the same
 fixed RTL with ``clk`` at 909 ps.
 
 .. list-table::
@@ -164,14 +175,14 @@ fixed RTL with ``clk`` at 909 ps.
    * - ``make grade-handoff-build``
      - the views of that layout in ``build/flow1100/handoff-eco``, with their
        checks; ``make grade-handoff-views`` copies them into
-       ``handoff/release-2.1``
+       ``handoff/release-2.2``
    * - ``make grade-signoff``
      - sign-off of the grade (see Sign-off and own checks)
 
 Derivative
 ----------
 
-The derivative with 32 walk entries (release 3.2, level ``mizzen_prq_w32``)
+The derivative with 32 walk entries (release 3.3, level ``mizzen_prq_w32``)
 is laid out from a copy of the fixed RTL with ``WALK_ENTRIES`` at 32, and
 its bench, coverage and mutants read a copy of the fixed bench with more
 tests.
@@ -201,12 +212,12 @@ tests.
    * - ``make w32-handoff-build``
      - the views of that layout in ``build/w32/handoff-eco``, with their
        checks; ``make w32-handoff-views`` copies them into
-       ``handoff/release-3.2``
+       ``handoff/release-3.3``
    * - ``make w32-signoff``
      - sign-off of the derivative (see Sign-off and own checks)
    * - ``make w32-pin-offsets``
-     - each interface's first and last pin in release 3.2's abstract
-       against release 1.3's; ``make w32-pin-offsets-fails`` shows it
+     - each interface's first and last pin in release 3.3's abstract
+       against release 1.4's; ``make w32-pin-offsets-fails`` shows it
        refusing an abstract without pins
 
 Releases
@@ -224,22 +235,22 @@ release must hash as its manifest lists it.
      - level
      - layout and views
      - check
-   * - 1.3
+   * - 1.4
      - ``mizzen_prq``
      - ``make layout``, ``make layout-handoff-build``
-     - ``make release-1.3-check``
-   * - 2.1
+     - ``make release-1.4-check``
+   * - 2.2
      - ``mizzen_prq_1100``
      - ``make grade-layout``, ``make grade-handoff-build``
-     - ``make release-2.1-check``
-   * - 3.2
+     - ``make release-2.2-check``
+   * - 3.3
      - ``mizzen_prq_w32``
      - ``make w32-layout``, ``make w32-handoff-build``
-     - ``make release-3.2-check``
+     - ``make release-3.3-check``
 
 Each check hashes the rebuilt GDS (with its dates set to zero), SPEF and
 netlist and compares them with the release's ``MANIFEST``. Its ``-fails``
-target (``make release-1.3-check-fails`` and likewise) changes one digit of
+target (``make release-1.4-check-fails`` and likewise) changes one digit of
 the SPEF's hash and shows the check failing.
 
 Sign-off and own checks
@@ -256,7 +267,7 @@ not measure.
    * - command
      - does
    * - ``make signoff``
-     - the three levels of releases 1.3, 2.1 and 3.2. First
+     - the three levels of releases 1.4, 2.2 and 3.3. First
        ``make signoff-layouts`` builds the layouts and views on two sides:
        the 900 MHz level's and then the grade's, beside the derivative's.
        Then, with no route left running, ``make signoff-first`` and
@@ -270,7 +281,7 @@ not measure.
        ``make w32-signoff``
    * - ``make signoff-level``
      - the 900 MHz level's full sign-off run on its layout after the ECO
-       stage, then ``make own-checks`` and ``make release-1.3-check``;
+       stage, then ``make own-checks`` and ``make release-1.4-check``;
        ``make grade-signoff`` and ``make w32-signoff`` do the same for the
        grade and the derivative, with their own checks and release checks
    * - ``make fourstate``
@@ -307,8 +318,9 @@ threads, the derivative at six) and reports how many passed.
        coverage and mutants included (``ci-w32-function``,
        ``ci-w32-flow``, ``ci-w32-equiv``, ``ci-w32-early``)
    * - ``make ci-crossing``
-     - ``make crossing-probe`` and ``make crossing-probe-fails``, last in
-       the derivative's lane
+     - ``make crossing-probe``, ``make crossing-probe-fails``, ``make
+       crossing-bench`` and ``make crossing-bench-fails``, last in the
+       derivative's lane
 
 Pictures and records
 --------------------

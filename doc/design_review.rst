@@ -18,7 +18,9 @@ ECO on the derivative's SRAM clock taps (release 3.1) was read against the
 requirements and the plan, in the clock and hold arithmetic, the frozen
 table, the bench copy and the six-level release run. Row 36 was shown on
 the released RTL by a simulation of short core resets at every point of a
-register access. Bench runs are named as in the testbench, and ``make
+register access. Row 37 was shown with a model of the synchronizer wrapper
+that passes each change after two or three edges, as a real synchronizer
+does. Bench runs are named as in the testbench, and ``make
 model`` runs the two Murphi models described in Mizzen-PRQ specification,
 section Model checking.
 
@@ -487,8 +489,9 @@ section Model checking.
        own reset the front end relied on the core side ending an access
        within one ``reg_clk`` cycle, which fails with ``clk`` at 333 MHz.
      - high
-     - The crossing uses toggles. The core side keeps its done toggle and
-       its synchronizers through a core reset, so an access that it has
+     - The crossing is a four-phase handshake of a request level and a
+       done level. The core side keeps its done level and its
+       synchronizers through a core reset, so an access that it has
        performed is never performed again. A register reset starts a
        restart handshake, and the front end takes no request until it has
        ended. An access whose ``reg_req`` falls before its acknowledge is
@@ -496,15 +499,39 @@ section Model checking.
        cycles before the synchronized reset arrives (found by the frozen
        bench's reg_reset run at 1,100 MHz). The rules hold while ``clk``
        runs at least as fast as ``reg_clk``; a random probe of the crossing
-       alone returned another access's data with ``clk`` at 20 ns and
-       slower (Mizzen-PRQ specification, section Clocking and resets).
+       alone returned another access's data with ``clk`` at 20 and 40 ns
+       (Mizzen-PRQ specification, section Clocking and resets).
      - core_reset_sweep and reg_reset_sweep, with ``rst_n`` low for two to
        four ``clk`` cycles and ``reg_rst_n`` low for two to four ``reg_clk``
        cycles at every point of a register access, then a read of ``ID`` and
        a write with its read-back; reset_sweeps with ``clk`` at 3.0 ns;
        reg_reset_pairs, two register resets at every gap until the access
        between them is acknowledged, with ``clk`` at 40 ns, beyond the
-       limit, where the front end's wait for the restart acknowledge to
-       fall decides the outcome; make crossing-probe, the crossing alone
+       limit; make crossing-probe, the crossing alone
        with random resets and ``clk`` from 0.5 to 4.0 ns;
        reg_reset
+   * - 37
+     - A register reset could make the core side perform the last register
+       access again. The front end cleared its request toggle and raised its
+       restart level in one ``reg_clk`` edge, and the core side took the two
+       through separate synchronizers. After an odd number of accesses since
+       the last restart, a request synchronizer that passed its change a
+       cycle before the restart synchronizer looked like a new request: a
+       clear of ``Q_STATUS`` was repeated and lost a later drop's overflow
+       bit.
+     - high
+     - The request and done levels rest at zero, so a register reset can
+       only lower the request level, which never starts an access. The
+       restart only holds a start back and clears nothing, and its
+       acknowledge rises only while the core side is at rest. No decision
+       of either side depends on the cycle in which one synchronized signal
+       arrives against another (Mizzen-PRQ specification, section Clocking
+       and resets). The clock limit stays: ``clk`` at least as fast as
+       ``reg_clk``.
+     - reg_reset_clear, 40 register resets after a ``Q_STATUS`` clear and a
+       drop, after odd and even numbers of accesses, at every level; make
+       crossing-bench, the register runs with the random synchronizer model
+       at 16 and 32 walk entries; make crossing-probe with either
+       synchronizer, which checks that each access is performed at most once;
+       make crossing-probe-fails and crossing-bench-fails, on the previous
+       crossing (tests/cases/rtl_fixes_toggles.patch)

@@ -12,15 +12,18 @@ interface, and the block itself in Mizzen-PRQ specification.
 Runs behind the figures
 -----------------------
 
-The releases to integrate are 1.3 at 900 MHz, 2.1 at 1,100 MHz and 3.2, the
+The releases to integrate are 1.4 at 900 MHz, 2.2 at 1,100 MHz and 3.3, the
 derivative with 32 walk entries. Each is a new layout of the RTL with the
-fixes of the register crossing and the RX ingress. Releases 1.3 and 3.2
-come from run 63 and release 2.1 from run 67, and all three are signed off
-by the release run 69. Section Releases 1.3, 2.1 and 3.2: the fixed RTL
-gives their figures, each with its source run or a committed view.
+fixes of the register crossing and the RX ingress: all three come from run
+70 and are signed off by runs 71 (release 1.4), 72 (release 2.2) and 73
+(release 3.3), and again with the release bars by run 74. Section Releases 1.4, 2.2 and 3.3: the fixed RTL gives their
+figures, each with its source run or a committed view. Releases 1.3 and 3.2
+(run 63) and 2.1 (run 67), signed off by the release run 69, carry a
+crossing that a register reset can make repeat the last register access
+(Mizzen-PRQ design review, row 37), and are not to be integrated.
 
 The sections from Placement to Scan give the rules that hold for every
-release. Placement gives release 1.3's outline, and the tables of figures in
+release. Placement gives release 1.4's outline, and the tables of figures in
 the other sections are release 1.0's, from run 32, each row naming its run.
 The sections of releases 1.1 to 3.1 name their own runs (37, 41, 50, 54 and
 56 to 58) and stay as the record of releases that are replaced.
@@ -31,18 +34,17 @@ The sections of releases 1.1 to 3.1 name their own runs (37, 41, 50, 54 and
    * - run
      - what it is
      - state
-   * - run 63
-     - Run 63 in Layout runs: the three layouts of the fixed RTL of commit
-       73173f4. ``make layout`` gives level ``mizzen_prq`` (release 1.3),
-       ``make grade-layout`` level ``mizzen_prq_1100`` (release 2.1) and
-       ``make w32-layout`` level ``mizzen_prq_w32`` (release 3.2), each with
+   * - run 70
+     - Run 70 in Layout runs: the three layouts of the fixed RTL of commit
+       93f5724. ``make layout`` gives level ``mizzen_prq`` (release 1.4),
+       ``make grade-layout`` level ``mizzen_prq_1100`` (release 2.2) and
+       ``make w32-layout`` level ``mizzen_prq_w32`` (release 3.3), each with
        its ECO stage, and the views come from each level's hand-off build.
-       They replace the views of run 59, which were laid out before the
-       register front end was fixed to drop an access whose ``reg_req``
-       falls before its acknowledge.
-     - signed off by the release run 69 (SIGNOFF PASS with ``--release``:
-       31, 32 and 32 passed); release 2.1 is run 67's layout, with up to six
-       SRAM clock taps on one tree net
+       They replace the layouts of runs 63 and 67 (releases 1.3, 2.1 and
+       3.2).
+     - signed off by runs 71, 72 and 73 (with ``--record``: SIGNOFF PASS,
+       30, 31 and 31 passed) and again with ``--release`` by run 74 (31, 32
+       and 32 passed)
    * - run 32
      - Run 32 in Layout runs: the layout of commit 5cd80c6 (clock gates in
        the RTL, 16 walk entries), built by ``make handoff`` and judged by a
@@ -79,9 +81,9 @@ outside section Release 1.1.
 Placement
 ---------
 
-The outline of release 1.3 is 285.12 x 142.56 um, and release 2.1's is
-284.58 x 142.29 um (section Releases 1.3, 2.1 and 3.2: the fixed RTL, which
-also gives release 3.2's). Place every copy unrotated (R0), with its south
+The outline of release 1.4 is 285.12 x 142.56 um, and release 2.2's is
+284.58 x 142.29 um (section Releases 1.4, 2.2 and 3.3: the fixed RTL, which
+also gives release 3.3's). Place every copy unrotated (R0), with its south
 edge against the IOMMU core. All 1,382 signal pins sit on that edge, and their
 order from west to east follows the IOMMU core's bit order (section Pins).
 A mirrored copy would reverse that order along the edge.
@@ -115,9 +117,9 @@ Clocks
 phase relation between them in either mode. In functional mode ``clk`` must
 run at least as fast as ``reg_clk``, or the register rules of a reset no
 longer hold (Mizzen-PRQ interface, section Resets). The only paths between them are the register
-handshake crossing inside the block, which passes its toggles and restart
-levels through two-flop synchronizers and the address and data as held
-words.
+handshake crossing inside the block, which passes its request, done and
+restart levels through two-flop synchronizers and the address and data as
+held words.
 
 Every port budget counts from the mean clock arrival at the block's own
 registers on the clock of that port (section Port budgets). Your clock tree
@@ -657,8 +659,8 @@ four strap pitches and would land it on a ``VDD`` strap. The die's bump
 grid would put a sixth ``VSS`` column at x = 282.16 um. In release 1.0's
 outline the core ends at 281.88 um and the last ``VSS`` strap is centred at
 275.985 um, so no ``VSS`` wire lies under that point, and a bump there does
-not feed the block. In the wider outlines of releases 1.3, 2.1 and 3.2 a
-``VSS`` strap lies under it (section Releases 1.3, 2.1 and 3.2: the fixed
+not feed the block. In the wider outlines of releases 1.4, 2.2 and 3.3 a
+``VSS`` strap lies under it (section Releases 1.4, 2.2 and 3.3: the fixed
 RTL). Sign-off counts the ``VSS`` drop of the 900 MHz level and the grade
 with the five columns above. Place the eight copies at the same offset from
 the die's bump grid, so that their origins lie a multiple of 50 um apart in
@@ -892,8 +894,8 @@ Hand-off views
 --------------
 
 The ``handoff/`` folder of the repository holds the views of each release
-in a folder of its own, from ``release-1.0`` for run 32 to ``release-3.2``
-for run 63. The files and their use are the same in every folder, and each
+in a folder of its own, from ``release-1.0`` for run 32 to ``release-3.3``
+for run 70. The files and their use are the same in every folder, and each
 ``MANIFEST`` names the commit whose layout the views come from. The rest of
 this section speaks of release 1.0, whose views are those of run 32.
 ``MANIFEST`` names commit 2de50ed, from which that layout was built. Commit 5cd80c6,
@@ -931,20 +933,21 @@ with ``MANIFEST`` to tell that a copy belongs to these views. The timing
 models rest on SRAM models that have a typical view only, so every path
 that touches a macro is an estimate.
 
-Releases 1.3, 2.1 and 3.2: the fixed RTL
+Releases 1.4, 2.2 and 3.3: the fixed RTL
 ----------------------------------------
 
-Releases 1.3, 2.1 and 3.2 are the releases to integrate. Release 1.3 runs
-at 900 MHz with 16 walk entries, release 2.1 is the 1,100 MHz grade, and
-release 3.2 is the derivative with 32 walk entries for root ports whose
-devices keep many translations in flight. They replace releases 1.2, 2.0
-and 3.0, which carry the two defects that the fixed RTL removes, and none of
-those three is to be integrated once the new ones are signed off. Each is a
-new layout (run 63, RTL of commit 73173f4) with views of its own, so take
-all of a release's views together and mix none of them with another
-release's.
+Releases 1.4, 2.2 and 3.3 are the releases to integrate. Release 1.4 runs
+at 900 MHz with 16 walk entries, release 2.2 is the 1,100 MHz grade, and
+release 3.3 is the derivative with 32 walk entries for root ports whose
+devices keep many translations in flight. They replace releases 1.3, 2.1
+and 3.2, whose register crossing a register reset can make repeat the last
+access, and releases 1.2, 2.0 and 3.0, which carry the two defects that the
+fixed RTL removes; none of these is to be integrated. Each is a new layout
+(run 70, RTL of commit 93f5724) with views of its own, so take all of a
+release's views together and mix none of them with another release's. Their
+abstracts equal those of releases 1.3, 2.1 and 3.2, outline and pins.
 Functions, ports, formats, registers, clock and mode names and scan are as
-in the sections above. Release 3.2 keeps release 3.0's walker limits, walk
+in the sections above. Release 3.3 keeps release 3.0's walker limits, walk
 IDs 0 to 31 and 32 walks outstanding per root port (section Release 3.0:
 derivative with 32 walk entries, Walker limits).
 
@@ -953,14 +956,14 @@ What changes for you
 
 The RTL of every level is a copy of ``rtl/`` with two fixes, and their
 rules are given once, in Mizzen-PRQ interface. Mizzen-PRQ design review,
-rows 11 and 36, gives the failing cases.
+rows 11, 36 and 37, gives the failing cases.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - releases 1.2, 2.0 and 3.0
-     - releases 1.3, 2.1 and 3.2
+     - releases 1.4, 2.2 and 3.3
      - rule
    * - core reset while a register access is acknowledged
      - the core side can perform that access again after the reset, and
@@ -982,29 +985,35 @@ rows 11 and 36, gives the failing cases.
        while fewer than four requests wait
      - Mizzen-PRQ interface, section Rate
 
+Releases 1.3, 2.1 and 3.2 follow the same rules, except that a register
+reset after an odd number of accesses can make their core side perform the
+last access again.
+
 The physical views change too:
 
-* Releases 1.3 and 2.1 each have an outline and pin positions of their
-  own, and release 3.2 has release 3.0's (section Placement and pins
+* Releases 1.4 and 2.2 each have an outline and pin positions of their
+  own, and release 3.3 has release 3.0's (section Placement and pins
   below).
 * The insertion delay, the mean clock arrival from which the port budgets
   count and the port arcs are each release's own, so balance the top again
   for each (sections Clocks and Port budgets below).
 * ``reg_clk`` drives 88 flops, 2 of them spare, against 81 in release 1.0
   (clock reports), so scan chain 15 holds 88 flops. The ``clk`` chains hold
-  1,274 or 1,275 flops in releases 1.3 and 2.1 and 1,585 or 1,586 in
-  release 3.2 (scan stitch of run 63).
+  1,274 or 1,275 flops in releases 1.4 and 2.2 and 1,585 or 1,586 in
+  release 3.3 (scan stitch of run 70).
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
 
-The outlines of releases 1.3 and 2.1 are derived again as the smallest 2:1
+The outlines of releases 1.4 and 2.2 are derived again as the smallest 2:1
 die at 52% starting utilization of the level's synthesized cells, its spare
-cells and the 17 macros. Release 1.3's comes out 1.08 um wider and 0.54 um
-taller than release 1.0's, and release 2.1's, from a smaller synthesis,
+cells and the 17 macros. Release 1.4's comes out 1.08 um wider and 0.54 um
+taller than release 1.0's, and release 2.2's, from a smaller synthesis,
 0.54 um wider and 0.27 um taller. The derivative's synthesis sits in
 release 3.0's die at 52.1%, within the 52.5% that its outline check allows,
-and release 3.2's abstract equals release 3.0's, pins and all.
+and release 3.3's abstract equals release 3.0's, pins and all. The outline
+files hold run 63's synthesis, and run 70 kept them: its synthesis of the
+RTL of commit 93f5724 gives 63,293, 61,320 and 74,298 cells.
 
 .. list-table:: Outline figures, from each release's abstract and the outline files of run 63's synthesis
    :header-rows: 1
@@ -1015,24 +1024,24 @@ and release 3.2's abstract equals release 3.0's, pins and all.
      - cells at synthesis
      - starting utilization
      - source
-   * - 1.3
+   * - 1.4
      - 285.12 x 142.56
      - 40,647
      - 63,235
      - 51.9%
-     - ``handoff/release-1.3/mizzen_prq.lef``, ``flow/outline.mk``
-   * - 2.1
+     - ``handoff/release-1.4/mizzen_prq.lef``, ``flow/outline.mk``
+   * - 2.2
      - 284.58 x 142.29
      - 40,493
      - 61,348
      - 51.8%
-     - ``handoff/release-2.1/mizzen_prq.lef``, ``flow/outline_1100.mk``
-   * - 3.2
+     - ``handoff/release-2.2/mizzen_prq.lef``, ``flow/outline_1100.mk``
+   * - 3.3
      - 299.16 x 149.58
      - 44,748
      - 74,499
      - 52.1%
-     - ``handoff/release-3.2/mizzen_prq.lef``, ``flow/outline_w32.mk``
+     - ``handoff/release-3.3/mizzen_prq.lef``, ``flow/outline_w32.mk``
 
 The pins keep release 1.0's order, edge and layers and are spread by the
 rule of section Pins over the longer edge, so each interface moves east by
@@ -1045,12 +1054,12 @@ one. Take each pin's exact position from the release's own LEF.
 
    * - interface, west to east
      - pins
-     - 1.3, first pin
-     - 1.3, last pin
-     - 2.1, first pin
-     - 2.1, last pin
-     - 3.2, first pin
-     - 3.2, last pin
+     - 1.4, first pin
+     - 1.4, last pin
+     - 2.2, first pin
+     - 2.2, last pin
+     - 3.3, first pin
+     - 3.3, last pin
    * - memory write
      - 349
      - 0.000
@@ -1126,11 +1135,11 @@ one. Take each pin's exact position from the release's own LEF.
 
 Every outline leaves one copy in each 300 um of the die's 50 um bump grid,
 and the M9 straps keep the pitch and offsets of section Power grid. In
-release 1.3 the straps run from y = 2.151 to 140.409 um and the core ends
-at x = 282.96 um, and in release 2.1 they run to y = 140.139 um and the
+release 1.4 the straps run from y = 2.151 to 140.409 um and the core ends
+at x = 282.96 um, and in release 2.2 they run to y = 140.139 um and the
 core ends at x = 282.42 um. In both a ``VSS`` strap is centred at
 x = 282.235 um (abstract), so the grid's sixth ``VSS`` column at
-x = 282.16 um lands on it and feeds the block, as in release 3.2.
+x = 282.16 um lands on it and feeds the block, as in release 3.3.
 Sign-off's bump list of these two levels keeps the five ``VSS`` columns of
 section Power grid, so their drop figures leave that column out. Power and
 drop rest on the abstract SRAM models and are estimates.
@@ -1141,43 +1150,43 @@ drop rest on the abstract SRAM models and are estimates.
    * - release
      - power at TT with the workload
      - static drop on ``VDD`` and ``VSS``, limit 3%
-   * - 1.3
+   * - 1.4
      - 85.07 mW (estimate)
      - VDD 1.77%, VSS 1.50%
-   * - 2.1
+   * - 2.2
      - 98.04 mW (estimate)
      - VDD 2.09%, VSS 1.77%
-   * - 3.2
+   * - 3.3
      - 86.12 mW (estimate)
      - VDD 1.79%, VSS 1.52%
 
 Clocks
 ~~~~~~
 
-``clk`` runs at 900 MHz in releases 1.3 and 3.2 and at 1,100 MHz (909 ps)
-in release 2.1. ``reg_clk`` runs at 250 MHz, and both run at 100 MHz in
+``clk`` runs at 900 MHz in releases 1.4 and 3.3 and at 1,100 MHz (909 ps)
+in release 2.2. ``reg_clk`` runs at 250 MHz, and both run at 100 MHz in
 scan shift. Balance the block as section Clocks describes, at SS and at
 FF, from the release's own clock report and Liberty models.
 
 Inside the block each SRAM clock pin is led from a table set at SS, and
-there is nothing for you to do about the SRAMs. Releases 1.3 and 2.1 lead
+there is nothing for you to do about the SRAMs. Releases 1.4 and 2.2 lead
 the request records by 70 ps, the completion and queue stores by 65 ps, the
 fenced-response store by 60 ps, the waiter links by 55 ps and the
-open-group table by 50 ps. Release 3.2 keeps release 3.0's table (request
+open-group table by 50 ps. Release 3.3 keeps release 3.0's table (request
 records 70 ps, queue store 80 ps, open-group table 45 ps, the others
-55 ps). Release 2.1 lets one tree net feed six taps instead of four, and
-its request record taps lead by 73.2 and 71.7 ps. Release 3.2's queue store
-taps of pair 0 lead by 57.0 and 56.1 ps, inside the 25 ps, and its skew at
-SS is 66.7 ps, so no tap ECO follows it as release 3.1 followed release
-3.0.
+55 ps). Release 2.2 lets one tree net feed six taps instead of four, and
+its request record taps lead by 73.1 and 72.6 ps. In release 1.4 they lead
+by 55.5 and 53.0 ps, inside the 25 ps. Release 3.3's taps are within 11.7
+and 13.0 ps of its table, and its skew at SS is 72.7 ps, so no tap ECO
+follows it as release 3.1 followed release 3.0.
 
 .. list-table:: Clock figures, in ps without derates, SRAM pins counted with their 40 ps
    :header-rows: 1
 
    * - figure
-     - release 1.3
-     - release 2.1
-     - release 3.2
+     - release 1.4
+     - release 2.2
+     - release 3.3
      - source
    * - ``clk`` sinks
      - 19,055 flops, 64 spare flops, 19 SRAM clock pins
@@ -1185,49 +1194,49 @@ SS is 66.7 ps, so no tap ECO follows it as release 3.1 followed release
      - 23,711 flops, 72 spare flops, 19 SRAM clock pins
      - clock report
    * - ``clk`` skew at SS and FF, limit 80
-     - 43.2 and 29.2
-     - 48.2 and 29.9
-     - 66.7 and 31.1
+     - 46.0 and 25.0
+     - 50.7 and 22.5
+     - 72.7 and 28.6
      - clock report
    * - ``clk`` insertion at SS, earliest to latest, limit 350
-     - 254.4 to 297.6
-     - 250.1 to 298.3
-     - 254.1 to 320.8
+     - 246.4 to 292.4
+     - 236.6 to 287.3
+     - 237.2 to 309.9
      - clock report
    * - ``clk`` insertion at FF, earliest to latest
-     - 157.5 to 186.7
-     - 155.7 to 185.6
-     - 160.9 to 192.0
+     - 152.8 to 177.8
+     - 151.0 to 173.5
+     - 160.0 to 188.6
      - clock report
    * - largest skew within one flop group, SS
-     - 20.7
-     - 23.6
-     - 31.1
+     - 20.2
+     - 24.4
+     - 29.9
      - clock report
    * - SRAM taps against their table at SS, limit 25
-     - -8.6 to +6.8
-     - -12.2 to +8.7
-     - -23.9 to +10.3
+     - -17.0 to +11.4
+     - -10.4 to +7.8
+     - -11.7 to +13.0
      - clock report
    * - ``reg_clk`` skew and insertion at SS
-     - 2.8 and 115.2
-     - 3.4 and 85.7
-     - 2.8 and 88.6
+     - 1.6 and 99.1
+     - 3.6 and 104.0
+     - 2.3 and 101.2
      - clock report
    * - ``reg_clk`` skew and insertion at FF
-     - 2.8 and 66.6
-     - 3.4 and 48.6
-     - 2.3 and 50.5
+     - 1.6 and 56.6
+     - 1.6 and 58.6
+     - 1.6 and 57.9
      - clock report
    * - mean ``clk`` arrival at SS and FF, from which the port budgets count
-     - 244.5 and 150.3
-     - 244.6 and 149.0
-     - 256.5 and 156.2
+     - 238.7 and 145.7
+     - 234.7 and 142.2
+     - 252.2 and 153.0
      - first line of the Liberty models
    * - mean ``reg_clk`` arrival at SS and FF
-     - 85.9 and 53.0
-     - 53.0 and 33.7
-     - 53.8 and 35.0
+     - 68.4 and 42.6
+     - 66.6 and 42.3
+     - 69.3 and 43.6
      - first line of the Liberty models
 
 The clock report is ``mizzen_prq_clock.rpt`` in each release's folder. It
@@ -1252,93 +1261,88 @@ equal the committed ones).
    :header-rows: 1
 
    * - interface
-     - release 1.3: pin, arc, margin
-     - release 2.1: pin, arc, margin
-     - release 3.2: pin, arc, margin
+     - release 1.4: pin, arc, margin
+     - release 2.2: pin, arc, margin
+     - release 3.3: pin, arc, margin
    * - RX in
-     - ``rx_data[1]``, 195.4, 191.1
-     - ``rx_data[0]``, 80.6, 103.8
-     - ``rx_data[1]``, 202.9, 171.6
+     - ``rx_data[3]``, 219.2, 173.1
+     - ``rx_data[1]``, 82.6, 111.7
+     - ``rx_data[3]``, 194.8, 184.0
    * - RX out
-     - ``rx_ready``, 575.3, 300.2
-     - ``rx_ready``, 444.5, 229.1
-     - ``rx_ready``, 662.2, 225.3
+     - ``rx_ready``, 604.0, 265.7
+     - ``rx_ready``, 449.1, 214.6
+     - ``rx_ready``, 565.0, 318.2
    * - TX in
-     - ``tx_ready``, 74.9, 311.6
-     - ``tx_ready``, 48.6, 135.8
-     - ``tx_ready``, 72.9, 301.6
+     - ``tx_ready``, 92.1, 300.2
+     - ``tx_ready``, 71.7, 122.6
+     - ``tx_ready``, 137.6, 241.2
    * - TX out
-     - ``tx_data[15]``, 419.2, 456.3
-     - ``tx_data[25]``, 400.4, 273.2
-     - ``tx_valid``, 419.2, 468.3
+     - ``tx_data[17]``, 401.2, 468.5
+     - ``tx_valid``, 429.3, 234.4
+     - ``tx_valid``, 476.6, 406.6
    * - walker in
-     - ``walk_rsp_valid``, -61.9, 338.4
-     - ``walk_req_credit``, -58.1, 132.5
-     - ``walk_rsp_data[36]``, -70.0, 334.5
+     - ``walk_rsp_valid``, -63.6, 345.9
+     - ``walk_rsp_valid``, -30.6, 114.9
+     - ``walk_rsp_valid``, -69.7, 338.5
    * - walker out
-     - ``walk_req_data[81]``, 404.6, 360.9
-     - ``walk_req_data[39]``, 417.0, 146.6
-     - ``walk_req_data[39]``, 490.1, 287.4
+     - ``walk_req_data[96]``, 454.5, 305.2
+     - ``walk_req_data[33]``, 411.1, 142.6
+     - ``walk_req_data[55]``, 432.3, 340.9
    * - command in
-     - ``cmd_data[19]``, 16.4, 260.1
-     - ``cmd_data[2]``, -14.9, 89.3
-     - ``cmd_data[68]``, -2.4, 266.9
+     - ``cmd_valid``, 6.0, 276.3
+     - ``cmd_data[100]``, -20.7, 105.0
+     - ``cmd_data[66]``, -25.5, 294.3
    * - command out
-     - ``cmd_ready``, 391.3, 374.2
-     - ``cmd_done_tag[1]``, 382.8, 180.8
-     - ``cmd_done_tag[4]``, 402.2, 375.3
+     - ``cmd_ready``, 386.7, 373.0
+     - ``cmd_done_valid``, 360.0, 193.7
+     - ``cmd_done_tag[3]``, 416.7, 356.5
    * - write port in
-     - ``mem_wr_ready``, 107.6, 223.9
-     - ``mem_wr_ready``, 32.7, 96.7
-     - ``mem_wr_ready``, 122.7, 196.8
+     - ``mem_wr_ready``, 125.9, 211.4
+     - ``mem_wr_ready``, 36.3, 103.0
+     - ``mem_wr_ready``, 108.2, 215.6
    * - write port out
-     - ``mem_wr_data[173]``, 464.0, 356.5
-     - ``mem_wr_data[169]``, 440.6, 178.0
-     - ``mem_wr_valid``, 478.2, 354.3
+     - ``mem_wr_valid``, 520.3, 294.4
+     - ``mem_wr_valid``, 430.9, 177.8
+     - ``mem_wr_valid``, 473.1, 355.1
    * - register in
-     - ``reg_req``, 136.8, 1,742.3
-     - ``reg_req``, 167.3, 1,744.7
-     - ``reg_req``, 129.4, 1,781.8
+     - ``reg_req``, 158.7, 1,737.9
+     - ``reg_req``, 131.8, 1,766.6
+     - ``reg_req``, 126.0, 1,769.7
    * - register out
-     - ``reg_rdata[19]``, 230.5, 1,820.4
-     - ``reg_rdata[29]``, 207.6, 1,810.4
-     - ``reg_rdata[15]``, 186.4, 1,832.4
+     - ``reg_ack``, 243.6, 1,789.8
+     - ``reg_rdata[18]``, 268.3, 1,763.3
+     - ``reg_rdata[10]``, 212.4, 1,821.9
 
 Every interface is within its budget in both models. The least margin at
-SS is on RX in at 900 MHz (191.1 ps in release 1.3, 171.6 ps in release
-3.2) and on the command input in release 2.1 (89.3 ps). In the FF models
-the least margins are 373.0, 198.6 and 367.4 ps. The worst RX input is an
-RX data bit, which steers the request buffer's entry clock gates and count
-within its cycle (``rx_data[1]`` into the clock gate of ``u_ingress``
-entry 1, 3.4 ps ahead of ``count[2]``, in the router's timing of run 63's
-release 1.3 on its extraction). Sign-off's port timing stays the judge of
-the budgets: its slack, constrained and sdc checks passed in runs 64, 65, 68
-and 69.
+SS is on RX in at 900 MHz (173.1 ps in release 1.4, 184.0 ps in release
+3.3) and on the write port's ready in release 2.2 (103.0 ps). In the FF
+models the least margins are 373.4, 204.0 and 374.7 ps. The worst RX input
+is a bit of the kind field (``rx_data[3]`` in releases 1.4 and 3.3,
+``rx_data[1]`` in release 2.2), which steers the request buffer's entry
+clock gates and count within its cycle. Sign-off's port timing stays the
+judge of the budgets: its slack, constrained and sdc checks passed in runs
+71, 72 and 73.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The views are in ``handoff/release-1.3``, ``handoff/release-2.1`` and
-``handoff/release-3.2``, with the files of section Hand-off views. Each
+The views are in ``handoff/release-1.4``, ``handoff/release-2.2`` and
+``handoff/release-3.3``, with the files of section Hand-off views. Each
 timing model is written with the SRAMs' 40 ps internal clock latency, the
 constraints time ``clk`` at the release's own period, and the pin order file
-equals release 1.0's. Each ``MANIFEST`` names the commit checked out when
-its views were copied, 3c4a964 for release 1.3, b27c6c5 for release 2.1 and
-73173f4 for release 3.2. The commits after 73173f4 changed neither the
-design nor the layout scripts of releases 1.3 and 3.2, except the routed
-check of the 16-entry levels' ECO stage, which release 1.3's layout ran
-with, and the grade's tap setting of commit b27c6c5, which only release 2.1
-reads.
-``make release-1.3-check``, ``make release-2.1-check`` and ``make
-release-3.2-check`` compare a rebuilt GDS (dates zeroed), SPEF and netlist
+equals release 1.0's. Each ``MANIFEST`` names commit 93f5724, whose RTL
+and layout scripts run 70 built all three from, and the views were
+committed in 3c56993.
+``make release-1.4-check``, ``make release-2.2-check`` and ``make
+release-3.3-check`` compare a rebuilt GDS (dates zeroed), SPEF and netlist
 with the manifest, and each level's sign-off compares the committed views
 with the ones it built: the rebuilt check and the three manifest checks
-passed in the release run 69.
+passed in runs 71, 72 and 73.
 
 Release 1.1
 -----------
 
-This section is the record of release 1.1, which release 1.3 replaces and
+This section is the record of release 1.1, which release 1.4 replaces and
 which is not to be integrated.
 
 Release 1.1 is release 1.0 after an ECO that recovers power and area. It
@@ -1458,8 +1462,8 @@ Release 1.2).
 Release 1.2
 -----------
 
-This section is the record of release 1.2, which release 1.3 replaces and
-which is not to be integrated once release 1.3 is signed off.
+This section is the record of release 1.2, which release 1.4 replaces and
+which is not to be integrated once release 1.4 is signed off.
 
 Release 1.2 is release 1.1 after an ECO that adds delay before the SRAM inputs whose hold failed once the SRAMs
 were timed with their 40 ps internal clock latency. It changes no function,
@@ -1532,8 +1536,8 @@ the smallest).
 Release 2.0 (1,100 MHz grade)
 -----------------------------
 
-This section is the record of release 2.0, which release 2.1 replaces and
-which is not to be integrated once release 2.1 is signed off.
+This section is the record of release 2.0, which release 2.2 replaces and
+which is not to be integrated once release 2.2 is signed off.
 
 Release 2.0 is the block at 1,100 MHz. Release 1.0's RTL is synthesized and
 laid out again with ``clk`` at 0.909 ns (Mizzen-PRQ specification, section
@@ -1710,8 +1714,8 @@ files as the other releases, and each is the grade's own:
 Release 3.0: derivative with 32 walk entries
 --------------------------------------------
 
-This section is the record of release 3.0, which release 3.2 replaces and
-which is not to be integrated once release 3.2 is signed off.
+This section is the record of release 3.0, which release 3.3 replaces and
+which is not to be integrated once release 3.3 is signed off.
 
 Release 3.0 is a derivative of the block for root ports whose devices keep
 many distinct translations in flight. It is release 1.0's RTL with
@@ -1897,7 +1901,7 @@ Release 3.1: derivative with its SRAM clock taps after routing
 --------------------------------------------------------------
 
 This section is the record of release 3.1, which was never released and is
-not to be integrated, since release 3.2 replaces the layout that its ECO
+not to be integrated, since release 3.3 replaces the layout that its ECO
 changed.
 
 Release 3.1 is release 3.0 after an ECO on its routed database that brings
@@ -1938,8 +1942,8 @@ release 3.0's within 0.03 mW and 0.01 points.
 Open items
 ----------
 
-These items concern releases 1.3, 2.1 and 3.2 (runs 63 and 67, signed off
-by the release run 69):
+These items concern releases 1.4, 2.2 and 3.3 (run 70, signed off by runs
+71, 72 and 73):
 
 * With invalidation completions offered in a quarter of the cycles at
   random, the bench's rate run ``icpl_rate_random`` on the fixed RTL
@@ -1949,20 +1953,20 @@ by the release run 69):
   high only in the cycle after one of them leaves the buffer (Mizzen-PRQ
   interface, section Rate). Mizzen-PRQ
   releases, section Open items, says why the buffer stays at four.
-* The cell count at synthesis is 63,235 for release 1.3 (run 63), against
+* The cell count at synthesis is 63,293 for release 1.4 (run 70), against
   about 50,000 in the first estimate.
 * The register rules of a reset hold while ``clk`` runs at least as fast
   as ``reg_clk`` (section Clocks). A random probe of the crossing alone
-  returned another access's data with ``clk`` at 20 ns and slower.
-* The ECO stage of releases 1.3 and 2.1 holds routed endpoints to 8 ps, not
-  to the 10 ps repair margin, and release 1.3 ends at +9.0 ps of hold at FF
+  returned another access's data with ``clk`` at 20 and 40 ns.
+* The ECO stage of releases 1.4 and 2.2 holds routed endpoints to 8 ps, not
+  to the 10 ps repair margin, and release 2.2 ends at +9.2 ps of hold at FF
   on the flow's timing, after the constraints' 10 ps of hold uncertainty.
-* Mutant 4 (the fence's invalidation ready) survives at both sizes. The
-  control mutant of the restart handshake (the front end not waiting for
-  the restart acknowledge to fall) is caught by the bench run
-  ``reg_reset_pairs``, which runs with ``clk`` at 40 ns, beyond the limit
-  above. DRC beyond sign-off's own draw was not run on releases 1.3, 2.1
-  and 3.2.
+* Mutant 4 (the fence's invalidation ready) survives at both sizes, and
+  so does the control mutant of the restart handshake (the front end not
+  waiting for the restart acknowledge to fall): within the clock limit it
+  only lets the first access after a register reset be taken a few
+  ``reg_clk`` cycles earlier (Mizzen-PRQ releases, section Open items).
+  DRC beyond sign-off's own draw was not run on releases 1.4, 2.2 and 3.3.
 
 The items below are the record of releases 1.0 to 1.2. The layout of run 32
 is release 1.0, signed off by the release run of

@@ -832,8 +832,11 @@ the restart that the new reset started. The rated clocks (``clk`` at 1.111
 or 0.909 ns against ``reg_clk`` at 4.0 ns) leave a ratio of 3.6 or 4.4. The
 testbench checks these rules with ``clk`` at 1.111 ns and 3.0 ns, and a
 random probe of the crossing alone (``make crossing-probe``) with ``clk``
-from 0.5 to 4.0 ns. Beyond the limit, with ``clk`` at 20 ns and slower, the
-probe has returned another access's data.
+from 0.5 to 4.0 ns. Both also run with a model of the synchronizers that
+passes each change after two or three edges at random (``make
+crossing-bench``). Beyond the limit, with ``clk`` at 20 and 40 ns, the
+probe has returned another access's data, and once at 40 ns performed an
+access twice.
 
 Where requests meet
 -------------------

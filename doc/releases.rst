@@ -3,12 +3,13 @@ Mizzen-PRQ releases
 
 Mizzen-PRQ is released as the routed layout of the block ``mizzen_prq``
 with its hand-off views. A release is named by its commit, because tags do
-not reach the main branch. Release 1.3 at 900 MHz, release 2.1, the
-1,100 MHz speed grade, and release 3.2, the derivative with 32 walk entries,
-are the releases to integrate once they are signed off. They are laid out
-from the RTL with the fixes of the register crossing and the RX ingress,
-and they replace releases 1.2, 2.0 and 3.0 (section Releases 1.3, 2.1 and
-3.2). The release runs themselves are recorded in Release runs.
+not reach the main branch. Release 1.4 at 900 MHz, release 2.2, the
+1,100 MHz speed grade, and release 3.3, the derivative with 32 walk entries,
+are the releases to integrate. They are laid out from the RTL with the
+fixes of the register crossing and the RX ingress, and they replace
+releases 1.3, 2.1 and 3.2, whose crossing a register reset can make repeat
+the last register access (section Releases 1.4, 2.2 and 3.3). The release
+runs themselves are recorded in Release runs.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,22 @@ and they replace releases 1.2, 2.0 and 3.0 (section Releases 1.3, 2.1 and
      - the fixed RTL with 32 walk entries, level ``mizzen_prq_w32``
      - release run of 613fc67 (run 69): SIGNOFF PASS with ``--release``,
        32 passed
+   * - 1.4
+     - 3c56993 (run 70, RTL of 93f5724)
+     - release 1.3's level with the register crossing as a four-phase
+       handshake of levels
+     - SIGNOFF PASS in run 71 (``--record``, 30 passed) and run 74
+       (``--release``, 31 passed)
+   * - 2.2
+     - 3c56993 (run 70, RTL of 93f5724)
+     - release 2.1's level with the same crossing
+     - SIGNOFF PASS in run 72 (``--record``, 31 passed) and run 74
+       (``--release``, 32 passed)
+   * - 3.3
+     - 3c56993 (run 70, RTL of 93f5724)
+     - release 3.2's level with the same crossing
+     - SIGNOFF PASS in run 73 (``--record``, 31 passed) and run 74
+       (``--release``, 32 passed)
 
 Releases 1.0 and 1.1 were signed off with the kit's timing views of the
 SRAM macros, which leave out the macros' 40 ps internal clock latency: they
@@ -82,13 +99,15 @@ hold at FF on 129 SRAM inputs, by up to 20.9 ps (run 40, section Release
 with, and both still pass them; neither is to be integrated. Release 1.2 is release 1.1
 with delay cells before those inputs, signed off with the derived views.
 
-``make signoff`` builds the three levels of releases 1.3, 2.1 and 3.2 from
+``make signoff`` builds the three levels of releases 1.4, 2.2 and 3.3 from
 a clean checkout and signs each off with the project's own checks and the
 check that its GDS, SPEF and netlist hash as its manifest lists them
-(``make release-1.3-check``, ``release-2.1-check`` and
-``release-3.2-check``). Timing is sign-off's, with extracted parasitics and
+(``make release-1.4-check``, ``release-2.2-check`` and
+``release-3.3-check``). Timing is sign-off's, with extracted parasitics and
 5% derates (10% on the SRAMs), on the SRAMs' derived views, and power rests
-on the SRAMs' abstract models, so it is an estimate. The levels of releases
+on the SRAMs' abstract models, so it is an estimate. Releases 1.3, 2.1 and 3.2
+are built at commit 6cf7111, where ``make signoff`` builds and signs off
+them, and the levels of releases
 1.0 to 3.1 are built at commit 286b517, where ``make signoff`` builds and
 signs off all six of them. The ECO chain of releases 1.1 and 1.2 and the
 tap ECO of release 3.1 no longer run at later commits. The sections on
@@ -198,11 +217,194 @@ each figure:
        levels (31, 32 and 32 passed)
      - signed off
 
+Releases 1.4, 2.2 and 3.3
+-------------------------
+
+Releases 1.4, 2.2 and 3.3 are new layouts of the three levels of releases
+1.3, 2.1 and 3.2 (run 70), from the fixed RTL of commit 93f5724, and they
+replace them. The register crossing of releases 1.3, 2.1 and 3.2 carried
+the access as two toggles, and a register reset after an odd number of
+accesses could make its core side perform the last access again
+(Mizzen-PRQ design review, row 37). In releases 1.4, 2.2 and 3.3 the access
+crosses as a four-phase handshake of a request level and a done level, and
+the restart after a register reset only holds a start back (specification,
+section Clocking and resets). The reset outcomes and the clock limit of the
+interface (section Resets) are unchanged. Nothing else changed: the flow,
+its settings, the outlines, pins and tap tables are those of releases 1.3,
+2.1 and 3.2, and the three abstracts are identical to theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - level
+     - layout
+     - views
+     - sign-off
+   * - 1.4
+     - ``mizzen_prq``
+     - ``make layout`` in ``build/flow`` at eight threads
+     - ``handoff/release-1.4``
+     - run 71
+   * - 2.2
+     - ``mizzen_prq_1100``
+     - ``make grade-layout`` in ``build/flow1100`` at six threads
+     - ``handoff/release-2.2``
+     - run 72
+   * - 3.3
+     - ``mizzen_prq_w32``
+     - ``make w32-layout`` in ``build/w32`` at six threads
+     - ``handoff/release-3.3``
+     - run 73
+
+Run 70 is ``make signoff-layouts`` on the RTL and scripts of commit 93f5724;
+each ``MANIFEST`` names that commit, and the views were committed in
+3c56993. Runs 71 to 73 are each level's sign-off with ``--record``, its own
+checks and its manifest check (``make signoff-first`` and ``make
+signoff-other``) at commit 3c56993. Run 74 signed each level off again with ``--release`` (SIGNOFF PASS,
+31, 32 and 32 passed; ``runs/release.rst``), in the same build folder.
+
+.. image:: layout.png
+   :width: 640
+
+.. image:: layout_1100.png
+   :width: 640
+
+.. image:: layout_w32.png
+   :width: 640
+
+The pictures are the routed layouts of releases 1.4, 2.2 and 3.3 from run
+70 (``make picture-layout``, ``make grade-picture`` and ``make
+w32-picture``), with the cells coloured by unit and the macros labelled as
+in the README.
+
+Figures of run 70 (the flow's final timing and reports after the ECO
+stage), of the committed views and of the sign-off runs 71 to 73:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.4
+     - release 2.2
+     - release 3.3
+     - source
+   * - cells at synthesis
+     - about 50,000
+     - 63,293, 10,065.0 um2
+     - 61,320, 9,967.7 um2
+     - 74,298, 12,223.1 um2
+     - run 70's synthesis (``make synth``)
+   * - die
+     - at most 42,831 um2; 44,910 um2 for the derivative
+     - 285.12 x 142.56 um, 40,647 um2
+     - 284.58 x 142.29 um, 40,493 um2
+     - 299.16 x 149.58 um, 44,748 um2
+     - abstract
+   * - worst setup at SS, flow
+     - 900 MHz (1,100 MHz for 2.2), repaired to 60 ps (50 ps for 2.2)
+     - +138.3 ps
+     - +63.0 ps
+     - +114.2 ps
+     - run 70
+   * - worst hold at FF, flow
+     - 10 ps repair margin, 8 ps routed for 1.4 and 2.2
+     - +10.1 ps
+     - +9.2 ps
+     - +10.0 ps
+     - run 70
+   * - ECO stage
+     - --
+     - 156 delay cells before 128 pins, round 1
+     - 156 delay cells before 136 pins, round 1
+     - 74 delay cells before 69 pins, round 1
+     - run 70
+   * - cells placed and routed, standard cell area
+     - --
+     - 73,806, 12,715.6 um2
+     - 72,957, 12,725.1 um2
+     - 87,359, 15,545.8 um2
+     - run 70
+   * - SLVT cells
+     - at most 35%
+     - 0.6%
+     - 2.8%
+     - 0.5%
+     - run 70
+   * - hold buffers
+     - under 10% of cell area
+     - 3,892, 2.54%
+     - 4,182, 2.75%
+     - 5,361, 2.85%
+     - clock report
+   * - ``clk`` skew at SS and FF, SRAM latency counted
+     - 80 ps
+     - 46.0 and 25.0 ps
+     - 50.7 and 22.5 ps
+     - 72.7 and 28.6 ps
+     - clock report
+   * - ``clk`` insertion at SS and FF
+     - 350 ps
+     - 292.4 and 177.8 ps
+     - 287.3 and 173.5 ps
+     - 309.9 and 188.6 ps
+     - clock report
+   * - SRAM taps against their table at SS
+     - within 25 ps
+     - -17.0 to +11.4 ps
+     - -10.4 to +7.8 ps
+     - -11.7 to +13.0 ps
+     - clock report
+   * - ``reg_clk`` skew and insertion at SS
+     - 80 and 350 ps
+     - 1.6 and 99.1 ps
+     - 3.6 and 104.0 ps
+     - 2.3 and 101.2 ps
+     - clock report
+   * - least port margin at SS
+     - 0 ps or more
+     - 173.1 ps (RX in)
+     - 103.0 ps (write port in)
+     - 184.0 ps (RX in)
+     - ``make liberty-budget`` on the views
+   * - worst setup at SS and hold at FF, sign-off
+     - no violation
+     - +141.4 ps at SS, +7.3 ps at FF
+     - +71.5 ps at SS, +6.8 ps at FF
+     - +132.5 ps at SS, +9.4 ps at FF
+     - runs 71 to 73
+   * - request and completion interval, workload run
+     - at most 2.0 cycles
+     - 2.000 and 2.000 cycles
+     - 2.000 and 2.000 cycles
+     - 2.000 and 2.000 cycles
+     - runs 71 to 73
+   * - power at TT with the workload, static drop on VDD and VSS
+     - drop 3% per rail
+     - 85.08 mW; VDD 1.77%, VSS 1.50%
+     - 98.23 mW; VDD 2.09%, VSS 1.77%
+     - 86.62 mW; VDD 1.79%, VSS 1.53%
+     - runs 71 to 73
+   * - sign-off
+     - SIGNOFF PASS
+     - runs 71 and 74: SIGNOFF PASS, 31 passed with ``--release``
+     - runs 72 and 74: SIGNOFF PASS, 32 passed with ``--release``
+     - runs 73 and 74: SIGNOFF PASS, 32 passed with ``--release``
+     - runs 71 to 74
+
+Global routing of run 70 ended with 7, 15 and 26 gcell edges over the
+adjusted capacity, each with free tracks, and detailed routing with no
+violation at all three levels. In release 1.4 the request record taps lead
+by 55.5 and 53.0 ps against the table's 70, within its 25 ps; in release
+2.2, whose tree nets feed up to six taps, by 73.1 and 72.6 ps.
+
 Releases 1.3, 2.1 and 3.2
 -------------------------
 
 Releases 1.3, 2.1 and 3.2 are new layouts of every level from the RTL with
-two fixes, and they replace releases 1.2, 2.0 and 3.0. ``rtl/`` stays
+two fixes, and they replaced releases 1.2, 2.0 and 3.0. Releases 1.4, 2.2
+and 3.3 replace them in turn, and this section is their record. ``rtl/`` stays
 release 1.0's, as the lock holds it. ``make fixed-rtl`` copies it and
 applies ``fixes/rtl_fixes.patch``, which changes the register bridge and
 the RX ingress only, and ``make fixed-bench`` adds the tests of the fixes to
@@ -270,19 +472,8 @@ was never released, and its ECO runs only at commit 286b517. Release 3.2
 needs no such ECO: its own clock report gives 66.7 ps of ``clk`` skew at
 SS.
 
-.. image:: layout.png
-   :width: 640
-
-.. image:: layout_1100.png
-   :width: 640
-
-.. image:: layout_w32.png
-   :width: 640
-
-The pictures are the routed layouts of releases 1.3 and 3.2 from run 63
-and of release 2.1 from run 67 (``make picture-layout``, ``make
-grade-picture`` and ``make w32-picture``), with the cells coloured by unit
-and the macros labelled as in the README.
+The pictures of these layouts were drawn again from run 70 (section
+Releases 1.4, 2.2 and 3.3).
 
 Figures of runs 63 and 67 (the flow's final timing and reports after the
 ECO stage), of the committed views, and of sign-off once it ends:
@@ -1212,7 +1403,7 @@ Hand-off views and records
 --------------------------
 
 The hand-off views of each release are in a folder of its own under
-``handoff/``, from ``release-1.0`` to ``release-3.2``, with their README.
+``handoff/``, from ``release-1.0`` to ``release-3.3``, with their README.
 Each clock report gives insertion delay and skew for each flop group and
 each SRAM clock pin at SS and FF, and the hold-buffer share. The worst path of each path group, the
 hold buffers by path class and the clock runs of release 1.0 are recorded in
@@ -1330,9 +1521,10 @@ branches 99.7%), mutants (29 of 30, control 20 of 20), equivalence,
 gate-level simulation, the four-state run and scan shift pass on the
 current RTL.
 
-The two fixes of releases 1.3, 2.1 and 3.2 are not among these changes.
+The two fixes of releases 1.4, 2.2 and 3.3 are not among these changes.
 ``rtl/`` stays frozen, and ``make fixed-rtl`` applies them to a copy that
-every level reads (section Releases 1.3, 2.1 and 3.2).
+every level reads (sections Releases 1.4, 2.2 and 3.3 and Releases 1.3,
+2.1 and 3.2).
 
 Open items
 ----------
@@ -1340,24 +1532,34 @@ Open items
 Nothing in ``signoff/pending``. These items stay open or are listed as
 weaknesses:
 
-* Releases 1.3, 2.1 and 3.2 are signed off by the release run 69 (SIGNOFF
-  PASS with ``--release`` at each level, own checks and manifest checks
-  passed; ``runs/release.rst``). Its clone had built the layouts at commit
-  ad3c73d before it moved to 613fc67, whose later commits change no layout
-  input, so the run did not start from an empty build folder. Mutant 4
-  survives at both sizes; the control mutant of the restart handshake is
-  caught only with ``clk`` at 40 ns, beyond the crossing's clock limit.
+* Releases 1.4, 2.2 and 3.3 are signed off by runs 71 to 73, each a full
+  sign-off run with ``--record``, the level's own checks and its manifest
+  check. Run 74 signed them off again with ``--release`` (31, 32 and 32
+  passed), in run 70's build folder, not from an empty one. Mutant 4 of the fence survives at every level, and so does the control
+  mutant that never sets ``restart_seen`` (the front end's wait for the
+  restart acknowledge to fall): within the clock limit it only lets the
+  first access after a register reset be taken a few ``reg_clk`` cycles
+  earlier, which no rule of the interface bounds, and the crossing probe
+  passes with and without it from 0.5 to 8 ns with either synchronizer.
+  ``reg_reset_pairs`` at 40 ns, which caught it on the crossing of
+  toggles, passes with it on the crossing of levels; the probe tells it
+  apart only beyond the limit (20 ns, random synchronizer: 21 of 24 runs
+  fail without the wait, 6 of 24 with it).
 * The register crossing's rules of a reset hold while ``clk`` runs at
   least as fast as ``reg_clk`` (interface, section Resets). With ``clk`` at
-  20 ns and slower, 20 of 300 runs of a random probe of the crossing alone
-  returned another access's data: a register reset that starts as a
-  restart ends can read that restart's acknowledge still high. The rated
-  clocks leave a ratio of 3.6 and 4.4. Holding the core side one cycle
-  longer did not remove the fault (run record of runs 67 and 68).
-* Releases 1.3 and 2.1: the ECO stage holds routed endpoints to 8 ps, not
-  to the 10 ps repair margin, so release 1.3 ends at +9.0 ps of hold at FF
+  20 and 40 ns, 19 of 80 runs of a random probe of the crossing alone
+  returned another access's data and one performed an access twice: a
+  register reset that starts as a restart ends can read that restart's
+  acknowledge still high. The rated clocks leave a ratio of 3.6 and 4.4
+  (run record of runs 70 to 73).
+* Releases 1.4 and 2.2: the ECO stage holds routed endpoints to 8 ps, not
+  to the 10 ps repair margin, so release 2.2 ends at +9.2 ps of hold at FF
   on the flow's timing. Both figures come after the constraints' 10 ps of
   hold uncertainty.
+* Releases 1.3, 2.1 and 3.2 carry a register crossing that a register
+  reset after an odd number of accesses can make repeat the last access
+  (design review, row 37). They are not to be integrated; releases 1.4, 2.2
+  and 3.3 replace them.
 * With invalidation completions offered in a quarter of the cycles at
   random, the random case of the rate test (``icpl_rate_random`` in the
   bench copy) measures about 2.003 cycles per request on the fixed RTL, one
@@ -1376,8 +1578,7 @@ weaknesses:
   acknowledgement can perform a read again and return its data to the next
   read, the register front end's restart relies on the ratio of the two
   clocks, and an invalidation completion offered every second cycle leaves
-  a third of the request slots empty. They should not be integrated once
-  releases 1.3, 2.1 and 3.2 are signed off.
+  a third of the request slots empty. They are not to be integrated.
 * Release 3.1 was never released. Its level passed sign-off (run 58,
   without ``--release``), but the six-level release run was not run before
   the fixed RTL replaced release 3.0's layout. The items on releases 3.1

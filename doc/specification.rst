@@ -392,22 +392,29 @@ slot phase is cleared by reset, so the first cycle after reset is phase A.
 What each reset discards, and which ports are held off during it, is given
 in Mizzen-PRQ interface, section Resets.
 
-The register handshake crosses between the domains as two toggles, each
-through a two-flop synchronizer, and the address and data cross as held
-words. The front end flips its request toggle when it takes an access. The
-core side performs an access whenever its synchronized copy of the request
-toggle differs from its own done toggle, and then flips the done toggle.
-The front end raises ``reg_ack`` when its synchronized copy of the done
-toggle equals its request toggle. ``rst_n`` clears only the core side's
-busy flag and the access that it had issued. The done toggle and both
-core-side synchronizers keep their values through it, so an access
-performed before a core reset is never performed again.
+The register handshake crosses between the domains as a four-phase
+handshake of two levels, each through a two-flop synchronizer, and the
+address and data cross as held words. The front end raises its request
+level when it takes an access. The core side performs the access when its
+synchronized copy of the request level is high and its done level low, and
+then raises the done level. The front end raises ``reg_ack`` when its
+synchronized copy of the done level rises, and lowers the request level;
+the core side lowers the done level when the request level falls, and the
+front end takes the next access only when both are low again. ``rst_n``
+clears only the core side's busy flag and the access that it had issued.
+The done level and both core-side synchronizers keep their values through
+it, so an access performed before a core reset is never performed again.
 
-A register reset starts a restart handshake. The front end raises a restart
-level, and the core side, through a synchronizer, clears its done toggle,
-drops any access in progress and answers with an acknowledge level. The
+A register reset starts a restart handshake. It clears the request level,
+which can only withdraw a request, and raises a restart level. The core
+side, through a synchronizer, holds back any new start and answers with an
+acknowledge level once it is at rest: request level low, no access in
+progress, done level low. The restart clears nothing, so an access that
+meets it is performed once whichever synchronized level arrives first. The
 front end takes no request until it has seen that acknowledge rise and fall
-again. The synchronized register reset reaches the front end two cycles
+again. No decision of either side depends on the cycle in which one
+synchronized signal arrives against another: each reads one synchronized
+level, or one that an earlier handshake has already settled. The synchronized register reset reaches the front end two cycles
 after ``reg_rst_n`` falls, and a master that is reset with it can lower
 ``reg_req`` and raise it for its next access in that time. The front end
 therefore drops an access whose ``reg_req`` falls before its acknowledge,

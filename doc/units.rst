@@ -280,10 +280,10 @@ Ports are listed without ``clk``, ``rst``, ``phase`` and ``scan_en``.
 
 ``prq_reg_bridge``
   ``reg_clk`` front end and the handshake crossing, with ``prq_sync`` on the
-  request toggle and the restart level into ``clk``, and on the done toggle
+  request level and the restart level into ``clk``, and on the done level
   and the restart acknowledge into ``reg_clk``. Address and data cross as
-  held words qualified by the synchronized toggles. A core reset leaves the
-  done toggle and the two synchronizers into ``clk`` as they are (Mizzen-PRQ
+  held words qualified by the synchronized levels. A core reset leaves the
+  done level and the two synchronizers into ``clk`` as they are (Mizzen-PRQ
   specification, section Clocking and resets).
   Its clock gates sit in both domains, and ``scan_en`` is their test enable
   in each.

@@ -17,8 +17,10 @@ derivative with 32 walk entries, in ``build/w32``, with no overflow against
 the full capacity either. Run 56 is the tap ECO on run 54's layout, which
 routes only the nets that changed. Run 59 lays out the three levels again
 from the fixed RTL, each with its ECO stage, and run 63 again after the
-crossing fix that run 61 called for; their skew is the clock report's Run 67 lays out the grade again with up to six
-SRAM clock taps on one tree net. Run 40 times release 1.1 again with the SRAMs' derived
+crossing fix that run 61 called for; their skew is the clock report's. Run
+67 lays out the grade again with up to six SRAM clock taps on one tree net,
+and run 70 lays out the three levels again on the register crossing of
+levels, with the skew of the clock report. Run 40 times release 1.1 again with the SRAMs' derived
 views, and run 41 is the ECO of release 1.2 on it; their setup and hold are
 the ECO's own check on the flow's extraction, with the derived views, and
 their skew was not taken on the flow's timing (the clock report gives 45.7
@@ -819,6 +821,46 @@ and 35.7 ps for run 41).
      - 4,677, 3.1 %
      - Runs 67 and 68: the grade's SRAM clock taps, and the crossing's clock
        limit
+   * - 70 (900 MHz)
+     - run 63's flow on the crossing as a four-phase handshake of levels
+       (RTL of 93f5724); ECO 156 delay cells, routed check met in round 1;
+       GDS, hand-off views (release 1.4)
+     - +138.3 ps
+     - 0
+     - +10.1 ps
+     - 46.0 / 25.0 ps
+     - 0
+     - 0
+     - 73,806
+     - 12,715.6
+     - 3,892, 2.5 %
+     - Runs 70 to 73: the three levels on the crossing of levels
+   * - 70 (grade)
+     - run 67's grade flow on the same RTL; ECO 156 delay cells, routed
+       check met in round 1; GDS, hand-off views (release 2.2)
+     - +63.0 ps
+     - 0
+     - +9.2 ps
+     - 50.7 / 22.5 ps
+     - 0
+     - 0
+     - 72,957
+     - 12,725.1
+     - 4,182, 2.7 %
+     - Runs 70 to 73
+   * - 70 (derivative)
+     - run 63's derivative flow on the same RTL; ECO 74 delay cells; GDS,
+       hand-off views (release 3.3)
+     - +114.2 ps
+     - 0
+     - +10.0 ps
+     - 72.7 / 28.6 ps
+     - 0
+     - 0
+     - 87,359
+     - 15,545.8
+     - 5,361, 2.8 %
+     - Runs 70 to 73
 
 Sign-off runs
 -------------
@@ -1073,5 +1115,38 @@ a dash marks a figure that was not kept.
      - +158.8 / +56.1 / +140.7 ps
      - +5.3 / +6.1 / +9.5 ps (FF)
      - 27.7 / 28.4 / 38.8 ps
+     - none; 31, 32 and 32 passed, record within 2% at each level, own
+       checks and the three manifest checks passed (``runs/release.rst``)
+   * - 71 (run 70's 900 MHz layout, level ``mizzen_prq``, commit 3c56993,
+       with ``--record``)
+     - PASS
+     - +141.4 ps
+     - +7.3 ps (FF)
+     - 23.2 ps
+     - none; 30 passed, faults 7 of 7, mutants 29 of 30 and 19 of 20,
+       record written; own checks and ``release-1.4-check`` passed
+   * - 72 (run 70's grade, level ``mizzen_prq_1100``, commit 3c56993, with
+       ``--record``)
+     - PASS
+     - +71.5 ps
+     - +6.8 ps (FF)
+     - 28.8 ps
+     - none; 31 passed, faults 3 of 3, mutants 29 of 30 and 19 of 20,
+       record written; own checks and ``release-2.2-check`` passed
+   * - 73 (run 70's derivative, level ``mizzen_prq_w32``, commit 3c56993,
+       with ``--record``)
+     - PASS
+     - +132.5 ps
+     - +9.4 ps (FF)
+     - 34.4 ps
+     - none; 31 passed, faults 4 of 4, mutants 29 of 30 and 19 of 20,
+       record written; own checks and ``release-3.3-check`` passed
+   * - 74 (release runs of run 70's layouts: ``mizzen_prq`` at commit
+       0a0a932, ``mizzen_prq_1100`` and ``mizzen_prq_w32`` at 20ec5d1, with
+       ``--release``)
+     - PASS
+     - +141.4 / +71.5 / +132.5 ps
+     - +7.3 / +6.8 / +9.4 ps (FF)
+     - 23.2 / 28.8 / 34.4 ps
      - none; 31, 32 and 32 passed, record within 2% at each level, own
        checks and the three manifest checks passed (``runs/release.rst``)

@@ -56,6 +56,55 @@ in Mizzen-PRQ releases.
        63's layouts, release 2.1 is run 67's
      - release run of 613fc67 (run 69), SIGNOFF PASS with ``--release`` at
        all three levels (31, 32 and 32 passed)
+   * - 1.4, 2.2 and 3.3
+     - 0a0a932 (1.4) and 20ec5d1 (2.2 and 3.3), which add the sign-off
+       records to 3c56993, and the commit that adds this record and the
+       documents
+     - the three levels laid out again on the register crossing of levels
+       (run 70)
+     - release runs of each level (run 74), SIGNOFF PASS with ``--release`` at all three levels (31, 32 and
+       32 passed)
+
+Release runs of releases 1.4, 2.2 and 3.3 (run 74)
+---------------------------------------------------
+
+Each level's sign-off with the release bars, its own checks and its
+manifest check, in the build folder of run 70's layouts, after the runs
+with ``--record`` (71 to 73) had written ``runs/signoff.csv``: ``make
+signoff-level SIGNOFF_ARGS=--release`` at commit 0a0a932 (release 1.4),
+then ``make w32-signoff`` and ``make grade-signoff`` with the same argument
+at commit 20ec5d1 (releases 3.3 and 2.2), whose only change is the grade's
+rows of the record. No file that the build or sign-off reads changed
+between 3c56993 and 20ec5d1 except ``runs/signoff.csv``. These runs did
+not start from an empty build folder: the layouts, views and synthesis are
+run 70's, which ``make signoff-layouts`` built at the RTL and scripts of
+commit 93f5724. The documents were being edited in the checkout while
+they ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - verdict
+     - own checks and manifest check
+   * - ``mizzen_prq`` (release 1.4)
+     - 0a0a932
+     - SIGNOFF PASS, 31 passed; frozen, antenna and levels not applicable
+     - passed; ``release-1.4-check`` passed
+   * - ``mizzen_prq_1100`` (release 2.2)
+     - 20ec5d1
+     - SIGNOFF PASS, 32 passed; antenna and levels not applicable
+     - passed; ``release-2.2-check`` passed
+   * - ``mizzen_prq_w32`` (release 3.3)
+     - 20ec5d1
+     - SIGNOFF PASS, 32 passed; antenna and levels not applicable
+     - passed; ``release-3.3-check`` passed
+
+The record item compares the main figures with those that runs 71 to 73
+wrote; it passed at each level (23 of 23 figures within 2%). Mutants: 29 of 30 drawn and 19 of 20 control mutants
+caught at every level; mutant 4 of the fence and the control mutant that
+never sets ``restart_seen`` survive (run record of runs 70 to 73).
 
 Release run of commit 613fc67 (releases 1.3, 2.1 and 3.2, run 69)
 ------------------------------------------------------------------
