@@ -1144,21 +1144,21 @@ Sign-off's bump list of these two levels keeps the five ``VSS`` columns of
 section Power grid, so their drop figures leave that column out. Power and
 drop rest on the abstract SRAM models and are estimates.
 
-.. list-table:: Power figures, from sign-off's power and static drop checks
+.. list-table:: Power figures, from sign-off's power and static drop checks in runs 71 to 73
    :header-rows: 1
 
    * - release
      - power at TT with the workload
      - static drop on ``VDD`` and ``VSS``, limit 3%
    * - 1.4
-     - 85.07 mW (estimate)
+     - 85.08 mW (estimate, run 71)
      - VDD 1.77%, VSS 1.50%
    * - 2.2
-     - 98.04 mW (estimate)
+     - 98.23 mW (estimate, run 72)
      - VDD 2.09%, VSS 1.77%
    * - 3.3
-     - 86.12 mW (estimate)
-     - VDD 1.79%, VSS 1.52%
+     - 86.62 mW (estimate, run 73)
+     - VDD 1.79%, VSS 1.53%
 
 Clocks
 ~~~~~~
